@@ -1,0 +1,13 @@
+# Gostyn-ECC build
+PYTHON ?= python3
+BUILD ?= build
+NAME := gostyn_ecc
+
+.PHONY: all help
+all: handoff
+
+help:
+	@echo "make lint | bench | model | vectors | synth | place | route | handoff | signoff | ci"
+
+include $(wildcard tools/tools.mk)
+include $(sort $(wildcard mk/*.mk))
