@@ -1,0 +1,955 @@
+=========================
+Gostyn-ECC specification
+=========================
+
+Gostyn-ECC is the chipkill codec for one DDR5 channel of a 12-channel server processor.
+It sits between the channel's transaction queue (north) and the DFI 5.0 data adapter
+(south), in ASAP7 at 1.125 GHz (888 ps at SS, 0.63 V, 100 C). Every 64-byte line on one
+of the channel's two 40-bit subchannels is spread over ten x4 DRAM devices, and the block
+keeps each region of memory in one of two protection modes:
+
+* strong mode, eight Reed-Solomon codewords over GF(2\ :sup:`8`) with two check symbols
+  each, which corrects any single device;
+* reduced mode, one check symbol per codeword plus two shared locator symbols, which
+  also corrects a single device (except for a rare pattern that it flags) and frees 48
+  bits per line for host metadata.
+
+The block encodes writes, decodes and corrects reads, converts regions between the modes
+while traffic runs, and counts corrected errors per device so that a failing device
+forces its rank back to strong. Firmware reaches it over the register ring (west). It is
+one flat level, ``gostyn_ecc``, of about 50,000 cells and 20 SRAM macros.
+
+Ports and registers are specified in the interface document, and what the chip must
+provide around the block is in the integration notes.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Unit
+     - Module
+     - Function
+   * - Host ingress
+     - ``host_ingress``
+     - Request input registers and skid, range check, region lookup pipeline
+   * - Region-mode table
+     - ``mode_table``
+     - 4,096 regions at 2 bits in one 256x32 macro, sweep, ring access
+   * - Order point
+     - ``request_queue``
+     - Picks host request, engine read or engine write-back, tracker match, format
+       decision, 64-entry control queue, write-buffer free list
+   * - Write buffer
+     - ``write_buffer``
+     - 64 lines of 576 bits in nine two-port macros
+   * - Encoder
+     - ``encoder``
+     - Both modes and poison, two stages
+   * - DFI egress
+     - ``dfi_egress``
+     - Request output registers with a one-line skid
+   * - DFI ingress
+     - ``dfi_ingress``
+     - Read-data input registers, slot lookup
+   * - Decoder
+     - ``decoder`` (``decoder_syndrome``, ``decoder_locate``, ``decoder_correct``)
+     - One stage each
+   * - Read-return buffer
+     - ``read_buffer``
+     - 64 slots of 576 bits in nine two-port macros, slot table, return order
+   * - Host egress
+     - ``host_egress``
+     - Return output registers with a one-line skid
+   * - Conversion engine
+     - ``convert_engine``, ``inflight_tracker``
+     - Walks one region, tracks up to TRACKER_DEPTH (32) lines in flight
+   * - Failure history
+     - ``failure_history``
+     - Saturating counts per device in one 256x32 macro behind coalescing entries
+   * - Registers
+     - ``csr_block``
+     - Core-domain registers and the core half of the ring handshake
+   * - Ring node
+     - ``ring_node``
+     - Ring-domain node and the ring half of the handshake
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper: ``sram_2p_64x64``
+(``fakeregfile_64x64``), ``sram_1p_256x32`` (``fakeram7_256x32``), ``clock_gate`` (the kit's
+ICG), ``sync_cell`` and ``reset_sync``. Each macro wrapper registers address, data and
+enables beside the array and registers the read data beside it as well. Its macro clock
+is gated by an ICG whose test enable is ``scan_en``, and its write enable is forced low
+while ``scan_en`` is high. A request in cycle n is in the wrapper registers after edge n+1,
+reaches the macro at edge n+2 and has its read data registered at edge n+3. The write
+mask is tied to all ones. The kit's regfile model has the wrong ports and its RAM model
+ORs writes together, so we model both macros ourselves (reads return the old data when a
+read and a write meet on one address, and the output holds when not reading).
+
+Line format
+===========
+
+A line is ten x4 devices of 64 bits. Device i holds line bytes 8i to 8i+7, and codeword j
+(0 to 7) takes byte j of every device. Symbol c(j,i) is therefore bits [64i+8j+7:64i+8j]
+of both the host data and the DRAM line. Devices 0 to 7 carry the host data unchanged,
+and only devices 8 and 9 are computed.
+
+Inside a device the bit order is DQ-major: bit 64i+16q+t is DQ q at beat t. Symbol j of a
+device is DQ j/2 (rounded down) over beats 8(j mod 2) to 8(j mod 2)+7. For example, bit
+235 of the line is device 3, DQ 2, beat 11. It sits in symbol c(5,3), the line's byte 29,
+as bit 3 of that byte. DQ 2 of device 3 fills exactly symbols c(4,3) and c(5,3).
+
+We chose this order because a stuck or noisy DQ then touches two symbols, in two
+different codewords, of one device. In reduced mode such an error can never give the
+rare pattern (see below), whereas a beat-major order gave it for 63 of the 65,535
+patterns of a DQ fault.
+
+Codes
+=====
+
+The field is GF(2\ :sup:`8`) with the polynomial x\ :sup:`8` + x\ :sup:`4` + x\ :sup:`3` +
+x\ :sup:`2` + 1 (0x11D) and alpha = 0x02. The powers that appear below are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - alpha\ :sup:`i`
+     - 01
+     - 02
+     - 04
+     - 08
+     - 10
+     - 20
+     - 40
+     - 80
+     - 1D
+     - 3A
+
+For codeword j the two syndromes are S0(j) = sum over i of c(j,i) and S1(j) = sum over i
+of alpha\ :sup:`i` c(j,i). Both are shared by the two modes, so the decoder computes them
+once (stage D1).
+
+Strong mode
+-----------
+
+Devices 8 and 9 hold two check symbols per codeword, chosen so that S0(j) and S1(j) are
+both zero. With A = sum of the eight data symbols and B = sum of alpha\ :sup:`i` times
+them, c9 = (B + alpha\ :sup:`8` A) / (alpha\ :sup:`8` + alpha\ :sup:`9`) and c8 = A + c9.
+
+A codeword with S0 non-zero and S1 = alpha\ :sup:`p` S0 for some p from 0 to 9 has one
+error, of value S0, in device p. The line is corrected when every codeword with a
+non-zero syndrome points at the same device. Any other pattern is uncorrectable, which
+includes a codeword with S0 = 0 and S1 non-zero. Metadata is not stored, and reads return
+zero metadata.
+
+Example. We write the 64-byte text "Gostyn-ECC keeps one DDR5 channel safe from a
+failing x4 device." as a line, so device 0 holds "Gostyn-E" and device 7 holds
+" device.". Codeword 0 takes the first byte of each device:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Device
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - c(0,i)
+     - 47
+     - 43
+     - 20
+     - 35
+     - 6C
+     - 72
+     - 69
+     - 20
+     - B0
+     - F6
+
+Here A = 46 and B = 0E, so c9 = (0E + 5D) / 27 = 53 / 27 = F6 and c8 = 46 + F6 = B0. If
+device 6 returns 69 + 5A = 33 in this codeword, the decoder sees S0 = 5A and S1 = 03.
+The ten candidates alpha\ :sup:`p` S0 are 5A, B4, 75, EA, C9, 8F, 03, 06, 0C, 18, and only
+p = 6 matches, so the value 5A is removed from device 6. Had another codeword of the same
+line pointed at device 2, the line would be uncorrectable.
+
+Reduced mode
+------------
+
+Device 8 holds one check symbol per codeword, making every S0(j) zero. Device 9 holds the
+six metadata bytes in codewords 0 to 5 (metadata byte k is c(k,9)) and two locator
+symbols in codewords 6 and 7. The ten check symbols are solved together, so that every
+S0(j) is zero and both T0 = sum of S1(j) and T1 = sum of beta\ :sup:`j` S1(j) are zero,
+with beta = alpha.
+
+A single-device error at p with values e(j) gives S0(j) = e(j), T0 = alpha\ :sup:`p` E0
+and T1 = alpha\ :sup:`p` E1, where E0 = sum of S0(j) and E1 = sum of beta\ :sup:`j` S0(j).
+The decoder finds p from whichever of E0 and E1 is non-zero, requires p to satisfy both
+equations, and then removes S0(j) from symbol j of device p. A line with all S0 zero and
+T0 = T1 = 0 is clean. It is uncorrectable when no p from 0 to 9 fits, or when E0 = E1 = 0
+while some S0 or T is non-zero. That last case is the rare pattern.
+
+Example. The same text, with metadata bytes 01 to 06, encodes as:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Device 8
+     - 47
+     - 26
+     - 4F
+     - 4F
+     - 51
+     - 21
+     - 0A
+     - 69
+   * - Device 9
+     - 01
+     - 02
+     - 03
+     - 04
+     - 05
+     - 06
+     - 26
+     - 75
+
+Now DQ 1 of device 4 goes bad and flips the two symbols it carries, codeword 2 by 96 and
+codeword 3 by 0F. Then S0 = (00, 00, 96, 0F, 00, 00, 00, 00), E0 = 99, E1 = 1A, T0 = 65
+and T1 = BD. The candidates alpha\ :sup:`p` E0 are 99, 2F, 5E, BC, 65, ... and
+alpha\ :sup:`p` E1 are 1A, 34, 68, D0, BD, ..., so p = 4 fits both, and device 4 is
+corrected.
+
+For a DQ fault, E0 = e(2q) + e(2q+1) and E1 = beta\ :sup:`2q` e(2q) + beta\ :sup:`2q+1`
+e(2q+1). Both are zero only when both errors are zero, so a DQ fault never gives the rare
+pattern. A whole-device error can. For example, device 3 off by F5, 01 and F4 in
+codewords 0, 1 and 2 gives E0 = E1 = 0 and is flagged uncorrectable. About one random
+device error in 65,536 does this.
+
+Poison
+------
+
+A line that cannot be written correctly is written poisoned. That happens when the
+engine meets an uncorrectable line, and when the write buffer's parity check fails.
+After encoding, c\ :sub:`j` = alpha\ :sup:`j` (01, 02, 04, ... 80 for j = 0 to 7) is added
+into both the device 8 and the device 9 symbol of codeword j.
+
+Every S0(j) stays zero, because the pattern is added twice. S1(j) becomes
+c\ :sub:`j` (alpha\ :sup:`8` + alpha\ :sup:`9`) = 27 c\ :sub:`j`, which is 27, 4E, 9C, 25,
+4A, 94, 35, 6A for the eight codewords. The pattern is added to a valid line, so these are
+the syndromes of every poisoned line, whatever its data.
+
+* Strong mode sees S0 = 0 with S1 non-zero in every codeword, which is uncorrectable.
+* Reduced mode sees E0 = E1 = 0 while T0 = 27 x FF = 51 and T1 = 27 x E2 = 85 are
+  non-zero, which is the rare pattern and uncorrectable.
+
+On its own, a poisoned line can never be taken for a correctable one in either mode,
+so it always comes back with status [1].
+
+Poison with a device error. A poisoned line that then meets a device error carries
+three devices' worth of error, and its outcome depends on the mode. We worked every
+16-bit DQ pattern of devices 0, 8 and 9 and sampled random whole-device errors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Added error
+     - Strong
+     - Reduced
+   * - Any DQ fault (4 x 65,535 patterns a device)
+     - always uncorrectable
+     - 9 patterns a DQ decode as corrected
+   * - Random whole-device error
+     - uncorrectable except 9 exact 64-bit values
+     - about 9 in 65,536 decode as corrected
+
+In strong mode a device 8 error that is exactly alpha\ :sup:`j` in every codeword cancels
+the poison in device 8 and leaves a device 9 error, and eight other exact values point
+at a data device. In reduced mode the error adds its own E0 and E1, and for each of the
+nine possible devices one (E0, E1) pair satisfies both locator equations. We accept this.
+It needs a poisoned line and a new device failure together, and it stays at the level
+of the code's ordinary miscorrection rate for errors beyond one device. Once the failing
+device is marked its rank is converted to strong, where only the nine exact values
+remain. The poison run of the testbench (``test=poison``) checks poison alone in both
+modes, and poison with device 8 errors against the reference model.
+
+Ordering and conversion
+=======================
+
+The order point
+---------------
+
+The order point (stage H4) is the one place where ordering is decided. Each cycle it
+takes one of three requests: the host request at the head of the lookup pipeline, the
+engine's read of its next line, or an engine write-back. Everything it takes goes into the
+control queue in that order, and the issue pipeline sends it to the adapter in the same
+order. The adapter must execute requests to one address in issue order, so the order
+point's order is the order in which requests reach DRAM.
+
+One region converts at a time, from its source mode to its target. The engine's registers
+(region, source, target, pointer) override the table for that region at the order point.
+A line L of the converting region is in the target format when L is below the pointer and
+not in the tracker, or when its tracker entry is superseded. Otherwise it is in the source
+format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Request
+     - Action at the order point
+   * - Engine read
+     - Allocate a tracker entry for L = pointer, advance the pointer, decode in the source
+       format
+   * - Host read
+     - Decode in the format above
+   * - Host write
+     - Encode in the format above. If L is in the tracker, encode in the target and mark
+       the entry superseded.
+   * - Engine write-back
+     - Superseded: free the tracker entry, the slot and the write-buffer entry, and write
+       nothing. Otherwise encode in the target (poisoned if the read was uncorrectable),
+       then free the tracker entry and the slot.
+
+What the host sees is simple. Every request is handled in the format that DRAM actually
+holds for that line at that point in the order, and the engine never overwrites a host
+write. If the host write is taken first, the write-back is superseded and dropped. If the
+write-back is taken first, the host write lands after it. A host read of a line that the
+engine holds returns the line as DRAM has it, in the source format. The tracker match
+compares the order point's line address with every entry in one cycle.
+
+An engine write-back is offered to the order point only after its line is in the write
+buffer. The engine first reads its slot back through the read buffer's read port, and
+then enters the line through the host's write port and parity generator, taking one host
+bubble. The issue side reads a write-buffer entry two cycles after its write at the
+earliest, so it can never read an entry before its data lands.
+
+This ordering is model-checked in two Murphi models (``make model``), one at the level of
+messages and one of the order-point pipeline cycle by cycle. Each file states what it
+leaves out.
+
+Conversion
+----------
+
+Firmware starts a conversion through CONVERT. The engine reads lines 0 to 2\ :sup:`s` - 1
+of the region, each read taking a tracker entry and a read slot. When a line has landed
+and been decoded in the source format, the engine moves it into the write buffer and
+offers its write-back, encoded in the target. The region ends when the pointer has
+reached 2\ :sup:`s` and the tracker is empty. The table is then written with the target
+mode, and the override holds until every lookup that read the table before that write has
+passed the order point.
+
+While a region converts, the engine gets at least one order-point place in every M cycles
+in which it has a request waiting, and at most one in every N (ENGINE_SHARE). Without a
+share, a host reading every cycle against an adapter that is ready 71% of the time would
+stop the pointer for ever, while equal turns would drop the host to 0.24 lines a cycle. A
+converted line costs two DFI transfers, a read and a write. With the reset values (M = 8,
+N = 2) and an idle host, the engine takes every second place and converts a line in four
+cycles, so a region of 2\ :sup:`20` lines takes about 4.2 million cycles (3.7 ms). Under
+full host load it still converts a line every 16 cycles.
+
+A line holds its tracker entry for the read round trip, about 13 cycles inside the
+block, the move and the write-back's place, roughly 70 cycles with a 51-cycle round trip.
+The 32 entries therefore allow about 0.45 lines a cycle, above the 0.25 that the share
+allows, so the tracker does not limit the rate at these settings. TRACKER_DEPTH can be set
+from 16 to 48 at the first synthesis.
+
+Forced ranks. When a device is marked, its subchannel and rank are forced. The engine
+then converts every reduced region of that rank to strong, one region at a time, with the
+same share. Requests to make a region of that rank reduced, by CONVERT or REGION_MODE, are
+refused. A region belongs to a forced rank when either subchannel of its rank is forced,
+because a region holds both subchannels' lines.
+
+A conversion to reduced may already be running in the rank when the device is marked.
+We let it finish and then convert the region back, rather than stopping it, because
+stopping would leave a region that is half in each format with no table state to say so.
+The region is in reduced mode for one conversion time longer, and reduced mode still
+corrects the marked device on every line except the rare pattern, which is flagged. So
+no data is lost in that window.
+
+Ring mode writes against the end of a region. REGION_MODE writes and the engine's
+end-of-region write both go through the mode table's one port, and the table serializes
+them. Each is a read-modify-write of one 32-bit word that changes only its own region's
+two bits, so a ring write to a neighbour in the same word and the engine's write both
+survive, in either order. A ring write to the converting region itself is refused until
+the conversion has ended, its table write included. Without that refusal the ring could
+set a mode that the engine then overwrites, or that no line in DRAM matches.
+
+Flow control and credits
+========================
+
+Every ready in the block is registered. A stage behind a skid stalls on the registered
+ready, and the one-line skid catches the line that was launched in the cycle before the
+ready fell. That keeps ready off every long path and means no input port reaches an
+output port without a register. There are three such skids: at host ingress (behind
+``host_req_ready``), at DFI egress (behind ``dfi_req_ready``) and at host egress (behind
+``host_rsp_ready``).
+
+Inside the block two pools are handed out as credits:
+
+* Read slots (64). Every host or engine read takes a slot at the order point, and the
+  slot number becomes its DFI tag, so DFI read data always has a place to land. A host
+  slot is freed when its response leaves ``host_rsp``, and an engine slot at its
+  write-back. The engine may hold at most TRACKER_DEPTH slots.
+* Write-buffer entries (64). A host write or an engine move takes an entry at H1 from the
+  free list, and the entry is freed when the issue side has read it (I2), or at a
+  superseded write-back.
+
+A slot is held for the adapter's round trip plus about 13 cycles inside the block. 64
+slots therefore keep one line a cycle up to an adapter round trip of 64 - 13 = 51 cycles,
+and the channel's peak of 0.71 lines a cycle (51.2 of 72 GB/s) up to 64 / 0.71 - 13 = 77
+cycles. When slots or entries run out, the order point stops taking requests of that
+kind, the lookup pipeline fills and ``host_req_ready`` falls. Nothing is dropped, and DFI
+read data never waits.
+
+Pipeline
+========
+
+.. list-table:: Write direction and issue
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - H0
+     - Host input registers, skid
+   * - H1
+     - Mode-table address register, write parity, write-buffer wrapper registers (entry
+       from the free list)
+   * - H2
+     - Mode-table macro read, write-buffer macro write
+   * - H3
+     - Mode-table read data registered beside the macro
+   * - H4
+     - Order point: pick, tracker match, format, slot, control-queue write
+   * - I0
+     - Control-queue head, write-buffer read address
+   * - I1
+     - Write-buffer macro read
+   * - I2
+     - Wrapper output register, parity check
+   * - I3, I4
+     - Encoder stages
+   * - out
+     - ``dfi_req_*`` output registers
+
+Reads go down the same issue pipeline without data, so the adapter sees requests in
+order-point order.
+
+.. list-table:: Read direction
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - D0
+     - ``dfi_rd_*`` input registers, slot lookup
+   * - D1
+     - Syndromes (XOR trees, depth 9 at most)
+   * - D2
+     - Locate (S1 against alpha\ :sup:`p` S0 for ten constants, and the reduced sums, no
+       division)
+   * - D3
+     - Correct, into the read-buffer wrapper registers
+   * - D4
+     - Read-buffer macro write, return logic loads the read address
+   * - D5
+     - Read-buffer macro read
+   * - D6
+     - Wrapper output register
+   * - D7
+     - ``host_rsp_*`` output registers
+
+Read data presented at the DFI port in cycle 0 is presented at the host port in cycle 8,
+against the limit of 10, so at most two wire stages can be added in total.
+
+Resets
+======
+
+Every flop resets synchronously, because the kit's scan flops have no asynchronous reset.
+``rst_n`` and ``ring_rst_n`` are asynchronous and each enters its own domain through
+``reset_sync``. Every unit clock gate is enabled while its domain's synchronized reset is
+asserted, so the reset reaches flops behind closed gates. No port accepts a transfer
+while the logic behind it is in reset.
+
+Core reset alone. The host and DFI ports close (``host_req_ready`` and ``dfi_req_valid``
+low), DFI read data is discarded, every region returns to strong and the history is
+cleared. The ring node answers requests with error responses meanwhile. After the reset
+the host port stays closed until four conditions hold:
+
+#. The mode-table sweep is done.
+#. The history sweep is done.
+#. RESET_QUIET_CYCLES (1,024) cycles have passed without ``dfi_rd_valid``. The count
+   starts when the reset ends and restarts at every ``dfi_rd_valid``.
+#. Firmware has written CONTROL.host_enable = 1.
+
+The quiet time is there because the adapter does not see our reset. A read issued just
+before the reset may be held by an all-bank refresh and return hundreds of cycles later.
+If a new read had taken the same slot by then, the old data would come back as the new
+read's, with clean status. With the restart at every return and the adapter's promise
+never to leave 1,024 cycles without a return while reads are outstanding, a full quiet
+count proves that nothing from before the reset is still on its way. Read data that
+arrives during the count finds no waiting slot and is dropped and counted. No DFI
+request of any kind, engine reads included, is issued before the sweeps and the count
+are done.
+
+host_enable is firmware's part. Region modes are not kept across a core reset, so firmware
+that keeps memory contents must write back every reduced region's mode before traffic,
+and host_enable tells the block that it has. Its reset value is 0. The start-up sequence
+is in the integration notes.
+
+Ring reset alone. The ring output stops (``ring_out_valid`` low) and core traffic runs on.
+
+The handshake. Register accesses cross between the domains on a four-phase handshake
+with held data. The ring side raises a request level, the core does the access and raises
+an acknowledge, the ring side takes the response and drops its request, and the core then
+drops its acknowledge. Each side waits for the other's idle level before it starts again,
+so a reset of either domain alone leaves it clean:
+
+* After a core reset the core side waits to see the request level low before it takes a
+  new one, so it never repeats an access from before the reset.
+* When the ring side sees the core in reset (through a synchronizer) while its request is
+  open and not yet acknowledged, it drops the request and answers with an error
+  response.
+* After a ring reset the ring side waits to see the acknowledge low before it starts
+  again. An access in flight may have been done in the core, but it gets no response.
+
+This needs the ring side to see a core reset at all. A core reset shorter than one
+``ring_clk`` period can fall between two ring edges, and then the ring side would wait for
+an acknowledge while the core waits for the request to fall. So every reset pulse must
+last at least 20 ns, four ``ring_clk`` periods, which a two-flop synchronizer on a 5 ns
+clock always sees. The reset runs (``test=core_reset`` and ``test=ring_reset``) pulse each
+reset for that width in mid-traffic, with a ring access open, and make an access in the
+first cycle after the reset ends.
+
+Registers
+=========
+
+Firmware sees 32-bit registers at 8-bit word addresses, listed in the interface document.
+The ring's register address has 8 bits, which gives 256 words. The mode table alone is
+256 words (4,096 regions at 2 bits) and the history 160 used words, so neither can be
+mapped directly next to the control registers. Both are reached indirectly instead. A
+write of REGION_SELECT or HISTORY_SELECT starts a read of that word, and REGION_MODE or
+HISTORY_COUNT shows it once its valid bit is set. A write of REGION_MODE changes one
+region's two bits in hardware, and a write of HISTORY_COUNT clears one device's word. The
+valid bit is needed because both memories are single-port and shared with traffic, so an
+access may wait for the port for a few cycles. Table access waits for a cycle in which the
+maintenance sequencer owns the port, and host lookups take a bubble then.
+
+Failure history
+===============
+
+A dead device at the channel's peak gives 0.71 corrected lines a cycle, while a
+read-modify-write of the single-port macro takes several cycles, and back-to-back events
+on one device would read the count before the previous write lands. So events first
+collect in 16 coalescing entries, one per subchannel and rank, each with a small pending
+count for every device of that rank. The entries drain to the macro one read-modify-write
+at a time, the largest pending counts first. No event waits or is lost. Counts saturate at
+0xFFFF and set a sticky overflow flag. A device whose count reaches MARK_THRESHOLD is
+marked and forces its rank.
+
+Scan and test
+=============
+
+Scan has 32 chains. The ring domain's flops form chain 31 and the core's are balanced over
+chains 0 to 30, so no chain crosses a clock. Flops are swapped to scan flops after the
+floorplan and stitched by location after global placement. Synchronizer first stages are
+left out of the chains, and no chain ends on one. ``scan_en`` gets its own buffer tree.
+
+``scan_en`` is static in both modes, set by case analysis, so it has no functional timing
+of its own. Leaving shift is where care is needed. ``scan_en`` fans out to every scan flop,
+every ICG test enable and every macro write enable, and its tree is slower than a core
+cycle, so it may change only with both clocks stopped or at the shift rate, and it must be
+stable for one shift period (10 ns) before the next edge. There is no at-speed capture.
+After shift the registers hold scan data, so both resets are pulsed before functional use.
+The first edge after ``scan_en`` falls can let one shifted write enable through to each
+macro. We allow that, because the sweeps rewrite the table and the history and the
+buffers hold nothing valid until they are written.
+
+Floorplan and clocking
+======================
+
+Both data paths run north to south, so the die is cut into vertical bit slices. From west
+to east the columns are slices 0 to 3, slice 8, the control column, slice 9 and slices 4
+to 7. Slice k (0 to 8) stacks write-buffer macro k in the upper band and read-buffer macro
+k in the lower band, both R0, at the east side of the column with their pins facing the
+slice's logic on the west. Host bits [64k+63:64k] have their pins above slice k and device
+k's DFI bits below it. Host writes enter the upper band from the north and DFI reads enter
+the lower band from the south, so each buffer's write side is near its source. The
+engine's move from read buffer to write buffer stays inside the slice column. Slice 9
+carries device 9's DFI bits and no macro. Slice 8 carries device 8 and, on the north
+edge, the metadata pins.
+
+The control column sits under the clock pin and holds the order point, tracker, engine,
+registers, the mode table (north half) and the failure history (south half). Slices 8 and
+9, which carry the check devices, sit beside it, so the encoder's and decoder's
+reduction trees reach at most half the die. Ring, reset and scan pins are on the west
+edge. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 20 22 44
+
+   * - Clock
+     - Port
+     - Period
+     - Reaches
+   * - ``clk``
+     - ``clk``, mid north edge
+     - 0.888 ns
+     - All core flops and all 38 macro clock pins
+   * - ``ring_clk``
+     - ``ring_clk``, west
+     - 5 ns, asynchronous
+     - The ring node
+   * - shift
+     - both pins
+     - 10 ns in mode ``shift``
+     - The scan chains
+
+One tree, from the mid-north pin, reaches every flop and all twenty macros. Its trunk runs
+on M5 and above under a non-default rule, and its buffers and gates are LVT (SLVT only
+where insertion needs it). Clock gating has three levels:
+
+* one gate per unit in a cluster beside the root, enabled a cycle ahead by the unit's
+  pending work (or by its synchronized reset);
+* gates inferred on register enables;
+* the read and write gates inside each macro wrapper.
+
+With no traffic and the ring running, only the root, the unit gates, the valid and enable
+flops and the registers toggle. That is what keeps idle power within 15% of full load.
+
+The SRAM clock pins hang on the register tree and are balanced with their wrapper
+registers, not placed on a separate macro tree. A macro clocked early against its
+registers would need its hold margin covered by data delay that grows about 2.1 times at
+SS, which breaks the skew limit on its own.
+
+Derived sizes and margins
+=========================
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Unit
+     - Cells
+     - Main contents
+   * - Decoder
+     - 11,000
+     - Syndrome trees, ten constant multipliers and compares per codeword, 512-bit
+       correction, three 640-bit stages
+   * - Encoder
+     - 8,000
+     - Check-symbol trees for both modes, two stages
+   * - Order point and control queue
+     - 7,000
+     - 64-entry queue, free list, format logic
+   * - Read buffer and slot table
+     - 5,500
+     - Wrappers, slot table, return queue
+   * - Write buffer
+     - 3,500
+     - Wrappers, parity
+   * - Engine and tracker
+     - 4,500
+     - 32 tracker entries at about 110 cells (3,500), engine 1,000
+   * - Host side
+     - 3,500
+     - Ingress and egress registers and skids
+   * - DFI side
+     - 3,000
+     - Egress and ingress registers and skid
+   * - Mode table and history
+     - 2,000
+     - Wrappers, sequencers, coalescing entries
+   * - Ring and registers
+     - 1,500
+     - Node, handshake, counters
+   * - Total
+     - 49,500
+     -
+
+TRACKER_DEPTH (16 to 48, about 110 cells an entry) is set at the first synthesis to come
+nearest 50,000. The first synthesis' count per unit is recorded with the runs. Hold
+buffers and the clock tree come on top of these figures.
+
+Outline
+-------
+
+The estimate is 8,500 um\ :sup:`2` of standard cells and 4,916 um\ :sup:`2` of macros
+(eighteen ``fakeregfile_64x64`` at 8.36 x 28.0 um and two ``fakeram7_256x32`` at
+8.36 x 42.0 um). At 52% utilization that needs 25,800 um\ :sup:`2` of core, and a 2:1
+rectangle of that area is 227 by 114 um. On the row and site grid the core is
+228.96 by 113.40 um (51.7%), inside a die of 231.12 by 115.56 um with 1.08 um on each
+side. The outline is fixed at RTL freeze from the first synthesis' area.
+
+The nine macro columns take 75 um of macro width. With a control column of 28.96 um each
+of the ten slices is 20.0 um wide, which leaves about 10.6 um of logic west of each
+macro. The macro bands start 10.8 um in from the north and south core edges, leaving rows
+for the port registers outside them.
+
+Pins. Each slice carries 128 data pins on the north edge and 128 on the south, which on
+20 um of M5 tracks at 0.048 um is one pin in 3.25 tracks. Slice 8 carries the 96 metadata
+pins on the north. The control column carries the clock, the other 61 host pins and the
+48 DFI control pins. The west edge carries 166 ring, reset and scan pins on M4.
+
+Power grid and IR drop
+----------------------
+
+The IR limit is 3% of the typical supply, 21 mV at 0.7 V, for each rail. The block is flat,
+so the whole budget is its own. The load is about 90 mW at TT, 0.7 V (40 mW in the
+macros at 2 mW each, 50 mW in the cells), so each rail carries 129 mA. Over the
+25,964 um\ :sup:`2` core that is 3.5 W/mm\ :sup:`2`. The cells alone average
+2.4 W/mm\ :sup:`2` (3.4 uA/um\ :sup:`2`), and a macro draws 8.5 W/mm\ :sup:`2`
+(12.2 uA/um\ :sup:`2`) over its own area.
+
+The block is fed from bumps 16 um wide at a 50 um pitch for each rail, VDD and VSS
+interleaved 25 um apart, in one row over each macro band (y = 89.6 and 27.0 um). Each
+bump is modelled by feed points across its footprint on the M9 straps. Along 231 um a
+rail gets four or five bumps a row, 13 to 16 mA each.
+
+.. list-table:: Resistances from the platform's RC data
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Layer
+     - Minimum width
+     - Per um at minimum width
+     - Sheet resistance used
+   * - M1
+     - 0.018 um
+     - 70.4 ohm (31.3 in the extraction rules)
+     - 1.27 ohm/sq
+   * - M2
+     - 0.018 um
+     - 46.2 ohm (29.7)
+     - 0.83 ohm/sq
+   * - M5
+     - 0.024 um
+     - 19.3 ohm
+     - 0.46 ohm/sq
+   * - M6
+     - 0.032 um
+     - 11.9 ohm
+     - 0.38 ohm/sq
+   * - M8
+     - 0.040 um
+     - 8.4 ohm (extraction rules only)
+     - 0.40 ohm/sq
+   * - M9
+     - 0.040 um
+     - 8.9 ohm (extraction rules only)
+     - 0.40 ohm/sq
+
+The technology LEF carries no resistance, so these come from the platform's layer RC
+settings and its extraction rules, and we use the larger where they differ. The sign-off
+IR check takes 0.40 ohm/sq for M8 and M9. Vias are 17.2 ohm a cut on V1 to V3, 11.8 on
+V4 and V5, 8.2 on V6 and V7, and 6.3 on V8.
+
+.. list-table:: Grid
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - Layer
+     - Width
+     - Pitch for each net
+     - Role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um (rows)
+     - Cell rails
+   * - M5
+     - 0.12 um
+     - 5.4 um (1.08 over macros)
+     - Vertical straps, and the macros' M4 supply pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - Horizontal straps, under the M8 straps of the same net
+   * - M8
+     - 1.6 um
+     - 5.4 um
+     - Horizontal mesh
+   * - M9
+     - 1.6 um
+     - 5.4 um
+     - Vertical mesh, bump feed
+
+The top mesh sets the drop, so we sized it first. Its strap width is 1.6 um, below the
+1.805 um at which a via needs two cuts and within the 2.0 um maximum. A strap that wide
+needs 1.0 um of spacing, so the two nets' straps cannot come closer than 5.2 um for each
+net. A bump footprint is 16 um wide, and with a pitch above 8 um an unlucky bump covers a
+single strap of its net in each direction, which concentrates all its current in a few
+um of metal. We take 5.4 um, the same as the M5 and M6 straps, which puts two or three
+straps of each net under every bump and gives the mesh an effective sheet resistance of
+0.40 x 5.4 / 1.6 = 1.35 ohm/sq.
+
+Top mesh, hand calculation. An interior bump feeds a 50 by 57 um area, whose
+equivalent circle has b = 30 um, from a footprint of radius a = 8 um. With a uniform load
+the drop from the footprint's edge to the edge of its area is
+I R (b\ :sup:`2` ln(b/a) - (b\ :sup:`2` - a\ :sup:`2`) / 2) / (2 pi (b\ :sup:`2` -
+a\ :sup:`2`)) = 14.0 mA x 1.35 ohm x 0.147 = 2.8 mV. The worst bump is the last one of a
+row that has only four. Its footprint edge can be 40.6 um from the die edge, and that
+strip, fed from one side, drops J R L\ :sup:`2` / 2 = 5.0 uA/um\ :sup:`2` x 1.35 x
+40.6\ :sup:`2` / 2 = 5.5 mV on top of the bump's own 2.8 mV, 8.3 mV in all.
+
+Top mesh, lattice check. We also solved the mesh as a resistor lattice at the strap
+crossings, with the load map of the floorplan above and every bump footprint held at the
+rail voltage, for every bump offset in 2.5 um steps. A rail with five bumps a row drops
+3.5 to 4.3 mV. A rail with four drops 6.9 to 10.4 mV, the worst being the offset that
+leaves 48.6 um from the last bump to the die edge. At a 10.8 um pitch the same solve gave
+up to 31 mV, 4.4%, which is why the pitch is 5.4.
+
+The lower levels add, at the worst point of each:
+
+.. list-table:: IR budget for one rail
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Part
+     - Calculation
+     - Drop
+   * - M8/M9 mesh
+     - Lattice, worst bump offset
+     - 10.4 mV
+   * - Stack M9 to M6
+     - 0.36 mA under a macro through eight cuts on each of V6 and V7
+     - 0.75 mV
+   * - M5 and M6 straps
+     - 5.1 uA/um\ :sup:`2` (cells at 1.5 times the average) over 5.4 um spans
+     - 0.52 mV
+   * - Vias M2 to M5
+     - 14.8 uA through single cuts on V2, V3 and V4 (46.2 ohm)
+     - 0.69 mV
+   * - M1 and M2 rails
+     - 2.75 uA/um over 5.4 um between straps, 27.9 ohm/um
+     - 0.28 mV
+   * - Total
+     -
+     - 12.6 mV (1.8%)
+
+That leaves 8.4 mV of the 21 mV for hot spots that a uniform map does not show and for an
+error in the 90 mW estimate. With the bump columns placed as we assume for sign-off, VDD at
+x = 15 + 50k um and VSS at x = 40 + 50k um, the mesh drops 3.9 mV on VDD and 6.9 mV on VSS,
+and the total is 9.1 mV (1.3%). The sign-off IR check runs on the first full pass and is
+compared with these figures in the run record.
+
+Hold
+----
+
+Hold is checked with 8 ps of uncertainty at every corner. The macros need 50 ps of hold
+on every input at every corner, while a wrapper register's clock-to-output at FF is about
+39 ps. With the macro clock balanced to its registers, each used input needs
+50 + 8 - 39 = 19 ps of added delay at FF, two to three hold buffers.
+
+The used macro inputs number 1,488: each two-port macro has 78 (64 data, 6 + 6 address,
+2 enables) and each single-port macro 42 (32 data, 8 address, 2 enables), and the write
+masks are tied. Two to three buffers on each take 220 to 330 um\ :sup:`2`. The limit for
+hold buffers is 10% of the standard-cell area, about 850 um\ :sup:`2` at 8,500, so about
+520 um\ :sup:`2` remain for the scan shift paths, the other main user, and the rest.
+
+Skew and insertion
+------------------
+
+The limits are 80 ps of skew over all flops and SRAM clock pins together and 350 ps of
+insertion, both measured at SS with extracted parasitics and reported at every corner.
+The farthest sinks, in the south corners, are about 230 um of wire from the mid-north pin.
+An ideal RVT chain over that distance is about 380 ps at SS, so the clock cells are LVT
+and the trunk runs on M5 and above, where the wire has 19 ohm/um against the platform's
+51 ohm/um estimate for clock nets.
+
+Sign-off derates every cell and net by 5% early and late. Two sinks whose paths part at
+the root differ by up to 10% of the insertion, about 30 ps at 300 ps, before any
+imbalance. We therefore give the tree builder 50 ps of skew, which keeps the 80 ps limit
+with that derate. Registers on port paths are kept within 30 ps of the mean arrival at
+every corner, because the port budgets count from that mean.
+
+Port budgets and the clock reference
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Budget
+     - Consequence inside the block
+   * - ``host_*``
+     - 355 ps in and out
+     - At most a buffer between pin and register, registers at the north edge
+   * - ``dfi_*``
+     - 440 ps in and out
+     - Registers at the south edge
+   * - ``ring_*``
+     - 2.25 ns on 5 ns
+     - Registers near the west edge
+
+Port delays count from the mean clock arrival at the block's registers (sign-off's
+``at_mean_arrival``). The neighbours therefore launch and capture at that latency: the
+transaction queue and the adapter must clock their registers on these paths at the
+block's mean register arrival, and the 355 ps and 440 ps are theirs beyond it. The figure
+comes from the routed database at each corner.
+
+.. list-table:: Mean ``clk`` arrival at the registers
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner
+     - Mean arrival
+     - Source
+   * - SS, 0.63 V, 100 C
+     - to be measured
+     - no routed run yet
+   * - TT, 0.7 V, 25 C
+     - to be measured
+     - no routed run yet
+   * - FF, 0.77 V, 0 C
+     - to be measured
+     - no routed run yet
+
+Second review
+=============
+
+The second review left six cases open. They are settled as follows:
+
+#. The host port waits for firmware's CONTROL.host_enable as well as for the sweeps and
+   the quiet time, because only firmware knows whether the region modes have been given
+   back.
+#. The quiet count restarts at every ``dfi_rd_valid``, and the adapter's promise to never
+   leave 1,024 cycles without a return while reads are outstanding is an interface
+   requirement.
+#. A REGION_MODE write sets one region, merged into its table word in hardware and
+   serialized with the engine's table writes. It is refused for the converting region,
+   and for reduced in a forced rank.
+#. Port budgets count from the mean clock arrival at the block's registers.
+#. The failure history has 16 coalescing entries, one per subchannel and rank.
+#. The ring master keeps one request outstanding on the whole ring.
