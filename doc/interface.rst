@@ -794,8 +794,9 @@ Conversion
 
 A write of CONVERT with [31] set starts converting the region in [11:0] to the mode in
 [12]. The start is refused, with STATUS[6] and CONVERT[30] set, when a conversion is
-already running (including one that the engine started for a forced rank), or when the
-target is reduced and the region's rank is forced in either subchannel. A start for a
+already running (including one that the engine started for a forced rank), when the
+target is reduced and the region's rank is forced in either subchannel, or while the host
+port is still closed after a core reset (STATUS[3] = 0). A start for a
 region that is already in the target mode is taken and rewrites the region in that mode.
 
 The engine reads the region's lines from index 0 to 2\ :sup:`s` - 1, decodes each in the

@@ -156,7 +156,10 @@ module csr_block
           end
         end
         EXECUTE: begin
-          if (start_needed || mode_write_needed || select_needed || clear_needed) begin
+          if (start_needed && !host_open) begin
+            state <= ACKNOWLEDGE;
+            csr_ack <= 1'b1;
+          end else if (start_needed || mode_write_needed || select_needed || clear_needed) begin
             state <= WAIT_UNIT;
           end else begin
             state <= ACKNOWLEDGE;
@@ -264,13 +267,17 @@ module csr_block
   end
 
   // conversion start
-  assign convert_start = (state == EXECUTE) && start_needed;
+  // A start is refused until the port opens, so that no engine read leaves during the
+  // read-quiet time and meets stale data from before a core reset.
+  assign convert_start = (state == EXECUTE) && start_needed && host_open;
   assign convert_start_region = request_data[REGION_BITS-1:0];
   assign convert_start_target = request_data[12];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       start_refused <= 1'b0;
+    end else if (state == EXECUTE && start_needed && !host_open) begin
+      start_refused <= 1'b1;
     end else if (state == WAIT_UNIT && start_needed && convert_start_done) begin
       start_refused <= convert_start_refused;
     end
