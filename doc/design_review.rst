@@ -149,18 +149,20 @@ into the run records.
      - ``test=core_reset``: the port stays closed until host_enable, then an access in
        its first open cycle
    * - S2
-     - A quiet time counted once from the end of the reset misses a read that returns
-       later, and even a count that restarts at each return misses one that comes after
-       a gap longer than the count.
+     - Forty reads to different rows of one bank are outstanding when the core is
+       reset. At a row cycle of about 48 ns they take 1.9 us, but a quiet time counted
+       once from the reset ends after 0.9 us, a new read takes slot 5, and the old
+       read with tag 5 lands in it with clean status.
      - high
      - The count restarts at every ``dfi_rd_valid``, and the adapter must never leave
        1,024 cycles without a return while reads are outstanding.
      - ``test=core_reset`` with the adapter model spacing late pre-reset returns just
        under 1,024 cycles apart
    * - S3
-     - A ring write of a whole table word races the engine's end-of-region write to the
-       same word, so one loses the other's region. A write to the converting region is
-       overwritten by the engine or sets a mode that no line matches.
+     - Firmware reads a table word to change region 5 and sees region 4 reduced. A
+       device of that rank is then marked and the engine converts region 4 to strong.
+       Firmware writes its whole word back and region 4 reads as reduced again, so its
+       strong lines return check symbols as metadata with good status.
      - high
      - A ring write sets one region, merged into its word in hardware and serialized with
        the engine. It is refused for the converting region and for reduced in a forced
@@ -168,25 +170,28 @@ into the run records.
      - ``test=ring`` for merging and refusal, and ``test=convert`` with ring writes to the
        converting region's word as the region ends
    * - S4
-     - With about 300 ps of insertion, a budget counted from the clock pin gives the
-       neighbour and the block a different share of the cycle at each corner, and the
-       neighbour cannot know where to clock its registers.
+     - Counted from the ``clk`` pin, a DFI output has 421 ps after uncertainty, and
+       the far south registers need up to 350 ps of insertion plus about 82 ps of
+       clock-to-output. The 1,251 host and DFI inputs would also need hold delay equal
+       to the insertion, about ten buffers each.
      - medium
      - Port budgets count from the mean clock arrival at the block's registers, and the
        neighbours clock at that latency.
      - Sign-off timing of the port budgets on the routed run, and the measured arrival
        per corner in the specification
    * - S5
-     - With one coalescing register, two failing devices in different ranks evict each
-       other at every event, so each event costs a read-modify-write and the history
-       falls behind at 0.71 events a cycle.
+     - Devices A and B in different ranks have failed and reads alternate between
+       them every cycle. One coalescing register with a four-cycle update is free
+       again whenever an A arrives, so B is never counted, never marked, and its rank
+       stays reduced.
      - medium
      - Sixteen coalescing entries, one per subchannel and rank, with a pending count for
        each device.
      - ``test=errors`` with failing devices in two ranks at full read rate, counts checked
    * - S6
-     - With two requests on the ring, a node's response can meet a packet passing through
-       the node in the same ``ring_clk`` cycle, and one of them is lost.
+     - A pipelining ring master sends a second request to the node while its four-phase
+       handshake is still running, or the node's response meets another node's response
+       passing through, and one packet is lost with no flow control to stop it.
      - medium
      - The ring master keeps at most one request outstanding, stated as an interface
        rule. A request to a busy node under that rule gets an error response.
