@@ -402,13 +402,13 @@ module convert_engine
       || writeback_valid;
 
   // invariants
-  landed_overflow: assert property (@(posedge clk) disable iff (rst)
+  landed_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(landed_valid && landed_count == FIFO_COUNT_BITS'(TRACKER_DEPTH) && !landed_pop));
-  writeback_overflow: assert property (@(posedge clk) disable iff (rst)
+  writeback_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(engine_data_valid && writeback_count == FIFO_COUNT_BITS'(TRACKER_DEPTH) && !writeback_pop));
-  offer_taken_without_offer: assert property (@(posedge clk) disable iff (rst)
+  offer_taken_without_offer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(offer_taken && !offer_valid));
-  pointer_past_region: assert property (@(posedge clk) disable iff (rst)
+  pointer_past_region: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       pointer <= region_size);
 
 endmodule

@@ -260,9 +260,9 @@ module host_ingress
       || (ready_q != (host_open && !skid_valid_next));
 
   // invariants
-  credit_overflow: assert property (@(posedge clk) disable iff (rst)
+  credit_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(item_taken && !advance && credits == CREDIT_BITS'(CREDITS)));
-  accept_into_full_skid: assert property (@(posedge clk) disable iff (rst)
+  accept_into_full_skid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(accept && skid_valid));
 
 endmodule

@@ -151,15 +151,15 @@ module inflight_tracker
   assign pending = allocate || release_valid || move_valid || match_load || supersede;
 
   // invariants
-  allocate_when_full: assert property (@(posedge clk) disable iff (rst)
+  allocate_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(allocate && !available));
-  release_of_free_entry: assert property (@(posedge clk) disable iff (rst)
+  release_of_free_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(release_valid && !valid[release_index]));
-  one_line_one_entry: assert property (@(posedge clk) disable iff (rst)
+  one_line_one_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (match_vector & (match_vector - 1'b1)) == '0);
-  one_slot_one_entry: assert property (@(posedge clk) disable iff (rst)
+  one_slot_one_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       (slot_vector & (slot_vector - 1'b1)) == '0);
-  move_of_unknown_slot: assert property (@(posedge clk) disable iff (rst)
+  move_of_unknown_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(move_valid && slot_vector == '0));
 
 endmodule

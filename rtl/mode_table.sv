@@ -312,7 +312,7 @@ module mode_table
       || engine_write_issued;
 
   // lookups only on free cycles
-  lookup_on_owned_port: assert property (@(posedge clk) disable iff (rst)
+  lookup_on_owned_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(lookup_valid && port_owned));
 
 endmodule

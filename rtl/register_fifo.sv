@@ -61,7 +61,7 @@ module register_fifo #(
   assign count = count_q;
 
   // usage rules
-  push_into_full: assert property (@(posedge clk) disable iff (rst) !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
-  pop_from_empty: assert property (@(posedge clk) disable iff (rst) !(pop && !head_valid));
+  push_into_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
+  pop_from_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !head_valid));
 
 endmodule

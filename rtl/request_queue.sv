@@ -533,13 +533,13 @@ module request_queue
       || (engine_gap != 8'hFF);
 
   // invariants
-  take_without_free_entry: assert property (@(posedge clk) disable iff (rst)
+  take_without_free_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(entry_take && !entry_free[entry_head]));
-  entry_returned_twice: assert property (@(posedge clk) disable iff (rst)
+  entry_returned_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(entry_return_issue && entry_free[entry_return_issue_entry]));
-  free_count_consistent: assert property (@(posedge clk) disable iff (rst)
+  free_count_consistent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       entry_count >= entry_reserved);
-  places_overflow: assert property (@(posedge clk) disable iff (rst)
+  places_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(waiting_push && !waiting_pop && waiting_valid
         && places_count == PLACE_BITS'(ORDER_PLACES - 1)));
 

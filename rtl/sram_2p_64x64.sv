@@ -1,0 +1,123 @@
+// Wrapper of the 64x64 two-port register file
+//
+// Address, data and enables are registered beside the array, and read data is
+// registered again on its way out, so a read asked in cycle n is at read_data in
+// cycle n+3 and a write asked in cycle n lands at the edge that ends cycle n+1, or
+// cycle n when REGISTER_WRITE is off. The read side stands still while read_advance is
+// low, which lets a stalled pipeline run through the array. Each port has its own gated
+// clock, and writes are held off in scan.
+module sram_2p_64x64 #(
+  parameter bit REGISTER_WRITE = 1'b1
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  logic write_enable,
+  input  logic [5:0] write_address,
+  input  logic [63:0] write_data,
+
+  input  logic read_enable,
+  input  logic [5:0] read_address,
+  input  logic read_advance,
+  output logic [63:0] read_data,
+
+  output logic busy
+);
+
+  logic write_enable_q;
+  logic [5:0] write_address_q;
+  logic [63:0] write_data_q;
+  logic read_enable_q;
+  logic [5:0] read_address_q;
+  logic read_pending;
+  logic [63:0] array_data;
+  logic write_clock;
+  logic read_clock;
+  logic array_write;
+  logic array_read;
+
+  // write registers
+  // The read buffer drives the write side straight from the decoder's output registers,
+  // which are placed beside the array. The write then lands one edge earlier, which the
+  // read return needs to reach the host port in cycle 8.
+  if (REGISTER_WRITE) begin : g_write_registers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_enable_q <= 1'b0;
+      end else begin
+        write_enable_q <= write_enable;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_enable) begin
+        write_address_q <= write_address;
+        write_data_q <= write_data;
+      end
+    end
+  end else begin : g_write_direct
+    assign write_enable_q = write_enable;
+    assign write_address_q = write_address;
+    assign write_data_q = write_data;
+  end
+
+  // read registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_enable_q <= 1'b0;
+      read_pending <= 1'b0;
+    end else if (read_advance) begin
+      read_enable_q <= read_enable;
+      read_pending <= read_enable_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_advance && read_enable) begin
+      read_address_q <= read_address;
+    end
+  end
+
+  // port clocks
+  assign array_write = write_enable_q && !scan_en;
+  assign array_read = read_enable_q && read_advance;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(write_enable_q),
+    .test_enable(scan_en),
+    .gated_clock(write_clock)
+  );
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(array_read),
+    .test_enable(scan_en),
+    .gated_clock(read_clock)
+  );
+
+  // array
+  fakeregfile_64x64 u_array (
+    .rclk(read_clock),
+    .wclk(write_clock),
+    .raddr_in(read_address_q),
+    .ren_in(read_enable_q),
+    .rdata_out(array_data),
+    .waddr_in(write_address_q),
+    .wen_in(array_write),
+    .wdata_in(write_data_q),
+    .wmask_in({64{1'b1}})
+  );
+
+  // read data register
+  always_ff @(posedge clk) begin
+    if (read_advance && read_pending) begin
+      read_data <= array_data;
+    end
+  end
+
+  // The unit clock must keep running until the array has been clocked.
+  assign busy = write_enable_q || read_enable_q || read_pending;
+
+endmodule
