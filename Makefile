@@ -9,5 +9,5 @@ all: handoff
 help:
 	@echo "make lint | bench | model | vectors | synth | place | route | handoff | signoff | ci"
 
-include $(wildcard tools/tools.mk)
+include $(sort $(wildcard tools/*.mk))
 include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,51 @@
+# Testbench runs: every run of design.json in Verilator, and the four-state check
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := gostyn_ecc_tb
+BENCH_PERIOD_NS := 0.888
+BENCH_THREADS ?= 2
+
+design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_RTL := $(call design_list,d["files"])
+BENCH_FILES := $(call design_list,d["bench"]["files"])
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+# Simulation models of the kit macros and the clock-gate cell, bench only
+BENCH_MODELS := $(wildcard macros/*.v) $(wildcard tests/models/*.sv)
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+
+BENCH_BINARY := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+.PHONY: bench bench-build fourstate
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_SOURCES) design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(BENCH_TOP) \
+	  $(BENCH_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# Runs from the project root, as sign-off does; each run is judged by its last line
+bench: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BINARY) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-28s %-5s %7d ms  %s\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Four-state run of the top after reset; the simulator command comes from the tools fragment
+FOURSTATE_RESET_NS ?= 40
+
+fourstate:
+	$(PYTHON) scripts/fourstate.py --build $(BENCH_DIR)/fourstate --sim '$(FOURSTATE_SIM)' \
+	  --reset-ns $(FOURSTATE_RESET_NS) --files $(BENCH_RTL) $(BENCH_MODELS) tb/fourstate_tb.sv
+

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Four-state run of gostyn_ecc after reset: no control output may be unknown once reset has acted.
+
+The simulator command comes from the make fragment, with {files} and {top} in it. The bench
+(tb/fourstate_tb.sv) prints FOURSTATE PASS or FOURSTATE FAIL as its verdict.
+"""
+import argparse
+import pathlib
+import shlex
+import subprocess
+import sys
+
+TOP = "fourstate_tb"
+TIME_LIMIT_S = 900
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--sim", required=True, help="simulator command with {files} and {top}")
+    parser.add_argument("--build", default="build/bench/fourstate", help="scratch folder")
+    parser.add_argument("--reset-ns", type=float, default=40.0, help="length of the reset pulse (0: none)")
+    parser.add_argument("--files", nargs="+", required=True, help="sources in compile order")
+    args = parser.parse_args()
+
+    build = pathlib.Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    missing = [name for name in args.files if not pathlib.Path(name).is_file()]
+    if missing:
+        print(f"fourstate: FAIL, missing sources: {' '.join(missing)}")
+        return 1
+    file_list = build / "files.f"
+    file_list.write_text("\n".join(args.files) + "\n")
+
+    command = shlex.split(args.sim.format(files=file_list, top=TOP)) + [f"+reset_ns={args.reset_ns}"]
+    log = build / f"reset_{args.reset_ns:g}ns.log"
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=TIME_LIMIT_S)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        print(f"fourstate: FAIL, the simulator did not finish: {error}")
+        return 1
+    log.write_text(result.stdout)
+
+    verdicts = [line.strip() for line in result.stdout.splitlines() if line.startswith("FOURSTATE")]
+    if result.returncode == 0 and verdicts and verdicts[-1] == "FOURSTATE PASS":
+        print(f"fourstate: PASS (reset {args.reset_ns:g} ns, log {log})")
+        return 0
+    reason = "; ".join(verdicts[-4:]) if verdicts else "no verdict printed"
+    print(f"fourstate: FAIL (reset {args.reset_ns:g} ns, exit {result.returncode}): {reason}; log {log}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1734 @@
+// Gostyn-ECC self-checking testbench
+module gostyn_ecc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import bench_code_pkg::*;
+  import bench_types_pkg::*;
+
+  // registers
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_CONVERT = 8'h04;
+  localparam logic [7:0] REG_CONVERT_POINTER = 8'h05;
+  localparam logic [7:0] REG_ENGINE_SHARE = 8'h06;
+  localparam logic [7:0] REG_REGION_SELECT = 8'h08;
+  localparam logic [7:0] REG_REGION_MODE = 8'h09;
+  localparam logic [7:0] REG_HISTORY_SELECT = 8'h0a;
+  localparam logic [7:0] REG_HISTORY_COUNT = 8'h0b;
+  localparam logic [7:0] REG_MARK_THRESHOLD = 8'h0c;
+  localparam logic [7:0] REG_FORCED_RANKS = 8'h0d;
+  localparam logic [7:0] REG_COUNT_CORRECTED = 8'h10;
+  localparam logic [7:0] REG_COUNT_UNCORRECTABLE = 8'h11;
+  localparam logic [7:0] REG_COUNT_DROPPED_WRITES = 8'h12;
+  localparam logic [7:0] REG_COUNT_DROPPED_READ_DATA = 8'h13;
+  localparam logic [7:0] REG_COUNT_PARITY_ERRORS = 8'h14;
+  localparam logic [7:0] REG_COUNT_ADDRESS_ERRORS = 8'h15;
+
+  localparam logic [31:0] ID_VALUE = 32'h4745_4343;
+  localparam int QUIET_CYCLES = 1024;
+  localparam real RING_PERIOD_NS = 5.0;
+
+  // clocks and resets
+  real period_ns = 0.888;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [31:0] scan_in = '0;
+  wire [31:0] scan_out;
+
+  // host side
+  wire host_req_valid;
+  wire host_req_ready;
+  wire host_req_write;
+  wire [31:0] host_req_addr;
+  wire [7:0] host_req_tag;
+  wire [511:0] host_req_wdata;
+  wire [47:0] host_req_wmeta;
+  wire host_rsp_valid;
+  wire host_rsp_ready;
+  wire [7:0] host_rsp_tag;
+  wire [511:0] host_rsp_rdata;
+  wire [47:0] host_rsp_rmeta;
+  wire [7:0] host_rsp_status;
+
+  // DFI side
+  wire dfi_req_valid;
+  wire dfi_req_ready;
+  wire dfi_req_write;
+  wire [31:0] dfi_req_addr;
+  wire [5:0] dfi_req_tag;
+  wire [639:0] dfi_req_wdata;
+  wire dfi_rd_valid;
+  wire [5:0] dfi_rd_tag;
+  wire [639:0] dfi_rd_data;
+
+  // ring
+  wire ring_in_valid;
+  wire [47:0] ring_in_data;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+
+  fault_set_t faults = '0;
+  string test_name = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  int errors = 0;
+  logic [63:0] random_state = 64'h3c6e_f372_fe94_f82b;
+
+  gostyn_ecc dut (
+    .clk(clk),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_write(host_req_write),
+    .host_req_addr(host_req_addr),
+    .host_req_tag(host_req_tag),
+    .host_req_wdata(host_req_wdata),
+    .host_req_wmeta(host_req_wmeta),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_ready(host_rsp_ready),
+    .host_rsp_tag(host_rsp_tag),
+    .host_rsp_rdata(host_rsp_rdata),
+    .host_rsp_rmeta(host_rsp_rmeta),
+    .host_rsp_status(host_rsp_status),
+    .dfi_req_valid(dfi_req_valid),
+    .dfi_req_ready(dfi_req_ready),
+    .dfi_req_write(dfi_req_write),
+    .dfi_req_addr(dfi_req_addr),
+    .dfi_req_tag(dfi_req_tag),
+    .dfi_req_wdata(dfi_req_wdata),
+    .dfi_rd_valid(dfi_rd_valid),
+    .dfi_rd_tag(dfi_rd_tag),
+    .dfi_rd_data(dfi_rd_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  host_agent u_host (
+    .clk(clk),
+    .faults(faults),
+    .host_req_valid(host_req_valid),
+    .host_req_ready(host_req_ready),
+    .host_req_write(host_req_write),
+    .host_req_addr(host_req_addr),
+    .host_req_tag(host_req_tag),
+    .host_req_wdata(host_req_wdata),
+    .host_req_wmeta(host_req_wmeta),
+    .host_rsp_valid(host_rsp_valid),
+    .host_rsp_ready(host_rsp_ready),
+    .host_rsp_tag(host_rsp_tag),
+    .host_rsp_rdata(host_rsp_rdata),
+    .host_rsp_rmeta(host_rsp_rmeta),
+    .host_rsp_status(host_rsp_status),
+    .dfi_req_valid(dfi_req_valid),
+    .dfi_req_ready(dfi_req_ready),
+    .dfi_req_write(dfi_req_write),
+    .dfi_req_addr(dfi_req_addr),
+    .dfi_req_tag(dfi_req_tag),
+    .dfi_req_wdata(dfi_req_wdata)
+  );
+
+  dfi_adapter_model u_dfi (
+    .clk(clk),
+    .faults(faults),
+    .dfi_req_valid(dfi_req_valid),
+    .dfi_req_ready(dfi_req_ready),
+    .dfi_req_write(dfi_req_write),
+    .dfi_req_addr(dfi_req_addr),
+    .dfi_req_tag(dfi_req_tag),
+    .dfi_req_wdata(dfi_req_wdata),
+    .dfi_rd_valid(dfi_rd_valid),
+    .dfi_rd_tag(dfi_rd_tag),
+    .dfi_rd_data(dfi_rd_data)
+  );
+
+  ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // reporting
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_host.errors + u_ring.errors + u_dfi.errors;
+  endfunction
+
+  task automatic finish_run();
+    repeat (20) @(posedge clk);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+    end
+    $finish;
+  endtask
+
+  // stop early once a run has clearly failed
+  always @(posedge clk) begin
+    if (total_errors() > 40) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, total_errors());
+      $finish;
+    end
+  end
+
+  function automatic logic [31:0] next_random();
+    random_state = xorshift(random_state);
+    return random_state[31:0];
+  endfunction
+
+  function automatic host_line_t random_line();
+    host_line_t line;
+    for (int k = 0; k < 16; k++) line[32 * k +: 32] = next_random();
+    return line;
+  endfunction
+
+  function automatic meta_t random_meta();
+    return {next_random(), next_random()};
+  endfunction
+
+  function automatic logic [31:0] line_address(int rank, int region_index, int line, int shift);
+    logic [28:0] offset;
+    offset = (29'(region_index) << shift) | 29'(line);
+    return {3'(rank), offset};
+  endfunction
+
+  function automatic logic [11:0] region_number(int rank, int region_index);
+    return {3'(rank), 9'(region_index)};
+  endfunction
+
+  function automatic real gbps(real lines_per_cycle);
+    return lines_per_cycle * 64.0 / period_ns;
+  endfunction
+
+  // interface rules checked in every run
+  logic host_rsp_held = 1'b0;
+  logic dfi_req_held = 1'b0;
+  logic [575:0] host_rsp_last = '0;
+  logic [678:0] dfi_req_last = '0;
+  int core_reset_length = 0;
+  int ring_reset_length = 0;
+  logic core_reset_seen = 1'b0;
+  logic ring_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (host_rsp_held && rst_n && !(host_rsp_valid && {host_rsp_tag, host_rsp_status, host_rsp_rmeta, host_rsp_rdata} == host_rsp_last))
+      fail("host response changed or dropped while host_rsp_ready was low");
+    if (dfi_req_held && rst_n && !(dfi_req_valid && {dfi_req_write, dfi_req_addr, dfi_req_tag, dfi_req_wdata} == dfi_req_last))
+      fail("DFI request changed or dropped while dfi_req_ready was low");
+    host_rsp_held <= rst_n && host_rsp_valid === 1'b1 && !host_rsp_ready;
+    dfi_req_held <= rst_n && dfi_req_valid === 1'b1 && !dfi_req_ready;
+    host_rsp_last <= {host_rsp_tag, host_rsp_status, host_rsp_rmeta, host_rsp_rdata};
+    dfi_req_last <= {dfi_req_write, dfi_req_addr, dfi_req_tag, dfi_req_wdata};
+
+    // the reset synchronizer takes two cycles, then every port is closed
+    core_reset_length <= rst_n ? 0 : core_reset_length + 1;
+    if (core_reset_length >= 3) begin
+      core_reset_seen <= 1'b1;
+      if (host_req_ready !== 1'b0) fail($sformatf("host_req_ready %b during core reset", host_req_ready));
+      if (dfi_req_valid !== 1'b0) fail($sformatf("dfi_req_valid %b during core reset", dfi_req_valid));
+      if (host_rsp_valid !== 1'b0) fail($sformatf("host_rsp_valid %b during core reset", host_rsp_valid));
+    end
+
+    if (core_reset_seen && $isunknown({host_req_ready, host_rsp_valid, dfi_req_valid}))
+      fail($sformatf("control output unknown: host_req_ready %b host_rsp_valid %b dfi_req_valid %b",
+                     host_req_ready, host_rsp_valid, dfi_req_valid));
+    if (core_reset_seen && host_rsp_valid === 1'b1 && $isunknown({host_rsp_tag, host_rsp_status}))
+      fail("host response tag or status unknown");
+    if (core_reset_seen && dfi_req_valid === 1'b1 && $isunknown({dfi_req_write, dfi_req_addr, dfi_req_tag}))
+      fail("DFI request command unknown");
+  end
+
+  always @(posedge ring_clk) begin
+    ring_reset_length <= ring_rst_n ? 0 : ring_reset_length + 1;
+    if (ring_reset_length >= 3) begin
+      ring_reset_seen <= 1'b1;
+      if (ring_out_valid !== 1'b0) fail($sformatf("ring_out_valid %b during ring reset", ring_out_valid));
+    end
+    if (ring_reset_seen && $isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+  end
+
+  // waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  // all host requests answered and the adapter empty
+  task automatic wait_idle(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(u_host.idle() && u_dfi.returns.size() == 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: not idle after %0d cycles (%0d queued, %0d reads outstanding, %0d DFI returns pending)",
+                     what, limit, u_host.queue.size(), u_host.reads_outstanding(), u_dfi.returns.size()));
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_host_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (host_req_ready !== 1'b1 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("%s: host_req_ready still low after %0d cycles", what, limit));
+  endtask
+
+  // register access
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    u_ring.write(address, data);
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] data);
+    u_ring.read(address, data);
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic set_control(logic host_enable, int shift);
+    reg_write(REG_CONTROL, {19'b0, 5'(shift), 7'b0, host_enable});
+    u_host.region_shift = shift;
+  endtask
+
+  task automatic clear_counters();
+    for (int k = 0; k < 6; k++) reg_write(8'(REG_COUNT_CORRECTED + k), 32'h0);
+  endtask
+
+  task automatic expect_counter(logic [7:0] address, longint value, string name);
+    expect_register(address, 32'hffff_ffff, 32'(value), name);
+  endtask
+
+  // region modes through the table's indirect registers
+  task automatic read_region_mode(logic [11:0] region, output logic [1:0] mode);
+    logic [31:0] data;
+    int tries;
+    reg_write(REG_REGION_SELECT, {20'b0, region});
+    tries = 0;
+    do begin
+      reg_read(REG_REGION_MODE, data);
+      tries++;
+    end while (!data[31] && tries < 20);
+    if (!data[31]) fail($sformatf("REGION_MODE of region %h never valid", region));
+    mode = data[1:0];
+  endtask
+
+  task automatic set_region_mode(logic [11:0] region, logic reduced, logic expect_refused);
+    logic [31:0] status;
+    logic [1:0] mode;
+    reg_write(REG_REGION_SELECT, {20'b0, region});
+    reg_write(REG_REGION_MODE, {31'b0, reduced});
+    reg_read(REG_STATUS, status);
+    if (status[5] !== expect_refused)
+      fail($sformatf("region %h mode write: STATUS[5] (refused) is %b, expected %b", region, status[5], expect_refused));
+    if (!expect_refused) u_host.set_region_mode(region, reduced);
+    read_region_mode(region, mode);
+    if (!expect_refused && mode !== {1'b0, reduced})
+      fail($sformatf("region %h reads mode %b after writing %b", region, mode, reduced));
+  endtask
+
+  // conversion
+  task automatic start_convert(logic [11:0] region, logic target);
+    logic [31:0] data;
+    u_host.convert_begin(region, target);
+    reg_write(REG_CONVERT, {1'b1, 18'b0, target, region});
+    reg_read(REG_CONVERT, data);
+    if (data[30]) fail($sformatf("conversion of region %h to %s refused", region, target ? "reduced" : "strong"));
+  endtask
+
+  task automatic wait_convert(int limit_cycles, string what);
+    logic [31:0] data;
+    longint start;
+    start = cycle;
+    do begin
+      wait_ring_cycles(8);
+      reg_read(REG_CONVERT, data);
+    end while (data[31] && cycle - start < limit_cycles);
+    if (data[31]) fail($sformatf("%s: conversion still busy after %0d cycles", what, cycle - start));
+    u_host.convert_end();
+  endtask
+
+  // errors in stored lines
+  task automatic inject(logic [31:0] addr, dram_line_t mask);
+    u_dfi.flip_bits(addr, mask);
+    u_host.note_mask(addr, mask);
+  endtask
+
+  function automatic void clear_faults();
+    faults = '0;
+  endfunction
+
+  function automatic void add_fault(int index, int rank, logic subchannel, int line_select, dram_line_t flip,
+                                    dram_line_t stuck_mask, dram_line_t stuck_value);
+    faults[index].active = 1'b1;
+    faults[index].rank = 3'(rank);
+    faults[index].subchannel = subchannel;
+    faults[index].line_select = 2'(line_select);
+    faults[index].flip = flip;
+    faults[index].stuck_mask = stuck_mask;
+    faults[index].stuck_value = stuck_value;
+  endfunction
+
+  // the core reset is synchronized on assertion too, so transfers may still happen in the first three cycles
+  task automatic core_reset_begin();
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    u_host.core_reset();
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    fork
+      core_reset_begin();
+      #(length_ns);
+    join
+    rst_n = 1'b1;
+  endtask
+
+  // the first ring access after a reset must get its normal response
+  task automatic first_write_after_reset(logic [7:0] address, logic [31:0] data, string what);
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    u_ring.transact({3'd1, 5'd0, address, data}, response, got, delay);
+    if (got && response === {3'd3, 5'd0, address, 32'h0}) return;
+    fail($sformatf("first ring access after %s answered %h (got %b), expected a write response", what, response, got));
+    reg_write(address, data);
+  endtask
+
+  // both resets, then firmware opens the host port
+  task automatic start_up(int shift);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #40;
+    @(negedge clk);
+    rst_n = 1'b1;
+    #3.1;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(4);
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after reset");
+    set_control(1'b1, shift);
+    wait_host_ready(4 * QUIET_CYCLES, "start-up");
+  endtask
+
+  // traffic generators
+  task automatic queue_writes(logic [31:0] addresses [$]);
+    foreach (addresses[k]) u_host.write(addresses[k], random_line(), random_meta());
+  endtask
+
+  task automatic queue_reads(logic [31:0] addresses [$]);
+    foreach (addresses[k]) u_host.read(addresses[k]);
+  endtask
+
+  // cycles between the first and the last of a run of acceptances or responses
+  longint write_marks [$];
+  longint response_marks [$];
+
+  always @(posedge clk) begin
+    if (host_req_valid && host_req_ready && host_req_write) begin
+      write_marks.push_back(cycle);
+    end
+    if (host_rsp_valid && host_rsp_ready) begin
+      response_marks.push_back(cycle);
+    end
+  end
+
+  // lines a cycle over the middle of a stream, skipping its ramps
+  function automatic real steady_rate(longint marks [$], int skip, int count);
+    if (marks.size() < skip + count + 1) return 0.0;
+    return real'(count) / real'(marks[skip + count] - marks[skip]);
+  endfunction
+
+  // read latency: dfi_rd_valid to host_rsp_valid with one read in flight
+  longint last_rd_valid_cycle = -1;
+  longint latency_seen = -1;
+
+  always @(posedge clk) begin
+    if (dfi_rd_valid) last_rd_valid_cycle <= cycle;
+    if (host_rsp_valid && host_rsp_ready && last_rd_valid_cycle >= 0) latency_seen <= cycle - last_rd_valid_cycle;
+  end
+
+  // workload run
+  task automatic run_workload();
+    logic [31:0] addresses [$];
+    real write_rate;
+    real read_rate;
+    real mixed_rate;
+    real far_rate;
+    longint worst_latency;
+    int lines;
+
+    start_up(20);
+    u_dfi.latency = 12;
+    lines = 6000;
+    for (int k = 0; k < lines; k++) addresses.push_back(line_address(k % 8, 0, k * 3, 20));
+
+    // write only
+    write_marks.delete();
+    queue_writes(addresses);
+    wait_idle(4 * lines, "write phase");
+    write_rate = steady_rate(write_marks, 1000, 4000);
+
+    // latency with one read in flight
+    worst_latency = 0;
+    for (int k = 0; k < 4; k++) begin
+      latency_seen = -1;
+      u_host.read(addresses[k * 7]);
+      wait_idle(200, "latency probe");
+      if (latency_seen < 0) fail("latency probe saw no response");
+      if (latency_seen > worst_latency) worst_latency = latency_seen;
+    end
+
+    // read only
+    response_marks.delete();
+    queue_reads(addresses);
+    wait_idle(4 * lines, "read phase");
+    read_rate = steady_rate(response_marks, 1000, 4000);
+
+    // mixed, one request a cycle
+    response_marks.delete();
+    write_marks.delete();
+    for (int k = 0; k < 4000; k++) begin
+      if (next_random() % 2) u_host.write(addresses[next_random() % lines], random_line(), random_meta());
+      else u_host.read(addresses[next_random() % lines]);
+    end
+    begin
+      longint start;
+      start = cycle;
+      wait_idle(16000, "mixed phase");
+      mixed_rate = 4000.0 / real'(u_host.last_accept_cycle - start);
+    end
+
+    // long adapter round trip: 64 slots must still carry one read a cycle
+    u_dfi.latency = 51;
+    response_marks.delete();
+    queue_reads(addresses[0:2999]);
+    wait_idle(12000, "51-cycle round trip");
+    far_rate = steady_rate(response_marks, 500, 2000);
+    $display("read rate at a 51-cycle adapter round trip: %0.4f lines a cycle", far_rate);
+    if (far_rate < 0.999) fail($sformatf("read rate %0.4f lines a cycle at a 51-cycle round trip, expected 1", far_rate));
+    $display("mixed rate: %0.4f requests a cycle", mixed_rate);
+    if (write_rate < 0.999) fail($sformatf("write rate %0.4f lines a cycle", write_rate));
+    if (read_rate < 0.999) fail($sformatf("read rate %0.4f lines a cycle", read_rate));
+    if (worst_latency > 10) fail($sformatf("read latency %0d cycles", worst_latency));
+
+    $display("FIGURE write_gbps %0.2f", gbps(write_rate));
+    $display("FIGURE read_gbps %0.2f", gbps(read_rate));
+    $display("FIGURE read_latency_cycles %0d", worst_latency);
+  endtask
+
+  // random run
+  function automatic logic [31:0] random_pool_address(logic [31:0] pool [$]);
+    logic [31:0] addr;
+    addr = pool[next_random() % pool.size()];
+    if (next_random() % 100 == 0) addr[15 + next_random() % 14] = 1'b1;
+    return addr;
+  endfunction
+
+  task automatic random_traffic(logic [31:0] pool [$], int count, int write_percent);
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] addr;
+      addr = random_pool_address(pool);
+      if (next_random() % 100 < write_percent) u_host.write(addr, random_line(), random_meta());
+      else u_host.read(addr);
+    end
+  endtask
+
+  // model vectors, one a line after the comment lines
+  typedef struct {
+    string kind;
+    logic reduced;
+    logic poisoned;
+    host_line_t data;
+    meta_t meta;
+    dram_line_t line;
+    logic [7:0] status;
+  } vector_t;
+
+  localparam string ENCODE_VECTORS = "tests/cases/encode_vectors.txt";
+  localparam string DECODE_VECTORS = "tests/cases/decode_vectors.txt";
+
+  task automatic read_vectors(string path, logic decode_file, ref vector_t vectors [$]);
+    int file;
+    int fields;
+    int mode;
+    int poisoned;
+    string text;
+    vector_t vector;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(text, file) > 0) begin
+      if (text.len() < 2 || text.substr(0, 0) == "#") continue;
+      vector.kind = "encode";
+      vector.poisoned = 1'b0;
+      vector.status = 8'h00;
+      if (decode_file) begin
+        fields = $sscanf(text, "%s %d %h %h %h %h", vector.kind, mode, vector.line, vector.data, vector.meta, vector.status);
+        if (fields != 6) fail($sformatf("%s: unreadable line %s", path, text));
+      end else begin
+        fields = $sscanf(text, "%d %d %h %h %h", mode, poisoned, vector.data, vector.meta, vector.line);
+        if (fields != 5) fail($sformatf("%s: unreadable line %s", path, text));
+        vector.poisoned = poisoned[0];
+      end
+      vector.reduced = mode[0];
+      vectors.push_back(vector);
+    end
+    $fclose(file);
+    if (vectors.size() == 0) fail($sformatf("%s holds no vectors", path));
+  endtask
+
+  // region of model vector k of one mode, 64 lines a region at region_shift 6
+  function automatic logic [31:0] vector_address(int rank, logic reduced, int k);
+    return line_address(rank, (reduced ? 32 : 0) + k / 64, k % 64, 6);
+  endfunction
+
+  task automatic check_model_vectors();
+    vector_t encodes [$];
+    vector_t decodes [$];
+    logic [31:0] addresses [$];
+    int count [2];
+
+    read_vectors(ENCODE_VECTORS, 1'b0, encodes);
+    read_vectors(DECODE_VECTORS, 1'b1, decodes);
+    for (int rank = 6; rank < 8; rank++)
+      for (int index = 32; index < 40; index++) set_region_mode(region_number(rank, index), 1'b1, 1'b0);
+
+    // the bench's own code must agree with the model first
+    foreach (encodes[k])
+      if (encode(encodes[k].data, encodes[k].meta, encodes[k].reduced, encodes[k].poisoned) !== encodes[k].line)
+        fail($sformatf("bench encoder disagrees with encode vector %0d", k));
+    foreach (decodes[k]) begin
+      decoded_t decoded;
+      decoded = decode(decodes[k].line, decodes[k].reduced);
+      if (decoded !== {decodes[k].data, decodes[k].meta, decodes[k].status})
+        fail($sformatf("bench decoder disagrees with decode vector %0d (%s)", k, decodes[k].kind));
+    end
+
+    // encode vectors through the host port, compared as stored
+    count = '{0, 0};
+    foreach (encodes[k]) begin
+      if (encodes[k].poisoned) continue;
+      addresses.push_back(vector_address(7, encodes[k].reduced, count[encodes[k].reduced]++));
+      u_host.write(addresses[$], encodes[k].data, encodes[k].meta);
+    end
+    wait_idle(4000, "encode vectors");
+    count = '{0, 0};
+    foreach (encodes[k]) begin
+      logic [31:0] addr;
+      if (encodes[k].poisoned) continue;
+      addr = vector_address(7, encodes[k].reduced, count[encodes[k].reduced]++);
+      if (u_dfi.peek(addr) !== encodes[k].line)
+        fail($sformatf("encode vector %0d stored at %h: check devices %h, expected %h", k, addr, u_dfi.peek(addr)[639:512],
+                       encodes[k].line[639:512]));
+    end
+
+    // decode vectors placed in the store and read through the host port
+    count = '{0, 0};
+    foreach (decodes[k]) begin
+      logic [31:0] addr;
+      addr = vector_address(6, decodes[k].reduced, count[decodes[k].reduced]++);
+      u_dfi.poke(addr, decodes[k].line);
+      u_host.note_image(addr, decodes[k].line);
+      u_host.read_expect(addr, decodes[k].data, decodes[k].meta, decodes[k].status, 8'hff);
+    end
+    wait_idle(4000, "decode vectors");
+  endtask
+
+  task automatic run_random();
+    logic [31:0] pool [$];
+    int ranks [2];
+    int shift;
+
+    shift = 6;
+    start_up(shift);
+    clear_counters();
+    ranks[0] = 0;
+    ranks[1] = 5;
+
+    // four strong and four reduced regions of 64 lines
+    foreach (ranks[r])
+      for (int index = 0; index < 4; index++) begin
+        if (index % 2 == r) set_region_mode(region_number(ranks[r], index), 1'b1, 1'b0);
+        for (int line = 0; line < 64; line += 1 + next_random() % 2)
+          pool.push_back(line_address(ranks[r], index, line, shift));
+      end
+
+    check_model_vectors();
+
+    u_dfi.latency = 8 + next_random() % 20;
+    u_dfi.jitter = 6;
+    u_dfi.ready_percent = 85;
+    u_host.rsp_ready_percent = 90;
+    u_host.idle_percent = 10;
+
+    random_traffic(pool, 3000, 50);
+    wait_cycles(500);
+
+    // conversions in both directions under traffic
+    random_traffic(pool, 3000, 50);
+    start_convert(region_number(0, 1), 1'b1);
+    wait_convert(40000, "conversion of rank 0 region 1 to reduced");
+    start_convert(region_number(5, 1), 1'b0);
+    wait_convert(40000, "conversion of rank 5 region 1 to strong");
+    random_traffic(pool, 1000, 50);
+    wait_idle(40000, "random traffic");
+
+    // read every line back
+    u_dfi.ready_percent = 100;
+    u_host.rsp_ready_percent = 100;
+    u_host.idle_percent = 0;
+    queue_reads(pool);
+    wait_idle(8000, "read-back");
+
+    expect_counter(REG_COUNT_DROPPED_WRITES, u_host.writes_out_of_range, "COUNT_DROPPED_WRITES");
+    expect_counter(REG_COUNT_ADDRESS_ERRORS, u_host.responses_address_error, "COUNT_ADDRESS_ERRORS");
+    wait_cycles(1100);
+    expect_counter(REG_COUNT_CORRECTED, u_host.responses_corrected, "COUNT_CORRECTED");
+    expect_counter(REG_COUNT_UNCORRECTABLE, u_host.responses_uncorrectable, "COUNT_UNCORRECTABLE");
+    expect_counter(REG_COUNT_DROPPED_READ_DATA, 0, "COUNT_DROPPED_READ_DATA");
+    expect_counter(REG_COUNT_PARITY_ERRORS, 0, "COUNT_PARITY_ERRORS");
+    $display("random: %0d writes, %0d reads, %0d engine write-backs, %0d out-of-range writes", u_host.writes_accepted,
+             u_host.reads_accepted, u_host.engine_writes, u_host.writes_out_of_range);
+  endtask
+
+  // errors run
+  // random non-zero bits of one device
+  function automatic logic [63:0] random_device_bits();
+    logic [63:0] bits;
+    do bits = {next_random(), next_random()}; while (bits == 0);
+    return bits;
+  endfunction
+
+  // writes lines, waits until they are stored, corrupts each and reads it back
+  task automatic corrupt_and_read(logic [31:0] addresses [$], dram_line_t masks [$], string what);
+    queue_writes(addresses);
+    wait_idle(2000, what);
+    foreach (addresses[k]) inject(addresses[k], masks[k]);
+    queue_reads(addresses);
+    wait_idle(2000, what);
+  endtask
+
+  task automatic run_errors();
+    logic [31:0] addresses [$];
+    dram_line_t masks [$];
+    longint uncorrectable_before;
+    int next_line;
+
+    start_up(20);
+    clear_counters();
+    for (int rank = 0; rank < 8; rank += 2) set_region_mode(region_number(rank, 1), 1'b1, 1'b0);
+    u_dfi.latency = 10;
+    next_line = 0;
+
+    for (int reduced = 0; reduced < 2; reduced++) begin
+      // one device at every position
+      addresses.delete();
+      masks.delete();
+      for (int device = 0; device < 10; device++)
+        for (int copy = 0; copy < 3; copy++) begin
+          addresses.push_back(line_address(0, reduced, next_line++, 20));
+          masks.push_back(device_mask(device, random_device_bits()));
+        end
+      corrupt_and_read(addresses, masks, "single-device errors");
+
+      // one DQ at every position, a random pattern and all beats
+      addresses.delete();
+      masks.delete();
+      for (int device = 0; device < 10; device++)
+        for (int dq = 0; dq < 4; dq++) begin
+          logic [15:0] beats;
+          do beats = 16'(next_random()); while (beats == 0);
+          addresses.push_back(line_address(4, reduced, next_line++, 20));
+          masks.push_back(dq_mask(device, dq, beats));
+          addresses.push_back(line_address(4, reduced, next_line++, 20));
+          masks.push_back(dq_mask(device, dq, 16'hffff));
+        end
+      corrupt_and_read(addresses, masks, "single-DQ errors");
+
+      // two devices
+      addresses.delete();
+      masks.delete();
+      for (int pair = 0; pair < 24; pair++) begin
+        int first;
+        int second;
+        first = next_random() % 10;
+        second = (first + 1 + next_random() % 9) % 10;
+        addresses.push_back(line_address(2, reduced, next_line++, 20));
+        masks.push_back(device_mask(first, random_device_bits()) | device_mask(second, random_device_bits()));
+      end
+      corrupt_and_read(addresses, masks, "two-device errors");
+
+      // the rare pattern: E0 = E1 = 0 in one device, uncorrectable in reduced and corrected in strong
+      addresses.delete();
+      masks.delete();
+      for (int device = 0; device < 10; device++) begin
+        addresses.push_back(line_address(6, reduced, next_line++, 20));
+        masks.push_back({576'b0, 64'h0000_0000_0001_0302} << (64 * device));
+      end
+      corrupt_and_read(addresses, masks, "rare pattern");
+    end
+
+    wait_cycles(1100);
+    expect_counter(REG_COUNT_CORRECTED, u_host.responses_corrected, "COUNT_CORRECTED");
+    expect_counter(REG_COUNT_UNCORRECTABLE, u_host.responses_uncorrectable, "COUNT_UNCORRECTABLE");
+
+    // a stuck DQ in each device gives no uncorrectable line in either mode
+    uncorrectable_before = u_host.responses_uncorrectable;
+    for (int device = 0; device < 10; device++) begin
+      addresses.delete();
+      for (int reduced = 0; reduced < 2; reduced++)
+        for (int k = 0; k < 8; k++) addresses.push_back(line_address(2, reduced, 4096 + 64 * device + 2 * k, 20));
+      queue_writes(addresses);
+      wait_idle(2000, "stuck DQ writes");
+      add_fault(0, 2, 1'b0, 0, '0, dq_mask(device, device % 4, 16'hffff), dq_mask(device, device % 4, 16'hffff));
+      queue_reads(addresses);
+      wait_idle(2000, "stuck DQ reads");
+      clear_faults();
+    end
+    if (u_host.responses_uncorrectable != uncorrectable_before)
+      fail($sformatf("%0d uncorrectable lines with a stuck DQ", u_host.responses_uncorrectable - uncorrectable_before));
+    $display("errors: %0d reads, %0d corrected, %0d uncorrectable", u_host.responses, u_host.responses_corrected,
+             u_host.responses_uncorrectable);
+  endtask
+
+  // poison run
+  task automatic run_poison();
+    logic [31:0] addresses [$];
+    logic [31:0] bad_line;
+    dram_line_t mask;
+    dram_line_t expected_line;
+    decoded_t source;
+    logic [31:0] parity_count;
+
+    start_up(4);
+    clear_counters();
+    u_dfi.latency = 14;
+
+    // an uncorrectable strong line converted to reduced is written poisoned
+    for (int line = 0; line < 16; line++) addresses.push_back(line_address(1, 3, line, 4));
+    queue_writes(addresses);
+    wait_idle(2000, "strong region writes");
+    bad_line = addresses[5];
+    mask = device_mask(2, random_device_bits()) | device_mask(6, random_device_bits());
+    inject(bad_line, mask);
+    source = decode(u_dfi.peek(bad_line), 1'b0);
+    if (!source.status[1]) fail("bench error: the two-device error on the strong line is not uncorrectable");
+    start_convert(region_number(1, 3), 1'b1);
+    wait_convert(20000, "strong to reduced with an uncorrectable line");
+    expected_line = encode(source.data, '0, 1'b1, 1'b1);
+    if (u_dfi.peek(bad_line) !== expected_line)
+      fail($sformatf("converted uncorrectable line %h: check devices %h, expected the poisoned %h", bad_line,
+                     u_dfi.peek(bad_line)[639:512], expected_line[639:512]));
+    u_host.note_image(bad_line, expected_line);
+    queue_reads(addresses);
+    wait_idle(2000, "read-back of the reduced region");
+
+    // the same line with a device 8 error on top
+    inject(bad_line, device_mask(8, random_device_bits()));
+    u_host.read(bad_line);
+    wait_idle(500, "poison with a device 8 error");
+
+    // an uncorrectable reduced line (the rare pattern) converted to strong
+    addresses.delete();
+    set_region_mode(region_number(1, 4), 1'b1, 1'b0);
+    for (int line = 0; line < 16; line++) addresses.push_back(line_address(1, 4, line, 4));
+    queue_writes(addresses);
+    wait_idle(2000, "reduced region writes");
+    bad_line = addresses[9];
+    inject(bad_line, {576'b0, 64'h0000_0000_0001_0302} << (64 * 3));
+    source = decode(u_dfi.peek(bad_line), 1'b1);
+    if (!source.status[1]) fail("bench error: the rare pattern on the reduced line is not uncorrectable");
+    start_convert(region_number(1, 4), 1'b0);
+    wait_convert(20000, "reduced to strong with an uncorrectable line");
+    expected_line = encode(source.data, '0, 1'b0, 1'b1);
+    if (u_dfi.peek(bad_line) !== expected_line)
+      fail($sformatf("converted uncorrectable line %h: check devices %h, expected the poisoned %h", bad_line,
+                     u_dfi.peek(bad_line)[639:512], expected_line[639:512]));
+    u_host.note_image(bad_line, expected_line);
+    queue_reads(addresses);
+    wait_idle(2000, "read-back of the strong region");
+
+    // the engine's two reads count too
+    wait_cycles(1100);
+    expect_counter(REG_COUNT_UNCORRECTABLE, u_host.responses_uncorrectable + 2, "COUNT_UNCORRECTABLE");
+
+    // the write buffer's parity is made and checked inside the block, so no port can break it
+    reg_read(REG_COUNT_PARITY_ERRORS, parity_count);
+    if (parity_count != 0) fail($sformatf("COUNT_PARITY_ERRORS is %0d with no fault", parity_count));
+    $display("poison: write-buffer parity error not reachable from the ports, not tested");
+  endtask
+
+  // convert run
+  function automatic void region_lines(ref logic [31:0] addresses [$], input int rank, input int index, input int shift);
+    for (int line = 0; line < (1 << shift); line++) addresses.push_back(line_address(rank, index, line, shift));
+  endfunction
+
+  // requests from one pool, the converting region's lines among them
+  task automatic stream_during_conversion(logic [31:0] pool [$], int count, int write_percent, logic [11:0] region,
+                                          logic target, string what);
+    for (int k = 0; k < count; k++) begin
+      logic [31:0] addr;
+      addr = pool[next_random() % pool.size()];
+      if (next_random() % 100 < write_percent) u_host.write(addr, random_line(), random_meta());
+      else u_host.read(addr);
+    end
+    wait_cycles(40);
+    start_convert(region, target);
+    wait_convert(60000, what);
+    if (u_host.queue.size() == 0) fail($sformatf("%s: host traffic ran out before the conversion ended", what));
+    wait_idle(20000, what);
+  endtask
+
+  // directed cases from the ordering models: a host write behind each engine read, and an adapter
+  // stall placed after the engine's first write-back of a region
+  logic following = 1'b0;
+  logic stall_armed = 1'b0;
+  logic [11:0] watched_region = '0;
+  int stall_delay = 0;
+
+  always @(posedge clk) begin
+    if (dfi_req_valid && dfi_req_ready && u_host.region_of(dfi_req_addr) == watched_region) begin
+      if (following && !dfi_req_write) u_host.write(dfi_req_addr, random_line(), random_meta());
+      if (stall_armed && dfi_req_write) begin
+        u_dfi.stall_from = cycle + stall_delay;
+        u_dfi.stall_until = cycle + stall_delay + 12;
+        stall_armed = 1'b0;
+      end
+    end
+  end
+
+  task automatic convert_model_cases();
+    logic [31:0] lines [$];
+
+    // A: the engine has read a line and the host writes it before the write-back
+    lines.delete();
+    region_lines(lines, 3, 12, 4);
+    queue_writes(lines);
+    wait_idle(2000, "writes before case A");
+    watched_region = region_number(3, 12);
+    following = 1'b1;
+    start_convert(region_number(3, 12), 1'b1);
+    wait_convert(20000, "case A");
+    wait_idle(4000, "case A writes");
+    following = 1'b0;
+    queue_reads(lines);
+    wait_idle(2000, "case A read-back");
+
+    // C: two-line regions, reads back to back, the adapter stalled around the end of the region
+    set_control(1'b0, 4);
+    set_control(1'b0, 1);
+    set_control(1'b1, 1);
+    wait_host_ready(200, "port at region_shift 1");
+    for (int delay = 0; delay < 16; delay++) begin
+      logic [11:0] region;
+      region = region_number(7, 20 + delay);
+      lines.delete();
+      region_lines(lines, 7, 20 + delay, 1);
+      if (delay % 2) set_region_mode(region, 1'b1, 1'b0);
+      queue_writes(lines);
+      wait_idle(2000, "writes before case C");
+      watched_region = region;
+      stall_delay = delay;
+      stall_armed = 1'b1;
+      for (int k = 0; k < 300; k++) u_host.read(lines[k % 2]);
+      start_convert(region, !(delay % 2));
+      wait_convert(20000, $sformatf("case C, stall %0d cycles after the first write-back", delay));
+      wait_idle(4000, "case C reads");
+      stall_armed = 1'b0;
+      queue_reads(lines);
+      wait_idle(2000, "case C read-back");
+    end
+
+    // D: the engine wins every place it asks for while the host writes both lines
+    reg_write(REG_ENGINE_SHARE, 32'h0000_0101);
+    for (int index = 40; index < 44; index++) begin
+      lines.delete();
+      region_lines(lines, 7, index, 1);
+      queue_writes(lines);
+      wait_idle(2000, "writes before case D");
+      for (int k = 0; k < 300; k++) u_host.write(lines[k % 2], random_line(), random_meta());
+      start_convert(region_number(7, index), 1'b1);
+      wait_convert(20000, "case D");
+      wait_idle(4000, "case D writes");
+      queue_reads(lines);
+      wait_idle(2000, "case D read-back");
+    end
+    reg_write(REG_ENGINE_SHARE, 32'h0000_0208);
+  endtask
+
+  task automatic run_convert();
+    logic [31:0] region [$];
+    logic [31:0] neighbours [$];
+    logic [31:0] pool [$];
+    logic [31:0] data;
+    int shift;
+
+    shift = 4;
+    start_up(shift);
+    clear_counters();
+    u_dfi.latency = 16;
+
+    // host idle, both directions, neighbours and aliases read back
+    region_lines(region, 3, 5, shift);
+    region_lines(neighbours, 3, 4, shift);
+    region_lines(neighbours, 3, 6, shift);
+    region_lines(neighbours, 4, 5, shift);
+    queue_writes(region);
+    queue_writes(neighbours);
+    wait_idle(4000, "writes before conversion");
+    start_convert(region_number(3, 5), 1'b1);
+    wait_convert(20000, "idle conversion to reduced");
+    expect_register(REG_CONVERT_POINTER, 32'h001f_ffff, 32'(1 << shift), "CONVERT_POINTER after the conversion");
+    expect_register(REG_STATUS, 32'h10, 32'h0, "STATUS busy after the conversion");
+    queue_reads(region);
+    queue_reads(neighbours);
+    for (int line = 0; line < 4; line++) u_host.read(line_address(3, 5, line, shift) | (32'h1 << (shift + 9)));
+    wait_idle(4000, "read-back after conversion to reduced");
+
+    queue_writes(region);
+    wait_idle(2000, "reduced writes");
+    start_convert(region_number(3, 5), 1'b0);
+    wait_convert(20000, "idle conversion to strong");
+    queue_reads(region);
+    queue_reads(neighbours);
+    wait_idle(4000, "read-back after conversion to strong");
+
+    // streaming host traffic on the lines in flight
+    for (int index = 8; index < 12; index++) begin
+      pool.delete();
+      region_lines(pool, 3, index, shift);
+      region_lines(pool, 3, index + 8, shift);
+      if (index % 2) set_region_mode(region_number(3, index), 1'b1, 1'b0);
+      queue_writes(pool);
+      wait_idle(4000, "writes before streaming");
+      stream_during_conversion(pool, 1500, (index - 8) * 33, region_number(3, index), !(index % 2),
+                               $sformatf("conversion of region %0d under traffic", index));
+      queue_reads(pool);
+      wait_idle(4000, "read-back after streaming");
+    end
+
+    // the adapter ready 71% of cycles, host reads every cycle: the conversion still ends
+    begin
+      longint start;
+      longint responses_before;
+      real host_rate;
+      pool.delete();
+      region_lines(pool, 6, 2, shift);
+      region_lines(pool, 6, 3, shift);
+      queue_writes(pool);
+      wait_idle(4000, "writes before the 71% run");
+      u_dfi.ready_percent = 71;
+      for (int k = 0; k < 4000; k++) u_host.read(pool[k % pool.size()]);
+      wait_cycles(200);
+      start = cycle;
+      responses_before = u_host.responses;
+      start_convert(region_number(6, 2), 1'b1);
+      wait_convert(20000, "conversion at 71% adapter ready");
+      host_rate = real'(u_host.responses - responses_before) / real'(cycle - start);
+      $display("host reads during conversion at 71%% adapter ready: %0.3f lines a cycle", host_rate);
+      if (u_host.queue.size() == 0) fail("the host reads ran out before the conversion at 71% adapter ready ended");
+      // with ENGINE_SHARE at reset the engine takes at most one place in two, so the host keeps half of 0.71
+      if (host_rate < 0.32) fail($sformatf("host rate %0.3f lines a cycle during the conversion", host_rate));
+      wait_idle(20000, "the 71% run");
+      u_dfi.ready_percent = 100;
+      queue_reads(pool);
+      wait_idle(4000, "read-back after the 71% run");
+    end
+
+    // a second start while one runs is refused
+    pool.delete();
+    region_lines(pool, 5, 1, shift);
+    u_dfi.ready_percent = 10;
+    for (int k = 0; k < 400; k++) u_host.read(pool[k % pool.size()]);
+    start_convert(region_number(5, 1), 1'b1);
+    reg_write(REG_CONVERT, {1'b1, 18'b0, 1'b1, region_number(5, 2)});
+    reg_read(REG_CONVERT, data);
+    if (!data[30] || data[11:0] != region_number(5, 1))
+      fail($sformatf("second conversion start while busy: CONVERT reads %h", data));
+    expect_register(REG_STATUS, 32'h40, 32'h40, "STATUS[6] after a refused start");
+    wait_convert(40000, "conversion under a refused start");
+    u_dfi.ready_percent = 100;
+    wait_idle(8000, "after the refused start");
+    queue_reads(pool);
+    wait_idle(4000, "read-back after the refused start");
+
+    convert_model_cases();
+
+    expect_counter(REG_COUNT_CORRECTED, 0, "COUNT_CORRECTED");
+    expect_counter(REG_COUNT_UNCORRECTABLE, 0, "COUNT_UNCORRECTABLE");
+    $display("convert: %0d engine write-backs seen", u_host.engine_writes);
+  endtask
+
+  // forced run
+  function automatic logic [7:0] device_word(logic subchannel, int rank, int device);
+    return {subchannel, 3'(rank), 4'(device)};
+  endfunction
+
+  task automatic read_history(logic [7:0] word, output logic [31:0] data);
+    int tries;
+    reg_write(REG_HISTORY_SELECT, {24'b0, word});
+    tries = 0;
+    do begin
+      reg_read(REG_HISTORY_COUNT, data);
+      tries++;
+    end while (!data[31] && tries < 20);
+    if (!data[31]) fail($sformatf("HISTORY_COUNT of word %h never valid", word));
+  endtask
+
+  task automatic expect_history(logic [7:0] word, longint count, logic overflow, logic marked, string what);
+    logic [31:0] data;
+    read_history(word, data);
+    if (data[17:0] !== {marked, overflow, 16'(count)})
+      fail($sformatf("%s: history word %h reads count %0d overflow %b marked %b, expected %0d %b %b", what, word,
+                     data[15:0], data[16], data[17], count, overflow, marked));
+  endtask
+
+  // reads streamed at full rate over a list of lines
+  task automatic read_stream(logic [31:0] lines [$], int count, string what);
+    for (int k = 0; k < count; k++) u_host.read(lines[k % lines.size()]);
+    wait_idle(count + 4000, what);
+  endtask
+
+  task automatic run_forced();
+    logic [31:0] strong_lines [$];
+    logic [31:0] reduced_lines [$];
+    logic [31:0] even_odd [$];
+    logic [31:0] data;
+    logic [1:0] mode;
+    longint baseline;
+    longint even_reads;
+    longint odd_reads;
+    int shift;
+
+    shift = 4;
+    start_up(shift);
+    clear_counters();
+    u_dfi.latency = 12;
+
+    // rank 2: regions 0 and 1 reduced, 2 and 3 strong
+    set_region_mode(region_number(2, 0), 1'b1, 1'b0);
+    set_region_mode(region_number(2, 1), 1'b1, 1'b0);
+    region_lines(reduced_lines, 2, 0, shift);
+    region_lines(reduced_lines, 2, 1, shift);
+    for (int index = 2; index < 4; index++)
+      for (int line = 0; line < 16; line += 2) strong_lines.push_back(line_address(2, index, line, shift));
+    queue_writes(reduced_lines);
+    queue_writes(strong_lines);
+    wait_idle(4000, "writes before the dead device");
+
+    // device 3 of subchannel 0, rank 2 dead; the engine will convert regions 0 and 1 on its own
+    add_fault(0, 2, 1'b0, 0, device_mask(3, '1), '0, '0);
+    u_host.region_unsettled(region_number(2, 0));
+    u_host.region_unsettled(region_number(2, 1));
+    read_stream(strong_lines, 1200, "dead device at full read rate");
+
+    begin
+      int tries;
+      tries = 0;
+      do begin
+        wait_ring_cycles(20);
+        reg_read(REG_STATUS, data);
+        tries++;
+      end while (data[4] && tries < 200);
+      if (data[4]) fail("forced conversions still busy");
+    end
+    wait_cycles(1100);
+    expect_register(REG_FORCED_RANKS, 32'hffff, 32'h0004, "FORCED_RANKS with device 3 of rank 2 marked");
+    expect_history(device_word(0, 2, 3), u_dfi.returns_by_rank[2], 1'b0, 1'b1, "dead device");
+    expect_history(device_word(0, 2, 2), 0, 1'b0, 1'b0, "healthy device beside it");
+    expect_history(device_word(1, 2, 3), 0, 1'b0, 1'b0, "same device in the other subchannel");
+    expect_counter(REG_COUNT_CORRECTED, u_dfi.returns_by_rank[2], "COUNT_CORRECTED");
+    for (int index = 0; index < 2; index++) begin
+      read_region_mode(region_number(2, index), mode);
+      if (mode !== 2'b00) fail($sformatf("reduced region %0d of the forced rank reads mode %b", index, mode));
+      u_host.settle_region(region_number(2, index), 1'b0);
+    end
+    u_host.clear_unsettled();
+    queue_reads(reduced_lines);
+    queue_reads(strong_lines);
+    wait_idle(4000, "read-back of the forced rank");
+
+    // a forced rank takes no reduced mode, in either subchannel
+    reg_write(REG_CONVERT, {1'b1, 18'b0, 1'b1, region_number(2, 5)});
+    reg_read(REG_CONVERT, data);
+    if (!data[30] || data[31]) fail($sformatf("conversion to reduced in a forced rank: CONVERT reads %h", data));
+    set_region_mode(region_number(2, 6), 1'b1, 1'b1);
+    set_region_mode(region_number(2, 6), 1'b0, 1'b0);
+
+    // saturation and the sticky overflow, from a cleared word
+    wait_idle(4000, "before saturation");
+    wait_cycles(1100);
+    reg_write(REG_HISTORY_SELECT, {24'b0, device_word(0, 2, 3)});
+    reg_write(REG_HISTORY_COUNT, 32'h0);
+    expect_history(device_word(0, 2, 3), 0, 1'b0, 1'b0, "cleared word");
+    expect_register(REG_FORCED_RANKS, 32'hffff, 32'h0000, "FORCED_RANKS after the clear");
+    baseline = u_dfi.returns_by_rank[2];
+    read_stream(strong_lines, 65600, "saturation");
+    wait_cycles(1100);
+    if (u_dfi.returns_by_rank[2] - baseline <= 65535) fail("bench error: too few reads to saturate");
+    expect_history(device_word(0, 2, 3), 16'hffff, 1'b1, 1'b1, "saturated word");
+
+    // two devices of one rank failing on alternate lines, with the saturated rank still counting
+    add_fault(1, 5, 1'b1, 1, device_mask(1, '1), '0, '0);
+    add_fault(2, 5, 1'b1, 2, device_mask(6, '1), '0, '0);
+    for (int line = 0; line < 16; line++) even_odd.push_back(line_address(5, 0, 2 * line + 1, shift));
+    queue_writes(even_odd);
+    wait_idle(4000, "writes before the alternating devices");
+    even_reads = 0;
+    odd_reads = 0;
+    for (int k = 0; k < 640; k++) begin
+      logic [31:0] addr;
+      addr = even_odd[k % even_odd.size()];
+      u_host.read(addr);
+      if (addr[1]) odd_reads++;
+      else even_reads++;
+      if (k % 2) u_host.read(strong_lines[k % strong_lines.size()]);
+    end
+    wait_idle(8000, "alternating devices");
+    wait_cycles(1100);
+    expect_history(device_word(1, 5, 1), even_reads, 1'b0, 1'b1, "device 1, even lines");
+    expect_history(device_word(1, 5, 6), odd_reads, 1'b0, 1'b1, "device 6, odd lines");
+    expect_register(REG_FORCED_RANKS, 32'hffff, 32'h2004, "FORCED_RANKS with both ranks marked");
+    clear_faults();
+  endtask
+
+  // backpressure run
+  task automatic run_backpressure();
+    logic [31:0] pool [$];
+    longint accepted_before;
+    longint responses_before;
+    longint dfi_writes_before;
+
+    start_up(20);
+    u_dfi.latency = 18;
+    for (int k = 0; k < 256; k++) pool.push_back(line_address(k % 8, k % 3, 5 * k, 20));
+    queue_writes(pool);
+    wait_idle(4000, "pool writes");
+
+    // writes at full rate against an adapter ready one cycle in four, then read back
+    u_dfi.ready_pattern = 32'h1111_1111;
+    u_dfi.ready_pattern_length = 32;
+    queue_writes(pool);
+    wait_idle(8000, "dfi_req_ready one cycle in four");
+    u_dfi.ready_pattern_length = 0;
+    queue_reads(pool);
+    wait_idle(4000, "read-back after dfi_req_ready one cycle in four");
+
+    // random and patterned ready on both sides
+    u_host.rsp_ready_percent = 30;
+    random_traffic(pool, 2000, 40);
+    wait_idle(20000, "host_rsp_ready at 30%");
+    u_host.rsp_ready_percent = 100;
+    u_host.rsp_ready_pattern = 32'h1111_1111;
+    u_host.rsp_ready_pattern_length = 32;
+    queue_reads(pool);
+    wait_idle(8000, "host_rsp_ready one cycle in four");
+    u_host.rsp_ready_pattern_length = 0;
+    u_dfi.ready_percent = 40;
+    random_traffic(pool, 2000, 50);
+    wait_idle(20000, "dfi_req_ready at 40%");
+    u_dfi.ready_percent = 100;
+    u_dfi.ready_pattern = 32'h0000_ffff;
+    u_dfi.ready_pattern_length = 32;
+    u_host.rsp_ready_pattern = 32'h00ff_0f0f;
+    u_host.rsp_ready_pattern_length = 24;
+    random_traffic(pool, 2000, 50);
+    wait_idle(20000, "ready in bursts");
+    u_dfi.ready_pattern_length = 0;
+    u_host.rsp_ready_pattern_length = 0;
+
+    // responses held off: the read slots fill and the request port stops
+    u_host.rsp_ready_percent = 0;
+    accepted_before = u_host.reads_accepted;
+    queue_reads(pool);
+    wait_cycles(600);
+    if (host_req_ready !== 1'b0) fail("host_req_ready still high with every response held off");
+    if (u_host.reads_accepted - accepted_before >= 200)
+      fail($sformatf("%0d reads taken with no response taken", u_host.reads_accepted - accepted_before));
+    u_host.rsp_ready_percent = 100;
+    wait_idle(8000, "after responses held off");
+
+    // adapter never ready: writes fill the write buffer and the request port stops
+    u_dfi.ready_percent = 0;
+    dfi_writes_before = u_dfi.writes_seen;
+    accepted_before = u_host.writes_accepted;
+    queue_writes(pool);
+    wait_cycles(600);
+    if (host_req_ready !== 1'b0) fail("host_req_ready still high with the adapter never ready");
+    if (u_dfi.writes_seen != dfi_writes_before) fail("DFI write taken while dfi_req_ready was low");
+    if (u_host.writes_accepted - accepted_before >= 200)
+      fail($sformatf("%0d writes taken with the adapter never ready", u_host.writes_accepted - accepted_before));
+    u_dfi.ready_percent = 100;
+    wait_idle(8000, "after the adapter stall");
+    queue_reads(pool);
+    wait_idle(8000, "read-back");
+  endtask
+
+  // range run
+  task automatic run_range();
+    logic [31:0] addresses [$];
+    longint dropped;
+    longint address_errors;
+
+    start_up(4);
+    clear_counters();
+    u_dfi.latency = 10;
+    dropped = 0;
+    address_errors = 0;
+
+    // every bit from shift + 9 to 28 alone, beside the in-range line it would alias
+    for (int rank = 0; rank < 8; rank += 7)
+      for (int bit_index = 13; bit_index <= 28; bit_index++) begin
+        logic [31:0] base;
+        base = line_address(rank, 256 + bit_index, bit_index % 16, 4);
+        u_host.write(base, random_line(), random_meta());
+        u_host.write(base | (32'h1 << bit_index), random_line(), random_meta());
+        u_host.read(base | (32'h1 << bit_index));
+        u_host.read(base);
+        dropped++;
+        address_errors++;
+        addresses.push_back(base);
+      end
+
+    // the highest in-range bit
+    addresses.push_back(line_address(3, 511, 15, 4));
+    queue_writes(addresses);
+    queue_reads(addresses);
+    wait_idle(4000, "range at shift 4");
+
+    // the smallest regions: close the port, change the shift, open it again
+    set_control(1'b0, 4);
+    wait_cycles(10);
+    if (host_req_ready !== 1'b0) fail("host_req_ready high with host_enable cleared");
+    set_control(1'b0, 1);
+    set_control(1'b1, 1);
+    wait_host_ready(100, "port after host_enable");
+    addresses.delete();
+    for (int bit_index = 10; bit_index <= 28; bit_index++) begin
+      logic [31:0] base;
+      base = line_address(6, bit_index, 1, 1);
+      u_host.write(base | (32'h1 << bit_index), random_line(), random_meta());
+      u_host.read(base | (32'h1 << bit_index));
+      dropped++;
+      address_errors++;
+      addresses.push_back(base);
+    end
+    queue_writes(addresses);
+    queue_reads(addresses);
+    wait_idle(4000, "range at shift 1");
+
+    wait_cycles(20);
+    expect_counter(REG_COUNT_DROPPED_WRITES, dropped, "COUNT_DROPPED_WRITES");
+    expect_counter(REG_COUNT_ADDRESS_ERRORS, address_errors, "COUNT_ADDRESS_ERRORS");
+    if (u_host.writes_out_of_range != dropped || u_host.responses_address_error != address_errors)
+      fail("bench error: out-of-range counts disagree");
+  endtask
+
+  // ring run
+  task automatic expect_passed(logic [47:0] request, logic [47:0] expected, string what);
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    u_ring.transact(request, response, got, delay);
+    if (!got) fail($sformatf("%s: packet %h not passed on", what, request));
+    else if (response !== expected || delay != 2)
+      fail($sformatf("%s: %h left as %h after %0d ring cycles, expected %h after 2", what, request, response, delay,
+                     expected));
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] data;
+    logic [1:0] mode;
+    logic [7:0] unmapped [9] = '{8'h03, 8'h07, 8'h0e, 8'h0f, 8'h16, 8'h1f, 8'h40, 8'h80, 8'hff};
+    logic [31:0] lines [$];
+
+    start_up(10);
+
+    // reset values and read-only registers
+    expect_register(REG_CONTROL, 32'hffff_ffff, 32'h0000_0a01, "CONTROL");
+    expect_register(REG_STATUS, 32'hffff_ffff, 32'h0000_000f, "STATUS with the port open");
+    expect_register(REG_CONVERT, 32'hffff_ffff, 32'h0, "CONVERT after reset");
+    expect_register(REG_CONVERT_POINTER, 32'hffff_ffff, 32'h0, "CONVERT_POINTER after reset");
+    expect_register(REG_ENGINE_SHARE, 32'hffff_ffff, 32'h0000_0208, "ENGINE_SHARE after reset");
+    expect_register(REG_MARK_THRESHOLD, 32'hffff_ffff, 32'h0000_0100, "MARK_THRESHOLD after reset");
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, 32'h0, "FORCED_RANKS after reset");
+    for (int k = 0; k < 6; k++) expect_counter(8'(REG_COUNT_CORRECTED + k), 0, "counter after reset");
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hffff_ffff);
+    reg_write(REG_FORCED_RANKS, 32'hffff_ffff);
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a write");
+    expect_register(REG_STATUS, 32'hffff_ffff, 32'h0000_000f, "STATUS after a write");
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, 32'h0, "FORCED_RANKS after a write");
+    foreach (unmapped[k]) begin
+      reg_write(unmapped[k], 32'hffff_ffff);
+      expect_register(unmapped[k], 32'hffff_ffff, 32'h0, "unmapped register");
+    end
+
+    // read-write fields
+    reg_write(REG_ENGINE_SHARE, 32'hffff_0304);
+    expect_register(REG_ENGINE_SHARE, 32'h0000_ffff, 32'h0000_0304, "ENGINE_SHARE");
+    reg_write(REG_ENGINE_SHARE, 32'h0000_0208);
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_1234);
+    expect_register(REG_MARK_THRESHOLD, 32'h0000_ffff, 32'h0000_1234, "MARK_THRESHOLD");
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_0100);
+    reg_write(REG_REGION_SELECT, 32'h0000_0abc);
+    expect_register(REG_REGION_SELECT, 32'h0000_0fff, 32'h0000_0abc, "REGION_SELECT");
+    reg_write(REG_HISTORY_SELECT, 32'h0000_005a);
+    expect_register(REG_HISTORY_SELECT, 32'h0000_00ff, 32'h0000_005a, "HISTORY_SELECT");
+
+    // region_shift clamps to 1 and 20, written with the port closed
+    set_control(1'b0, 10);
+    wait_cycles(10);
+    if (host_req_ready !== 1'b0) fail("host_req_ready high with host_enable cleared");
+    expect_register(REG_STATUS, 32'h8, 32'h0, "STATUS[3] with host_enable cleared");
+    reg_write(REG_CONTROL, 32'h0000_0000);
+    expect_register(REG_CONTROL, 32'h0000_1f01, 32'h0000_0100, "region_shift written 0");
+    reg_write(REG_CONTROL, 32'h0000_1f00);
+    expect_register(REG_CONTROL, 32'h0000_1f01, 32'h0000_1400, "region_shift written 31");
+    set_control(1'b1, 10);
+    wait_host_ready(200, "port after host_enable");
+
+    // one table word holds regions 0x010 to 0x01f, and a mode write changes only its own
+    set_region_mode(12'h011, 1'b1, 1'b0);
+    set_region_mode(12'h013, 1'b1, 1'b0);
+    set_region_mode(12'h01e, 1'b1, 1'b0);
+    set_region_mode(12'h013, 1'b0, 1'b0);
+    set_region_mode(12'hfff, 1'b1, 1'b0);
+    for (int region = 12'h010; region < 12'h020; region++) begin
+      read_region_mode(12'(region), mode);
+      if (mode !== {1'b0, region == 12'h011 || region == 12'h01e})
+        fail($sformatf("region %h reads mode %b after its neighbours were written", region, mode));
+    end
+    read_region_mode(12'hffe, mode);
+    if (mode !== 2'b00) fail($sformatf("region ffe reads mode %b", mode));
+
+    // mode writes during a conversion: refused for the converting region, merged beside it
+    region_lines(lines, 0, 5, 10);
+    queue_writes(lines);
+    wait_idle(4000, "writes before the long conversion");
+    u_dfi.ready_percent = 50;
+    start_convert(12'h005, 1'b1);
+    set_region_mode(12'h005, 1'b0, 1'b1);
+    set_region_mode(12'h004, 1'b1, 1'b0);
+    reg_read(REG_CONVERT_POINTER, data);
+    if (data > 1024) fail($sformatf("CONVERT_POINTER %0d during the conversion", data));
+    expect_register(REG_STATUS, 32'h10, 32'h10, "STATUS[4] during the conversion");
+    wait_convert(40000, "conversion of region 005");
+    u_dfi.ready_percent = 100;
+    expect_register(REG_CONVERT_POINTER, 32'h001f_ffff, 32'd1024, "CONVERT_POINTER after the conversion");
+    read_region_mode(12'h004, mode);
+    if (mode !== 2'b01) fail($sformatf("region 004 reads mode %b after a write beside the conversion", mode));
+    read_region_mode(12'h005, mode);
+    if (mode !== 2'b01) fail($sformatf("region 005 reads mode %b after its conversion", mode));
+    queue_reads(lines);
+    wait_idle(4000, "read-back of region 005");
+
+    // history words through the indirect registers
+    lines.delete();
+    for (int k = 0; k < 8; k++) lines.push_back(line_address(1, 0, 2 * k, 10));
+    queue_writes(lines);
+    wait_idle(2000, "writes before the history check");
+    expect_history(device_word(0, 1, 4), 0, 1'b0, 1'b0, "history after reset");
+    add_fault(0, 1, 1'b0, 0, device_mask(4, '1), '0, '0);
+    read_stream(lines, 10, "ten corrected reads");
+    wait_cycles(1100);
+    expect_history(device_word(0, 1, 4), 10, 1'b0, 1'b0, "history after ten");
+    reg_write(REG_MARK_THRESHOLD, 32'd12);
+    read_stream(lines, 2, "two more corrected reads");
+    wait_cycles(1100);
+    expect_history(device_word(0, 1, 4), 12, 1'b0, 1'b1, "history at the threshold");
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, 32'h0000_0002, "FORCED_RANKS at the threshold");
+    expect_counter(REG_COUNT_CORRECTED, 12, "COUNT_CORRECTED");
+    reg_write(REG_COUNT_CORRECTED, 32'h1);
+    expect_counter(REG_COUNT_CORRECTED, 0, "COUNT_CORRECTED after a write");
+    reg_write(REG_HISTORY_SELECT, {24'b0, device_word(0, 1, 4)});
+    reg_write(REG_HISTORY_COUNT, 32'h0);
+    expect_history(device_word(0, 1, 4), 0, 1'b0, 1'b0, "history after a clear");
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, 32'h0, "FORCED_RANKS after the clear");
+    clear_faults();
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_0100);
+
+    // packets for other nodes and every kind that is not a request pass through
+    expect_passed({3'd0, 5'd3, REG_MARK_THRESHOLD, 32'h0}, {3'd0, 5'd2, REG_MARK_THRESHOLD, 32'h0}, "read for a later node");
+    expect_passed({3'd1, 5'd1, REG_MARK_THRESHOLD, 32'h77}, {3'd1, 5'd0, REG_MARK_THRESHOLD, 32'h77},
+                  "write for the next node");
+    expect_register(REG_MARK_THRESHOLD, 32'hffff_ffff, 32'h0000_0100, "MARK_THRESHOLD after a passed write");
+    for (int kind = 2; kind < 8; kind++)
+      expect_passed({3'(kind), 5'd0, 8'h12, 32'hdead_beef}, {3'(kind), 5'd0, 8'h12, 32'hdead_beef}, "response kind");
+    expect_passed({3'd2, 5'd9, 8'h34, 32'h1234_5678}, {3'd2, 5'd9, 8'h34, 32'h1234_5678}, "response with a hop count");
+  endtask
+
+  // core reset run
+  longint port_open_cycle = -1;
+  longint first_accept_cycle = -1;
+  logic watch_port = 1'b0;
+  logic dfi_request_while_closed = 1'b0;
+
+  always @(posedge clk) begin
+    if (watch_port) begin
+      if (host_req_ready === 1'b1 && port_open_cycle < 0) port_open_cycle <= cycle;
+      if (host_req_valid && host_req_ready === 1'b1 && first_accept_cycle < 0) first_accept_cycle <= cycle;
+      if (port_open_cycle < 0 && dfi_req_valid === 1'b1) dfi_request_while_closed <= 1'b1;
+    end
+  end
+
+  task automatic watch_port_open();
+    port_open_cycle = -1;
+    first_accept_cycle = -1;
+    dfi_request_while_closed = 1'b0;
+    watch_port = 1'b1;
+  endtask
+
+  task automatic check_first_access(string what);
+    if (port_open_cycle < 0) fail($sformatf("%s: host port never opened", what));
+    else if (first_accept_cycle != port_open_cycle)
+      fail($sformatf("%s: port opened at cycle %0d, but the waiting request was taken at %0d", what, port_open_cycle,
+                     first_accept_cycle));
+    if (dfi_request_while_closed) fail($sformatf("%s: DFI request before the host port opened", what));
+    watch_port = 1'b0;
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] pool [$];
+    logic [31:0] reduced_lines [$];
+    logic [31:0] kept_line;
+    logic [31:0] fresh_line;
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    logic [1:0] mode;
+    longint stale;
+    longint reset_start;
+    logic [31:0] data;
+
+    start_up(20);
+    set_region_mode(region_number(0, 1), 1'b1, 1'b0);
+    for (int k = 0; k < 256; k++) pool.push_back(line_address(k % 8, 0, 7 * k, 20));
+    for (int k = 0; k < 16; k++) reduced_lines.push_back(line_address(0, 1, k, 20));
+    kept_line = line_address(3, 2, 77, 20);
+    fresh_line = line_address(4, 2, 78, 20);
+    queue_writes(pool);
+    queue_writes(reduced_lines);
+    u_host.write(kept_line, random_line(), random_meta());
+    wait_idle(4000, "writes before the reset");
+
+    // a history word that the reset must clear
+    add_fault(0, 6, 1'b0, 0, device_mask(7, '1), '0, '0);
+    for (int k = 0; k < 5; k++) u_host.read(pool[6 + 8 * k]);
+    wait_idle(2000, "corrected reads before the reset");
+    clear_faults();
+    wait_cycles(1100);
+    expect_history(device_word(0, 6, 7), 5, 1'b0, 1'b0, "history before the reset");
+
+    // reset in mid-traffic while the adapter holds reads, returning them well after it
+    reg_write(REG_ENGINE_SHARE, 32'h0000_0303);
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_0055);
+    u_dfi.latency = 40;
+    random_traffic(pool, 3000, 50);
+    wait_cycles(400);
+    #0.31;
+    u_dfi.stagger_returns(cycle + 400, 60);
+    stale = u_dfi.returns.size();
+    reset_start = cycle;
+    core_reset_begin();
+    u_ring.transact({3'd0, 5'd0, REG_ID, 32'h0}, response, got, delay);
+    if (!got || response !== {3'd4, 5'd0, REG_ID, 32'h0})
+      fail($sformatf("ring read during core reset answered %h (got %b), expected an error response", response, got));
+    #40;
+    rst_n = 1'b1;
+    if (cycle - reset_start > 380) fail("bench error: the reset outlasted the held reads");
+    watch_port_open();
+    u_host.read(kept_line);
+    u_host.write(fresh_line, random_line(), random_meta());
+    u_host.read(fresh_line);
+    first_write_after_reset(REG_CONTROL, 32'h0000_1401, "a core reset");
+    wait_cycles(300);
+    expect_register(REG_STATUS, 32'h0f, 32'h03, "STATUS during the quiet time");
+    wait_host_ready(2 * QUIET_CYCLES + 60 * stale, "port after the reset");
+    wait_cycles(1);
+    if (port_open_cycle < u_dfi.last_return_cycle + QUIET_CYCLES)
+      fail($sformatf("host port opened at cycle %0d, %0d cycles after the last read return", port_open_cycle,
+                     port_open_cycle - u_dfi.last_return_cycle));
+    if (port_open_cycle > u_dfi.last_return_cycle + QUIET_CYCLES + 64)
+      fail($sformatf("host port opened only %0d cycles after the last read return", port_open_cycle - u_dfi.last_return_cycle));
+    wait_cycles(4);
+    check_first_access("mid-traffic reset");
+    wait_idle(4000, "first requests after the reset");
+    expect_counter(REG_COUNT_DROPPED_READ_DATA, stale, "COUNT_DROPPED_READ_DATA");
+
+    // registers, modes and history do not survive the reset
+    expect_register(REG_ENGINE_SHARE, 32'hffff_ffff, 32'h0000_0208, "ENGINE_SHARE after the reset");
+    expect_register(REG_MARK_THRESHOLD, 32'hffff_ffff, 32'h0000_0100, "MARK_THRESHOLD after the reset");
+    read_region_mode(region_number(0, 1), mode);
+    if (mode !== 2'b00) fail($sformatf("reduced region reads mode %b after the reset", mode));
+    expect_history(device_word(0, 6, 7), 0, 1'b0, 1'b0, "history after the reset");
+    queue_reads(reduced_lines);
+    queue_reads(pool);
+    wait_idle(4000, "read-back after the reset");
+
+    // idle reset: the port waits for host_enable after the sweeps and the quiet time
+    u_dfi.latency = 12;
+    #0.47;
+    core_reset_pulse(40.0);
+    watch_port_open();
+    u_host.read(kept_line);
+    wait_cycles(2000);
+    if (host_req_ready !== 1'b0) fail("host port open without host_enable");
+    expect_register(REG_STATUS, 32'h0f, 32'h07, "STATUS before host_enable");
+    set_control(1'b1, 20);
+    wait_host_ready(200, "port after host_enable");
+    wait_cycles(4);
+    check_first_access("idle reset");
+    random_traffic(pool, 1000, 50);
+    wait_idle(8000, "traffic after the second reset");
+    queue_reads(pool);
+    wait_idle(4000, "read-back after the second reset");
+  endtask
+
+  // ring reset run
+  task automatic run_ring_reset();
+    logic [31:0] pool [$];
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    longint accepted_before;
+    logic [31:0] data;
+
+    start_up(20);
+    for (int k = 0; k < 256; k++) pool.push_back(line_address(k % 8, 1, 3 * k, 20));
+    queue_writes(pool);
+    wait_idle(4000, "pool writes");
+
+    // ring reset alone while the core streams
+    u_dfi.latency = 20;
+    random_traffic(pool, 8000, 50);
+    wait_cycles(300);
+    @(posedge ring_clk);
+    #1.3;
+    accepted_before = u_host.reads_accepted + u_host.writes_accepted;
+    ring_rst_n = 1'b0;
+    #40;
+    ring_rst_n = 1'b1;
+    if (u_host.reads_accepted + u_host.writes_accepted - accepted_before < 30)
+      fail("host traffic stalled during the ring reset");
+
+    // a request in the first ring cycle after the reset
+    first_write_after_reset(REG_MARK_THRESHOLD, 32'h0000_0123, "a ring reset");
+    expect_register(REG_MARK_THRESHOLD, 32'hffff_ffff, 32'h0000_0123, "MARK_THRESHOLD written after the ring reset");
+    reg_write(REG_MARK_THRESHOLD, 32'h100);
+    wait_idle(20000, "traffic through the ring reset");
+
+    // ring reset with an access open: no response, and the access is done or not at all
+    u_ring.send({3'd1, 5'd0, REG_MARK_THRESHOLD, 32'h42});
+    wait_ring_cycles(1);
+    u_ring.received.delete();
+    ring_rst_n = 1'b0;
+    #40;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(30);
+    if (u_ring.received.size() != 0) fail($sformatf("response %h to an access cut by the ring reset", u_ring.received[0]));
+    reg_read(REG_MARK_THRESHOLD, data);
+    if (data != 32'h100 && data != 32'h42) fail($sformatf("MARK_THRESHOLD %h after a cut write", data));
+    reg_write(REG_MARK_THRESHOLD, 32'h100);
+
+    // the shortest core reset against a write in the handshake: a write acknowledged must have stayed
+    u_ring.received.delete();
+    u_ring.send({3'd1, 5'd0, REG_MARK_THRESHOLD, 32'h42});
+    wait_ring_cycles(1);
+    core_reset_pulse(20.0);
+    u_ring.receive(response, got, delay);
+    reg_read(REG_MARK_THRESHOLD, data);
+    if (!got)
+      fail("write open at a short core reset got no response");
+    else if (response === {3'd3, 5'd0, REG_MARK_THRESHOLD, 32'h0} && data != 32'h42)
+      fail($sformatf("write open at a short core reset was acknowledged, but MARK_THRESHOLD reads %h", data));
+    else if (response !== {3'd3, 5'd0, REG_MARK_THRESHOLD, 32'h0} && response !== {3'd4, 5'd0, REG_MARK_THRESHOLD, 32'h0})
+      fail($sformatf("write open at a short core reset answered %h", response));
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after the short core reset");
+    set_control(1'b1, 20);
+    wait_host_ready(4000, "port after the short core reset");
+    random_traffic(pool, 500, 50);
+    wait_idle(4000, "traffic after the short core reset");
+  endtask
+
+  // run selection
+  initial begin
+    int watchdog_cycles;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ {32'(seed), 32'(seed)};
+    u_dfi.seed(seed);
+    u_host.seed(seed);
+    $display("BENCH RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "errors": run_errors();
+      "poison": run_poison();
+      "convert": run_convert();
+      "forced": run_forced();
+      "backpressure": run_backpressure();
+      "range": run_range();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    longint limit_cycles;
+    limit_cycles = 400000;
+    void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
+    wait (cycle >= limit_cycles);
+    $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
+    $finish;
+  end
+
+endmodule
