@@ -1,0 +1,30 @@
+# Testbench runs in Poppy: the same runs as the bench target, and the four-state check's command
+
+BENCH_POPPY_DIR := $(BUILD)/bench/poppy
+BENCH_SEED ?= 1
+
+# Four states from reset, no random start; {files} and {top} are filled in by the script
+FOURSTATE_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1
+
+.PHONY: bench-poppy
+
+$(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES) design.json
+	@mkdir -p $(@D)
+	printf '%s\n' --timescale 1ns/1ps $(BENCH_SOURCES) > $@
+
+bench-poppy: $(BENCH_POPPY_DIR)/files.f
+	@mkdir -p $(BENCH_POPPY_DIR)/logs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_POPPY_DIR)/logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  start=$$(date +%s%N); \
+	  poppy sim -f $(BENCH_POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache \
+	    $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(grep -v '^poppy' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-28s %-5s %7d ms  %s\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	[ $$failed -eq 0 ]
