@@ -30,6 +30,10 @@ module decoder
   logic [META_BITS-1:0] d1_meta;
   logic [CODEWORDS-1:0][7:0] d1_syndrome0;
   logic [CODEWORDS-1:0][7:0] d1_syndrome1;
+  logic [7:0] d1_error_sum0;
+  logic [7:0] d1_error_sum1;
+  logic [7:0] d1_check_sum0;
+  logic [7:0] d1_check_sum1;
 
   // D2 to D3
   logic d2_valid;
@@ -63,7 +67,11 @@ module decoder
     .out_data(d1_data),
     .out_meta(d1_meta),
     .out_syndrome0(d1_syndrome0),
-    .out_syndrome1(d1_syndrome1)
+    .out_syndrome1(d1_syndrome1),
+    .out_error_sum0(d1_error_sum0),
+    .out_error_sum1(d1_error_sum1),
+    .out_check_sum0(d1_check_sum0),
+    .out_check_sum1(d1_check_sum1)
   );
 
   decoder_locate #(
@@ -79,6 +87,10 @@ module decoder
     .in_meta(d1_meta),
     .in_syndrome0(d1_syndrome0),
     .in_syndrome1(d1_syndrome1),
+    .in_error_sum0(d1_error_sum0),
+    .in_error_sum1(d1_error_sum1),
+    .in_check_sum0(d1_check_sum0),
+    .in_check_sum1(d1_check_sum1),
     .out_valid(d2_valid),
     .out_slot(d2_slot),
     .out_side(d2_side),

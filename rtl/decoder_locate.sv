@@ -2,8 +2,9 @@
 //
 // Strong lines are located codeword by codeword: a codeword whose weighted syndrome
 // equals alpha^p times its plain syndrome points at device p. Reduced lines are located
-// once for the whole line, from the line sums E0, E1 of the plain syndromes and T0, T1
-// of the weighted ones, where T0 = alpha^p E0 and T1 = alpha^p E1 must both hold. Both
+// once for the whole line, from the line sums that D1 registers (E0, E1 of the plain
+// syndromes and T0, T1 of the weighted ones), where T0 = alpha^p E0 and T1 = alpha^p E1
+// must both hold. Both
 // answers are registered and decoder_correct picks one by format.
 module decoder_locate
   import gostyn_pkg::*;
@@ -22,6 +23,10 @@ module decoder_locate
   input  logic [META_BITS-1:0] in_meta,
   input  logic [CODEWORDS-1:0][7:0] in_syndrome0,
   input  logic [CODEWORDS-1:0][7:0] in_syndrome1,
+  input  logic [7:0] in_error_sum0,
+  input  logic [7:0] in_error_sum1,
+  input  logic [7:0] in_check_sum0,
+  input  logic [7:0] in_check_sum1,
 
   output logic out_valid,
   output logic [SLOT_BITS-1:0] out_slot,
@@ -43,10 +48,6 @@ module decoder_locate
   logic [CODEWORDS-1:0] codeword_bad;
   logic [CODEWORDS-1:0][DEVICES-1:0] codeword_device;
 
-  symbol_t error_sum0;
-  symbol_t error_sum1;
-  symbol_t check_sum0;
-  symbol_t check_sum1;
   logic line_locatable;
   logic line_checks_zero;
   logic [DEVICES-1:0] line_device;
@@ -63,29 +64,15 @@ module decoder_locate
     end
   end
 
-  // reduced line sums E0, E1, T0, T1
-  always_comb begin
-    error_sum0 = '0;
-    error_sum1 = '0;
-    check_sum0 = '0;
-    check_sum1 = '0;
-    for (int j = 0; j < CODEWORDS; j++) begin
-      error_sum0 = error_sum0 ^ in_syndrome0[j];
-      error_sum1 = error_sum1 ^ times_alpha_power(in_syndrome0[j], j);
-      check_sum0 = check_sum0 ^ in_syndrome1[j];
-      check_sum1 = check_sum1 ^ times_alpha_power(in_syndrome1[j], j);
-    end
-  end
-
   // An error sum of zero matches every p when its check sum is zero as well. ANDing
   // the two matches therefore follows whichever error sum is non-zero, and requires
   // the two to agree when both are.
   always_comb begin
-    line_locatable = (error_sum0 != '0) || (error_sum1 != '0);
-    line_checks_zero = (check_sum0 == '0) && (check_sum1 == '0);
+    line_locatable = (in_error_sum0 != '0) || (in_error_sum1 != '0);
+    line_checks_zero = (in_check_sum0 == '0) && (in_check_sum1 == '0);
     for (int p = 0; p < DEVICES; p++) begin
-      line_device[p] = (check_sum0 == times_alpha_power(error_sum0, p))
-                    && (check_sum1 == times_alpha_power(error_sum1, p));
+      line_device[p] = (in_check_sum0 == times_alpha_power(in_error_sum0, p))
+                    && (in_check_sum1 == times_alpha_power(in_error_sum1, p));
     end
   end
 

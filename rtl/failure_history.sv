@@ -3,11 +3,11 @@
 // Every corrected line adds one to its device's word, which holds a saturating 16-bit
 // count, a sticky overflow flag and a mark. Events arrive up to one a cycle but a
 // read-modify-write of the single-port RAM takes four, so they first collect in 16
-// coalescing entries, one per subchannel and rank, each with a small pending count for
-// every device of that rank. No event ever waits or is dropped. The drain always picks
-// a count from the highest occupied power-of-two class, which keeps any pending count
-// near 50 in the worst mix of devices, below the 63 it can hold. A word that reaches
-// the mark threshold is marked and forces its rank.
+// coalescing entries, one per subchannel and rank, each with a pending count for every
+// device of that rank. The drain always takes the largest pending count, found by a
+// comparison tree cut into three registered steps, so no event is ever dropped and no
+// count can pass 56 (see below). A word that reaches the mark threshold is marked and
+// forces its rank.
 module failure_history
   import gostyn_pkg::*;
 (
@@ -35,6 +35,11 @@ module failure_history
 );
 
   localparam int RANKS = 16;
+  localparam int PAIRS = RANKS / 2;
+  // Draining the largest of n counts while p events arrive per drain keeps every count
+  // at or below p (1 + H(n-1)) when it is picked, with H the harmonic sum. Here n = 160
+  // and p = 8 (a four-cycle drain plus a four-cycle ring read), which gives 53, and the
+  // three cycles from pick to drain add 3. Without ring traffic p = 4 and the bound is 29.
   localparam int PENDING_BITS = 6;
   localparam logic [PENDING_BITS-1:0] PENDING_MAX = '1;
   localparam int COUNT_BITS = 16;
@@ -49,17 +54,63 @@ module failure_history
     OP_RING_READ
   } operation_t;
 
+  typedef struct packed {
+    logic [PENDING_BITS-1:0] count;
+    logic [3:0] entry;
+    logic [3:0] device;
+  } candidate_t;
+
+  function automatic candidate_t larger(input candidate_t first, input candidate_t second);
+    return (second.count > first.count) ? second : first;
+  endfunction
+
+  // balanced trees, lower leaf first on a tie
+  function automatic candidate_t largest_of_four(input candidate_t [3:0] leaves);
+    return larger(larger(leaves[0], leaves[1]), larger(leaves[2], leaves[3]));
+  endfunction
+
+  function automatic candidate_t largest_of_eight(input candidate_t [7:0] leaves);
+    return larger(largest_of_four(leaves[3:0]), largest_of_four(leaves[7:4]));
+  endfunction
+
+  // The three compares run side by side, so this costs one compare and a select.
+  function automatic candidate_t largest_of_three(input candidate_t first, input candidate_t second,
+                                                  input candidate_t third);
+    logic second_over_first;
+    logic third_over_first;
+    logic third_over_second;
+    second_over_first = second.count > first.count;
+    third_over_first = third.count > first.count;
+    third_over_second = third.count > second.count;
+    if (third_over_first && third_over_second) begin
+      return third;
+    end
+    if (second_over_first) begin
+      return second;
+    end
+    return first;
+  endfunction
+
   logic [PENDING_BITS-1:0] pending_count [RANKS][DEVICES];
   logic [DEVICES-1:0] marked [RANKS];
 
   logic [3:0] event_entry;
   logic event_counted;
 
-  logic [PENDING_BITS-1:0] top_class;
-  logic [PENDING_BITS-1:0] class_mask;
-  logic pick_valid;
-  logic [3:0] pick_entry;
-  logic [3:0] pick_device;
+  candidate_t [DEVICES-1:0] device_leaves [RANKS];
+  candidate_t quad_largest [RANKS][2];
+  candidate_t high_largest [RANKS];
+  logic [PENDING_BITS-1:0] quad_count_q [RANKS][2];
+  logic [1:0] quad_device_q [RANKS][2];
+  logic [PENDING_BITS-1:0] high_count_q [RANKS];
+  logic high_device_q [RANKS];
+  candidate_t entry_largest [RANKS];
+  candidate_t pair_largest [PAIRS];
+  candidate_t [PAIRS-1:0] pair_q;
+  candidate_t pick;
+  logic [RANKS-1:0] entry_waiting;
+  logic waiting_q;
+  logic [1:0] waiting_pipe;
   logic drain_valid_q;
   logic [3:0] drain_entry_q;
   logic [3:0] drain_device_q;
@@ -70,7 +121,11 @@ module failure_history
   logic [3:0] op_device;
   logic [7:0] op_address;
   logic [PENDING_BITS-1:0] op_amount;
-  logic op_counted;
+
+  logic [3:0] lookup_entry;
+  logic [3:0] lookup_device;
+  logic [PENDING_BITS-1:0] lookup_count;
+  logic lookup_event;
 
   logic sweeping;
   logic [8:0] sweep_address;
@@ -88,65 +143,115 @@ module failure_history
   logic [31:0] sram_read_data;
   logic sram_busy;
 
-  logic [COUNT_BITS:0] drained_sum;
-  logic [COUNT_BITS-1:0] drained_count;
-  logic drained_overflow;
+  logic [COUNT_BITS:0] word_sum;
+  logic [COUNT_BITS-1:0] word_count;
+  logic word_overflow;
   logic drained_mark;
-  logic [COUNT_BITS:0] ring_sum;
-  logic [PENDING_BITS-1:0] ring_pending;
 
   // event entry
   assign event_entry = {event_subchannel, event_rank};
   assign event_counted = event_valid && event_device < 4'(DEVICES);
 
-  // drain pick from the highest occupied class
+  // pick step 1: largest of devices 0 to 3, 4 to 7, and 8 and 9 in each entry
   always_comb begin
-    class_mask = '0;
     for (int r = 0; r < RANKS; r++) begin
       for (int d = 0; d < DEVICES; d++) begin
-        class_mask = class_mask | pending_count[r][d];
+        device_leaves[r][d].count = pending_count[r][d];
+        device_leaves[r][d].entry = 4'(r);
+        device_leaves[r][d].device = 4'(d);
+      end
+      quad_largest[r][0] = largest_of_four(device_leaves[r][3:0]);
+      quad_largest[r][1] = largest_of_four(device_leaves[r][7:4]);
+      high_largest[r] = larger(device_leaves[r][8], device_leaves[r][9]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int r = 0; r < RANKS; r++) begin
+        quad_count_q[r][0] <= '0;
+        quad_count_q[r][1] <= '0;
+        high_count_q[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < RANKS; r++) begin
+        quad_count_q[r][0] <= quad_largest[r][0].count;
+        quad_count_q[r][1] <= quad_largest[r][1].count;
+        high_count_q[r] <= high_largest[r].count;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RANKS; r++) begin
+      quad_device_q[r][0] <= quad_largest[r][0].device[1:0];
+      quad_device_q[r][1] <= quad_largest[r][1].device[1:0];
+      high_device_q[r] <= high_largest[r].device[0];
+    end
+  end
+
+  // pick step 2: largest of each entry, then of each pair of entries
   always_comb begin
-    top_class = '0;
-    for (int b = 0; b < PENDING_BITS; b++) begin
-      if (class_mask[b]) begin
-        top_class = PENDING_BITS'(1) << b;
+    for (int r = 0; r < RANKS; r++) begin
+      entry_largest[r] = largest_of_three('{count: quad_count_q[r][0], entry: 4'(r), device: {2'b00, quad_device_q[r][0]}},
+                                          '{count: quad_count_q[r][1], entry: 4'(r), device: {2'b01, quad_device_q[r][1]}},
+                                          '{count: high_count_q[r], entry: 4'(r), device: {3'b100, high_device_q[r]}});
+    end
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_largest[pair] = larger(entry_largest[2*pair], entry_largest[2*pair+1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_q[pair] <= '0;
+      end
+    end else begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_q[pair] <= pair_largest[pair];
       end
     end
   end
 
-  always_comb begin
-    pick_valid = 1'b0;
-    pick_entry = '0;
-    pick_device = '0;
-    for (int r = RANKS - 1; r >= 0; r--) begin
-      for (int d = DEVICES - 1; d >= 0; d--) begin
-        if ((pending_count[r][d] & top_class) != '0) begin
-          pick_valid = 1'b1;
-          pick_entry = 4'(r);
-          pick_device = 4'(d);
-        end
-      end
-    end
-  end
+  // pick step 3: largest pair
+  // The pick is three cycles behind the counts, which is less than one drain, so it never
+  // names the count that the previous drain cleared. The drain reads the count itself
+  // when it starts, so a count that has grown meanwhile is drained whole.
+  assign pick = largest_of_eight(pair_q);
 
-  // The pick is registered for timing. A stale pick only drains a count that has just
-  // been cleared, which adds nothing. A fresh event also sets the valid, so the unit
-  // clock stays on until the pick has seen it.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_valid_q <= 1'b0;
     end else begin
-      drain_valid_q <= pick_valid || event_counted;
+      drain_valid_q <= pick.count != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    drain_entry_q <= pick_entry;
-    drain_device_q <= pick_device;
+    drain_entry_q <= pick.entry;
+    drain_device_q <= pick.device;
+  end
+
+  // Work for the gate follows the counts down the three pick steps. waiting_q also
+  // follows a fresh event, which the counts show only a cycle later.
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      entry_waiting[r] = 1'b0;
+      for (int d = 0; d < DEVICES; d++) begin
+        entry_waiting[r] = entry_waiting[r] || pending_count[r][d] != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_q <= 1'b0;
+      waiting_pipe <= '0;
+    end else begin
+      waiting_q <= event_counted || (|entry_waiting);
+      waiting_pipe <= {waiting_pipe[0], waiting_q};
+    end
   end
 
   // port scheduling
@@ -175,21 +280,31 @@ module failure_history
     end
   end
 
+  // One count lookup serves the drain start and ring reads.
+  assign lookup_entry = (operation == OP_RING_READ) ? op_entry : drain_entry_q;
+  assign lookup_device = (operation == OP_RING_READ) ? op_device : drain_device_q;
+  assign lookup_count = (lookup_device < 4'(DEVICES)) ? pending_count[lookup_entry][lookup_device] : '0;
+  assign lookup_event = event_counted && event_entry == lookup_entry && event_device == lookup_device;
+
+  // A ring read adds the count still pending for that device, so firmware never sees an
+  // event that has not reached the RAM yet as missing. The count is taken every cycle of
+  // the read with that cycle's event added. No drain or clear can run during a ring read,
+  // so at the response it equals the live count.
   always_ff @(posedge clk) begin
     if (drain_start) begin
       op_entry <= drain_entry_q;
       op_device <= drain_device_q;
       op_address <= {drain_entry_q, drain_device_q};
-      op_amount <= pending_count[drain_entry_q][drain_device_q];
+      op_amount <= lookup_count;
     end else if (ring_read) begin
       op_entry <= hist_req_addr[7:4];
       op_device <= hist_req_addr[3:0];
       op_address <= hist_req_addr;
       op_amount <= '0;
+    end else if (operation == OP_RING_READ) begin
+      op_amount <= lookup_count + PENDING_BITS'(lookup_event);
     end
   end
-
-  assign op_counted = op_device < 4'(DEVICES);
 
   // pending counts
   always_ff @(posedge clk) begin
@@ -205,8 +320,7 @@ module failure_history
           if ((drain_start && drain_entry_q == 4'(r) && drain_device_q == 4'(d))
               || (ring_clear && hist_req_addr == {4'(r), 4'(d)})) begin
             pending_count[r][d] <= PENDING_BITS'(event_counted && event_entry == 4'(r) && event_device == 4'(d));
-          end else if (event_counted && event_entry == 4'(r) && event_device == 4'(d)
-                       && pending_count[r][d] != PENDING_MAX) begin
+          end else if (event_counted && event_entry == 4'(r) && event_device == 4'(d)) begin
             pending_count[r][d] <= pending_count[r][d] + 1'b1;
           end
         end
@@ -215,10 +329,10 @@ module failure_history
   end
 
   // word update
-  assign drained_sum = {1'b0, sram_read_data[COUNT_BITS-1:0]} + (COUNT_BITS+1)'(op_amount);
-  assign drained_count = drained_sum[COUNT_BITS] ? COUNT_MAX : drained_sum[COUNT_BITS-1:0];
-  assign drained_overflow = sram_read_data[OVERFLOW_BIT] || drained_sum[COUNT_BITS];
-  assign drained_mark = sram_read_data[MARK_BIT] || drained_count >= mark_threshold;
+  assign word_sum = {1'b0, sram_read_data[COUNT_BITS-1:0]} + (COUNT_BITS+1)'(op_amount);
+  assign word_count = word_sum[COUNT_BITS] ? COUNT_MAX : word_sum[COUNT_BITS-1:0];
+  assign word_overflow = sram_read_data[OVERFLOW_BIT] || word_sum[COUNT_BITS];
+  assign drained_mark = sram_read_data[MARK_BIT] || word_count >= mark_threshold;
 
   // marks and forced ranks
   always_ff @(posedge clk) begin
@@ -278,8 +392,8 @@ module failure_history
       sram_address = {drain_entry_q, drain_device_q};
     end else if (word_ready && operation == OP_DRAIN) begin
       sram_write = 1'b1;
-      sram_write_data[COUNT_BITS-1:0] = drained_count;
-      sram_write_data[OVERFLOW_BIT] = drained_overflow;
+      sram_write_data[COUNT_BITS-1:0] = word_count;
+      sram_write_data[OVERFLOW_BIT] = word_overflow;
       sram_write_data[MARK_BIT] = drained_mark;
     end
   end
@@ -297,11 +411,6 @@ module failure_history
   );
 
   // ring responses
-  // A read adds the count still pending for that device, so firmware never sees an
-  // event that has not reached the RAM yet as missing.
-  assign ring_pending = op_counted ? pending_count[op_entry][op_device] : '0;
-  assign ring_sum = {1'b0, sram_read_data[COUNT_BITS-1:0]} + (COUNT_BITS+1)'(ring_pending);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       hist_rsp_valid <= 1'b0;
@@ -315,14 +424,18 @@ module failure_history
       hist_rsp_data <= '0;
     end else if (word_ready && operation == OP_RING_READ) begin
       hist_rsp_data <= '0;
-      hist_rsp_data[COUNT_BITS-1:0] <= ring_sum[COUNT_BITS] ? COUNT_MAX : ring_sum[COUNT_BITS-1:0];
-      hist_rsp_data[OVERFLOW_BIT] <= sram_read_data[OVERFLOW_BIT] || ring_sum[COUNT_BITS];
+      hist_rsp_data[COUNT_BITS-1:0] <= word_count;
+      hist_rsp_data[OVERFLOW_BIT] <= word_overflow;
       hist_rsp_data[MARK_BIT] <= sram_read_data[MARK_BIT];
     end
   end
 
   // work for the unit clock gate
   assign pending = event_valid || hist_req_valid || hist_rsp_valid || sweeping
-                || operation != OP_IDLE || drain_valid_q || sram_busy;
+                || operation != OP_IDLE || waiting_q || (|waiting_pipe) || drain_valid_q || sram_busy;
+
+  // invariants
+  pending_count_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(event_counted && pending_count[event_entry][event_device] == PENDING_MAX));
 
 endmodule

@@ -397,6 +397,7 @@ module gostyn_ecc
 
   // host side
   host_ingress u_host_ingress (
+    .root_clk(clk),
     .clk(host_clock),
     .rst(rst),
     .host_req_valid(host_req_valid),

@@ -24,7 +24,7 @@ package gostyn_pkg;
   // regions and conversion
   localparam int REGION_BITS = 12;
   localparam int REGION_SHIFT_RESET = 20;
-  localparam int TRACKER_DEPTH = 32;
+  localparam int TRACKER_DEPTH = 16;
   localparam int RESET_QUIET_CYCLES = 1024;
 
   // mode codes

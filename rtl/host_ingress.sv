@@ -5,12 +5,15 @@
 // for it: its region goes to the mode table's address register, and a write's line goes
 // with its parity into a free write-buffer entry. The lookup pipeline never stalls, since
 // a credit per order-point place is taken at entry. The conversion engine moves its lines
-// through the same write port and takes one host cycle for each.
+// through the same write port and takes one host cycle for each. The H0 registers run on
+// the root clock, so the unit gate opens on a registered request and never waits on the
+// request port.
 module host_ingress
   import gostyn_pkg::*;
 #(
   parameter int CREDITS = 6
 ) (
+  input  logic root_clk,
   input  logic clk,
   input  logic rst,
 
@@ -98,7 +101,10 @@ module host_ingress
   logic host_line_write;
   logic [LINE_BITS-1:0] write_data;
   logic [META_BITS-1:0] write_meta;
-  logic [LINE_BITS+META_BITS-1:0] write_payload;
+  logic [LINE_BITS+META_BITS-1:0] host_payload;
+  logic [LINE_BITS+META_BITS-1:0] move_payload;
+  logic [PARITY_BITS-1:0] host_parity;
+  logic [PARITY_BITS-1:0] move_parity;
   logic [PARITY_BITS-1:0] write_parity;
 
   lookup_t entering;
@@ -120,7 +126,7 @@ module host_ingress
   assign main_free = !main_valid || advance;
   assign skid_valid_next = main_free ? 1'b0 : (skid_valid || accept);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge root_clk) begin
     if (rst) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -134,7 +140,7 @@ module host_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge root_clk) begin
     if (main_free && skid_valid) begin
       main_request <= skid_request;
     end else if (main_free && accept) begin
@@ -142,7 +148,7 @@ module host_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge root_clk) begin
     if (!main_free && accept) begin
       skid_request <= incoming;
     end
@@ -181,14 +187,20 @@ module host_ingress
   assign write_data = move_valid ? move_data : main_request.data;
   assign write_meta = move_valid ? move_meta : main_request.meta;
 
-  assign write_payload = {write_meta, write_data};
+  assign host_payload = {main_request.meta, main_request.data};
+  assign move_payload = {move_meta, move_data};
 
   // Each parity bit covers 35 consecutive payload bits, as the write buffer checks them.
+  // Both sources get their own trees and only the 16 results are selected, which keeps
+  // the wide move select off the parity path.
   always_comb begin
     for (int k = 0; k < PARITY_BITS; k++) begin
-      write_parity[k] = ^write_payload[PARITY_GROUP*k +: PARITY_GROUP];
+      host_parity[k] = ^host_payload[PARITY_GROUP*k +: PARITY_GROUP];
+      move_parity[k] = ^move_payload[PARITY_GROUP*k +: PARITY_GROUP];
     end
   end
+
+  assign write_parity = move_valid ? move_parity : host_parity;
 
   assign wr_valid = entry_take;
   assign wr_entry = entry_head;
@@ -249,20 +261,18 @@ module host_ingress
   assign lookups_in_flight = CREDIT_BITS'(CREDITS) - credits;
 
   // work for the unit clock gate
-  assign pending = host_req_valid
-      || main_valid
+  assign pending = main_valid
       || skid_valid
       || stage1_valid
       || stage2_valid
       || stage3_valid
       || move_valid
-      || item_taken
-      || (ready_q != (host_open && !skid_valid_next));
+      || item_taken;
 
   // invariants
   credit_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(item_taken && !advance && credits == CREDIT_BITS'(CREDITS)));
-  accept_into_full_skid: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  accept_into_full_skid: assert property (@(posedge root_clk) disable iff (rst !== 1'b0)
       !(accept && skid_valid));
 
 endmodule

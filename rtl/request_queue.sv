@@ -170,6 +170,10 @@ module request_queue
   // free list
   logic [WB_ENTRIES-1:0] entry_free;
   logic [WB_ENTRIES-1:0] entry_free_next;
+  logic [WB_ENTRIES-1:0] entry_free_kept;
+  logic [WB_ENTRIES-1:0] entry_free_taken;
+  logic [WB_ENTRY_BITS-1:0] head_if_kept;
+  logic [WB_ENTRY_BITS-1:0] head_if_taken;
   logic [ENTRY_COUNT_BITS-1:0] entry_count;
   logic [ENTRY_COUNT_BITS-1:0] entry_count_next;
   logic [ENTRY_COUNT_BITS-1:0] entry_reserved;
@@ -471,18 +475,48 @@ module request_queue
     end
   end
 
+  // The next head is searched for both outcomes of this cycle's take, which arrives late
+  // from host ingress, and only the result is selected by it.
   always_comb begin
-    entry_free_next = entry_free;
-    if (entry_take) begin
-      entry_free_next[entry_head] = 1'b0;
-    end
+    entry_free_kept = entry_free;
     if (entry_return_issue) begin
-      entry_free_next[entry_return_issue_entry] = 1'b1;
+      entry_free_kept[entry_return_issue_entry] = 1'b1;
     end
     if (entry_return_superseded) begin
-      entry_free_next[entry_return_superseded_entry] = 1'b1;
+      entry_free_kept[entry_return_superseded_entry] = 1'b1;
     end
+    entry_free_taken = entry_free_kept;
+    entry_free_taken[entry_head] = 1'b0;
   end
+
+  assign entry_free_next = entry_take ? entry_free_taken : entry_free_kept;
+
+  // lowest free entry, searched in groups of eight
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] index;
+    index = '0;
+    for (int b = 7; b >= 0; b--) begin
+      if (bits[b]) begin
+        index = 3'(b);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [WB_ENTRY_BITS-1:0] lowest_free(input logic [WB_ENTRIES-1:0] free);
+    logic [7:0] group_any;
+    logic [2:0] group_index [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |free[8*g +: 8];
+      group_index[g] = lowest_of_eight(free[8*g +: 8]);
+    end
+    group = lowest_of_eight(group_any);
+    return {group, group_index[group]};
+  endfunction
+
+  assign head_if_kept = lowest_free(entry_free_kept);
+  assign head_if_taken = lowest_free(entry_free_taken);
 
   assign entry_count_next = entry_count
       - ENTRY_COUNT_BITS'(entry_take)
@@ -505,12 +539,7 @@ module request_queue
       entry_free <= entry_free_next;
       entry_count <= entry_count_next;
       entry_reserved <= entry_reserved_next;
-      entry_head <= '0;
-      for (int e = WB_ENTRIES - 1; e >= 0; e--) begin
-        if (entry_free_next[e]) begin
-          entry_head <= WB_ENTRY_BITS'(e);
-        end
-      end
+      entry_head <= entry_take ? head_if_taken : head_if_kept;
       // The last spare entry is kept for the engine while a conversion runs, so that a
       // moved line always finds an entry and host writes cannot starve the engine.
       entry_host_ok <= (entry_spare_next >= 2) || (entry_spare_next == 1 && !convert_active);
