@@ -179,6 +179,8 @@ module request_queue
   logic [ENTRY_COUNT_BITS-1:0] entry_reserved;
   logic [ENTRY_COUNT_BITS-1:0] entry_reserved_next;
   logic [ENTRY_COUNT_BITS-1:0] entry_spare_next;
+  logic read_write_valid;
+  logic [WB_ENTRY_BITS-1:0] read_write_entry;
   logic entry_return_issue;
   logic entry_return_superseded;
   logic [WB_ENTRY_BITS-1:0] entry_return_issue_entry;
@@ -453,22 +455,39 @@ module request_queue
   assign issue_poison = issue_head.poison;
 
   // write-buffer free list
-  // An entry comes back when its write leaves I0, or at once for a superseded write-back.
+  // An entry comes back once the issue side has read it from the macros, or at once for a
+  // superseded write-back. The macro read at the end of I1 waits while advance is low, so
+  // a write's entry is returned only when it leaves I1. An earlier return would let a new
+  // line land in the entry before a stalled read.
   // Returns are registered first and reach the list a cycle later, which keeps the pick
   // at the order point out of the search for the next free entry.
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_return_issue <= 1'b0;
-      entry_return_superseded <= 1'b0;
-    end else begin
-      entry_return_issue <= issue && issue_head.write;
-      entry_return_superseded <= engine_take && engine_writeback && writeback_superseded;
+      read_write_valid <= 1'b0;
+    end else if (advance) begin
+      read_write_valid <= issue && issue_head.write;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      entry_return_issue_entry <= issue_head.handle;
+      read_write_entry <= issue_head.handle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_return_issue <= 1'b0;
+      entry_return_superseded <= 1'b0;
+    end else begin
+      entry_return_issue <= read_write_valid && advance;
+      entry_return_superseded <= engine_take && engine_writeback && writeback_superseded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_write_valid && advance) begin
+      entry_return_issue_entry <= read_write_entry;
     end
     if (engine_take && engine_writeback) begin
       entry_return_superseded_entry <= tracker_read_entry;
@@ -557,6 +576,7 @@ module request_queue
       || backlog_valid
       || entry_take
       || entry_reserve
+      || read_write_valid
       || entry_return_issue
       || entry_return_superseded
       || (engine_gap != 8'hFF);
