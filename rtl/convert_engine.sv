@@ -90,6 +90,8 @@ module convert_engine
   phase_t phase;
   logic [LINE_INDEX_BITS-1:0] region_size;
   logic [8:0] region_bits;
+  logic [LINE_INDEX_BITS-1:0] line_pointer;
+  logic region_walked;
   logic pointer_done;
   logic region_finished;
 
@@ -326,15 +328,29 @@ module convert_engine
   end
 
   // pointer
+  // Once a region is done the pointer reads the region size. That is kept as a flag rather
+  // than as the count, because region_shift may change between conversions.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= '0;
+      line_pointer <= '0;
     end else if (phase == START_READ) begin
-      pointer <= '0;
+      line_pointer <= '0;
     end else if (offer_taken && !offer_writeback) begin
-      pointer <= pointer + 1'b1;
+      line_pointer <= line_pointer + 1'b1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      region_walked <= 1'b0;
+    end else if (phase == START_READ) begin
+      region_walked <= 1'b0;
+    end else if (phase == RUN && region_finished) begin
+      region_walked <= 1'b1;
+    end
+  end
+
+  assign pointer = region_walked ? region_size : line_pointer;
 
   // lines that have landed in the read buffer
   register_fifo #(
