@@ -267,13 +267,10 @@ module gostyn_ecc
   // host return
   logic return_ready;
   logic return_valid;
-  logic [SLOT_BITS-1:0] return_slot;
   logic [HOST_TAG_BITS-1:0] return_tag;
   logic [LINE_BITS-1:0] return_data;
   logic [META_BITS-1:0] return_meta;
   logic [STATUS_BITS-1:0] return_status;
-  logic sent_valid;
-  logic [SLOT_BITS-1:0] sent_slot;
 
   // history
   logic history_req_valid;
@@ -772,13 +769,10 @@ module gostyn_ecc
     .free_slot(free_slot),
     .return_ready(return_ready),
     .return_valid(return_valid),
-    .return_slot(return_slot),
     .return_tag(return_tag),
     .return_data(return_data),
     .return_meta(return_meta),
     .return_status(return_status),
-    .sent_valid(sent_valid),
-    .sent_slot(sent_slot),
     .pending(read_buffer_pending)
   );
 
@@ -786,7 +780,6 @@ module gostyn_ecc
     .clk(return_clock),
     .rst(rst),
     .in_valid(return_valid),
-    .in_slot(return_slot),
     .in_tag(return_tag),
     .in_data(return_data),
     .in_meta(return_meta),
@@ -798,8 +791,6 @@ module gostyn_ecc
     .host_rsp_rmeta(host_rsp_rmeta),
     .host_rsp_status(host_rsp_status),
     .host_rsp_ready(host_rsp_ready),
-    .sent_valid(sent_valid),
-    .sent_slot(sent_slot),
     .pending(host_egress_pending)
   );
 

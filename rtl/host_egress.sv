@@ -6,7 +6,6 @@ module host_egress
   input  logic rst,
 
   input  logic in_valid,
-  input  logic [SLOT_BITS-1:0] in_slot,
   input  logic [HOST_TAG_BITS-1:0] in_tag,
   input  logic [LINE_BITS-1:0] in_data,
   input  logic [META_BITS-1:0] in_meta,
@@ -20,14 +19,10 @@ module host_egress
   output logic [STATUS_BITS-1:0] host_rsp_status,
   input  logic host_rsp_ready,
 
-  output logic sent_valid,
-  output logic [SLOT_BITS-1:0] sent_slot,
-
   output logic pending
 );
 
   typedef struct packed {
-    logic [SLOT_BITS-1:0] slot;
     logic [HOST_TAG_BITS-1:0] tag;
     logic [LINE_BITS-1:0] data;
     logic [META_BITS-1:0] meta;
@@ -41,9 +36,7 @@ module host_egress
   logic skid_valid;
   logic take;
   logic output_free;
-  logic leaves;
 
-  assign incoming.slot = in_slot;
   assign incoming.tag = in_tag;
   assign incoming.data = in_data;
   assign incoming.meta = in_meta;
@@ -52,7 +45,6 @@ module host_egress
   // The ready is the empty skid, so it is a register output.
   assign in_ready = !skid_valid;
   assign take = in_valid && in_ready;
-  assign leaves = output_valid && host_rsp_ready;
   assign output_free = !output_valid || host_rsp_ready;
 
   // valid flags
@@ -83,27 +75,12 @@ module host_egress
     end
   end
 
-  // slot release, one cycle after the line leaves
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sent_valid <= 1'b0;
-    end else begin
-      sent_valid <= leaves;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (leaves) begin
-      sent_slot <= output_line.slot;
-    end
-  end
-
   assign host_rsp_valid = output_valid;
   assign host_rsp_tag = output_line.tag;
   assign host_rsp_rdata = output_line.data;
   assign host_rsp_rmeta = output_line.meta;
   assign host_rsp_status = output_line.status;
 
-  assign pending = in_valid || output_valid || sent_valid;
+  assign pending = in_valid || output_valid;
 
 endmodule

@@ -6,7 +6,8 @@
 // lines join the return queue in arrival order, and engine lines are announced to the
 // conversion engine, which reads them back later through the same read port. The read
 // port alternates between the host queue and the engine when both ask, and stalls
-// while the host egress cannot take a line.
+// while the host egress cannot take a line. A host slot is given back as soon as its line
+// has been read from the macros.
 module read_buffer
   import gostyn_pkg::*;
 (
@@ -55,13 +56,10 @@ module read_buffer
 
   input  logic return_ready,
   output logic return_valid,
-  output logic [SLOT_BITS-1:0] return_slot,
   output logic [HOST_TAG_BITS-1:0] return_tag,
   output logic [LINE_BITS-1:0] return_data,
   output logic [META_BITS-1:0] return_meta,
   output logic [STATUS_BITS-1:0] return_status,
-  input  logic sent_valid,
-  input  logic [SLOT_BITS-1:0] sent_slot,
 
   output logic pending
 );
@@ -87,6 +85,9 @@ module read_buffer
   logic [SLOTS-1:0] slot_subchannel;
   logic [2:0] slot_rank [SLOTS];
   logic [HOST_TAG_BITS-1:0] slot_host_tag [SLOTS];
+  logic [SLOTS-1:0] slot_open;
+  logic [SLOTS-1:0] release_open;
+  logic release_valid;
 
   // return queue
   logic [SLOT_BITS-1:0] queue [SLOTS];
@@ -122,17 +123,33 @@ module read_buffer
   /* verilator lint_on UNUSEDSIGNAL */
   logic [SLICES-1:0] slice_busy;
 
+  // host slot release
+  // A host slot is released in the cycle its line is read from the macros, and the order
+  // point may hand it out again in that same cycle, since the line, its tag and its status
+  // have all left the slot by then. Holding it until the response leaves would keep every
+  // slot five cycles longer, and 64 slots would no longer carry a 51-cycle round trip.
+  assign release_valid = stage1.valid && !stage1.engine && read_advance;
+
+  always_comb begin
+    release_open = '0;
+    if (release_valid) begin
+      release_open[stage1.slot] = 1'b1;
+    end
+  end
+
+  assign slot_open = ~busy | release_open;
+
   // free slot pick
   always_comb begin
     slot_next = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (!busy[s]) begin
+      if (slot_open[s]) begin
         slot_next = SLOT_BITS'(s);
       end
     end
   end
 
-  assign slot_available = !(&busy);
+  assign slot_available = |slot_open;
 
   // slot table updates
   always_ff @(posedge clk) begin
@@ -145,7 +162,7 @@ module read_buffer
           busy[s] <= 1'b1;
           waiting[s] <= !alloc_addr_error;
         end else begin
-          if ((free_valid && free_slot == SLOT_BITS'(s)) || (sent_valid && sent_slot == SLOT_BITS'(s))) begin
+          if ((free_valid && free_slot == SLOT_BITS'(s)) || release_open[s]) begin
             busy[s] <= 1'b0;
           end
           if (arrive_valid && arrive_slot == SLOT_BITS'(s)) begin
@@ -321,7 +338,6 @@ module read_buffer
 
   // host return
   assign return_valid = stage3.valid && !stage3.engine;
-  assign return_slot = stage3.slot;
   assign return_tag = stage3.host_tag;
   assign return_data = stage3.addr_error ? '0 : stored_line[LINE_BITS-1:0];
   assign return_meta = stage3.addr_error ? '0 : stored_line[LINE_BITS +: META_BITS];
@@ -335,7 +351,7 @@ module read_buffer
   assign engine_data_status = stored_line[STATUS_LOW +: STATUS_BITS];
 
   // work for the unit clock gate
-  assign pending = alloc_valid || free_valid || sent_valid || arrive_valid || decoded_valid
+  assign pending = alloc_valid || free_valid || arrive_valid || decoded_valid
                 || engine_read_valid || engine_request_valid || !queue_empty
                 || stage1.valid || stage2.valid || stage3.valid || (|slice_busy);
 
