@@ -35,6 +35,8 @@ module ring_node
     logic [31:0] data;
   } packet_t;
 
+  localparam int HOLD_CYCLES = 2;
+
   logic in_valid_q;
   packet_t in_packet;
   logic is_request;
@@ -49,8 +51,12 @@ module ring_node
   logic ack_ring;
   logic core_reset_ring;
   logic handshake_idle;
-  logic start;
+  logic accept;
   logic refuse;
+  logic held;
+  logic [1:0] hold_count;
+  logic hold_expired;
+  logic start;
   logic finish;
   logic abort;
 
@@ -106,11 +112,34 @@ module ring_node
   );
 
   // handshake, ring side
-  assign handshake_idle = !request_level && !ack_ring && !response_waiting;
-  assign start = take && handshake_idle && !core_reset_ring;
-  assign refuse = take && !start;
+  assign handshake_idle = !request_level && !ack_ring && !response_waiting && !held;
+  assign accept = take && handshake_idle;
+  assign refuse = take && !handshake_idle;
+  assign start = (accept || held) && !core_reset_ring;
   assign finish = request_level && ack_ring;
   assign abort = request_level && !ack_ring && core_reset_ring;
+
+  // A request that finds the core in reset waits two cycles before it is refused, because
+  // the reset synchronizer still shows the reset for that long after the core has left it.
+  assign hold_expired = held && core_reset_ring && hold_count == 2'(HOLD_CYCLES - 1);
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      held <= 1'b0;
+    end else if (accept && core_reset_ring) begin
+      held <= 1'b1;
+    end else if (start || hold_expired) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (accept) begin
+      hold_count <= '0;
+    end else if (held) begin
+      hold_count <= hold_count + 1'b1;
+    end
+  end
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -122,10 +151,10 @@ module ring_node
     end
   end
 
-  // The request fields stay put from the rising request level until the core has
-  // acknowledged and the level has fallen again.
+  // The request fields stay put from the taken request until the core has acknowledged
+  // and the level has fallen again.
   always_ff @(posedge ring_clk) begin
-    if (start) begin
+    if (accept) begin
       request_write <= in_packet.kind == RING_WRITE;
       request_addr <= in_packet.addr;
       request_data <= in_packet.data;
@@ -147,7 +176,7 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       response_waiting <= 1'b0;
-    end else if (finish || abort) begin
+    end else if (finish || abort || hold_expired) begin
       response_waiting <= 1'b1;
     end else if (!forward && !refuse) begin
       response_waiting <= 1'b0;
@@ -160,7 +189,7 @@ module ring_node
       response_packet.hop <= '0;
       response_packet.addr <= request_addr;
       response_packet.data <= request_write ? '0 : csr_rsp_data;
-    end else if (abort) begin
+    end else if (abort || hold_expired) begin
       response_packet.kind <= RING_ERROR_RESPONSE;
       response_packet.hop <= '0;
       response_packet.addr <= request_addr;
