@@ -3,10 +3,10 @@
 // Packets are registered on the way in and on the way out. A request with hop count 0
 // is taken, any other request leaves with its hop count lowered by one, and all other
 // packets pass unchanged. A taken request crosses into the core on a four-phase
-// handshake with held data, and its response goes back onto the ring when the core
-// has answered. Each side waits for the other's idle level before it starts again, so
-// a reset of either domain alone leaves the handshake clean. While the core is in reset,
-// or a request is still open, a request is answered with an error response.
+// handshake with held data, and its response goes back onto the ring once the core has
+// answered and dropped its acknowledge again, so that a core reset anywhere in the access
+// turns the response into an error. Each side waits for the other's idle level before it
+// starts again, so a reset of either domain alone leaves the handshake clean.
 module ring_node
   import gostyn_pkg::*;
 (
@@ -59,6 +59,9 @@ module ring_node
   logic start;
   logic finish;
   logic abort;
+  logic closing;
+  logic closing_error;
+  logic close;
 
   logic response_waiting;
   packet_t response_packet;
@@ -112,12 +115,13 @@ module ring_node
   );
 
   // handshake, ring side
-  assign handshake_idle = !request_level && !ack_ring && !response_waiting && !held;
+  assign handshake_idle = !request_level && !ack_ring && !response_waiting && !held && !closing;
   assign accept = take && handshake_idle;
   assign refuse = take && !handshake_idle;
   assign start = (accept || held) && !core_reset_ring;
   assign finish = request_level && ack_ring;
   assign abort = request_level && !ack_ring && core_reset_ring;
+  assign close = closing && !ack_ring;
 
   // A request that finds the core in reset waits two cycles before it is refused, because
   // the reset synchronizer still shows the reset for that long after the core has left it.
@@ -151,8 +155,7 @@ module ring_node
     end
   end
 
-  // The request fields stay put from the taken request until the core has acknowledged
-  // and the level has fallen again.
+  // The request fields stay put from the taken request until the handshake has closed.
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       request_write <= in_packet.kind == RING_WRITE;
@@ -165,6 +168,28 @@ module ring_node
   assign csr_req_addr = request_addr;
   assign csr_req_data = request_data;
 
+  // closing
+  // The acknowledge can still be seen high after the core has been reset, because it
+  // crosses with the same delay as the reset. We answer only when it has fallen, and a core
+  // reset seen from the acknowledge to that point makes the answer an error.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      closing <= 1'b0;
+    end else if (finish) begin
+      closing <= 1'b1;
+    end else if (close) begin
+      closing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (finish) begin
+      closing_error <= core_reset_ring;
+    end else if (closing && core_reset_ring) begin
+      closing_error <= 1'b1;
+    end
+  end
+
   // responses
   always_comb begin
     refusal_packet.kind = RING_ERROR_RESPONSE;
@@ -176,7 +201,7 @@ module ring_node
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       response_waiting <= 1'b0;
-    end else if (finish || abort || hold_expired) begin
+    end else if (close || abort || hold_expired) begin
       response_waiting <= 1'b1;
     end else if (!forward && !refuse) begin
       response_waiting <= 1'b0;
@@ -189,7 +214,7 @@ module ring_node
       response_packet.hop <= '0;
       response_packet.addr <= request_addr;
       response_packet.data <= request_write ? '0 : csr_rsp_data;
-    end else if (abort || hold_expired) begin
+    end else if ((close && (closing_error || core_reset_ring)) || abort || hold_expired) begin
       response_packet.kind <= RING_ERROR_RESPONSE;
       response_packet.hop <= '0;
       response_packet.addr <= request_addr;
