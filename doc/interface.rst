@@ -315,8 +315,8 @@ request port, because the read slots run out.
      - One device was corrected. Data and metadata are the corrected values.
    * - [1]
      - uncorrectable
-     - The line could not be corrected. Data and metadata are the raw devices 0 to 7
-       and the raw metadata bytes.
+     - The line could not be corrected. Data are the raw devices 0 to 7, and metadata
+       the raw metadata bytes (zero from strong regions).
    * - [2]
      - address error
      - The address was out of range. Data and metadata are zero, and every other bit
@@ -331,8 +331,17 @@ request port, because the read slots run out.
 A clean read from a strong region has status 0x00. A read from a reduced region whose
 device 4 was corrected has status 0x49. A device 8 or 9 correction leaves the data as it
 was and still sets [0] with the device number, and in reduced mode a device 9 correction
-can change the metadata. A line that was written poisoned always reads back with
-status [1] set.
+can change the metadata. A line that was written poisoned reads back with status [1]
+set, unless a later device error hides the poison (the specification, section Poison,
+gives how often).
+
+The poison offset is added to both check devices of every codeword, so in a reduced
+region it also lands on the device 9 symbols of codewords 0 to 5, which hold the
+metadata. The raw ``host_rsp_rmeta`` of a poisoned reduced line is therefore the written
+metadata with alpha\ :sup:`k` added to byte k, that is, XOR 0x201008040201 over the 48
+bits. For example, an uncorrectable strong line that a conversion to reduced writes
+poisoned carries zero metadata, and it reads back with status 0x0A and
+``host_rsp_rmeta`` = 0x201008040201.
 
 Strong regions do not store metadata, so ``host_rsp_rmeta`` is zero from them and
 ``host_req_wmeta`` is discarded on writes to them. Reduced regions return the six
@@ -474,20 +483,27 @@ request's address:
 
 * kind 2 with the register's value, for a read;
 * kind 3 with zero data, for a write;
-* kind 4 with zero data, when the core is in reset or the node still has an access open.
-  The access has not taken effect.
+* kind 4 with zero data, when the core is in reset, when a core reset comes during the
+  access, or when the node still has an access open. The access has not taken effect, or
+  the reset has undone it.
+
+A request that meets the end of a core reset is held for up to two ``ring_clk`` cycles,
+while the node's view of the reset catches up with the core, and is then served. The
+first access after a core reset therefore gets a normal response, and only a request
+during the reset itself gets an error response. A write response means that the write
+was done and that no core reset overlapped the access.
 
 The ring master must keep at most one request outstanding on the whole ring, so a
-response never meets another packet. After its response has left, the node needs a few
-more ``ring_clk`` cycles to close the handshake, and a request that reaches it in that
-time gets an error response. The master retries any access that gets an error response.
-More than one request on the ring is outside this interface and is not tested.
+response never meets another packet. The node sends its response only after its
+handshake with the core has closed, so it is ready for the next request by the time the
+response leaves. The master retries any access that gets an error response. More than
+one request on the ring is outside this interface and is not tested.
 
-The response leaves after the core has done the access, which takes about six
-``ring_clk`` cycles for a register that the core holds. An access that reaches the mode
-table, the failure history or the engine also waits for that unit, so a STATUS read that
-follows it sees its result. During the sweeps after a core reset this can take up to 256
-core cycles more.
+For a register that the core holds, the response is presented on ``ring_out`` nine
+``ring_clk`` cycles after the request was presented on ``ring_in`` (a passed packet
+takes two). An access that reaches the mode table, the failure history or the engine
+also waits for that unit, so a STATUS read that follows it sees its result. During the
+sweeps after a core reset this can take up to 256 core cycles more.
 
 For example, to write 0x00001401 to CONTROL (address 0x01) in the third node from the
 master, the master sends 0x2201_0000_1401 (kind 1, hop 2). The first node sends on
@@ -775,11 +791,13 @@ Failure history
 
 Every corrected line adds one to the word of its device, whether a host or an engine
 read found it. Events pass through sixteen coalescing entries, one per subchannel and
-rank, before they reach the memory, and none is ever dropped. A read may therefore
-miss recent events. With no corrected line for 1,000 core cycles, the words are
-exact.
+rank, before they reach the memory, and none is ever dropped. A read of HISTORY_COUNT
+returns the stored count plus the events still pending for that device, so the count
+and the overflow flag include every event counted before the response. The mark, and
+FORCED_RANKS with it, change only when the pending events reach the memory, which is
+within 1,000 core cycles after the last corrected line.
 
-A device is marked when its count reaches MARK_THRESHOLD. A marked device forces its
+A device is marked when its count, as written to the memory, reaches MARK_THRESHOLD. A marked device forces its
 subchannel and rank (FORCED_RANKS). The engine then converts every reduced region of
 that rank to strong, one at a time, and requests to make any region of it reduced are
 refused. A write of HISTORY_COUNT clears the selected word, including its mark, and the
@@ -796,14 +814,15 @@ A write of CONVERT with [31] set starts converting the region in [11:0] to the m
 [12]. The start is refused, with STATUS[6] and CONVERT[30] set, when a conversion is
 already running (including one that the engine started for a forced rank), when the
 target is reduced and the region's rank is forced in either subchannel, or while the host
-port is still closed after a core reset (STATUS[3] = 0). A start for a
+port is closed (STATUS[3] = 0), as it is after a core reset until it opens. A start for a
 region that is already in the target mode is taken and rewrites the region in that mode.
 
 The engine reads the region's lines from index 0 to 2\ :sup:`s` - 1, decodes each in the
 source format and writes it back in the target format. A line that is uncorrectable in
 the source is written back poisoned. The conversion ends when every line has been
-written back, and the table then holds the target mode. CONVERT_POINTER reads
-2\ :sup:`s` from then until the next start.
+written back, and the table then holds the target mode. From then until the next start,
+CONVERT_POINTER reads 2\ :sup:`s` for the current region_shift s, even if region_shift
+has been changed since.
 
 Host traffic goes on throughout, and the host sees no difference in data or ordering.
 Firmware keeps N no greater than M in ENGINE_SHARE. With the reset values the engine
@@ -853,11 +872,13 @@ write back the mode of every reduced region before it sets host_enable.
 Ring reset alone
 ----------------
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and packets arriving at the node
-are lost. Core traffic runs on, and no register changes. An access that was open in the
-handshake is either done in the core or not started, and gets no response, so the
-master must reissue it. Once both halves of the handshake have seen each other idle, the
-node takes requests again.
+While ``ring_rst_n`` is low, and for the synchronizer's two ``ring_clk`` cycles after it
+rises, ``ring_out_valid`` is low and packets arriving at the node are lost. A request in
+the next ring cycle is taken. Core traffic runs on, and no register changes.
+
+An access that was open in the handshake is either done in the core or not started, and
+gets no response, so the master must reissue it. Until the core has dropped its
+acknowledge for that access, the node answers requests with an error response.
 
 Scan
 ====
@@ -907,8 +928,10 @@ Where requests meet
        end-of-region write has passed the order point. No request sees a mix.
    * - Ring access against a core reset
      - During the reset the node answers with an error response. An access open when the
-       reset starts is answered with an error, and whatever it did is undone by the
-       reset. The first access after the reset gets a normal response.
+       reset starts, or answered by the core but not yet closed, is answered with an
+       error, and whatever it did is undone by the reset. A request that meets the end
+       of the reset is held for up to two ``ring_clk`` cycles and served, so the first
+       access after the reset gets a normal response.
    * - Forced rank against a running conversion
      - The running conversion finishes, whatever its target. If it left a reduced region
        in the forced rank, the engine then converts that region back to strong.

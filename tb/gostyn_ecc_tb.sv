@@ -1655,7 +1655,10 @@ module gostyn_ecc_tb;
     if (u_host.reads_accepted + u_host.writes_accepted - accepted_before < 30)
       fail("host traffic stalled during the ring reset");
 
-    // a request in the first ring cycle after the reset
+    // a request in the first ring cycle after the reset ends
+    // The ring domain stays in reset for its synchronizer's two ring_clk edges after
+    // ring_rst_n rises, so the first access goes out right after those two edges.
+    wait_ring_cycles(2);
     first_write_after_reset(REG_MARK_THRESHOLD, 32'h0000_0123, "a ring reset");
     expect_register(REG_MARK_THRESHOLD, 32'hffff_ffff, 32'h0000_0123, "MARK_THRESHOLD written after the ring reset");
     reg_write(REG_MARK_THRESHOLD, 32'h100);
