@@ -101,10 +101,11 @@ The node takes requests whose hop count is zero and passes the others on with th
 lowered by one, two ``ring_clk`` cycles later. The ring master addresses the block by
 the number of nodes in front of it. The master must keep at most one request outstanding
 on the whole ring, and must reissue an access whose response was lost to a ring reset.
-An error response (kind 4) means the access did not take effect, and the master simply
-retries it. The block gives one while its core is in reset, and also for a request that
-arrives in the few ``ring_clk`` cycles in which the node is still closing the previous
-access.
+An error response (kind 4) means the access did not take effect, or a core reset undid
+it, and the master simply retries it. The block gives one while its core is in reset and
+when a core reset comes during the access. A response to a register access takes about
+nine ``ring_clk`` cycles from the request, and the node is ready for the next request by
+the time its response leaves.
 
 Power
 =====

@@ -335,9 +335,9 @@ can change the metadata. A line that was written poisoned reads back with status
 set, unless a later device error hides the poison (the specification, section Poison,
 gives how often).
 
-The poison offset is added to both check devices of every codeword, so in a reduced
-region it also lands on the device 9 symbols of codewords 0 to 5, which hold the
-metadata. The raw ``host_rsp_rmeta`` of a poisoned reduced line is therefore the written
+The poison offset is added to the device 8 and device 9 symbols of every codeword, so
+in a reduced region it also lands on the device 9 symbols of codewords 0 to 5, which hold
+the metadata. The raw ``host_rsp_rmeta`` of a poisoned reduced line is therefore the written
 metadata with alpha\ :sup:`k` added to byte k, that is, XOR 0x201008040201 over the 48
 bits. For example, an uncorrectable strong line that a conversion to reduced writes
 poisoned carries zero metadata, and it reads back with status 0x0A and
@@ -797,12 +797,13 @@ and the overflow flag include every event counted before the response. The mark,
 FORCED_RANKS with it, change only when the pending events reach the memory, which is
 within 1,000 core cycles after the last corrected line.
 
-A device is marked when its count, as written to the memory, reaches MARK_THRESHOLD. A marked device forces its
-subchannel and rank (FORCED_RANKS). The engine then converts every reduced region of
-that rank to strong, one at a time, and requests to make any region of it reduced are
-refused. A write of HISTORY_COUNT clears the selected word, including its mark, and the
-rank stays forced only while another of its devices is marked. An event for the device
-that meets a clear may be counted before the clear or after it.
+A device is marked when its count, as written to the memory, reaches MARK_THRESHOLD. A
+marked device forces its subchannel and rank (FORCED_RANKS). The engine then converts
+every reduced region of that rank to strong, one at a time, and requests to make any
+region of it reduced are refused. A write of HISTORY_COUNT clears the selected word,
+including its mark, and the rank stays forced only while another of its devices is
+marked. An event for the device that meets a clear may be counted before the clear or
+after it.
 
 The history word of a device is read like a region's mode, through HISTORY_SELECT and
 the valid bit of HISTORY_COUNT. Words of devices 10 to 15 exist but never count.

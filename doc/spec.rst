@@ -17,7 +17,7 @@ keeps each region of memory in one of two protection modes:
 The block encodes writes, decodes and corrects reads, converts regions between the modes
 while traffic runs, and counts corrected errors per device so that a failing device
 forces its rank back to strong. Firmware reaches it over the register ring (west). It is
-one flat level, ``gostyn_ecc``, of about 50,000 cells and 20 SRAM macros.
+one flat level, ``gostyn_ecc``, of about 58,000 cells and 20 SRAM macros.
 
 Ports and registers are specified in the interface document, and what the chip must
 provide around the block is in the integration notes.
@@ -65,7 +65,7 @@ Units
      - Return output registers with a one-line skid
    * - Conversion engine
      - ``convert_engine``, ``inflight_tracker``
-     - Walks one region, tracks up to TRACKER_DEPTH (32) lines in flight
+     - Walks one region, tracks up to TRACKER_DEPTH (16) lines in flight
    * - Failure history
      - ``failure_history``
      - Saturating counts per device in one 256x32 macro behind coalescing entries
@@ -139,7 +139,8 @@ x\ :sup:`2` + 1 (0x11D) and alpha = 0x02. The powers that appear below are:
 
 For codeword j the two syndromes are S0(j) = sum over i of c(j,i) and S1(j) = sum over i
 of alpha\ :sup:`i` c(j,i). Both are shared by the two modes, so the decoder computes them
-once (stage D1).
+once (stage D1). The reduced mode's line sums, defined below, are formed from them in the
+same stage and registered, so that stage D2 only compares.
 
 Strong mode
 -----------
@@ -269,11 +270,14 @@ the syndromes of every poisoned line, whatever its data.
   non-zero, which is the rare pattern and uncorrectable.
 
 On its own, a poisoned line can never be taken for a correctable one in either mode,
-so it always comes back with status [1].
+so it always comes back with status [1]. In a reduced region the offset also lands on the
+device 9 symbols of codewords 0 to 5, which hold the metadata. The raw metadata of a
+poisoned reduced line is therefore the written metadata with alpha\ :sup:`k` added to
+byte k (01, 02, 04, 08, 10, 20).
 
 Poison with a device error. A poisoned line that then meets a device error carries
-three devices' worth of error, and its outcome depends on the mode. We worked every
-16-bit DQ pattern of devices 0, 8 and 9 and sampled random whole-device errors:
+three devices' worth of error, and its outcome depends on the mode. The reference model's
+proofs count the cases exactly:
 
 .. list-table::
    :header-rows: 1
@@ -282,22 +286,27 @@ three devices' worth of error, and its outcome depends on the mode. We worked ev
    * - Added error
      - Strong
      - Reduced
-   * - Any DQ fault (4 x 65,535 patterns a device)
+   * - Any single-DQ fault (2,621,400 over the 40 DQs)
      - always uncorrectable
-     - 9 patterns a DQ decode as corrected
-   * - Random whole-device error
-     - uncorrectable except 9 exact 64-bit values
-     - about 9 in 65,536 decode as corrected
+     - 360 decode as corrected (9 a DQ)
+   * - Any device error
+     - 9 of the 2\ :sup:`64` - 1 error values a device decode as corrected
+     - 9 of the 65,535 (E0, E1) classes a device decode as corrected, about
+       1.4 x 10\ :sup:`-4` of random device errors
 
-In strong mode a device 8 error that is exactly alpha\ :sup:`j` in every codeword cancels
-the poison in device 8 and leaves a device 9 error, and eight other exact values point
-at a data device. In reduced mode the error adds its own E0 and E1, and for each of the
-nine possible devices one (E0, E1) pair satisfies both locator equations. We accept this.
-It needs a poisoned line and a new device failure together, and it stays at the level
-of the code's ordinary miscorrection rate for errors beyond one device. Once the failing
-device is marked its rank is converted to strong, where only the nine exact values
-remain. The poison run of the testbench (``test=poison``) checks poison alone in both
-modes, and poison with device 8 errors against the reference model.
+In strong mode a codeword that the error leaves alone still shows S0 = 0 with S1
+non-zero, so the error must hit all eight codewords, each with one exact value. One of
+the nine values on device 8 is the poison offset itself, which leaves a clean device 9
+error and the original data. In reduced mode only the two locator sums decide. The error
+adds its own E0 and E1, and for each device 9 of the (E0, E1) classes satisfy both locator
+equations at some device, so about one device error in 7,300 on a poisoned reduced line
+is reported as corrected, with that device's data changed.
+
+We accept this. It needs a poisoned line and a new device failure together, and it stays
+at the level of the code's ordinary miscorrection rate for errors beyond one device. Once
+the failing device is marked its rank is converted to strong, where only the nine exact
+values remain. The poison run of the testbench (``test=poison``) checks poison alone in
+both modes, and poison with one device 8 error against the testbench's own decoder.
 
 Ordering and conversion
 =======================
@@ -363,22 +372,32 @@ and been decoded in the source format, the engine moves it into the write buffer
 offers its write-back, encoded in the target. The region ends when the pointer has
 reached 2\ :sup:`s` and the tracker is empty. The table is then written with the target
 mode, and the override holds until every lookup that read the table before that write has
-passed the order point.
+passed the order point. From then on CONVERT_POINTER reads 2\ :sup:`s` for the current
+region_shift s, even if region_shift is changed afterwards, because the engine keeps
+only the fact that the region is done.
+
+A start is refused while the host port is closed (STATUS[3] = 0), as it is after a core
+reset until the sweeps, the read-quiet time and host_enable are done. Otherwise an engine
+read could leave during the quiet time and take a slot that stale read data from before
+the reset can still reach.
 
 While a region converts, the engine gets at least one order-point place in every M cycles
 in which it has a request waiting, and at most one in every N (ENGINE_SHARE). Without a
 share, a host reading every cycle against an adapter that is ready 71% of the time would
 stop the pointer for ever, while equal turns would drop the host to 0.24 lines a cycle. A
 converted line costs two DFI transfers, a read and a write. With the reset values (M = 8,
-N = 2) and an idle host, the engine takes every second place and converts a line in four
-cycles, so a region of 2\ :sup:`20` lines takes about 4.2 million cycles (3.7 ms). Under
-full host load it still converts a line every 16 cycles.
+N = 2) and an idle host, the share lets the engine take every second place, which is a
+line in four cycles (0.25 lines a cycle). Under full host load it still converts a line
+every 16 cycles.
 
-A line holds its tracker entry for the read round trip, about 13 cycles inside the
-block, the move and the write-back's place, roughly 70 cycles with a 51-cycle round trip.
-The 32 entries therefore allow about 0.45 lines a cycle, above the 0.25 that the share
-allows, so the tracker does not limit the rate at these settings. TRACKER_DEPTH can be set
-from 16 to 48 at the first synthesis.
+The tracker sets the other limit. A line holds its tracker entry for the read round trip,
+about 13 cycles inside the block, the move and the write-back's place, roughly 70 cycles
+with a 51-cycle adapter round trip. TRACKER_DEPTH is 16, so 16 lines in flight over
+70 cycles give about 0.23 lines a cycle. At that round trip the tracker, not the share,
+limits an idle-host conversion, and a region of 2\ :sup:`20` lines takes about
+4.6 million cycles (4.1 ms). With a round trip below about 45 cycles the share limits
+instead, at 4.2 million cycles (3.7 ms). The depth was chosen at the first synthesis (see
+Cells below).
 
 Forced ranks. When a device is marked, its subchannel and rank are forced. The engine
 then converts every reduced region of that rank to strong, one region at a time, with the
@@ -415,18 +434,28 @@ Inside the block two pools are handed out as credits:
 
 * Read slots (64). Every host or engine read takes a slot at the order point, and the
   slot number becomes its DFI tag, so DFI read data always has a place to land. A host
-  slot is freed when its response leaves ``host_rsp``, and an engine slot at its
-  write-back. The engine may hold at most TRACKER_DEPTH slots.
+  slot is released in the cycle its line is read from the buffer macros (D5), and the
+  order point can hand it out again in that same cycle, since the line, its tag and its
+  status have all left the slot by then. An engine slot is released at its write-back.
+  The engine may hold at most TRACKER_DEPTH slots.
 * Write-buffer entries (64). A host write or an engine move takes an entry at H1 from the
-  free list, and the entry is freed when the issue side has read it (I2), or at a
-  superseded write-back.
+  free list. An issued write's entry is returned only once its macro read at I1 has
+  happened, that is, in a cycle where the issue pipeline advances (the DFI egress skid is
+  empty). A superseded write-back returns its entry at once. While back-pressure on
+  ``dfi_req_ready`` holds the issue pipeline, the read waits and the entry stays taken,
+  so a new write can never overwrite an entry that is still to be read. During a
+  conversion the last free entry is kept for the engine's moves, so host writes cannot
+  starve the engine.
 
-A slot is held for the adapter's round trip plus about 13 cycles inside the block. 64
+A host slot is held for the adapter's round trip plus 13 cycles inside the block. 64
 slots therefore keep one line a cycle up to an adapter round trip of 64 - 13 = 51 cycles,
 and the channel's peak of 0.71 lines a cycle (51.2 of 72 GB/s) up to 64 / 0.71 - 13 = 77
-cycles. When slots or entries run out, the order point stops taking requests of that
-kind, the lookup pipeline fills and ``host_req_ready`` falls. Nothing is dropped, and DFI
-read data never waits.
+cycles. The workload run of the testbench measures 1.0000 lines a cycle at a 51-cycle
+round trip. Releasing the slot at D5 rather than when the response leaves matters here,
+because holding it through the return registers would cost five more cycles and drop
+the full-rate limit to 46. When slots or entries run out, the order point stops taking
+requests of that kind, the lookup pipeline fills and ``host_req_ready`` falls. Nothing is
+dropped, and DFI read data never waits.
 
 Pipeline
 ========
@@ -438,7 +467,7 @@ Pipeline
    * - Stage
      - Work
    * - H0
-     - Host input registers, skid
+     - Host input registers, skid and registered ready, on the ungated root clock
    * - H1
      - Mode-table address register, write parity, write-buffer wrapper registers (entry
        from the free list)
@@ -471,10 +500,11 @@ order-point order.
    * - D0
      - ``dfi_rd_*`` input registers, slot lookup
    * - D1
-     - Syndromes (XOR trees, depth 9 at most)
+     - Syndromes (XOR trees), and the line sums E0, E1, T0 and T1 from them
    * - D2
-     - Locate (S1 against alpha\ :sup:`p` S0 for ten constants, and the reduced sums, no
-       division)
+     - Locate: S1 against alpha\ :sup:`p` S0 for ten constants in each codeword, and the
+       registered T0 and T1 against alpha\ :sup:`p` E0 and alpha\ :sup:`p` E1, with no
+       division
    * - D3
      - Correct, into the read-buffer wrapper registers
    * - D4
@@ -525,6 +555,8 @@ and host_enable tells the block that it has. Its reset value is 0. The start-up 
 is in the integration notes.
 
 Ring reset alone. The ring output stops (``ring_out_valid`` low) and core traffic runs on.
+The ring domain stays in reset for its synchronizer's two ``ring_clk`` cycles after
+``ring_rst_n`` rises, and a request in the next cycle is taken.
 
 The handshake. Register accesses cross between the domains on a four-phase handshake
 with held data. The ring side raises a request level, the core does the access and raises
@@ -537,6 +569,15 @@ so a reset of either domain alone leaves it clean:
 * When the ring side sees the core in reset (through a synchronizer) while its request is
   open and not yet acknowledged, it drops the request and answers with an error
   response.
+* The ring side's two-flop view of the core reset lags the core by up to two
+  ``ring_clk`` cycles. A request that arrives while that view still shows the reset is
+  held for up to two ring cycles. If the view clears, the request is served, so the first
+  access after a core reset gets a normal response. If it does not, the core is really in
+  reset and the request gets an error response.
+* The response leaves only after the handshake has closed, that is, once the acknowledge
+  has fallen again. A core reset seen between the acknowledge and its fall turns the
+  response into an error response. A write response therefore means that the write was
+  done and that no core reset undid it during the access.
 * After a ring reset the ring side waits to see the acknowledge low before it starts
   again. An access in flight may have been done in the core, but it gets no response.
 
@@ -545,8 +586,8 @@ This needs the ring side to see a core reset at all. A core reset shorter than o
 an acknowledge while the core waits for the request to fall. So every reset pulse must
 last at least 20 ns, four ``ring_clk`` periods, which a two-flop synchronizer on a 5 ns
 clock always sees. The reset runs (``test=core_reset`` and ``test=ring_reset``) pulse each
-reset for that width in mid-traffic, with a ring access open, and make an access in the
-first cycle after the reset ends.
+reset in mid-traffic and with a ring access open, the core reset once at the 20 ns
+minimum, and make an access in the first cycle after the reset ends.
 
 Registers
 =========
@@ -566,13 +607,31 @@ Failure history
 ===============
 
 A dead device at the channel's peak gives 0.71 corrected lines a cycle, while a
-read-modify-write of the single-port macro takes several cycles, and back-to-back events
+read-modify-write of the single-port macro takes four cycles, and back-to-back events
 on one device would read the count before the previous write lands. So events first
-collect in 16 coalescing entries, one per subchannel and rank, each with a small pending
-count for every device of that rank. The entries drain to the macro one read-modify-write
-at a time, the largest pending counts first. No event waits or is lost. Counts saturate at
-0xFFFF and set a sticky overflow flag. A device whose count reaches MARK_THRESHOLD is
-marked and forces its rank.
+collect in 16 coalescing entries, one per subchannel and rank. Each entry keeps a 6-bit
+pending count for every one of its ten devices, 160 counts in all, and an event adds one
+to its count in the cycle it arrives. No event waits or is lost.
+
+The drain does one read-modify-write of the macro every four cycles and always takes the
+device with the largest pending count. That count is found exactly, by a comparison tree
+cut into three registered steps: the largest of devices 0 to 3, 4 to 7 and 8 to 9 in each
+entry, then the largest of each pair of entries, then the largest of the eight pairs. The
+pick is therefore three cycles old when the drain starts, so the drain reads the count
+again at that point and adds all of it, including events that arrived meanwhile, to the
+word.
+
+The pending counts must never wrap. When n counts are drained largest first and p events
+arrive per drain, no count exceeds p(1 + H(n-1)) when it is picked, where H(m) = 1 + 1/2
++ ... + 1/m. Here n = 160, and p = 8 in the worst case, because a ring read of a history
+word can hold the macro for four cycles between two drains. That gives 53, and the three
+cycles from pick to drain add 3, so no pending count passes 56, under the 63 that six bits
+hold. The assertion ``pending_count_overflow`` checks this in simulation.
+
+Counts in the macro saturate at 0xFFFF and set a sticky overflow flag. A device whose
+count reaches MARK_THRESHOLD is marked when its count is written, and forces its rank. A
+ring read of HISTORY_COUNT adds the count still pending for that device to the stored
+one, so firmware never misses an event that has been counted but not yet drained.
 
 Scan and test
 =============
@@ -638,9 +697,13 @@ on M5 and above under a non-default rule, and its buffers and gates are LVT (SLV
 where insertion needs it). Clock gating has three levels:
 
 * one gate per unit in a cluster beside the root, enabled a cycle ahead by the unit's
-  pending work (or by its synchronized reset);
+  pending work, and held open by its synchronized reset and for one cycle after it;
 * gates inferred on register enables;
 * the read and write gates inside each macro wrapper.
+
+The host unit's input, skid and ready registers (H0) are the exception. They run on the
+ungated root clock with enables, so the host gate opens on a registered request and never
+depends on ``host_req_valid``, which arrives late in the cycle from the port.
 
 With no traffic and the ring running, only the root, the unit gates, the valid and enable
 flops and the registers toggle. That is what keeps idle power within 15% of full load.
@@ -656,51 +719,88 @@ Derived sizes and margins
 Cells
 -----
 
+The plan estimated about 50,000 cells. Synthesis of the RTL as it now is, with
+TRACKER_DEPTH at 16, gives 58,216 cells in the flat netlist. The count includes the 20
+macros, the clock gates, and the inverter behind each flop that the kept register
+polarity costs. The design is therefore about 58,000 cells against the estimate of
+50,000, and we correct the estimate rather than pad or cut the design to meet the old
+figure. The table compares the plan's estimate, taken with 16 tracker entries, with
+synthesis by unit. For this count the units are kept as modules, which stops
+optimization across their ports, so the total is 808 cells above the flat netlist's.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 30 14 14 42
 
    * - Unit
-     - Cells
+     - Plan
+     - Synthesis
      - Main contents
    * - Decoder
      - 11,000
-     - Syndrome trees, ten constant multipliers and compares per codeword, 512-bit
-       correction, three 640-bit stages
+     - 7,645
+     - Syndrome trees and line sums, ten constant multipliers and compares per codeword,
+       512-bit correction, three 640-bit stages
    * - Encoder
      - 8,000
+     - 5,408
      - Check-symbol trees for both modes, two stages
    * - Order point and control queue
      - 7,000
+     - 6,643
      - 64-entry queue, free list, format logic
    * - Read buffer and slot table
      - 5,500
+     - 6,285
      - Wrappers, slot table, return queue
    * - Write buffer
      - 3,500
-     - Wrappers, parity
+     - 3,340
+     - Wrappers, parity check
    * - Engine and tracker
-     - 4,500
-     - 32 tracker entries at about 110 cells (3,500), engine 1,000
+     - 2,800
+     - 3,073
+     - 16 tracker entries and the engine's queues (the plan had 4,500 at 32 entries)
    * - Host side
      - 3,500
-     - Ingress and egress registers and skids
+     - 7,829
+     - Ingress and egress registers and skids, parity generation
    * - DFI side
      - 3,000
+     - 4,859
      - Egress and ingress registers and skid
    * - Mode table and history
      - 2,000
-     - Wrappers, sequencers, coalescing entries
+     - 11,606
+     - Table wrapper and sweep (686), failure history (10,920)
    * - Ring and registers
      - 1,500
+     - 2,127
      - Node, handshake, counters
+   * - Top
+     -
+     - 209
+     - Reset synchronizers, unit gates and their enables
    * - Total
-     - 49,500
+     - 47,800
+     - 59,024
      -
 
-TRACKER_DEPTH (16 to 48, about 110 cells an entry) is set at the first synthesis to come
-nearest 50,000. The first synthesis' count per unit is recorded with the runs. Hold
-buffers and the clock tree come on top of these figures.
+The difference comes mainly from two units. The failure history takes about 10,900 cells,
+where the plan allowed 2,000 for it and the mode table together, because it keeps 160
+per-device pending counts with their comparison tree and the staged drain that keeps the
+counts bounded (see Failure history). The host side is about twice its estimate, because
+its input and output registers and their skids hold four full lines, about 2,400 flops,
+each with its inverter. The decoder and encoder came out below their estimates and make
+up part of the difference.
+
+TRACKER_DEPTH was set at the first synthesis, which built the flat netlist at depths 16,
+32 and 48 and got 54,494, 56,401 and 59,028 cells. Every allowed depth lands above
+50,000, and 16 comes nearest. An entry costs about 140 cells, 112 in the tracker and the
+rest in the engine's queues, which are as deep as the tracker. The fixes for placed
+timing that followed (the staged drain, the line sums at D1 and the host input registers
+on the root clock) brought depth 16 to the 58,216 cells above. Hold buffers and the
+clock tree come on top of these figures.
 
 Outline
 -------
