@@ -24,8 +24,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Flops without a scan twin (DFFHQx4, DFFLQx4, DFFASRHQNx1) are barred from repair.
-# The platform sets this list after us, so the assignment is marked override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+# Clock gates may be copied and resized by the tree builder, but stay LVT or SLVT and
+# no smaller than x2. The platform sets this list after us, so the assignment is marked override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICGx1_* ICG*_R DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 # Floorplan
 # The first synthesis gave 9,125 um2 of cells (LEF area) beside 4,916 um2 of macros,
@@ -51,8 +52,13 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/post_place.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing stages, kept apart so that their changes
+# leave the floorplan and placement signatures alone
+include $(FLOW_SETTINGS_DIR)/route.mk

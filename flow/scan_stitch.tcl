@@ -89,7 +89,20 @@ proc stitch { chain flops } {
     odb::dbNet_destroy $net
     set net $upstream
   }
-  $out connect $previous
+
+  # The last flop's QN also feeds logic, so the port gets a buffer of its own, placed
+  # at the port's edge for the legalizer to settle.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $out connect $port_net
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  set core [$block getCoreArea]
+  set pin_box [[lindex [$out getBPins] 0] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set y [expr { [$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height }]
+  $buffer setLocation [$core xMin] [expr { max([$core yMin], $y) }]
+  $buffer setPlacementStatus PLACED
 }
 
 # Core flops: chains 0 to 30 in bands of equal count, lowest band on scan_in[0]

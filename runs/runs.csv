@@ -1,0 +1,12 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
+layout-1,2026-12-21,b846f6d,cts,20.1,0.0,5.7,,,,"Tree builder skew limit 50 ps: skew spent on setup, registers 88.2 ps apart derated; 35 ps gave 75.4"
+layout-2,2026-12-21,a168e91,grt,21.1,0.0,5.0,34,,12929,"Own 2W/2S trunk rule given after the tree: skew on global routes 71.9 ps (118.5 derated), insertion 341 ps at SS"
+layout-3,2026-12-21,a168e91,gds,19.2,0.0,6.7,11,0,12817,"First routed GDS. Tool's rule on the root only, horizontal adjustment 0.1: extracted skew 40.0 ps (86.1 derated), insertion 305.8 ps"
+layout-4,2026-12-21,a168e91,gds,40.2,0.0,6.5,3,0,12802,"Estimates from the extraction rules: extracted skew 36.1 ps (80.8 derated), insertion 301.8 ps"
+layout-5,2026-12-21,a168e91,gds,35.6,0.0,1.6,3,0,12788,"Layout-4 plus the routed tree evened out again: skew 36.8 ps (81.0 derated), fast hold down to 1.6 ps; step dropped"
+layout-6,2026-12-21,a168e91,gds,16.9,0.0,6.4,2,0,12710,"SLVT clock buffers: extracted skew 36.1 ps (73.5 derated), insertion 270.4 ps (289.1 derated); 10250 hold buffers, 6.9% of cell area"
+layout-7,2026-12-21,a168e91,gds,12.9,0.0,6.8,3,0,12796,"Scan-out port buffers and scan_en tree repaired with its case lifted; new placement: skew 45.6 ps (84.3 derated), insertion 264.6 ps"
+layout-8,2026-12-21,a168e91,gds,28.1,0.0,5.5,6,0,13325,"Trial: tree builder may copy clock gates, all ICG sizes and Vt free: skew 35.1 ps (76.5 derated); RVT and x1 gates appeared"
+layout-9,2026-12-21,a168e91,gds,12.3,0.0,5.2,3,0,13245,"Gate copies with ICGs kept LVT/SLVT and x2 or larger: skew 38.9 ps (75.1 derated), insertion 244.1 ps (263.1 derated); 9508 hold buffers, 6.1%"
+layout-10,2026-12-21,f34c5dd,gds,14.9,0.0,5.4,21,0,13201,"Current RTL (58,216 cells, tracker depth 16) and committed constraints: skew 31.2 ps (70.8 derated), insertion 254.3 ps"
+layout-11,2026-12-21,f34c5dd,gds,6.8,0.0,5.3,23,0,13188,"scan_en tree repaired with a 20% slew margin: skew 28.7 ps (68.6 derated), insertion 251.3 ps (272.6 derated); 8878 hold buffers, 5.7%"
