@@ -93,7 +93,9 @@ early:
 # Clock tree
 # laypnr's tree builder spends skew on setup paths unless -max_skew bounds it. The
 # value stays a layout setting (CTS_SKEW_LIMIT), so it is expanded by the flow's make.
-CTS_TOOL_ARGS = -max_skew $$(CTS_SKEW_LIMIT)
+# -clone_clock_gates lets it copy an inferred gate beside each group of its registers,
+# which keeps long wires off the gated branches that routing would slow.
+CTS_TOOL_ARGS = -max_skew $$(CTS_SKEW_LIMIT) -clone_clock_gates
 
 # Steps of laypnr's own that the layout hooks call by role
 FLOW_TOOL_STEPS := tools/laypnr_steps.tcl
