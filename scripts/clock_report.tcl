@@ -59,7 +59,7 @@ if { $spef == "placement" } {
   set unannotated_clock {}
   foreach line [lrange [split $annotation "\n"] 1 end] {
     set name [string trim $line]
-    if { $name == "" } {
+    if { $name == "" || [regexp {^Found \d+ (partially )?unannotated drivers} $name] } {
       continue
     }
     if { [string first "/" $name] < 0 } {
