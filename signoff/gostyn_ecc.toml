@@ -1,5 +1,5 @@
 # Gostyn-ECC sign-off configuration
-include = "signoff/gostyn_ecc.limits.toml"
+include = ["signoff/gostyn_ecc.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
