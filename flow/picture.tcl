@@ -1,4 +1,4 @@
-# Placement picture from a DEF
+# Layout picture from a DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -13,7 +13,8 @@ read_def $::env(PICTURE_DEF)
 gui::show {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -width 1600 $::env(PICTURE_FILE)
+  save_image -width 1000 $::env(PICTURE_FILE)
 } false

@@ -114,8 +114,8 @@ floorplan-check: $(FLOW_RESULTS)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(FLOW_RESULTS)/2_floorplan.odb.def --placed $(FLOW_RESULTS)/3_place.odb.def --self-test
 
-$(FLOW_PICTURE): $(FLOW_RESULTS)/3_place.odb flow/picture.tcl
-	PICTURE_DEF=$(FLOW_RESULTS)/3_place.odb.def PICTURE_FILE=$@ FLOW_HOME=$(FLOW_HOME) \
+$(FLOW_PICTURE): $(FLOW_FINAL)/$(NAME).gds flow/picture.tcl
+	PICTURE_DEF=$(FLOW_FINAL)/$(NAME).def PICTURE_FILE=$@ FLOW_HOME=$(FLOW_HOME) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
 
 layout-picture: $(FLOW_PICTURE)
