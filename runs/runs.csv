@@ -1,4 +1,6 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
+place-1,2026-12-21,b846f6d,place,-22.6,-67.4,-12.4,176,,9125,Trial netlist at tracker depth 32 on the designed floorplan; failure-history drain pick misses
+place-2,2026-12-21,f34c5dd,place,4.8,0.0,,,,,"Staged drain, D1 line sums, host registers on the root clock, tracker depth 16"
 layout-1,2026-12-21,b846f6d,cts,20.1,0.0,5.7,,,,"Tree builder skew limit 50 ps: skew spent on setup, registers 88.2 ps apart derated; 35 ps gave 75.4"
 layout-2,2026-12-21,a168e91,grt,21.1,0.0,5.0,34,,12929,"Own 2W/2S trunk rule given after the tree: skew on global routes 71.9 ps (118.5 derated), insertion 341 ps at SS"
 layout-3,2026-12-21,a168e91,gds,19.2,0.0,6.7,11,0,12817,"First routed GDS. Tool's rule on the root only, horizontal adjustment 0.1: extracted skew 40.0 ps (86.1 derated), insertion 305.8 ps"
