@@ -1,0 +1,118 @@
+# Hand-off views and the full sign-off run
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_DB := $(FLOW_RESULTS)/6_final.odb
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(NAME).spef
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 4
+HANDOFF_SHELL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(NAME), .gds .v .lef .spef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+
+.PHONY: handoff bumps-check signoff signoff-run signoff-checks
+
+handoff: $(HANDOFF_FILES)
+
+# Layout and netlist as the flow wrote them
+$(HANDOFF_DIR)/$(NAME).gds: $(FLOW_FINAL)/$(NAME).gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(NAME).v: $(FLOW_FINAL)/$(NAME).gds
+	mkdir -p $(@D)
+	cp $(FLOW_FINAL)/$(NAME).v $@
+
+# Abstract and parasitics
+# The platform's extraction rules hold one model, so one SPEF serves all three corners.
+$(HANDOFF_DIR)/$(NAME).lef $(HANDOFF_SPEF) &: $(FLOW_FINAL)/$(NAME).gds flow/handoff_layout.tcl
+	@test -n "$(OPENROAD_EXE)" || { echo "No layout tool: OPENROAD_EXE is empty"; exit 1; }
+	mkdir -p $(HANDOFF_WORK)
+	rm -f $(HANDOFF_DIR)/$(NAME).lef $(HANDOFF_SPEF)
+	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$(HANDOFF_DIR)/$(NAME).lef HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(HANDOFF_SHELL) flow/handoff_layout.tcl > $(HANDOFF_WORK)/layout.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
+	test -s $(HANDOFF_DIR)/$(NAME).lef && test -s $(HANDOFF_SPEF)
+
+# Constraints of each mode, written at SS with the port budgets resolved against the built tree
+$(HANDOFF_DIR)/$(NAME)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl
+	rm -f $@
+	HANDOFF_LIBS="$(call own_libs,SS)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_MODE_SDC=$< HANDOFF_OUT=$@ \
+	  $(HANDOFF_SHELL) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	test -s $@
+
+# Timing views, one corner a session
+# The driving cells name the slow library, and write_timing_model would count the
+# clock port's driver into every arc, so the views are written without them.
+$(HANDOFF_WORK)/views.sdc: $(HANDOFF_DIR)/$(NAME)_func.sdc
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(HANDOFF_DIR)/$(NAME)_%.lib: $(HANDOFF_WORK)/views.sdc $(HANDOFF_SPEF) flow/handoff_timing.tcl
+	rm -f $@
+	HANDOFF_LIBS="$(call own_libs,$*)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/views.sdc HANDOFF_LIBRARY=$(NAME)_$* HANDOFF_CELL=$(NAME) HANDOFF_OUT=$@ \
+	  $(HANDOFF_SHELL) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+	test -s $@
+
+# Bump feed points must match the routed grid
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+bumps-check: $(FLOW_FINAL)/$(NAME).gds
+	mkdir -p $(SIGNOFF_LOGS)
+	$(PYTHON) scripts/bump_sources.py $(FLOW_FINAL)/$(NAME).def -o $(SIGNOFF_LOGS)/bumps.toml
+	@diff -u signoff/bumps.toml $(SIGNOFF_LOGS)/bumps.toml > $(SIGNOFF_LOGS)/bumps.diff \
+	  || { head -20 $(SIGNOFF_LOGS)/bumps.diff; echo "signoff/bumps.toml differs from the routed DEF's bumps"; exit 1; }
+
+# Whole sign-off run
+# A whole run takes about 36 GB, so it refuses to start beside another whole run.
+# Runs with --only or --early are smaller and do not hold it back.
+SIGNOFF_JOBS ?= 8
+
+signoff-run:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/signoff.log
+	@if pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early'; then \
+	  echo "Another whole sign-off run is going, so this one is not started"; exit 1; fi
+	signoff run signoff/$(NAME).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -1 $(SIGNOFF_LOGS)/signoff.log; exit $$status
+
+# Own checks and the summary
+# The pending keys of the own checks are their names, so each make target is the
+# key with hyphens. The checks read the hand-off SPEF at every corner.
+OWN_CHECKS := scan_flush fourstate clock_report cell_shares idle_power
+OWN_CHECK_SETTINGS := OWN_SPEF_SS=$(HANDOFF_SPEF) OWN_SPEF_TT=$(HANDOFF_SPEF) OWN_SPEF_FF=$(HANDOFF_SPEF)
+OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:)
+
+signoff-checks: $(HANDOFF_SPEF)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "Workload run for the power windows"
+	@$(MAKE) --no-print-directory bench BENCH_RUNS=+test=workload > $(SIGNOFF_LOGS)/bench.log 2>&1 || true
+	@failed=0; summary=$(SIGNOFF_LOGS)/summary.txt; \
+	printf '%-14s %s\n' Check Result > $$summary; \
+	for check in $(OWN_CHECKS); do \
+	  echo "Own check $$check"; \
+	  if $(MAKE) --no-print-directory $$(echo $$check | tr _ -) $(OWN_CHECK_SETTINGS) > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	    then result=PASS; \
+	  elif grep -Eq "^$$check([[:space:]]|$$)" signoff/pending; then result="FAIL (pending)"; \
+	  else result=FAIL; failed=1; fi; \
+	  printf '%-14s %s\n' $$check "$$result" >> $$summary; \
+	done; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; \
+	printf '%-14s %s\n' signoff "$${verdict:-no verdict}" >> $$summary; \
+	for check in $(OWN_CHECKS); do grep -hE '$(OWN_CHECK_FIGURES)' $(SIGNOFF_LOGS)/$$check.log; done; \
+	echo; cat $$summary; \
+	[ $$failed -eq 0 ]
+
+# Everything from a clean checkout
+signoff:
+	$(MAKE) --no-print-directory handoff bumps-check
+	-$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory signoff-checks
