@@ -283,7 +283,17 @@ module failure_history
   // One count lookup serves the drain start and ring reads.
   assign lookup_entry = (operation == OP_RING_READ) ? op_entry : drain_entry_q;
   assign lookup_device = (operation == OP_RING_READ) ? op_device : drain_device_q;
-  assign lookup_count = (lookup_device < 4'(DEVICES)) ? pending_count[lookup_entry][lookup_device] : '0;
+
+  // Device codes 10 to 15 have no count, so they select none and read zero.
+  always_comb begin
+    lookup_count = '0;
+    for (int d = 0; d < DEVICES; d++) begin
+      if (lookup_device == 4'(d)) begin
+        lookup_count = pending_count[lookup_entry][d];
+      end
+    end
+  end
+
   assign lookup_event = event_counted && event_entry == lookup_entry && event_device == lookup_device;
 
   // A ring read adds the count still pending for that device, so firmware never sees an

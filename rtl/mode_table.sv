@@ -211,10 +211,14 @@ module mode_table
   end
 
   // word with the region's field replaced
+  // Each field is picked by a compare against a constant select. A write through a variable
+  // part-select comes out of synthesis as a shift by a negative amount, which Verilator
+  // simulates as if no field had been written.
   always_ff @(posedge clk) begin
     if (state == WAIT && read_delay[2]) begin
-      merged_word <= ram_read_data;
-      merged_word[2*op_region[3:0] +: 2] <= op_mode;
+      for (int f = 0; f < 16; f++) begin
+        merged_word[2*f +: 2] <= (op_region[3:0] == 4'(f)) ? op_mode : ram_read_data[2*f +: 2];
+      end
     end
   end
 

@@ -56,8 +56,18 @@ module register_fifo #(
     end
   end
 
+  // The head is picked among the real entries only. A depth short of a power of two leaves
+  // pointer codes with no entry, and a plain index would read X there.
+  always_comb begin
+    head_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (read_pointer == POINTER_BITS'(k)) begin
+        head_data = storage[k];
+      end
+    end
+  end
+
   assign head_valid = (count_q != '0);
-  assign head_data = storage[read_pointer];
   assign count = count_q;
 
   // usage rules
