@@ -4,6 +4,7 @@ module dfi_adapter_model
   import bench_types_pkg::*;
 (
   input  logic clk,
+  input  logic reset_done,
   input  fault_set_t faults,
 
   input  logic dfi_req_valid,
@@ -98,7 +99,7 @@ module dfi_adapter_model
   // requests execute in transfer order
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (dfi_req_valid && dfi_req_ready) begin
+    if (reset_done && dfi_req_valid && dfi_req_ready) begin
       if (dfi_req_write) begin
         store[dfi_req_addr] = dfi_req_wdata;
         writes_seen <= writes_seen + 1;

@@ -116,6 +116,7 @@ module gostyn_ecc_tb;
 
   host_agent u_host (
     .clk(clk),
+    .reset_done(core_reset_seen),
     .faults(faults),
     .host_req_valid(host_req_valid),
     .host_req_ready(host_req_ready),
@@ -140,6 +141,7 @@ module gostyn_ecc_tb;
 
   dfi_adapter_model u_dfi (
     .clk(clk),
+    .reset_done(core_reset_seen),
     .faults(faults),
     .dfi_req_valid(dfi_req_valid),
     .dfi_req_ready(dfi_req_ready),

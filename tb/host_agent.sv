@@ -4,6 +4,7 @@ module host_agent
   import bench_types_pkg::*;
 (
   input  logic clk,
+  input  logic reset_done,
   input  fault_set_t faults,
 
   output logic host_req_valid,
@@ -500,11 +501,12 @@ module host_agent
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    if (host_rsp_valid && host_rsp_ready) check_response();
+    // outputs mean nothing until the first core reset has acted
+    if (reset_done && host_rsp_valid && host_rsp_ready) check_response();
 
-    if (host_req_valid && host_req_ready) accept(current, host_req_tag);
+    if (reset_done && host_req_valid && host_req_ready) accept(current, host_req_tag);
 
-    if (dfi_req_valid && dfi_req_ready) check_dfi_request();
+    if (reset_done && dfi_req_valid && dfi_req_ready) check_dfi_request();
 
     if (!host_req_valid || host_req_ready) begin
       logic present;

@@ -45,10 +45,10 @@ module ring_master (
   end
 
   task automatic send(logic [47:0] value);
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 1'b1;
     ring_in_data <= value;
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_in_valid <= 1'b0;
     ring_in_data <= '0;
   endtask
