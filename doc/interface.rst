@@ -491,7 +491,12 @@ A request that meets the end of a core reset is held for up to two ``ring_clk`` 
 while the node's view of the reset catches up with the core, and is then served. The
 first access after a core reset therefore gets a normal response, and only a request
 during the reset itself gets an error response. A write response means that the write
-was done and that no core reset overlapped the access.
+was done and that no core reset overlapped the access, with one exception. The node sees
+a core reset through a two-flop synchronizer on ``ring_clk``, so a reset that begins less
+than 25 ns (five ``ring_clk`` cycles) before the response leaves can still meet a write
+response. The write was done, and the reset then clears the register as it clears every
+register. Firmware that sees a core reset (STATUS[0] low, or any error response) must
+take every register as back at its reset value.
 
 The ring master must keep at most one request outstanding on the whole ring, so a
 response never meets another packet. The node sends its response only after its

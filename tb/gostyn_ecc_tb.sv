@@ -511,6 +511,17 @@ module gostyn_ecc_tb;
     wait_idle(4 * lines, "write phase");
     write_rate = steady_rate(write_marks, 1000, 4000);
 
+    // idle window for the power check: no host or DFI traffic, the ring still reading registers
+    begin
+      longint idle_start;
+      idle_start = cycle;
+      $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+      while (cycle < idle_start + 1200) expect_register(REG_STATUS, 32'hff, 32'h0f, "STATUS while idle");
+      $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
+      if (u_dfi.last_return_cycle >= idle_start || u_host.last_accept_cycle >= idle_start)
+        fail("host or DFI traffic in the idle window");
+    end
+
     // latency with one read in flight
     worst_latency = 0;
     for (int k = 0; k < 4; k++) begin
@@ -537,6 +548,9 @@ module gostyn_ecc_tb;
     begin
       longint start;
       start = cycle;
+      $display("FIGURE load_start_ns %0d", $rtoi($realtime));
+      while (u_host.queue.size() > 0 && cycle < start + 16000) @(posedge clk);
+      $display("FIGURE load_end_ns %0d", $rtoi($realtime));
       wait_idle(16000, "mixed phase");
       mixed_rate = 4000.0 / real'(u_host.last_accept_cycle - start);
     end
@@ -832,6 +846,22 @@ module gostyn_ecc_tb;
     end
     if (u_host.responses_uncorrectable != uncorrectable_before)
       fail($sformatf("%0d uncorrectable lines with a stuck DQ", u_host.responses_uncorrectable - uncorrectable_before));
+
+    // a burst of corrected reads on every device word, then every word against the reads that named it
+    for (int subchannel = 0; subchannel < 2; subchannel++)
+      for (int rank = 0; rank < 8; rank++)
+        for (int device = 0; device < 10; device++) begin
+          addresses.delete();
+          for (int k = 0; k < 12; k++) addresses.push_back(line_address(rank, 2, 2 * k + subchannel, 20));
+          add_fault(0, rank, subchannel, 0, device_mask(device, random_device_bits()), '0, '0);
+          queue_reads(addresses);
+          wait_idle(2000, "history burst");
+          clear_faults();
+        end
+    wait_cycles(1100);
+    expect_counter(REG_COUNT_CORRECTED, u_host.responses_corrected, "COUNT_CORRECTED after the history bursts");
+    for (int word = 0; word < 256; word++)
+      if (word % 16 < 10) expect_history(8'(word), u_host.history_tally[word], 1'b0, 1'b0, "history bursts");
     $display("errors: %0d reads, %0d corrected, %0d uncorrectable", u_host.responses, u_host.responses_corrected,
              u_host.responses_uncorrectable);
   endtask
@@ -1362,6 +1392,22 @@ module gostyn_ecc_tb;
     queue_reads(addresses);
     wait_idle(4000, "range at shift 1");
 
+    // out-of-range reads among enough long reads to fill every slot, with responses held back so that
+    // address errors also wait in the return queue while other slots are allocated
+    u_dfi.latency = 60;
+    u_host.rsp_ready_percent = 25;
+    for (int k = 0; k < 800; k++) begin
+      if (k % 5 == 2) begin
+        u_host.read(addresses[k % addresses.size()] | (32'h1 << (10 + k % 19)));
+        address_errors++;
+      end else begin
+        u_host.read(addresses[k % addresses.size()]);
+      end
+    end
+    wait_idle(8000, "out-of-range reads among long reads");
+    u_dfi.latency = 10;
+    u_host.rsp_ready_percent = 100;
+
     wait_cycles(20);
     expect_counter(REG_COUNT_DROPPED_WRITES, dropped, "COUNT_DROPPED_WRITES");
     expect_counter(REG_COUNT_ADDRESS_ERRORS, address_errors, "COUNT_ADDRESS_ERRORS");
@@ -1588,7 +1634,7 @@ module gostyn_ecc_tb;
     u_host.read(fresh_line);
     first_write_after_reset(REG_CONTROL, 32'h0000_1401, "a core reset");
     wait_cycles(300);
-    expect_register(REG_STATUS, 32'h0f, 32'h03, "STATUS during the quiet time");
+    expect_register(REG_STATUS, 32'h7f, 32'h03, "STATUS during the quiet time");
     wait_host_ready(2 * QUIET_CYCLES + 60 * stale, "port after the reset");
     wait_cycles(1);
     if (port_open_cycle < u_dfi.last_return_cycle + QUIET_CYCLES)
@@ -1611,6 +1657,14 @@ module gostyn_ecc_tb;
     queue_reads(pool);
     wait_idle(4000, "read-back after the reset");
 
+    // a start with the port closed is refused, and the refusal does not outlive a reset even when the
+    // refused start is the last access before it
+    set_control(1'b0, 20);
+    reg_write(REG_CONVERT, {1'b1, 18'b0, 1'b1, region_number(2, 3)});
+    expect_register(REG_CONVERT, 32'hc000_0000, 32'h4000_0000, "CONVERT after a start with the port closed");
+    expect_register(REG_STATUS, 32'h58, 32'h40, "STATUS after a start with the port closed");
+    reg_write(REG_CONVERT, {1'b1, 18'b0, 1'b1, region_number(2, 3)});
+
     // idle reset: the port waits for host_enable after the sweeps and the quiet time
     u_dfi.latency = 12;
     #0.47;
@@ -1619,7 +1673,8 @@ module gostyn_ecc_tb;
     u_host.read(kept_line);
     wait_cycles(2000);
     if (host_req_ready !== 1'b0) fail("host port open without host_enable");
-    expect_register(REG_STATUS, 32'h0f, 32'h07, "STATUS before host_enable");
+    expect_register(REG_STATUS, 32'h7f, 32'h07, "STATUS before host_enable");
+    expect_register(REG_CONVERT, 32'hc000_0000, 32'h0, "CONVERT before host_enable");
     set_control(1'b1, 20);
     wait_host_ready(200, "port after host_enable");
     wait_cycles(4);
@@ -1630,12 +1685,112 @@ module gostyn_ecc_tb;
     wait_idle(4000, "read-back after the second reset");
   endtask
 
+  // core reset swept across a ring write
+  // A write response means the write stayed, unless the reset began within OVERLAP_NS of that
+  // response. The node decides the response two ring cycles before it leaves, and a reset needs
+  // three core cycles and two ring cycles more to reach that decision.
+  localparam int SWEEP_STEPS = 160;
+  localparam real SWEEP_STEP_NS = 0.7;
+  localparam real OVERLAP_NS = 25.0;
+  localparam logic [31:0] THRESHOLD_RESET = 32'h0000_0100;
+
+  task automatic sweep_core_reset_over_write();
+    logic [47:0] response;
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime reset_time;
+    realtime response_time;
+    int acknowledged;
+    int refused;
+
+    acknowledged = 0;
+    refused = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      string where;
+      value = 32'h0000_0200 + 32'(step);
+      u_ring.clear_received();
+      @(negedge ring_clk);
+      fork
+        begin
+          #41;
+          u_ring.send({3'd1, 5'd0, REG_MARK_THRESHOLD, value});
+        end
+        begin
+          #(step * SWEEP_STEP_NS);
+          reset_time = $realtime;
+          core_reset_pulse(20.0);
+        end
+      join
+      wait_ring_cycles(40);
+      where = $sformatf("core reset at step %0d of the sweep", step);
+      if (u_ring.received.size() != 1) begin
+        fail($sformatf("%s: %0d packets for one write (first %h)", where, u_ring.received.size(),
+                       u_ring.received.size() > 0 ? u_ring.received[0] : 48'h0));
+        continue;
+      end
+      response = u_ring.received[0];
+      response_time = u_ring.received_times[0];
+      reg_read(REG_MARK_THRESHOLD, data);
+      if (response === {3'd3, 5'd0, REG_MARK_THRESHOLD, 32'h0}) begin
+        acknowledged++;
+        if (data !== value && reset_time < response_time - OVERLAP_NS)
+          fail($sformatf("%s: write acknowledged %0.1f ns after the reset began, but MARK_THRESHOLD reads %h", where,
+                         response_time - reset_time, data));
+      end else if (response === {3'd4, 5'd0, REG_MARK_THRESHOLD, 32'h0}) begin
+        refused++;
+      end else begin
+        fail($sformatf("%s: write answered %h", where, response));
+      end
+      if (data !== value && data !== THRESHOLD_RESET)
+        fail($sformatf("%s: MARK_THRESHOLD reads %h, neither the write nor the reset value", where, data));
+    end
+    $display("core reset sweep: %0d writes acknowledged, %0d error responses", acknowledged, refused);
+    if (acknowledged == 0 || refused == 0) fail("bench error: the core reset sweep missed one kind of response");
+  endtask
+
+  // read swept across the end of a core reset
+  // No other request is sent between one reset and the next, because a hold left behind by one read
+  // shows only as a stray packet during the next reset.
+  task automatic sweep_read_over_reset_end();
+    logic [47:0] response;
+    int served;
+    int refused;
+
+    served = 0;
+    refused = 0;
+    for (int step = 0; step < 44; step++) begin
+      string where;
+      u_ring.clear_received();
+      @(negedge ring_clk);
+      fork
+        begin
+          #41;
+          u_ring.send({3'd0, 5'd0, REG_ID, 32'h0});
+        end
+        begin
+          #(15.0 + step * SWEEP_STEP_NS);
+          core_reset_pulse(20.0);
+        end
+      join
+      wait_ring_cycles(40);
+      where = $sformatf("read at step %0d across the end of a core reset", step);
+      if (u_ring.received.size() != 1) begin
+        fail($sformatf("%s: %0d packets for one read (first %h)", where, u_ring.received.size(),
+                       u_ring.received.size() > 0 ? u_ring.received[0] : 48'h0));
+        continue;
+      end
+      response = u_ring.received[0];
+      if (response === {3'd2, 5'd0, REG_ID, ID_VALUE}) served++;
+      else if (response === {3'd4, 5'd0, REG_ID, 32'h0}) refused++;
+      else fail($sformatf("%s: answered %h", where, response));
+    end
+    $display("reset end sweep: %0d reads served, %0d error responses", served, refused);
+    if (served == 0 || refused == 0) fail("bench error: the reset end sweep missed one kind of response");
+  endtask
+
   // ring reset run
   task automatic run_ring_reset();
     logic [31:0] pool [$];
-    logic [47:0] response;
-    logic got;
-    longint delay;
     longint accepted_before;
     logic [31:0] data;
 
@@ -1669,7 +1824,7 @@ module gostyn_ecc_tb;
     // ring reset with an access open: no response, and the access is done or not at all
     u_ring.send({3'd1, 5'd0, REG_MARK_THRESHOLD, 32'h42});
     wait_ring_cycles(1);
-    u_ring.received.delete();
+    u_ring.clear_received();
     ring_rst_n = 1'b0;
     #40;
     ring_rst_n = 1'b1;
@@ -1679,19 +1834,8 @@ module gostyn_ecc_tb;
     if (data != 32'h100 && data != 32'h42) fail($sformatf("MARK_THRESHOLD %h after a cut write", data));
     reg_write(REG_MARK_THRESHOLD, 32'h100);
 
-    // the shortest core reset against a write in the handshake: a write acknowledged must have stayed
-    u_ring.received.delete();
-    u_ring.send({3'd1, 5'd0, REG_MARK_THRESHOLD, 32'h42});
-    wait_ring_cycles(1);
-    core_reset_pulse(20.0);
-    u_ring.receive(response, got, delay);
-    reg_read(REG_MARK_THRESHOLD, data);
-    if (!got)
-      fail("write open at a short core reset got no response");
-    else if (response === {3'd3, 5'd0, REG_MARK_THRESHOLD, 32'h0} && data != 32'h42)
-      fail($sformatf("write open at a short core reset was acknowledged, but MARK_THRESHOLD reads %h", data));
-    else if (response !== {3'd3, 5'd0, REG_MARK_THRESHOLD, 32'h0} && response !== {3'd4, 5'd0, REG_MARK_THRESHOLD, 32'h0})
-      fail($sformatf("write open at a short core reset answered %h", response));
+    sweep_core_reset_over_write();
+    sweep_read_over_reset_end();
     expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after the short core reset");
     set_control(1'b1, 20);
     wait_host_ready(4000, "port after the short core reset");

@@ -90,6 +90,9 @@ module host_agent
   int dfi_writes_pending = 0;
   longint last_accept_cycle = -1;
 
+  // corrected host reads by history word {subchannel, rank, device}
+  int history_tally [256];
+
   initial begin
     host_req_valid = 1'b0;
     host_req_write = 1'b0;
@@ -100,6 +103,7 @@ module host_agent
     host_rsp_ready = 1'b0;
     current = '{default: '0};
     for (int k = 0; k < 256; k++) outstanding[k] = '{default: '0};
+    for (int k = 0; k < 256; k++) history_tally[k] = 0;
   end
 
   function automatic void fail(string message);
@@ -228,6 +232,7 @@ module host_agent
       outstanding[host_req_tag].accepted = -1;
       tags_free--;
     end
+    for (int k = 0; k < 256; k++) history_tally[k] = 0;
     region_mode.delete();
     region_shift = 20;
     converting = 1'b0;
@@ -382,6 +387,7 @@ module host_agent
     end
     outstanding[host_rsp_tag].active = 1'b0;
     tags_free++;
+    if (host_rsp_status[0]) history_tally[{expected.addr[0], expected.addr[31:29], host_rsp_status[7:4]}]++;
     where = $sformatf("read of %h (tag %0d, accepted cycle %0d)", expected.addr, host_rsp_tag, expected.accepted);
     if (!expected.check_data) return;
     if ((host_rsp_status & expected.status_mask) !== (expected.status & expected.status_mask))

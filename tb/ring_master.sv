@@ -12,12 +12,16 @@ module ring_master (
   localparam logic [2:0] KIND_READ_RESPONSE = 3'd2;
   localparam logic [2:0] KIND_WRITE_RESPONSE = 3'd3;
 
+  // request to response for a register that the core answers at once
+  localparam int REGISTER_DELAY = 9;
+
   int timeout_cycles = 400;
   int error_limit = 20;
   int errors = 0;
   longint ring_cycle = 0;
   logic [47:0] received [$];
   longint received_cycles [$];
+  realtime received_times [$];
   longint sent_cycle = 0;
 
   initial begin
@@ -41,6 +45,7 @@ module ring_master (
     if (ring_out_valid === 1'b1) begin
       received.push_back(ring_out_data);
       received_cycles.push_back(ring_cycle);
+      received_times.push_back($realtime);
     end
   end
 
@@ -63,12 +68,23 @@ module ring_master (
     got = received.size() > 0;
     value = got ? received.pop_front() : '0;
     delay = got ? received_cycles.pop_front() - sent_cycle : -1;
+    if (got) void'(received_times.pop_front());
   endtask
+
+  function automatic void clear_received();
+    received.delete();
+    received_cycles.delete();
+    received_times.delete();
+  endfunction
+
+  // writes that start a conversion or reach the mode table or the history wait for that unit
+  function automatic logic waits_for_unit(logic [7:0] address, logic [31:0] data);
+    return (address == 8'h04 && data[31]) || address == 8'h08 || address == 8'h09 || address == 8'h0b;
+  endfunction
 
   // delay counts ring cycles between the edges that sample the packet on ring_in and its answer on ring_out
   task automatic transact(logic [47:0] request, output logic [47:0] response, output logic got, output longint delay);
-    received.delete();
-    received_cycles.delete();
+    clear_received();
     send(request);
     receive(response, got, delay);
   endtask
@@ -85,6 +101,8 @@ module ring_master (
     else if (response[47:32] !== {KIND_READ_RESPONSE, 5'd0, address})
       fail($sformatf("read of register %h answered by kind %0d hop %0d address %h", address, response[47:45],
                      response[44:40], response[39:32]));
+    else if (delay != REGISTER_DELAY)
+      fail($sformatf("read of register %h answered after %0d ring cycles, expected %0d", address, delay, REGISTER_DELAY));
   endtask
 
   task automatic write(logic [7:0] address, logic [31:0] data);
@@ -96,6 +114,11 @@ module ring_master (
       fail($sformatf("no response to a write of register %h", address));
     else if (response !== {KIND_WRITE_RESPONSE, 5'd0, address, 32'h0})
       fail($sformatf("write of register %h answered by %h", address, response));
+    else if (waits_for_unit(address, data) && delay < REGISTER_DELAY)
+      fail($sformatf("write of register %h answered after %0d ring cycles, expected at least %0d", address, delay,
+                     REGISTER_DELAY));
+    else if (!waits_for_unit(address, data) && delay != REGISTER_DELAY)
+      fail($sformatf("write of register %h answered after %0d ring cycles, expected %0d", address, delay, REGISTER_DELAY));
   endtask
 
 endmodule
