@@ -427,6 +427,22 @@ module gostyn_ecc_tb;
     rst_n = 1'b1;
   endtask
 
+  // a ring request 41 ns on and a 20 ns core reset after reset_delay_ns, side by side
+  // The fork lives in a task of its own so that no loop variable is shared into it.
+  task automatic request_against_reset(logic [47:0] request, real reset_delay_ns, output realtime reset_time);
+    fork
+      begin
+        #41;
+        u_ring.send(request);
+      end
+      begin
+        #(reset_delay_ns);
+        reset_time = $realtime;
+        core_reset_pulse(20.0);
+      end
+    join
+  endtask
+
   // the first ring access after a reset must get its normal response
   task automatic first_write_after_reset(logic [7:0] address, logic [31:0] data, string what);
     logic [47:0] response;
@@ -1710,17 +1726,7 @@ module gostyn_ecc_tb;
       value = 32'h0000_0200 + 32'(step);
       u_ring.clear_received();
       @(negedge ring_clk);
-      fork
-        begin
-          #41;
-          u_ring.send({3'd1, 5'd0, REG_MARK_THRESHOLD, value});
-        end
-        begin
-          #(step * SWEEP_STEP_NS);
-          reset_time = $realtime;
-          core_reset_pulse(20.0);
-        end
-      join
+      request_against_reset({3'd1, 5'd0, REG_MARK_THRESHOLD, value}, step * SWEEP_STEP_NS, reset_time);
       wait_ring_cycles(40);
       where = $sformatf("core reset at step %0d of the sweep", step);
       if (u_ring.received.size() != 1) begin
@@ -1753,6 +1759,7 @@ module gostyn_ecc_tb;
   // shows only as a stray packet during the next reset.
   task automatic sweep_read_over_reset_end();
     logic [47:0] response;
+    realtime reset_time;
     int served;
     int refused;
 
@@ -1762,16 +1769,7 @@ module gostyn_ecc_tb;
       string where;
       u_ring.clear_received();
       @(negedge ring_clk);
-      fork
-        begin
-          #41;
-          u_ring.send({3'd0, 5'd0, REG_ID, 32'h0});
-        end
-        begin
-          #(15.0 + step * SWEEP_STEP_NS);
-          core_reset_pulse(20.0);
-        end
-      join
+      request_against_reset({3'd0, 5'd0, REG_ID, 32'h0}, 15.0 + step * SWEEP_STEP_NS, reset_time);
       wait_ring_cycles(40);
       where = $sformatf("read at step %0d across the end of a core reset", step);
       if (u_ring.received.size() != 1) begin
