@@ -74,13 +74,14 @@ bumps-check: $(FLOW_FINAL)/$(NAME).gds
 # A whole run takes about 36 GB, so it refuses to start beside another whole run.
 # Runs with --only or --early are smaller and do not hold it back.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/signoff.log
 	@if pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early'; then \
 	  echo "Another whole sign-off run is going, so this one is not started"; exit 1; fi
-	signoff run signoff/$(NAME).toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	signoff run signoff/$(NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -1 $(SIGNOFF_LOGS)/signoff.log; exit $$status
 
 # Own checks and the summary
