@@ -12,3 +12,6 @@ layout-8,2026-12-21,a168e91,gds,28.1,0.0,5.5,6,0,13325,"Trial: tree builder may 
 layout-9,2026-12-21,a168e91,gds,12.3,0.0,5.2,3,0,13245,"Gate copies with ICGs kept LVT/SLVT and x2 or larger: skew 38.9 ps (75.1 derated), insertion 244.1 ps (263.1 derated); 9508 hold buffers, 6.1%"
 layout-10,2026-12-21,f34c5dd,gds,14.9,0.0,5.4,21,0,13201,"Current RTL (58,216 cells, tracker depth 16) and committed constraints: skew 31.2 ps (70.8 derated), insertion 254.3 ps"
 layout-11,2026-12-21,f34c5dd,gds,6.8,0.0,5.3,23,0,13188,"scan_en tree repaired with a 20% slew margin: skew 28.7 ps (68.6 derated), insertion 251.3 ps (272.6 derated); 8878 hold buffers, 5.7%"
+layout-12,2026-12-21,fe5ea13,gds,10.6,0.0,4.2,11,0,13047,"Frozen RTL; flow final report: skew 38.4 ps (77.2 derated), insertion 265.4 ps at SS"
+signoff-1,2026-12-21,a13b83c,signoff,20.0,0.0,1.6,,0,13047,"Whole sign-off of layout-12: OPEN on scan_en slew (17 pins), gatesim, mutant baseline, record"
+layout-13,2026-12-21,a13b83c,gds,38.7,0.0,-0.3,,0,,scan_en repair after the timing repair with a 40% margin: the same 17 slew misses (0.3597 ns) and a 0.3 ps hold miss at FF; reverted

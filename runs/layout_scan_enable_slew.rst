@@ -1,0 +1,40 @@
+Slew of the scan_en tree
+========================
+
+``signoff-1`` left 17 pins over the slew limit at SS in both modes, all on the ``scan_en``
+buffer tree (worst 0.3426 ns at ``u_encoder.out_data[570]`` SE, limit 0.32 ns). Both modes
+hold ``scan_en`` by case analysis, so the flow's timer sees no slew on this tree. The tree
+stage repairs it once with the case lifted and a 20% margin on placement estimates.
+
+``layout-13`` raised that margin to 40% and moved the repair after the timing repair of the
+tree stage, since the pins over the limit hang on a chain of the timing repair's
+rebuffering from the ``scan_en`` port::
+
+    scan_en -> rebuffer5314 BUFx3 -> rebuffer5315 BUFx8 -> rebuffer5562 BUFx5 -> rebuffer5563 INVx2
+            -> rebuffer5565 BUFx3 -> rebuffer5566 INVx4 -> rebuffer5567 INVx1 -> eight inverters
+
+Sign-off's electrical check on ``layout-13`` found the same 17 pins, now worst 0.3597 ns at
+``rebuffer5569/A``, and its slack check found one new hold miss of 0.3 ps at FF
+(``dfi_rd_data[558]`` into ``u_dfi_ingress.d0_data[558]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slew misses at SS
+     - Worst slew
+     - Hold at FF
+   * - ``layout-12`` (``signoff-1``)
+     - 17
+     - 0.3426 ns
+     - +1.6 ps
+   * - ``layout-13``
+     - 17
+     - 0.3597 ns
+     - -0.3 ps
+
+The rebuffering that drives these pins is therefore not made or not fixed in the tree stage,
+and the repair there cannot reach it; the repairs after global routing, which also hold
+``scan_en`` by case analysis, are the likely source. We reverted to the settings of
+``layout-12``. The fix belongs in the ECO stage on the routed database, with the case
+lifted on extracted parasitics, and is open.
