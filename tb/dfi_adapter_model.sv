@@ -70,7 +70,9 @@ module dfi_adapter_model
   endfunction
 
   function automatic dram_line_t peek(logic [31:0] addr);
-    return store.exists(addr) ? store[addr] : '0;
+    if (store.exists(addr))
+      return store[addr];
+    return '0;
   endfunction
 
   function automatic void poke(logic [31:0] addr, dram_line_t line);
