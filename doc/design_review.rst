@@ -87,7 +87,9 @@ configuration.
      - Every unit gate is enabled while its domain's synchronized reset is asserted.
      - ``make fourstate``: from an unknown start with no traffic, no control output may
        be unknown after reset, and the host port must open after host_enable, which needs
-       both sweeps. The sign-off runs of the testbench on the netlist are still open.
+       both sweeps. The sign-off command's gate-level runs of every bench run on the
+       synthesized and the final netlist, from three random starts and from all ones
+       (run ``signoff-2``).
    * - R8
      - With beat-major bit order a stuck DQ gives reduced mode's rare pattern for 63 of
        65,535 patterns, about one line in 1,040, and a marked rank's conversion then

@@ -15,3 +15,4 @@ layout-11,2026-12-21,f34c5dd,gds,6.8,0.0,5.3,23,0,13188,"scan_en tree repaired w
 layout-12,2026-12-21,fe5ea13,gds,10.6,0.0,4.2,11,0,13047,"Frozen RTL; flow final report: skew 38.4 ps (77.2 derated), insertion 265.4 ps at SS"
 signoff-1,2026-12-21,a13b83c,signoff,20.0,0.0,1.6,,0,13047,"Whole sign-off of layout-12: OPEN on scan_en slew (17 pins), gatesim, mutant baseline, record"
 layout-13,2026-12-21,a13b83c,gds,38.7,0.0,-0.3,,0,,scan_en repair after the timing repair with a 40% margin: the same 17 slew misses (0.3597 ns) and a 0.3 ps hold miss at FF; reverted
+signoff-2,2026-12-21,9b173ef,signoff,20.0,0.0,1.6,,0,13047,"make signoff from a clean clone, recorded: all checks pass but the 17 scan_en slew pins; gatesim and record failed only on stale pending rows"
