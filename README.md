@@ -19,56 +19,57 @@ The picture is made by `make layout-picture` from the routed database of layout 
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff-1` on layout `layout-12` (RTL of commit
-`fe5ea13`, flow of commit `a13b83c`) and from the project's own checks on the same layout.
-Runs and their records are in [runs/](runs/).
+Figures are from the whole sign-off run `signoff-2`, made by `make signoff` on a clean
+checkout of commit `9b173ef` (RTL frozen at `fe5ea13`), on layout `layout-12`, and from the
+project's own checks on the same layout. The runs and their records are in [runs/](runs/).
 
 | Target | Limit | Measured | Where from | Status |
 |---|---|---|---|---|
-| Clock period at SS, 0.63 V, 100 C | 888 ps | setup slack +20.0 ps (SS), hold +1.6 ps (FF), both modes | signoff-1, slack | met |
+| Clock period at SS, 0.63 V, 100 C | 888 ps | setup slack +20.0 ps (SS), hold +1.6 ps (FF), both modes | signoff-2, slack | met |
 | Skew over flops and SRAM clock pins | 80 ps | 39.9 ps at SS (38.8 TT, 39.4 FF) | own clock report | met |
 | Insertion delay | 350 ps | 272.9 ps at SS | own clock report | met |
 | Hold buffers | under 10% of cell area | 6.17% (9,493 buffers) | own cell shares | met |
 | SLVT cells | 28% at most | 8.42% | own cell shares | met |
-| Static IR drop per rail | 3% | 2.09% (VSS), 1.11% (VDD) | signoff-1, ir | met (macro power assumed) |
+| Static IR drop per rail | 3% | 2.09% (VSS), 1.11% (VDD) | signoff-2, ir | met (macro power assumed) |
 | Write and read throughput | 72 GB/s each | 72.07 GB/s each | bench, test=workload | met |
 | DFI read data to host return | 10 cycles | 8 cycles | bench, test=workload | met |
-| Tracker match against every in-flight line | one cycle | one cycle by design | RTL, request_queue | met |
+| Tracker match against every in-flight line | one cycle | one cycle | RTL, request queue | met |
 | Idle standard-cell power | 15% of full load | not measured | own idle power check | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 17 scan_en pins over slew at SS, worst 0.343 ns of 0.32 | signoff-1, electrical | open |
-| Gate-level bench on both netlists | every run passes | 5 of 12 runs pass on each | signoff-1, gatesim | open |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff-1 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | sign-off mutants after signoff-1 | met |
-| Coverage | 90% of lines and branches | 98.7% and 98.4% | signoff-1, coverage | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 17 scan_en pins over slew at SS, worst 0.343 ns of 0.32 | signoff-2, electrical | open |
+| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | signoff-2, gatesim | met |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff-2 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-2, mutants | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.9% | signoff-2, coverage | met |
 
 ## Status
 
-The design is **not signed off**. The last whole run of the sign-off command ended
-SIGNOFF FAIL only on pending rows that no longer failed; with those removed its open items are
-the ones in [signoff/pending](signoff/pending):
+The design is **not signed off**. With the pending list of the current commit, the results
+of `signoff-2` give SIGNOFF OPEN, and the open items are those in
+[signoff/pending](signoff/pending):
 
-- The `scan_en` buffer tree misses the slew limit on 17 pins at SS. The flow's timer holds
-  `scan_en` by case analysis and does not see this tree, so the tree stage repairs it with the
-  case lifted and a slew margin, which the next layout raises from 20% to 40%.
-- The testbench fails on the synthesized and the final netlist in seven of its twelve runs
-  (reads return uncorrectable status), from every start, while every RTL run passes and the
-  rtl and equiv checks prove the netlists equal to the RTL. The cause is open.
-- runs/signoff.csv has not been recorded by a whole run yet.
-- The idle-to-full-load power ratio has not been measured: the gate-level bench build for it
-  stopped on a simulator internal error in the bench source then being edited.
+- The `scan_en` buffer tree misses the slew limit on 17 pins at SS in both modes (worst
+  0.343 ns against 0.32 ns). Both modes hold `scan_en` by case analysis, so the flow's timer
+  sees no slew on the tree, and the repair after global routing rebuffers it blind. Raising
+  the tree stage's margin did not help (`layout-13`); the fix belongs in the ECO stage on the
+  routed database and is the next work.
+- The idle-to-full-load power ratio is not measured. The check's gate-level build of the
+  bench with activity tracing stops on a simulator internal error at a fork in the bench;
+  the bench itself builds and passes, and prints the idle and full-load windows.
+`signoff-2` itself ended SIGNOFF FAIL only because it read the pending list of its own
+commit, whose gate-level and record rows no longer failed; they were removed right after.
 
-Closed: the full RTL and its testbench (twelve runs pass in the simulator, coverage 98.7%
-of lines, mutants over the bars), the reference model and the Murphi models of conversion
-ordering, placement at 888 ps on the designed floorplan, the clock tree, routing, the GDS,
-static IR drop, DRC and LVS, scan (32 chains flushed), and the hand-off views.
+Closed: the full RTL and its testbench (twelve runs pass in the simulator and on both
+netlists from every start), coverage and mutants over their bars, the reference model and
+the Murphi models of conversion ordering, placement at 888 ps on the designed floorplan,
+the clock tree, routing, the GDS, power and static IR drop, DRC and LVS, scan (32 chains
+flushed), equivalence, and the hand-off views.
 
 The RTL is frozen at commit `fe5ea13` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with the
-outline that 52% utilisation gave: a die of 236.52 by 118.26 um (27,971 um2). The design has
-about 58,000 cells against the estimate of 50,000; the specification says why.
+outline that 52% utilisation gave: a die of 236.52 by 118.26 um (27,971 um2). The design
+has about 58,000 cells against the estimate of 50,000; the specification says why.
 
-The project's documents are in [doc/](doc/): the specification (`doc/spec.rst`), the
-interface (`doc/interface.rst`), integration notes (`doc/integration.rst`) and the design
-review (`doc/design_review.rst`).
+The documents are in [doc/](doc/): the specification, the interface, the integration notes
+and the design review.
 
 ## Using the repository
 
