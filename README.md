@@ -58,6 +58,25 @@ of `signoff-2` give SIGNOFF OPEN, and the open items are those in
 `signoff-2` itself ended SIGNOFF FAIL only because it read the pending list of its own
 commit, whose gate-level and record rows no longer failed; they were removed right after.
 
+Known weaknesses, found by runs, probes or reasoning and not yet closed:
+
+- The RTL's assertions fire at time zero when the RTL is started from random or all-ones
+  state, because the reset synchronizer can start at 0. Sign-off's gate-level runs carry
+  no assertions and pass; plain RTL runs start from zero.
+- Three mutants survive (19, 25, 105). Each changes only a clock-gate enable, a value that
+  the init sweep blocks, or a status bit loaded when nothing reads it; that they are
+  unobservable at the ports is argued, not proved.
+- A write-buffer parity error cannot be caused from the ports, so that poison path is not
+  exercised by the bench.
+- No run makes a ring mode write race the engine's end-of-region table write itself, and no
+  run sends a request to a busy ring node against the one-outstanding-request rule.
+- In reduced mode, poison plus a single device error decodes as correctable for 9 of 65,535
+  error classes a device, as the specification states.
+- The hand-off timing views drop the SDC's exceptions given with -through or -to (the
+  bounds between clk and ring_clk), so those arcs are tighter than the block.
+- Sign-off's clocks check takes about 30 minutes, most of it reporting that clk and
+  ring_clk have no common period.
+
 Closed: the full RTL and its testbench (twelve runs pass in the simulator and on both
 netlists from every start), coverage and mutants over their bars, the reference model and
 the Murphi models of conversion ordering, placement at 888 ps on the designed floorplan,
