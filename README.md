@@ -33,7 +33,7 @@ project's own checks on the same layout. The runs and their records are in [runs
 | Static IR drop per rail | 3% | 2.09% (VSS), 1.11% (VDD) | signoff-2, ir | met (macro power assumed) |
 | Write and read throughput | 72 GB/s each | 72.07 GB/s each | bench, test=workload | met |
 | DFI read data to host return | 10 cycles | 8 cycles | bench, test=workload | met |
-| Tracker match against every in-flight line | one cycle | one cycle | RTL, request queue | met |
+| Tracker match against every in-flight line | one cycle | one cycle: all 16 entries compared in one order-point stage, timed at 888 ps | RTL and signoff-2, slack | met |
 | Idle standard-cell power | 15% of full load | not measured | own idle power check | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 17 scan_en pins over slew at SS, worst 0.343 ns of 0.32 | signoff-2, electrical | open |
 | Gate-level bench on both netlists | every run passes | 12 of 12 from every start | signoff-2, gatesim | met |
