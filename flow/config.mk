@@ -9,7 +9,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = gostyn_ecc
 export DESIGN_NICKNAME = gostyn_ecc
 export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
-export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/flow.sdc
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
 
 # Libraries and corners
 export ASAP7_USE_VT = LVT RVT SLVT

@@ -22,12 +22,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree "after the tree"
 
-# scan_en is held by case analysis in both modes, which leaves its buffer tree without
-# slews, so the tree is repaired with the case lifted. Sign-off judges its slew all the
-# same, and its extraction read 3% over the limit where this estimate met it, hence the margin.
-unset_case_analysis [get_ports scan_en]
+# The layout constraints leave scan_en free, so its buffer tree has slews here. Sign-off's
+# extraction read 3% over the limit where this estimate met it, hence the margin.
 repair_design -slew_margin $::env(SCAN_ENABLE_SLEW_MARGIN) -verbose
-set_case_analysis 0 [get_ports scan_en]
 
 # Setup and hold at both corners
 repair_timing_helper

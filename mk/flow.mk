@@ -6,19 +6,19 @@ FLOW_CORES ?= 8
 FLOW_PICTURE ?= $(FLOW_WORK)/layout.png
 
 FLOW_SETTINGS := NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) TIMING_SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_SETTINGS) \
   LAYOUT_TOOL_STEPS=$(abspath $(FLOW_TOOL_STEPS)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) constraints/func.sdc flow/config.mk \
   flow/checks.tcl flow/scan.tcl flow/pre_floorplan.tcl flow/scan_swap.tcl \
   flow/slices.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/checks.tcl flow/scan.tcl flow/scan_stitch.tcl flow/post_place.tcl
 CTS_INPUTS := flow/route.mk flow/checks.tcl flow/clock_reports.tcl flow/tool_steps.tcl flow/pre_cts.tcl \
-  flow/post_cts.tcl $(FLOW_SDC) $(FLOW_TOOL_STEPS)
+  flow/post_cts.tcl $(FLOW_SDC) constraints/func.sdc $(FLOW_TOOL_STEPS)
 GRT_INPUTS := flow/route.mk flow/clock_reports.tcl flow/tool_steps.tcl flow/pre_grt.tcl flow/post_grt.tcl \
   $(FLOW_TOOL_STEPS)
 ROUTE_INPUTS := flow/route.mk

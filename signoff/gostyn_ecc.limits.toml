@@ -81,3 +81,8 @@ min = 72.0
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 236.52 x 118.26 um, 2:1, from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27971
