@@ -27,8 +27,16 @@ foreach corner $::env(CORNERS) {
     }
   }
 }
+# Slew and capacitance misses on the extracted parasitics
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "ECO: $slew_misses slew and $cap_misses capacitance misses"
+
 remove_fillers
 global_route -start_incremental
+if { $slew_misses > 0 || $cap_misses > 0 } {
+  repair_design -verbose
+}
 if { $missed } {
   repair_timing -setup_margin 0 -hold_margin 0 -verbose
 } else {
