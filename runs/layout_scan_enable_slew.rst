@@ -38,3 +38,49 @@ and the repair there cannot reach it; the repairs after global routing, which al
 ``scan_en`` by case analysis, are the likely source. We reverted to the settings of
 ``layout-12``. The fix belongs in the ECO stage on the routed database, with the case
 lifted on extracted parasitics, and is open.
+
+Fix: layout constraints with scan_en free
+-----------------------------------------
+
+The cause lies in the flow, not in the tree's margin. Placement, the tree stage and the repair
+after global routing all read sign-off's functional constraints, which hold ``scan_en`` at 0,
+so none of them sees the tree's slew. Layout now reads its own constraints, which source the
+functional mode, lift the case on ``scan_en`` and give it the scan pins' budget on ``clk``.
+Every repair then sizes the ``scan_en`` tree from its load, and the shift paths get hold
+repair as well. Sign-off's two modes are unchanged and still hold ``scan_en``.
+
+``layout-14`` was built that way from synthesis on. The flow's final report shows no slew
+miss, with 24.9% of the limit left on the worst pin. Sign-off's slack and electrical checks
+on it (``signoff run --only slack,electrical``) pass in both modes at every corner::
+
+    FAIL  electrical   13 of 15 items passed, 730 s
+            fail pending/slew/func/SS: nothing fails under the pending row ...: remove the row
+            fail pending/slew/shift/SS: nothing fails under the pending row ...: remove the row
+    PASS  slack        36 of 36 items passed, 733 s
+    figures: period_ns=0.888 setup_slack_ns=0.021941 hold_slack_ns=0.002253
+
+The only electrical failures were the two pending rows for the slew, which were then removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slew misses at SS
+     - Worst slew
+     - Setup at SS
+     - Hold at FF
+   * - ``layout-12`` (``signoff-1``)
+     - 17
+     - 0.3426 ns
+     - +20.0 ps
+     - +1.6 ps
+   * - ``layout-14``
+     - 0
+     - 0.2172 ns
+     - +21.9 ps
+     - +2.3 ps
+
+The shift paths' hold repair did not raise the hold-buffer share much: 9,713 hold buffers,
+6.33% of standard-cell area (``make cell-shares`` on ``layout-14``), against 6.17% on
+``layout-12``. The ECO stage now also repairs slew and capacitance on extracted parasitics,
+but ``layout-14`` needed no ECO round.
