@@ -28,3 +28,9 @@ bench-poppy: $(BENCH_POPPY_DIR)/files.f
 	  printf '%-28s %-5s %7d ms  %s\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Gate-level workload run for the idle power check, with SAIF of the design from the window's start.
+# Registers start at 0, as in the bench's Verilator runs; the script fills in the braces.
+POWER_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1 --x-initial 0 \
+  --threads {threads} --build-threads {threads} --cache {cache} \
+  --activity {saif} --activity-scope {scope} --activity-from {from_ps}
