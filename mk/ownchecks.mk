@@ -67,7 +67,8 @@ POWER_WINDOWS ?= --idle idle_start_ns idle_end_ns --full load_start_ns load_end_
 idle-power:
 	$(POWER_ENVIRONMENT) $(PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --bench $(BENCH_FILES) \
 	  --liberty-models $(call own_cell_libs,SS) --models $(OWN_MACRO_MODELS) --figures-log $(OWN_WORKLOAD_LOG) \
-	  $(POWER_WINDOWS) --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) --build $(OWN_DIR)/idle_power
+	  $(POWER_WINDOWS) --sim '$(POWER_SIM)' --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) \
+	  --build $(OWN_DIR)/idle_power
 
 # Shift through every chain
 scan-flush:

@@ -1,4 +1,4 @@
-# Power of the same netlist and parasitics under each activity file
+# Power of the netlist and parasitics under one window's activity
 
 proc fail { message } {
   puts "IDLE POWER FAIL: $message"
@@ -36,21 +36,31 @@ if { $spef == "placement" } {
   if { [catch { read_spef $spef } message] } { fail "cannot read $spef: $message" }
 }
 
-# One report for each window, in this session
-set scope [setting POWER_SCOPE]
-foreach { window saif } [setting POWER_WINDOWS] {
-  if { [catch { read_saif -scope $scope $saif } message] } { fail "cannot read $saif: $message" }
-  with_output_to_variable coverage { report_activity_annotation }
-  if { ![regexp {saif\s+(\d+)} $coverage -> annotated] || ![regexp {unannotated\s+(\d+)} $coverage -> unannotated] } {
-    fail "cannot read the activity annotation of $saif"
-  }
-  set share [expr { 100.0 * $annotated / max(1, $annotated + $unannotated) }]
-  puts [format "window %s: activity on %d pins, %d without (%.1f%% annotated)" $window $annotated $unannotated $share]
-  if { $share < 95.0 } {
-    fail "only [format %.1f $share]% of pins have activity from $saif"
-  }
-  set report [file join [setting POWER_OUT] $window.json]
-  if { [catch { report_power -format json > $report } message] } { fail "report_power: $message" }
-  puts "wrote $report"
+# Activity
+set saif [setting POWER_SAIF]
+if { [catch { read_saif -scope [setting POWER_SCOPE] $saif } message] } { fail "cannot read $saif: $message" }
+with_output_to_variable coverage { report_activity_annotation }
+if { ![regexp {saif\s+(\d+)} $coverage -> annotated] || ![regexp {unannotated\s+(\d+)} $coverage -> unannotated] } {
+  fail "cannot read the activity annotation of $saif"
 }
+set share [expr { 100.0 * $annotated / max(1, $annotated + $unannotated) }]
+puts [format "activity on %d pins, %d without (%.2f%% annotated)" $annotated $unannotated $share]
+if { $share < [setting POWER_MIN_ANNOTATED_PCT] } {
+  fail "only [format %.2f $share]% of pins have activity from $saif"
+}
+
+# Design total and every instance
+set out [setting POWER_OUT]
+set name [setting POWER_NAME]
+if { [catch { report_power -format json > $out/$name.json } message] } { fail "report_power: $message" }
+
+set scene [expr { [llength [info commands sta::cmd_scene]] ? [sta::cmd_scene] : [sta::cmd_corner] }]
+set table [open $out/$name.tsv w]
+foreach instance [get_cells *] {
+  set power [sta::instance_power $instance $scene]
+  if { [llength $power] != 4 } { fail "no power for [get_full_name $instance]" }
+  puts $table [join [list [get_full_name $instance] [get_property $instance ref_name] {*}[lrange $power 0 2]] "\t"]
+}
+close $table
+puts "wrote $out/$name.json and $out/$name.tsv"
 exit 0
