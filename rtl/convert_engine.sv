@@ -417,14 +417,25 @@ module convert_engine
       || engine_data_valid
       || writeback_valid;
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   landed_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(landed_valid && landed_count == FIFO_COUNT_BITS'(TRACKER_DEPTH) && !landed_pop));
+      reset_seen |-> !(landed_valid && landed_count == FIFO_COUNT_BITS'(TRACKER_DEPTH) && !landed_pop));
   writeback_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(engine_data_valid && writeback_count == FIFO_COUNT_BITS'(TRACKER_DEPTH) && !writeback_pop));
+      reset_seen |-> !(engine_data_valid && writeback_count == FIFO_COUNT_BITS'(TRACKER_DEPTH) && !writeback_pop));
   offer_taken_without_offer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(offer_taken && !offer_valid));
+      reset_seen |-> !(offer_taken && !offer_valid));
   pointer_past_region: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      pointer <= region_size);
+      reset_seen |-> pointer <= region_size);
 
 endmodule

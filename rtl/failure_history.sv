@@ -444,8 +444,19 @@ module failure_history
   assign pending = event_valid || hist_req_valid || hist_rsp_valid || sweeping
                 || operation != OP_IDLE || waiting_q || (|waiting_pipe) || drain_valid_q || sram_busy;
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   pending_count_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(event_counted && pending_count[event_entry][event_device] == PENDING_MAX));
+      reset_seen |-> !(event_counted && pending_count[event_entry][event_device] == PENDING_MAX));
 
 endmodule

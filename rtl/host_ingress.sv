@@ -269,10 +269,21 @@ module host_ingress
       || move_valid
       || item_taken;
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   credit_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(item_taken && !advance && credits == CREDIT_BITS'(CREDITS)));
+      reset_seen |-> !(item_taken && !advance && credits == CREDIT_BITS'(CREDITS)));
   accept_into_full_skid: assert property (@(posedge root_clk) disable iff (rst !== 1'b0)
-      !(accept && skid_valid));
+      reset_seen |-> !(accept && skid_valid));
 
 endmodule

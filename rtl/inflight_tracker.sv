@@ -150,16 +150,27 @@ module inflight_tracker
   // work for the unit clock gate
   assign pending = allocate || release_valid || move_valid || match_load || supersede;
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   allocate_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(allocate && !available));
+      reset_seen |-> !(allocate && !available));
   release_of_free_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(release_valid && !valid[release_index]));
+      reset_seen |-> !(release_valid && !valid[release_index]));
   one_line_one_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (match_vector & (match_vector - 1'b1)) == '0);
+      reset_seen |-> (match_vector & (match_vector - 1'b1)) == '0);
   one_slot_one_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (slot_vector & (slot_vector - 1'b1)) == '0);
+      reset_seen |-> (slot_vector & (slot_vector - 1'b1)) == '0);
   move_of_unknown_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(move_valid && slot_vector == '0));
+      reset_seen |-> !(move_valid && slot_vector == '0));
 
 endmodule

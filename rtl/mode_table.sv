@@ -315,8 +315,19 @@ module mode_table
       || engine_rsp_valid
       || engine_write_issued;
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lookups only on free cycles
   lookup_on_owned_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(lookup_valid && port_owned));
+      reset_seen |-> !(lookup_valid && port_owned));
 
 endmodule

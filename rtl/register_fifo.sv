@@ -70,8 +70,19 @@ module register_fifo #(
   assign head_valid = (count_q != '0);
   assign count = count_q;
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // usage rules
-  push_into_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
-  pop_from_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop && !head_valid));
+  push_into_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> !(push && !pop && count_q == COUNT_BITS'(DEPTH)));
+  pop_from_empty: assert property (@(posedge clk) disable iff (rst !== 1'b0) reset_seen |-> !(pop && !head_valid));
 
 endmodule

@@ -581,15 +581,26 @@ module request_queue
       || entry_return_superseded
       || (engine_gap != 8'hFF);
 
+  // reset seen
+  // The invariants count only once the synchronized reset has been seen, because from a
+  // random start rst can begin low while every register still holds noise.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   take_without_free_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(entry_take && !entry_free[entry_head]));
+      reset_seen |-> !(entry_take && !entry_free[entry_head]));
   entry_returned_twice: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(entry_return_issue && entry_free[entry_return_issue_entry]));
+      reset_seen |-> !(entry_return_issue && entry_free[entry_return_issue_entry]));
   free_count_consistent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      entry_count >= entry_reserved);
+      reset_seen |-> entry_count >= entry_reserved);
   places_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(waiting_push && !waiting_pop && waiting_valid
+      reset_seen |-> !(waiting_push && !waiting_pop && waiting_valid
         && places_count == PLACE_BITS'(ORDER_PLACES - 1)));
 
 endmodule
