@@ -89,7 +89,8 @@ configuration.
        be unknown after reset, and the host port must open after host_enable, which needs
        both sweeps. The sign-off command's gate-level runs of every bench run on the
        synthesized and the final netlist, from three random starts and from all ones
-       (run ``signoff-2``).
+       (run ``signoff-2``). ``make bench-random-start``: every bench run on the RTL, with
+       its assertions, from three random starts and from all ones in each simulator.
    * - R8
      - With beat-major bit order a stuck DQ gives reduced mode's rare pattern for 63 of
        65,535 patterns, about one line in 1,040, and a marked rank's conversion then

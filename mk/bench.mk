@@ -16,7 +16,7 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 BENCH_BINARY := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-build fourstate
+.PHONY: bench bench-build bench-random-start bench-random-start-verilator fourstate
 
 bench-build: $(BENCH_BINARY)
 
@@ -26,19 +26,42 @@ $(BENCH_BINARY): $(BENCH_SOURCES) design.json
 	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(BENCH_TOP) \
 	  $(BENCH_SOURCES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
-# Runs from the project root, as sign-off does; each run is judged by its last line
+# Runs of one bench binary from the project root, as sign-off does, each judged by its exit code
+# and last line: $(1) binary, $(2) log folder, $(3) runs, $(4) options ahead of the period
+bench_runs = mkdir -p $(2); failed=0; \
+  for run in $(3); do \
+    log=$(2)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+    began=$$(date +%s%N); \
+    $(1) $$(echo $$run | tr ',' ' ') $(4) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+    status=$$?; \
+    milliseconds=$$(( ($$(date +%s%N) - began) / 1000000 )); \
+    last=$$(grep -v '^- ' $$log | tail -1); \
+    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+    printf '%-28s %-5s %7d ms  %s\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+  done; \
+  [ $$failed -eq 0 ]
+
 bench: $(BENCH_BINARY)
-	@mkdir -p $(BENCH_DIR)/logs
+	@$(call bench_runs,$(BENCH_BINARY),$(BENCH_DIR)/logs,$(BENCH_RUNS))
+
+# Every run from random and from all-ones register starts
+# From such a start the synchronized core reset can begin low, which the RTL's assertions must
+# ride out. It always does from all ones, and from about half of the random starts.
+BENCH_START_SEEDS ?= 2 4 10
+BENCH_STARTS := $(BENCH_START_SEEDS) ones
+
+bench-random-start: bench-random-start-verilator
+
+bench-random-start-verilator: $(BENCH_BINARY)
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
-	  start=$$(date +%s%N); \
-	  $(BENCH_BINARY) $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
-	  last=$$(grep -v '^- ' $$log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
-	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-28s %-5s %7d ms  %s\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	for start in $(BENCH_STARTS); do \
+	  case $$start in \
+	    ones) options=+verilator+rand+reset+1 ;; \
+	    *) options="+verilator+rand+reset+2 +verilator+seed+$$start" ;; \
+	  esac; \
+	  echo "Verilator, start $$start"; \
+	  ( $(call bench_runs,$(BENCH_BINARY),$(BENCH_DIR)/random-start/$$start,$(BENCH_RUNS),$$options) ) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
 
