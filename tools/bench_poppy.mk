@@ -6,7 +6,7 @@ BENCH_SEED ?= 1
 # Four states from reset, no random start; {files} and {top} are filled in by the script
 FOURSTATE_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1
 
-.PHONY: bench-poppy
+.PHONY: bench-poppy bench-random-start-poppy
 
 $(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES) design.json
 	@mkdir -p $(@D)
@@ -26,6 +26,33 @@ bench-poppy: $(BENCH_POPPY_DIR)/files.f
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  printf '%-28s %-5s %7d ms  %s\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Random and all-ones starts in two states, the design alone, for the random-start target
+# The all-ones start (1) always begins with the synchronized core reset low.
+BENCH_POPPY_STARTS ?= random:10 random:12 random:14 1
+
+bench-random-start: bench-random-start-poppy
+
+bench-random-start-poppy: $(BENCH_POPPY_DIR)/files.f
+	@failed=0; \
+	for start in $(BENCH_POPPY_STARTS); do \
+	  echo "Poppy, start $$start"; \
+	  logs=$(BENCH_POPPY_DIR)/random-start/$$(echo $$start | tr ':' '-'); \
+	  mkdir -p $$logs; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$$logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	    start_ns=$$(date +%s%N); \
+	    poppy sim -f $(BENCH_POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache \
+	      --two-state=$$start --two-state-module gostyn_ecc $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    status=$$?; \
+	    milliseconds=$$(( ($$(date +%s%N) - start_ns) / 1000000 )); \
+	    last=$$(grep -v '^poppy' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-28s %-5s %7d ms\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds; \
+	  done; \
 	done; \
 	[ $$failed -eq 0 ]
 
