@@ -40,7 +40,10 @@ configuration.
      - The move enters through the host write port and its parity generator.
      - ``test=convert``: converted lines read back with the expected status and
        COUNT_UNCORRECTABLE stays 0. ``test=random`` and ``test=poison`` also check that
-       COUNT_PARITY_ERRORS stays 0 after their conversions.
+       COUNT_PARITY_ERRORS stays 0 after their conversions. ``test=parity`` in the probe
+       bench (``make bench-probe``) flips one stored bit in a write-buffer macro, in data,
+       metadata and parity, and the line must leave with the poison offset, read back
+       uncorrectable and be counted.
    * - R3
      - The read path is 8 cycles port to port, not 7, and a slot is held about 13
        cycles longer than the adapter's round trip.

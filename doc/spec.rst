@@ -306,7 +306,9 @@ We accept this. It needs a poisoned line and a new device failure together, and 
 at the level of the code's ordinary miscorrection rate for errors beyond one device. Once
 the failing device is marked its rank is converted to strong, where only the nine exact
 values remain. The poison run of the testbench (``test=poison``) checks poison alone in
-both modes, and poison with one device 8 error against the testbench's own decoder.
+both modes, and poison with one device 8 error against the testbench's own decoder. The
+parity run (``test=parity``) flips one stored bit in a write-buffer macro and checks the
+poisoned DFI write and the read back.
 
 Ordering and conversion
 =======================

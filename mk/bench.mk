@@ -16,7 +16,7 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 BENCH_BINARY := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-build bench-random-start bench-random-start-verilator fourstate
+.PHONY: bench bench-build bench-random-start bench-random-start-verilator bench-probe fourstate
 
 bench-build: $(BENCH_BINARY)
 
@@ -64,6 +64,23 @@ bench-random-start-verilator: $(BENCH_BINARY)
 	  ( $(call bench_runs,$(BENCH_BINARY),$(BENCH_DIR)/random-start/$$start,$(BENCH_RUNS),$$options) ) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Probe bench: the same bench inside a top that flips a write-buffer bit. Sign-off takes
+# twelve runs at most, none of them reaching inside the design, so the runs added after those
+# twelve stand here.
+PROBE_TOP := gostyn_ecc_probe_tb
+PROBE_FILES := tb/gostyn_ecc_probe_tb.sv
+PROBE_RUNS := +test=parity
+PROBE_BINARY := $(BENCH_DIR)/verilator-probe/$(PROBE_TOP)
+
+$(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(BENCH_THREADS) --top-module $(PROBE_TOP) -Mdir $(@D)/obj -o ../$(PROBE_TOP) \
+	  $(BENCH_SOURCES) $(PROBE_FILES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+bench-probe: $(PROBE_BINARY)
+	@$(call bench_runs,$(PROBE_BINARY),$(BENCH_DIR)/probe-logs,$(PROBE_RUNS))
 
 # Four-state run of the top after reset; the simulator command comes from the tools fragment
 FOURSTATE_RESET_NS ?= 40

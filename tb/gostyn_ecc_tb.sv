@@ -946,7 +946,116 @@ module gostyn_ecc_tb;
     // the write buffer's parity is made and checked inside the block, so no port can break it
     reg_read(REG_COUNT_PARITY_ERRORS, parity_count);
     if (parity_count != 0) fail($sformatf("COUNT_PARITY_ERRORS is %0d with no fault", parity_count));
-    $display("poison: write-buffer parity error not reachable from the ports, not tested");
+    $display("poison: write-buffer parity errors are caused only by the probe bench (test=parity)");
+  endtask
+
+  // parity run
+  // Parity is made and checked inside the block, so no port can break it. The probe bench
+  // around this one flips a stored bit in one write-buffer macro model: the bench names the
+  // slice and bit and the slice 0 word of the line, and the probe bench flips that bit in
+  // the entry whose slice 0 word it is and counts the entries that matched.
+  int buffer_flip_slice = 0;
+  int buffer_flip_bit = 0;
+  logic [63:0] buffer_flip_word = '0;
+  logic buffer_flip_request = 1'b0;
+  logic buffer_flip_done = 1'b0;
+  int buffer_flip_matches = 0;
+
+  // the poison offset, alpha^j on the device 8 and device 9 symbols of codeword j
+  localparam dram_line_t POISON_OFFSET = {64'h8040_2010_0804_0201, 64'h8040_2010_0804_0201, 512'b0};
+  localparam meta_t POISON_META = 48'h2010_0804_0201;
+
+  logic [31:0] watched_write_addr = '1;
+  dram_line_t watched_write_data = '0;
+  int watched_writes = 0;
+
+  always @(posedge clk) begin
+    if (dfi_req_valid && dfi_req_ready && dfi_req_write && dfi_req_addr == watched_write_addr) begin
+      watched_write_data <= dfi_req_wdata;
+      watched_writes <= watched_writes + 1;
+    end
+  end
+
+  // one line written with one stored bit flipped while it waits in the write buffer
+  task automatic buffer_fault(logic [31:0] addr, logic reduced, int slice, int bit_index, string what);
+    host_line_t data;
+    meta_t meta;
+    host_line_t data_stored;
+    meta_t meta_stored;
+    dram_line_t difference;
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    int waited;
+
+    reg_read(REG_COUNT_PARITY_ERRORS, parity_before);
+    data = random_line();
+    meta = random_meta();
+    data_stored = data;
+    meta_stored = reduced ? meta : '0;
+    if (slice < 8) data_stored[64 * slice + bit_index] = !data[64 * slice + bit_index];
+    else if (bit_index < 48 && reduced) meta_stored[bit_index] = !meta[bit_index];
+
+    // the adapter holds the issue pipeline, lines ahead of ours fill it
+    u_dfi.ready_percent = 0;
+    for (int k = 0; k < 8; k++) u_host.write(addr + 32'(2 * (k + 1)), random_line(), random_meta());
+    u_host.write(addr, data, meta);
+    wait_cycles(80);
+    if (u_host.queue.size() != 0) fail($sformatf("%s: host writes not taken with the adapter stalled", what));
+
+    watched_write_addr = addr;
+    watched_writes = 0;
+    buffer_flip_slice = slice;
+    buffer_flip_bit = bit_index;
+    buffer_flip_word = data[63:0];
+    buffer_flip_done = 1'b0;
+    buffer_flip_request = 1'b1;
+    waited = 0;
+    while (!buffer_flip_done && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    buffer_flip_request = 1'b0;
+    if (!buffer_flip_done) fail($sformatf("%s: no probe bench flipped the bit (run test=parity in the probe bench)", what));
+    else if (buffer_flip_matches != 1)
+      fail($sformatf("%s: %0d write-buffer entries held the line", what, buffer_flip_matches));
+    u_host.expect_poisoned(addr, data_stored, reduced ? meta_stored : meta);
+
+    // the line leaves poisoned, with the data the buffer held
+    u_dfi.ready_percent = 100;
+    wait_idle(2000, what);
+    difference = watched_write_data ^ encode(data_stored, meta_stored, reduced, 1'b0);
+    if (watched_writes != 1) fail($sformatf("%s: %0d DFI writes of %h", what, watched_writes, addr));
+    else if (difference !== POISON_OFFSET)
+      fail($sformatf("%s: DFI write differs from the clean line by %h in the check devices and in %0d data bits, expected the poison offset",
+                     what, difference[639:512], $countones(difference[511:0])));
+    reg_read(REG_COUNT_PARITY_ERRORS, parity_after);
+    if (parity_after != parity_before + 1)
+      fail($sformatf("%s: COUNT_PARITY_ERRORS went from %0d to %0d", what, parity_before, parity_after));
+
+    // read back as uncorrectable: raw devices 0 to 7 and the raw metadata
+    u_host.note_image(addr, watched_write_data);
+    u_host.read_expect(addr, data_stored, reduced ? meta_stored ^ POISON_META : '0, reduced ? 8'h0a : 8'h02, 8'hff);
+    wait_idle(2000, what);
+  endtask
+
+  task automatic run_parity();
+    longint uncorrectable_before;
+    start_up(20);
+    clear_counters();
+    u_dfi.latency = 12;
+    set_region_mode(region_number(3, 1), 1'b1, 1'b0);
+    uncorrectable_before = u_host.responses_uncorrectable;
+
+    buffer_fault(line_address(2, 0, 64, 20), 1'b0, 3, 17, "data bit in slice 3, strong");
+    buffer_fault(line_address(3, 1, 128, 20), 1'b1, 8, 5, "metadata bit in slice 8, reduced");
+    buffer_fault(line_address(4, 0, 192, 20), 1'b0, 8, 55, "parity bit in slice 8, strong");
+    buffer_fault(line_address(3, 1, 256, 20), 1'b1, 0, 63, "data bit in slice 0, reduced");
+
+    wait_cycles(20);
+    expect_counter(REG_COUNT_PARITY_ERRORS, 4, "COUNT_PARITY_ERRORS");
+    expect_counter(REG_COUNT_UNCORRECTABLE, 4, "COUNT_UNCORRECTABLE");
+    if (u_host.responses_uncorrectable - uncorrectable_before != 4)
+      fail($sformatf("%0d uncorrectable responses, expected 4", u_host.responses_uncorrectable - uncorrectable_before));
   endtask
 
   // convert run
@@ -1856,6 +1965,7 @@ module gostyn_ecc_tb;
       "random": run_random();
       "errors": run_errors();
       "poison": run_poison();
+      "parity": run_parity();
       "convert": run_convert();
       "forced": run_forced();
       "backpressure": run_backpressure();

@@ -45,6 +45,7 @@ module host_agent
     host_line_t data;
     meta_t meta;
     logic [1:0] format;
+    logic poisoned;
   } dfi_write_t;
 
   // settings
@@ -215,6 +216,17 @@ module host_agent
     lines[addr] = state;
   endfunction
 
+  // the last write to a line leaves poisoned, with the data and metadata that the buffer then holds
+  function automatic void expect_poisoned(logic [31:0] addr, host_line_t data, meta_t meta);
+    if (!dfi_writes.exists(addr) || dfi_writes[addr].size() == 0) begin
+      fail($sformatf("bench error: no write to %h waits for the DFI port", addr));
+      return;
+    end
+    dfi_writes[addr][$].data = data;
+    dfi_writes[addr][$].meta = meta;
+    dfi_writes[addr][$].poisoned = 1'b1;
+  endfunction
+
   // core reset: requests in flight are lost, and writes not yet seen at the DFI port may or may not land
   function automatic void core_reset();
     foreach (dfi_writes[addr])
@@ -362,6 +374,7 @@ module host_agent
         expected_write.data = request.data;
         expected_write.meta = request.meta;
         expected_write.format = mode;
+        expected_write.poisoned = 1'b0;
         dfi_writes[request.addr].push_back(expected_write);
         dfi_writes_pending++;
       end
@@ -467,17 +480,17 @@ module host_agent
       dram_line_t reduced_line;
       wanted = dfi_writes[dfi_req_addr].pop_front();
       dfi_writes_pending--;
-      strong_line = encode(wanted.data, wanted.meta, 1'b0, 1'b0);
-      reduced_line = encode(wanted.data, wanted.meta, 1'b1, 1'b0);
+      strong_line = encode(wanted.data, wanted.meta, 1'b0, wanted.poisoned);
+      reduced_line = encode(wanted.data, wanted.meta, 1'b1, wanted.poisoned);
       case (wanted.format)
         FORMAT_STRONG:
           if (dfi_req_wdata !== strong_line)
-            fail($sformatf("%s: not the strong encoding (check devices %h, expected %h)", where,
-                           dfi_req_wdata[639:512], strong_line[639:512]));
+            fail($sformatf("%s: not the %sstrong encoding (check devices %h, expected %h)", where,
+                           wanted.poisoned ? "poisoned " : "", dfi_req_wdata[639:512], strong_line[639:512]));
         FORMAT_REDUCED:
           if (dfi_req_wdata !== reduced_line)
-            fail($sformatf("%s: not the reduced encoding (check devices %h, expected %h)", where,
-                           dfi_req_wdata[639:512], reduced_line[639:512]));
+            fail($sformatf("%s: not the %sreduced encoding (check devices %h, expected %h)", where,
+                           wanted.poisoned ? "poisoned " : "", dfi_req_wdata[639:512], reduced_line[639:512]));
         default:
           if (dfi_req_wdata !== strong_line && dfi_req_wdata !== reduced_line)
             fail($sformatf("%s: neither encoding (check devices %h)", where, dfi_req_wdata[639:512]));
