@@ -6,7 +6,7 @@ BENCH_SEED ?= 1
 # Four states from reset, no random start; {files} and {top} are filled in by the script
 FOURSTATE_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1
 
-.PHONY: bench-poppy bench-random-start-poppy
+.PHONY: bench-poppy bench-random-start-poppy bench-probe-poppy
 
 $(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES) design.json
 	@mkdir -p $(@D)
@@ -53,6 +53,26 @@ bench-random-start-poppy: $(BENCH_POPPY_DIR)/files.f
 	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	    printf '%-28s %-5s %7d ms\n' "$$(echo $$run | tr -d '+')" $$verdict $$milliseconds; \
 	  done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Probe bench runs, started from zeros like the Verilator runs
+$(BENCH_POPPY_DIR)/probe-files.f: $(BENCH_POPPY_DIR)/files.f $(PROBE_FILES)
+	cat $< > $@
+	printf '%s\n' $(PROBE_FILES) >> $@
+
+bench-probe-poppy: $(BENCH_POPPY_DIR)/probe-files.f
+	@mkdir -p $(BENCH_POPPY_DIR)/probe-logs
+	@failed=0; \
+	for run in $(PROBE_RUNS); do \
+	  log=$(BENCH_POPPY_DIR)/probe-logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  poppy sim -f $(BENCH_POPPY_DIR)/probe-files.f --top $(PROBE_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache \
+	    --two-state=0 --two-state-module gostyn_ecc $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^poppy' $$log | tail -1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-28s %-5s\n' "$$(echo $$run | tr -d '+')" $$verdict; \
 	done; \
 	[ $$failed -eq 0 ]
 
