@@ -197,8 +197,13 @@ configuration.
      - ``test=ring``: mode writes to neighbours in one table word keep each other's
        bits, and during a conversion a write to the converting region is refused while one
        beside it in the same word is kept. ``test=forced``: a reduced mode write and a
-       conversion to reduced refused in a forced rank. No run times a ring write against
-       the end-of-region write itself.
+       conversion to reduced refused in a forced rank. ``test=mode_race``: the ring write
+       moved one core cycle a step from 16 cycles before to 24 after the engine's
+       end-of-region table request, first to a neighbour in the same word, whose new mode
+       and the converted region's target must both stay, then to the converting region
+       itself, which must be refused up to the end of the conversion and taken after it.
+       The probe bench checks that every offset from -8 to 8 cycles, where the two
+       read-modify-writes can meet, was reached.
    * - S4
      - Counted from the ``clk`` pin, a DFI output has 421 ps after uncertainty, and
        the far south registers need up to 350 ps of insertion plus about 82 ps of

@@ -420,7 +420,9 @@ them. Each is a read-modify-write of one 32-bit word that changes only its own r
 two bits, so a ring write to a neighbour in the same word and the engine's write both
 survive, in either order. A ring write to the converting region itself is refused until
 the conversion has ended, its table write included. Without that refusal the ring could
-set a mode that the engine then overwrites, or that no line in DRAM matches.
+set a mode that the engine then overwrites, or that no line in DRAM matches. The mode race
+run (``test=mode_race``) starts the ring write at every core cycle across the engine's
+end-of-region write.
 
 Flow control and credits
 ========================

@@ -3,6 +3,8 @@ module gostyn_ecc_probe_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam int RACE_WINDOW = 8;
+
   gostyn_ecc_tb bench ();
 
   // write-buffer fault
@@ -23,6 +25,45 @@ module gostyn_ecc_probe_tb;
         bench.buffer_flip_matches = found;
         bench.buffer_flip_done = 1'b1;
       end
+    end
+  end
+
+  // table requests of the mode race, paired in order: one ring write and one engine write a step
+  longint ring_writes [$];
+  longint engine_writes [$];
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.u_mode_table.ring_req_valid && bench.dut.u_mode_table.ring_req_write)
+      ring_writes.push_back(bench.cycle);
+    if (bench.dut.u_mode_table.engine_req_valid && bench.dut.u_mode_table.engine_req_write)
+      engine_writes.push_back(bench.cycle);
+  end
+
+  // closing checks
+  initial begin
+    @(bench.run_ending);
+
+    if (bench.test_name == "mode_race") begin
+      logic [2*RACE_WINDOW:0] offsets_seen;
+      int low;
+      int high;
+      offsets_seen = '0;
+      low = 0;
+      high = 0;
+      if (ring_writes.size() != 2 * bench.RACE_STEPS || engine_writes.size() != ring_writes.size())
+        bench.fail($sformatf("mode race: %0d ring and %0d engine table writes for %0d steps", ring_writes.size(),
+                             engine_writes.size(), 2 * bench.RACE_STEPS));
+      for (int k = 0; k < bench.RACE_STEPS && k < ring_writes.size() && k < engine_writes.size(); k++) begin
+        int offset;
+        offset = int'(ring_writes[k] - engine_writes[k]);
+        if (k == 0 || offset < low) low = offset;
+        if (k == 0 || offset > high) high = offset;
+        if (offset >= -RACE_WINDOW && offset <= RACE_WINDOW) offsets_seen[offset + RACE_WINDOW] = 1'b1;
+      end
+      $display("probe: ring table write from %0d to %0d cycles after the engine's end-of-region write", low, high);
+      if (offsets_seen != '1)
+        bench.fail($sformatf("mode race: offsets %0d to %0d not all met (seen %b)", -RACE_WINDOW, RACE_WINDOW,
+                             offsets_seen));
     end
   end
 

@@ -185,7 +185,11 @@ module gostyn_ecc_tb;
     return errors + u_host.errors + u_ring.errors + u_dfi.errors;
   endfunction
 
+  // The probe bench makes its closing checks on this event.
+  event run_ending;
+
   task automatic finish_run();
+    -> run_ending;
     repeat (20) @(posedge clk);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
@@ -1674,6 +1678,115 @@ module gostyn_ecc_tb;
     expect_passed({3'd2, 5'd9, 8'h34, 32'h1234_5678}, {3'd2, 5'd9, 8'h34, 32'h1234_5678}, "response with a hop count");
   endtask
 
+  // mode write against the end of a region
+  // Every step starts a conversion of a two-line region and sends a REGION_MODE write a fixed
+  // number of ring cycles after the CONVERT write. The adapter's round trip grows by one core
+  // cycle a step, which moves the engine's end-of-region table write one cycle a step across
+  // the ring's table write. Each step starts on a multiple of 111 ring cycles, exactly 625
+  // core cycles at 888 ps, so that the two clocks meet at the same phase every step.
+  localparam int RACE_ALIGN_RING_CYCLES = 111;
+  localparam int RACE_WRITE_RING_CYCLES = 12;
+  localparam int RACE_FIRST_LATENCY = 19;
+  localparam int RACE_STEPS = 41;
+
+  // one conversion with a REGION_MODE write racing its end; refused is STATUS[5] after the write
+  task automatic race_step(logic [11:0] region, logic [11:0] written, int latency, string where,
+                           output logic refused);
+    logic [1:0] region_mode;
+    logic [1:0] written_mode;
+    logic [1:0] mode;
+    logic target;
+    logic write_value;
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    longint convert_sent;
+    logic [31:0] status;
+
+    read_region_mode(region, region_mode);
+    read_region_mode(written, written_mode);
+    target = !region_mode[0];
+    write_value = (written == region) ? region_mode[0] : !written_mode[0];
+    u_dfi.latency = latency;
+
+    // the CONVERT write on the aligned phase
+    do @(negedge ring_clk); while (u_ring.ring_cycle % RACE_ALIGN_RING_CYCLES != 0);
+    u_host.convert_begin(region, target);
+    u_ring.clear_received();
+    u_ring.send({3'd1, 5'd0, REG_CONVERT, {1'b1, 18'b0, target, region}});
+    convert_sent = u_ring.sent_cycle;
+    u_ring.receive(response, got, delay);
+    if (!got || response !== {3'd3, 5'd0, REG_CONVERT, 32'h0})
+      fail($sformatf("%s: CONVERT write answered %h (got %b)", where, response, got));
+
+    // the mode write a fixed time behind it
+    while (u_ring.ring_cycle < convert_sent + RACE_WRITE_RING_CYCLES) @(negedge ring_clk);
+    if (u_ring.ring_cycle != convert_sent + RACE_WRITE_RING_CYCLES)
+      fail($sformatf("bench error: %s: CONVERT answered too late for the mode write", where));
+    u_ring.clear_received();
+    u_ring.send({3'd1, 5'd0, REG_REGION_MODE, {31'b0, write_value}});
+    if (u_ring.sent_cycle != convert_sent + RACE_WRITE_RING_CYCLES + 1)
+      fail($sformatf("bench error: %s: mode write sent at ring cycle %0d after CONVERT", where,
+                     u_ring.sent_cycle - convert_sent));
+    u_ring.receive(response, got, delay);
+    if (!got || response !== {3'd3, 5'd0, REG_REGION_MODE, 32'h0})
+      fail($sformatf("%s: REGION_MODE write answered %h (got %b)", where, response, got));
+    reg_read(REG_STATUS, status);
+    refused = status[5];
+    wait_convert(20000, where);
+    if (!refused) u_host.set_region_mode(written, write_value);
+
+    // the merge rule: the converted region takes its target, the written one its new mode
+    // A write to the converting region itself gives back the source mode, so that a write taken
+    // too early and then overwritten by the engine shows.
+    read_region_mode(region, mode);
+    if (written == region) begin
+      if (mode !== (refused ? {1'b0, target} : {1'b0, write_value}))
+        fail($sformatf("%s: region %h reads mode %b after a %s write of %b", where, region, mode,
+                       refused ? "refused" : "taken", write_value));
+    end else begin
+      if (refused) fail($sformatf("%s: write to region %h beside the conversion refused", where, written));
+      if (mode !== {1'b0, target})
+        fail($sformatf("%s: converted region %h reads mode %b, expected its target %b", where, region, mode, target));
+      read_region_mode(written, mode);
+      if (mode !== {1'b0, write_value})
+        fail($sformatf("%s: region %h reads mode %b, expected the written %b", where, written, mode, write_value));
+    end
+  endtask
+
+  task automatic run_mode_race();
+    logic [11:0] region;
+    logic refused;
+    int last_taken;
+    int first_refused;
+
+    start_up(1);
+    clear_counters();
+    region = region_number(2, 41);
+
+    // a neighbour in the same table word: both changes stay, whatever their order
+    for (int step = 0; step < RACE_STEPS; step++)
+      race_step(region, region ^ 12'h001, RACE_FIRST_LATENCY + step,
+                $sformatf("neighbour write, round trip %0d", RACE_FIRST_LATENCY + step), refused);
+
+    // the converting region itself: taken once the end-of-region write is done, refused before
+    last_taken = -1;
+    first_refused = -1;
+    for (int step = 0; step < RACE_STEPS; step++) begin
+      race_step(region, region, RACE_FIRST_LATENCY + step,
+                $sformatf("converting region write, round trip %0d", RACE_FIRST_LATENCY + step), refused);
+      if (refused && first_refused < 0) first_refused = step;
+      if (!refused) last_taken = step;
+    end
+    $display("mode race: the write to the converting region is taken up to round trip %0d and refused from %0d",
+             RACE_FIRST_LATENCY + last_taken, RACE_FIRST_LATENCY + first_refused);
+    if (last_taken < 0 || first_refused < 0)
+      fail("bench error: the round trips do not span the end of the conversion");
+    else if (last_taken > first_refused)
+      fail("the write to the converting region was taken at a longer round trip than one where it was refused");
+    expect_counter(REG_COUNT_UNCORRECTABLE, 0, "COUNT_UNCORRECTABLE");
+  endtask
+
   // core reset run
   longint port_open_cycle = -1;
   longint first_accept_cycle = -1;
@@ -1973,6 +2086,7 @@ module gostyn_ecc_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "mode_race": run_mode_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
