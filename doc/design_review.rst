@@ -234,5 +234,9 @@ configuration.
      - The ring master keeps at most one request outstanding, stated as an interface
        rule. A request that nevertheless meets a busy node gets an error response.
      - ``test=ring``: every access made by a master that keeps one request
-       outstanding, and packets for other nodes passed on in two ring cycles. A request
-       to a busy node is not tested.
+       outstanding, and packets for other nodes passed on in two ring cycles. The ring
+       master's monitor, on in every run, fails a run that sends a request while a packet
+       is outstanding. ``test=ring_breach`` breaks the rule 18 times on purpose: the
+       monitor must count each breach, a request that reaches the node before its open
+       access is answered must get an error response, and a packet for the next node
+       must pass beside a response, with no packet lost.

@@ -502,7 +502,9 @@ The ring master must keep at most one request outstanding on the whole ring, so 
 response never meets another packet. The node sends its response only after its
 handshake with the core has closed, so it is ready for the next request by the time the
 response leaves. The master retries any access that gets an error response. More than
-one request on the ring is outside this interface and is not tested.
+one request on the ring is outside this interface. A request that reaches the node before
+its open access has been answered gets an error response, and a packet for another node
+that meets a response is passed on first, with the response one cycle later.
 
 For a register that the core holds, the response is presented on ``ring_out`` nine
 ``ring_clk`` cycles after the request was presented on ``ring_in`` (a passed packet

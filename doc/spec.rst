@@ -1056,4 +1056,5 @@ The second review left six cases open. They are settled as follows:
    and for reduced in a forced rank.
 #. Port budgets count from the mean clock arrival at the block's registers.
 #. The failure history has 16 coalescing entries, one per subchannel and rank.
-#. The ring master keeps one request outstanding on the whole ring.
+#. The ring master keeps one request outstanding on the whole ring. The breach run
+   (``test=ring_breach``) breaks the rule on purpose to check the node's refusal.

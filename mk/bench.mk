@@ -70,7 +70,7 @@ bench-random-start-verilator: $(BENCH_BINARY)
 # reaching inside the design, so the runs added after those twelve stand here.
 PROBE_TOP := gostyn_ecc_probe_tb
 PROBE_FILES := tb/gostyn_ecc_probe_tb.sv
-PROBE_RUNS := +test=parity +test=mode_race
+PROBE_RUNS := +test=parity +test=mode_race +test=ring_breach
 PROBE_BINARY := $(BENCH_DIR)/verilator-probe/$(PROBE_TOP)
 
 $(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) design.json

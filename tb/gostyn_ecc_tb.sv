@@ -156,6 +156,7 @@ module gostyn_ecc_tb;
 
   ring_master u_ring (
     .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_out_valid(ring_out_valid),
@@ -1787,6 +1788,116 @@ module gostyn_ecc_tb;
     expect_counter(REG_COUNT_UNCORRECTABLE, 0, "COUNT_UNCORRECTABLE");
   endtask
 
+  // ring breach self-test
+  // Here the bench breaks the one-request rule on purpose, and the ring master's monitor must
+  // count every breach. A request that reaches the node before the open access has been
+  // answered gets an error response, a packet for the next node passes beside a response,
+  // and no packet is lost.
+  localparam int BREACH_GAPS = 9;
+  localparam int RING_REGISTER_DELAY = 9;
+  localparam int RING_PASS_DELAY = 2;
+
+  // the answer to one request among the packets received, and its delay from a send cycle
+  function automatic int answer_index(logic [7:0] address);
+    int found;
+    found = -1;
+    foreach (u_ring.received[k])
+      if (u_ring.received[k][39:32] == address) found = (found < 0) ? k : -2;
+    return found;
+  endfunction
+
+  task automatic run_ring_breach();
+    logic [31:0] status_value;
+    int refused;
+    int served;
+
+    start_up(20);
+    reg_read(REG_STATUS, status_value);
+    u_ring.breaches_expected = u_ring.breaches + 2 * BREACH_GAPS;
+
+    // a second request while the first is open
+    refused = 0;
+    served = 0;
+    for (int gap = 1; gap <= BREACH_GAPS; gap++) begin
+      int first;
+      int second;
+      longint first_sent;
+      longint first_delay;
+      longint second_delay;
+      logic refusal_expected;
+      string where;
+      where = $sformatf("ID read %0d ring cycles behind a STATUS read", gap);
+      u_ring.clear_received();
+      u_ring.send_pair({3'd0, 5'd0, REG_STATUS, 32'h0}, {3'd0, 5'd0, REG_ID, 32'h0}, gap);
+      first_sent = u_ring.sent_cycle - gap;
+      wait_ring_cycles(40);
+      first = answer_index(REG_STATUS);
+      second = answer_index(REG_ID);
+      if (u_ring.received.size() != 2 || first < 0 || second < 0) begin
+        fail($sformatf("%s: %0d packets back, expected one answer to each", where, u_ring.received.size()));
+        continue;
+      end
+      first_delay = u_ring.received_cycles[first] - first_sent;
+      second_delay = u_ring.received_cycles[second] - u_ring.sent_cycle;
+      refusal_expected = gap + RING_PASS_DELAY <= RING_REGISTER_DELAY;
+      if (u_ring.received[first] !== {3'd2, 5'd0, REG_STATUS, status_value})
+        fail($sformatf("%s: STATUS answered %h", where, u_ring.received[first]));
+      if (first_delay != RING_REGISTER_DELAY && !(first_delay == RING_REGISTER_DELAY + 1
+          && gap + RING_PASS_DELAY == RING_REGISTER_DELAY))
+        fail($sformatf("%s: STATUS answered after %0d ring cycles", where, first_delay));
+      if (u_ring.received[second] === {3'd4, 5'd0, REG_ID, 32'h0}) begin
+        refused++;
+        if (!refusal_expected) fail($sformatf("%s: refused after the open access was answered", where));
+        if (second_delay != RING_PASS_DELAY)
+          fail($sformatf("%s: refusal after %0d ring cycles", where, second_delay));
+      end else if (u_ring.received[second] === {3'd2, 5'd0, REG_ID, ID_VALUE}) begin
+        served++;
+        if (refusal_expected) fail($sformatf("%s: served while the node had an access open", where));
+      end else begin
+        fail($sformatf("%s: ID answered %h", where, u_ring.received[second]));
+      end
+    end
+    $display("ring breach: %0d second requests refused, %0d served", refused, served);
+
+    // a packet for the next node beside the response
+    for (int gap = 1; gap <= BREACH_GAPS; gap++) begin
+      int first;
+      int second;
+      longint first_sent;
+      longint first_delay;
+      string where;
+      where = $sformatf("read for the next node %0d ring cycles behind a STATUS read", gap);
+      u_ring.clear_received();
+      u_ring.send_pair({3'd0, 5'd0, REG_STATUS, 32'h0}, {3'd0, 5'd1, REG_MARK_THRESHOLD, 32'h0}, gap);
+      first_sent = u_ring.sent_cycle - gap;
+      wait_ring_cycles(40);
+      first = answer_index(REG_STATUS);
+      second = answer_index(REG_MARK_THRESHOLD);
+      if (u_ring.received.size() != 2 || first < 0 || second < 0) begin
+        fail($sformatf("%s: %0d packets back, expected the response and the passed packet", where,
+                       u_ring.received.size()));
+        continue;
+      end
+      first_delay = u_ring.received_cycles[first] - first_sent;
+      if (u_ring.received[first] !== {3'd2, 5'd0, REG_STATUS, status_value})
+        fail($sformatf("%s: STATUS answered %h", where, u_ring.received[first]));
+      if (first_delay != RING_REGISTER_DELAY && !(first_delay == RING_REGISTER_DELAY + 1
+          && gap + RING_PASS_DELAY == RING_REGISTER_DELAY))
+        fail($sformatf("%s: STATUS answered after %0d ring cycles", where, first_delay));
+      if (u_ring.received[second] !== {3'd0, 5'd0, REG_MARK_THRESHOLD, 32'h0}
+          || u_ring.received_cycles[second] - u_ring.sent_cycle != RING_PASS_DELAY)
+        fail($sformatf("%s: passed as %h after %0d ring cycles", where, u_ring.received[second],
+                       u_ring.received_cycles[second] - u_ring.sent_cycle));
+    end
+
+    // the monitor saw each breach, and the node serves the next access as usual
+    $display("ring breach: the monitor counted %0d breaches, %0d made", u_ring.breaches, u_ring.breaches_expected);
+    if (u_ring.breaches != u_ring.breaches_expected)
+      fail($sformatf("the ring monitor counted %0d breaches of %0d", u_ring.breaches, u_ring.breaches_expected));
+    if (refused == 0 || served == 0) fail("bench error: the breach gaps missed the end of the open access");
+    expect_register(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after the breaches");
+  endtask
+
   // core reset run
   longint port_open_cycle = -1;
   longint first_accept_cycle = -1;
@@ -2086,6 +2197,7 @@ module gostyn_ecc_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "ring_breach": run_ring_breach();
       "mode_race": run_mode_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

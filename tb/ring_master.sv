@@ -1,6 +1,7 @@
 // Register ring master: one request outstanding, this node at hop 0
 module ring_master (
   input  logic ring_clk,
+  input  logic ring_rst_n,
   output logic ring_in_valid,
   output logic [47:0] ring_in_data,
   input  logic ring_out_valid,
@@ -49,10 +50,46 @@ module ring_master (
     end
   end
 
+  // one request outstanding on the whole ring
+  // Every packet sent counts as outstanding until a packet comes back, the response or the
+  // packet passed on. A ring reset loses whatever the node holds. The breach self-test
+  // raises breaches_expected for the breaches that it makes on purpose.
+  int outstanding = 0;
+  int breaches = 0;
+  int breaches_expected = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) begin
+      outstanding <= 0;
+    end else begin
+      if (ring_in_valid && ring_in_data[47:45] <= KIND_WRITE && outstanding > 0) begin
+        breaches = breaches + 1;
+        if (breaches > breaches_expected)
+          fail($sformatf("request %h sent with %0d packets outstanding on the ring", ring_in_data, outstanding));
+      end
+      outstanding <= outstanding + (ring_in_valid ? 1 : 0) - (ring_out_valid === 1'b1 ? 1 : 0);
+    end
+  end
+
   task automatic send(logic [47:0] value);
     @(negedge ring_clk);
     ring_in_valid <= 1'b1;
     ring_in_data <= value;
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b0;
+    ring_in_data <= '0;
+  endtask
+
+  // two packets gap ring cycles apart, driven from one process so that the drives never meet
+  task automatic send_pair(logic [47:0] first, logic [47:0] second, int gap);
+    @(negedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= first;
+    for (int k = 1; k <= gap; k++) begin
+      @(negedge ring_clk);
+      ring_in_valid <= k == gap;
+      ring_in_data <= k == gap ? second : '0;
+    end
     @(negedge ring_clk);
     ring_in_valid <= 1'b0;
     ring_in_data <= '0;
