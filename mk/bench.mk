@@ -65,12 +65,13 @@ bench-random-start-verilator: $(BENCH_BINARY)
 	done; \
 	[ $$failed -eq 0 ]
 
-# Probe bench: the same bench inside a top that flips a write-buffer bit and times the mode
-# race against the engine's table write. Sign-off takes twelve runs at most, none of them
-# reaching inside the design, so the runs added after those twelve stand here.
+# Probe bench: the same bench inside a top that flips a write-buffer bit, times the mode race
+# against the engine's table write and watches the unit gates over the idle window. Sign-off
+# takes twelve runs at most, none of them reaching inside the design, so the runs added after
+# those twelve stand here.
 PROBE_TOP := gostyn_ecc_probe_tb
 PROBE_FILES := tb/gostyn_ecc_probe_tb.sv
-PROBE_RUNS := +test=parity +test=mode_race +test=ring_breach
+PROBE_RUNS := +test=parity +test=mode_race +test=ring_breach +test=workload
 PROBE_BINARY := $(BENCH_DIR)/verilator-probe/$(PROBE_TOP)
 
 $(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) design.json

@@ -3,6 +3,8 @@ module gostyn_ecc_probe_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam int UNIT_GATES = 9;
+  localparam int REGISTER_GATE = 8;
   localparam int RACE_WINDOW = 8;
 
   gostyn_ecc_tb bench ();
@@ -28,6 +30,26 @@ module gostyn_ecc_probe_tb;
     end
   end
 
+  // unit clock gates over the workload's idle window
+  // Only the register unit has work there, the ring's STATUS reads, so every other gate must
+  // stay closed and the register gate must close between the reads.
+  string gate_names [UNIT_GATES] = '{"host", "table", "queue", "convert", "issue", "decode", "return", "history",
+                                     "register"};
+  wire [UNIT_GATES-1:0] gate_enable = {bench.dut.u_register_gate.enable, bench.dut.u_history_gate.enable,
+                                       bench.dut.u_return_gate.enable, bench.dut.u_decode_gate.enable,
+                                       bench.dut.u_issue_gate.enable, bench.dut.u_convert_gate.enable,
+                                       bench.dut.u_queue_gate.enable, bench.dut.u_table_gate.enable,
+                                       bench.dut.u_host_gate.enable};
+  int open_cycles [UNIT_GATES];
+  int window_cycles = 0;
+
+  always @(posedge bench.clk) begin
+    if (bench.idle_window) begin
+      window_cycles++;
+      for (int g = 0; g < UNIT_GATES; g++) if (gate_enable[g]) open_cycles[g]++;
+    end
+  end
+
   // table requests of the mode race, paired in order: one ring write and one engine write a step
   longint ring_writes [$];
   longint engine_writes [$];
@@ -42,6 +64,17 @@ module gostyn_ecc_probe_tb;
   // closing checks
   initial begin
     @(bench.run_ending);
+
+    if (window_cycles > 0) begin
+      for (int g = 0; g < UNIT_GATES; g++) begin
+        $display("probe: %s gate open %0d of %0d idle cycles", gate_names[g], open_cycles[g], window_cycles);
+        if (g != REGISTER_GATE && open_cycles[g] != 0)
+          bench.fail($sformatf("%s unit gate open %0d of %0d cycles with the unit idle", gate_names[g],
+                               open_cycles[g], window_cycles));
+        if (g == REGISTER_GATE && open_cycles[g] == window_cycles)
+          bench.fail("register unit gate never closed between the ring's reads");
+      end
+    end
 
     if (bench.test_name == "mode_race") begin
       logic [2*RACE_WINDOW:0] offsets_seen;

@@ -511,6 +511,9 @@ module gostyn_ecc_tb;
     if (host_rsp_valid && host_rsp_ready && last_rd_valid_cycle >= 0) latency_seen <= cycle - last_rd_valid_cycle;
   end
 
+  // Set over the workload's idle window, which the probe bench watches for closed unit gates
+  logic idle_window = 1'b0;
+
   // workload run
   task automatic run_workload();
     logic [31:0] addresses [$];
@@ -537,7 +540,9 @@ module gostyn_ecc_tb;
       longint idle_start;
       idle_start = cycle;
       $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+      idle_window = 1'b1;
       while (cycle < idle_start + 1200) expect_register(REG_STATUS, 32'hff, 32'h0f, "STATUS while idle");
+      idle_window = 1'b0;
       $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
       if (u_dfi.last_return_cycle >= idle_start || u_host.last_accept_cycle >= idle_start)
         fail("host or DFI traffic in the idle window");
