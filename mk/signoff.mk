@@ -37,12 +37,18 @@ $(HANDOFF_DIR)/$(NAME).lef $(HANDOFF_SPEF) &: $(FLOW_FINAL)/$(NAME).gds flow/han
 	  || { tail -20 $(HANDOFF_WORK)/layout.log; exit 1; }
 	test -s $(HANDOFF_DIR)/$(NAME).lef && test -s $(HANDOFF_SPEF)
 
-# Constraints of each mode, written at SS with the port budgets resolved against the built tree
+# Constraints of each mode, with the port budgets resolved against the built tree at every corner
+# They are written by the sign-off's own timer from the DEF, so that each budget counts
+# from a register that the sign-off timer clocks. In mode shift the layout tool took a
+# register behind a clock gate, which that timer sees with no clock while scan_en is
+# held high, so the port delays that named it lost their budget.
+HANDOFF_SDC_SHELL := openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
+
 $(HANDOFF_DIR)/$(NAME)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl
 	rm -f $@
-	HANDOFF_LIBS="$(call own_libs,SS)" HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  HANDOFF_MODE_SDC=$< HANDOFF_OUT=$@ \
-	  $(HANDOFF_SHELL) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	HANDOFF_LEFS="$(OWN_LEFS)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call own_libs,$(corner))") \
+	  HANDOFF_DEF=$(FLOW_FINAL)/$(NAME).def HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$< HANDOFF_OUT=$@ \
+	  $(HANDOFF_SDC_SHELL) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	test -s $@
 
@@ -60,6 +66,26 @@ $(HANDOFF_DIR)/$(NAME)_%.lib: $(HANDOFF_WORK)/views.sdc $(HANDOFF_SPEF) flow/han
 	  $(HANDOFF_SHELL) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	test -s $@
+
+# Hand-off SDCs against the block's own, on the routed netlist and its parasitics
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/sdc_check
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
+HANDOFF_CHECK_EXCEPTION ?= 0
+HANDOFF_CHECK_INPUTS := $(HANDOFF_DIR)/$(NAME).v $(HANDOFF_SPEF) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(NAME)_$(mode).sdc)
+
+handoff_check = $(PYTHON) scripts/handoff_sdc_check.py --netlist $(HANDOFF_DIR)/$(NAME).v --spef $(HANDOFF_SPEF) \
+  --lefs $(OWN_LEFS) --libs-ss "$(call own_libs,SS)" --libs-ff "$(call own_libs,FF)" \
+  --tcl-command "$(OWN_TCL_SHELL)" --threads $(HANDOFF_THREADS) \
+  --handoff-sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_DIR)/$(NAME)_$(mode).sdc)
+
+.PHONY: handoff-sdc-check handoff-sdc-check-selftest
+
+handoff-sdc-check: $(HANDOFF_CHECK_INPUTS)
+	$(handoff_check) --modes $(HANDOFF_CHECK_MODES) --build $(HANDOFF_CHECK_DIR)
+
+# The check must fail on the functional hand-off SDC with one exception taken out.
+handoff-sdc-check-selftest: $(HANDOFF_CHECK_INPUTS)
+	$(handoff_check) --modes func --build $(HANDOFF_CHECK_DIR)/selftest --self-test $(HANDOFF_CHECK_EXCEPTION)
 
 # Bump feed points must match the routed grid
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
