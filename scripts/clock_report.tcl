@@ -180,6 +180,12 @@ if { $corner == $judged_corner } {
     lappend misses [format "insertion %.1f ps over the limit of %s ps" $insertion $insertion_limit]
   }
 }
+
+# Details for the clock report document
+if { [info exists ::env(CLOCK_DETAILS)] && $::env(CLOCK_DETAILS) != "" } {
+  source [file join [file dirname [info script]] clock_details.tcl]
+}
+
 foreach miss $misses { puts "miss: $miss" }
 if { [llength $misses] > 0 } {
   puts "CLOCK REPORT FAIL ($corner)"
