@@ -4,141 +4,236 @@ Gostyn-ECC integration notes
 
 ``gostyn_ecc`` is one flat block for one DDR5 channel. It faces the channel's transaction
 queue on its north edge, the DFI 5.0 data adapter next to the PHY on its south edge, and
-the register ring, resets and scan on its west edge. The clock pin is at the middle of the
-north edge. Every port, register and handshake is specified in the interface document.
+the register ring, resets and scan on its west edge. The die is 236.52 by 118.26 um with
+the core 1.08 um inside it, and the clock pin is at the middle of the north edge. Every
+port, register and handshake is specified in the interface document.
 
-Ports and placement
-===================
+Each measured figure below names the run that gave it. Runs are listed in ``runs/``.
+``layout-14`` is the routed layout that the hand-off views are built from, and
+``signoff-2`` is the last whole sign-off run, on ``layout-12``.
 
-.. list-table::
+Pins
+====
+
+The die is cut into vertical bit slices, which from west to east are slices 0 to 3,
+slice 8, the control column, slice 9 and slices 4 to 7 (see the specification, section
+Floorplan and clocking). Each data slice is 20.52 um wide and the control column 29.16 um.
+The pins of a slice lie within its own x range, so a neighbour that orders its bits the
+same way keeps the 512-bit and 640-bit buses straight. On the north and south edges the
+pins are M5 shapes of 0.024 by 0.192 um on the 0.048 um track grid. On the west edge they
+are M4 shapes of 0.192 by 0.024 um. Within a group the two buses alternate, for example
+``host_req_wdata[0]``, ``host_rsp_rdata[0]``, ``host_req_wdata[1]`` and so on, at a
+step of three tracks.
+
+.. list-table:: Pin map of ``layout-14`` (um from the die's lower left corner)
    :header-rows: 1
-   :widths: 14 26 60
+   :widths: 10 8 42 22 18
 
    * - Edge
-     - Neighbour
-     - Ports
+     - Layer
+     - Pins
+     - Position
+     - Count
    * - North
-     - Transaction queue
-     - ``clk``, ``host_req_*`` and ``host_rsp_*``. Data bits of device k lie above bit
-       slice k, and the control pins around the clock pin.
+     - M5
+     - ``host_req_wdata[64k+63:64k]`` and ``host_rsp_rdata[64k+63:64k]`` over slice k,
+       k = 0 to 7
+     - x = 2.17 to 20.46 for slice 0, and 20.52 k um further for slices 1 to 3
+       (154.48 to 172.76 for slice 4)
+     - 128 a slice
+   * - North
+     - M5
+     - ``host_req_wmeta`` and ``host_rsp_rmeta`` over slice 8
+     - x = 84.30 to 102.54
+     - 96
+   * - North
+     - M5
+     - ``clk``
+     - x = 118.28
+     - 1
+   * - North
+     - M5
+     - Other ``host_*`` pins, half on each side of ``clk``
+     - x = 104.46 to 132.25
+     - 61
    * - South
-     - DFI data adapter
-     - ``dfi_req_*`` and ``dfi_rd_*``. Bits of device k lie below slice k, and the control
-       pins below the middle.
+     - M5
+     - ``dfi_req_wdata[64k+63:64k]`` and ``dfi_rd_data[64k+63:64k]`` under slice k,
+       k = 0 to 9
+     - Same columns as the north edge, device 8 at x = 84.25 to 102.54 and device 9
+       at 133.93 to 152.22
+     - 128 a device
+   * - South
+     - M5
+     - Other ``dfi_*`` pins, under the control column
+     - x = 104.70 to 131.77
+     - 48
    * - West
-     - Ring, reset and test
-     - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-       ``scan_in``, ``scan_out``
+     - M4
+     - ``rst_n``, ``ring_rst_n``, ``ring_clk``, ``ring_in_*``, ``ring_out_*``
+     - y = 59.87 to 117.47
+     - 101
+   * - West
+     - M4
+     - ``scan_en``, then ``scan_in`` and ``scan_out`` alternating
+     - y = 1.88 to 57.18
+     - 65
 
-The outline and pin order come from the block's own floorplan (see the specification,
-section Floorplan and clocking), so the neighbours should order their bits the same way
-to keep the 640-bit and 512-bit buses straight. Signals use M1 to M7 inside the block,
-and M8 and M9 carry power only.
-
-Budgets
-=======
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
-
-   * - Ports
-     - Budget
-     - What the neighbour must meet
-   * - ``host_*``
-     - 355 ps
-     - Inputs arrive at the pins at most 355 ps after the clock edge, and outputs are
-       needed at most 355 ps before the next edge, both edges taken at the block's mean
-       register clock arrival. The cycle is 888 ps with 27 ps of setup uncertainty.
-   * - ``dfi_*``
-     - 440 ps
-     - The same, with 440 ps
-   * - ``ring_*``
-     - 2.25 ns
-     - The same on ``ring_clk`` (5 ns)
-   * - ``scan_*``
-     - 2.25 ns
-     - In shift, on the chain's clock (10 ns)
-
-Minimum delays are zero on every port, and the block is timed with a ``BUFx2_ASAP7_75t_R``
-driving each input and 4 fF on each output. ``rst_n`` and ``ring_rst_n`` are asynchronous.
-``scan_en`` is a static mode pin.
+Signals use M1 to M7 inside the block, and M8 and M9 carry power only. The placement is
+made by the floorplan scripts from the slice plan, so it does not change between layouts
+as long as the outline and the slice widths stay.
 
 Clock latency reference
 =======================
 
 Port budgets count from the mean clock arrival at the block's registers, not from the
-clock pin. The transaction queue and the adapter must clock the registers on these paths
-at that same latency, so that their share and ours add up to the cycle at every corner.
-The mean arrival at each corner is taken from the routed database and given in the
-specification, section Port budgets and the clock reference. Until the block has been
-routed those figures are not known, and the chip's clock plan should leave room for an
-insertion of up to 350 ps, the block's limit.
+clock pin. The transaction queue and the adapter must launch and capture the port
+registers on their side at that same latency, so that their share of each port path and
+ours add up to the cycle at every corner. The mean below is the one that the constraints
+take (the SDC helper ``at_mean_arrival``), measured on the routed layout with extracted
+parasitics and without the 5% derates, whose early and late halves cancel in the mean. The
+hand-off SDCs name the register nearest that mean at all three corners as the
+``-reference_pin`` of every port delay. The clock report gives the same figures with the
+registers of each interface.
 
-The block keeps every register on a port path within 30 ps of that mean at every corner,
-so a neighbour can treat the block's port registers as clocked at one time.
+.. list-table:: Mean clock arrival at the registers, ``layout-14``
+   :header-rows: 1
+   :widths: 28 18 18 36
 
-DFI adapter requirements
-========================
+   * - Corner
+     - ``clk``
+     - ``ring_clk``
+     - Port registers about the ``clk`` mean
+   * - SS, 0.63 V, 100 C
+     - 244.7 ps
+     - 101.0 ps
+     - -17.1 to +13.7 ps
+   * - TT, 0.7 V, 25 C
+     - 186.8 ps
+     - 74.7 ps
+     - -12.2 to +15.0 ps
+   * - FF, 0.77 V, 0 C
+     - 155.6 ps
+     - 60.4 ps
+     - -9.4 to +16.3 ps
 
-The adapter must:
+The budgets then mean this for a neighbour, with the clock edge taken at our ``clk`` pin
+and L the mean arrival of the corner:
 
-* execute requests to one address in the order they were issued;
-* answer every read exactly once with the tag it was issued with, in any order;
-* never let 1,024 ``clk`` cycles pass without a read return while any read is
-  outstanding;
-* present read data on ``dfi_rd_*`` as soon as it has it, since that path has no ready.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
 
-For full throughput the adapter's read round trip, from ``dfi_req`` to ``dfi_rd_valid``,
-must stay within 51 cycles. The channel's peak rate of 51.2 GB/s is kept up to a round
-trip of 77 cycles. The adapter need not know about block resets. After a core reset of
-the block it simply finishes its outstanding reads, whose data the block drops and counts.
+   * - Ports
+     - Budget
+     - What the neighbour must meet
+   * - ``host_*`` inputs
+     - 355 ps / 0
+     - Data from registers clocked at L reaches our pin between L and L + 355 ps
+   * - ``host_*`` outputs
+     - 355 ps / 0
+     - The path from our pin to the transaction queue's registers, clocked at L one
+       cycle later, takes at most 355 ps including their setup, and covers their hold
+       time on its own
+   * - ``dfi_*``
+     - 440 ps / 0
+     - The same towards the adapter, with 440 ps
+   * - ``ring_*``
+     - 2.25 ns / 0
+     - The same on ``ring_clk`` (5 ns), counted from the ``ring_clk`` mean
+   * - ``scan_*``
+     - 2.25 ns / 0
+     - In mode ``shift``, on the chain's clock (10 ns). In mode ``func`` the scan pins
+       take the host budget.
 
-Register ring
-=============
-
-The node takes requests whose hop count is zero and passes the others on with the count
-lowered by one, two ``ring_clk`` cycles later. The ring master addresses the block by
-the number of nodes in front of it. The master must keep at most one request outstanding
-on the whole ring, and must reissue an access whose response was lost to a ring reset.
-An error response (kind 4) means the access did not take effect, or a core reset undid
-it, and the master simply retries it. The block gives one while its core is in reset and
-when a core reset comes during the access. A response to a register access takes about
-nine ``ring_clk`` cycles from the request, and the node is ready for the next request by
-the time its response leaves.
+For example, at SS a host input must be at our pin no later than
+244.7 + 355 = 599.7 ps after the ``clk`` edge at our pin. The cycle is 888 ps
+with 27 ps of setup and 8 ps of hold uncertainty. Every input is timed with a
+``BUFx2_ASAP7_75t_R`` driving it and every output with 4 fF. ``rst_n`` and ``ring_rst_n``
+are asynchronous and ``scan_en`` is a static mode pin, so none of the three has a budget.
 
 Power
 =====
 
-The block draws about 90 mW at TT, 0.7 V, with 40 mW of it in the twenty macros. It is fed
-from bumps 16 um wide at a 50 um pitch for each rail, VDD and VSS interleaved, in one row
-over each macro band. The grid and the IR figures assume the bump rows at y = 89.6 and
-27.0 um of the block, VDD columns at x = 15 + 50k um and VSS columns at x = 40 + 50k um.
-Other positions along the rows keep the drop within the limit (the specification,
-section Power grid and IR drop), but the chip's bump map should be checked against
-these positions. The block is flat and uses the whole 3% static drop limit itself, so
-package and bump drop must be budgeted above it.
+The block has two supply pins, ``VDD`` and ``VSS``. In the abstract both are vertical M9
+straps 1.6 um wide at a pitch of 5.4 um for each net, the VSS straps 2.7 um west of the
+VDD straps, over the whole height of the core. The grid below them is the M8 mesh, M6 and
+M5 straps and the M1 and M2 rails (see the specification, section Power grid and IR drop).
 
-Reset sequence
-==============
+The IR figures assume bumps 16 um wide at a 50 um pitch for each rail, in one row over
+each macro band. The model the sign-off drop analysis reads is written from the routed
+DEF by ``scripts/bump_sources.py`` into ``signoff/bumps.toml``, and the flow checks that
+the two agree (``make bumps-check``).
 
-Both resets are asynchronous, active low, and each pulse must last at least 20 ns with
-its clock running. Either can be applied alone.
+.. list-table:: Bump model of the IR analysis
+   :header-rows: 1
+   :widths: 20 40 40
 
-* A core reset (``rst_n``) closes the host and DFI ports, loses every read in flight
-  (the transaction queue must treat them as lost), sets every region to strong and
-  clears the history. Requests on the ring get error responses meanwhile.
-* A ring reset (``ring_rst_n``) stops the ring output and loses packets at the node.
-  Core traffic runs on.
+   * - Rail
+     - Bump centres, x (um)
+     - Feed points
+   * - ``VDD``
+     - 15, 65, 115, 165 and 215
+     - Every M9 strap of the net within 8 um of the centre, at the row and 6 um above
+       and below it
+   * - ``VSS``
+     - 40, 90, 140 and 190
+     - The same
+   * - Both
+     - Rows at y = 26.96 and 91.76 um, the centres of the two macro bands
+     -
 
-At power-up both are applied together. A shorter pulse on ``rst_n`` can leave the ring
-node waiting for a handshake that never finishes, and then only a ring reset frees it.
+The chip's bump map should be checked against these positions. Other positions along
+the rows keep the drop within the limit in the hand calculation of the specification,
+but only these were analysed.
+
+The specification's limit is 3% of 0.7 V (21 mV) for each rail, measured from the bump
+footprints down to the cells. The block is flat, so that whole share is its own, and the
+chip's package, bumps and any grid above the block's M9 are not in it. The chip must
+budget their drop on top of the block's. In ``signoff-2`` the block dropped 14.6 mV (2.09%)
+on VSS and 7.7 mV (1.11%) on VDD, so it used about two thirds of its share.
+
+The same run gave 125.2 mW at TT on the workload bench. Of that, 93.6 mW is the macros'
+own figure from their Liberty, which is a placeholder model. The IR analysis instead takes
+2 mW for each macro, as the specification does. The macro power is therefore an estimate
+in both figures.
+
+Resets
+======
+
+Each clock domain has its own asynchronous, active-low reset. Each enters its domain
+through a two-flop synchronizer, so the reset is released on that domain's clock. Every
+flop resets synchronously behind it. A pulse must last at least 20 ns with its clock
+running, and either reset can be applied alone. At power-up both are applied together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Reset
+     - Domain
+     - While asserted, and for two cycles of its clock after release
+   * - ``rst_n``
+     - ``clk``
+     - The host and DFI ports are closed (``host_req_ready``, ``host_rsp_valid`` and
+       ``dfi_req_valid`` low), DFI read data is discarded, reads in flight are lost
+       without a response, every region returns to strong and the history is cleared.
+       The ring node answers requests with error responses.
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - ``ring_out_valid`` is low and packets arriving at the node are lost. Core traffic
+       runs on and no register changes. An access open at the time gets no response and
+       must be reissued.
+
+The transaction queue must treat every read outstanding at a core reset as lost. A pulse
+on ``rst_n`` shorter than 20 ns can leave the ring node waiting for a handshake that never
+finishes, and then only a ring reset frees it.
 
 Firmware start-up
 =================
 
-After a core reset the host port opens only when both sweeps, the read-quiet time and
-firmware's host_enable are all done. A start-up looks like this:
+After a core reset the host port opens only when the table and history sweeps, the
+read-quiet time and firmware's ``host_enable`` are all done. A start-up looks like this:
 
 #. Release both resets, with both clocks running.
 #. Read ID (0x00) until it answers 0x47454343 with a read response. Error responses mean
@@ -160,12 +255,116 @@ CONVERT_POINTER (0x05). Region modes must not be set by REGION_MODE for regions 
 data in another format, and region_shift must not change while the port is open or a
 conversion runs.
 
+DFI adapter requirements
+========================
+
+The adapter must:
+
+* execute requests to one address in the order they were issued;
+* answer every read exactly once with the tag it was issued with, in any order;
+* never let 1,024 ``clk`` cycles pass without a read return while any read is
+  outstanding;
+* present read data on ``dfi_rd_*`` as soon as it has it, since that path has no ready.
+
+The 1,024 cycles are the block's read-quiet time after a core reset (RESET_QUIET_CYCLES).
+The block counts that long without a read return before it opens the host port again, so
+a longer gap could let a read from before the reset land in a slot that a new read has
+taken. For full throughput the adapter's read round trip, from ``dfi_req`` to
+``dfi_rd_valid``, must stay within 51 cycles, and the channel's peak of 51.2 GB/s is kept
+up to a round trip of 77 cycles. The adapter need not know about block resets. After a
+core reset it simply finishes its outstanding reads, whose data the block drops and
+counts.
+
+Register ring
+=============
+
+The node takes requests whose hop count is zero and passes the others on with the count
+lowered by one, two ``ring_clk`` cycles later. The ring master addresses the block by the
+number of nodes in front of it. The master must keep at most one request outstanding on
+the whole ring, so that a response never meets another packet, and must reissue an access
+whose response was lost to a ring reset. An error response (kind 4) means the access did
+not take effect, or a core reset undid it, and the master simply retries it. A response to
+a register access takes about nine ``ring_clk`` cycles from the request, and the node is
+ready for the next request by the time its response leaves.
+
 Test
 ====
 
-Scan has 32 chains. Chain 31 holds the ring domain's flops and is clocked by ``ring_clk``,
-and chains 0 to 30 hold the core's and are clocked by ``clk``. Both clocks shift at 10 ns
-with ``scan_en`` high, which also opens every clock gate and holds off every macro write.
-``scan_en`` may change only with both clocks stopped or at the shift rate, and must be
-stable 10 ns before the next edge. There is no at-speed capture. Both resets are pulsed
-before functional use after any scan operation.
+Scan has 32 chains, with the flops swapped and stitched during layout. Chain 31 holds the
+ring domain's flops and is clocked by ``ring_clk``. Chains 0 to 30 hold the core's flops
+and are clocked by ``clk``, so no chain crosses a clock. The synchronizers' first stages
+are in no chain. ``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k.
+
+.. list-table:: Chains of ``signoff-2``
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 30
+     - ``clk``
+     - 585 or 586 flops
+   * - 31
+     - ``ring_clk``
+     - 182 flops
+
+``scan_en`` is held by the tester for the whole of each mode, low in ``func`` and high in
+``shift``, and the constraints of each mode hold it by case analysis. In ``shift`` both
+clocks run at 10 ns with no fixed phase between them, every clock gate is open and every
+macro write is held off. ``scan_en`` may change only with both clocks stopped or at the
+shift rate, and must be stable 10 ns before the next edge. There is no at-speed capture.
+Both resets are pulsed before functional use after any scan operation.
+
+Macro models and estimates
+==========================
+
+The twenty SRAM macros (eighteen ``fakeregfile_64x64`` and two ``fakeram7_256x32``) come
+with one typical Liberty view, used at every corner, and the project's own simulation
+models. Their timing is therefore derated by 10% either way in place of the 5% of every
+other cell, and their power is taken as 2 mW each. The following figures rest on these
+models and are estimates:
+
+* setup and hold at the macro pins, the read paths out of the macros, and the hold
+  buffers sized for them;
+* the macros' share of the block's power, and through it the IR drop.
+
+The clock figures, the port budgets and the standard-cell power do not depend on them.
+Neither do the port arcs of the hand-off timing views, because every macro's inputs and
+read data are registered beside it, so no port path passes through a macro.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the routed database and writes it to
+``build/handoff/``. The platform's extraction rules hold one RC model, so one SPEF serves
+every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File in ``build/handoff/``
+     - Contents
+   * - ``gostyn_ecc.gds``
+     - Layout, merged with the cells' and macros' GDS
+   * - ``gostyn_ecc.v``
+     - Routed netlist, with the scan chains
+   * - ``gostyn_ecc.lef``
+     - Abstract with pins, the M9 supply straps and blockages on M1 to M9
+   * - ``gostyn_ecc.spef``
+     - Extracted parasitics of the routed layout
+   * - ``gostyn_ecc_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing view of mode ``func`` at each corner, each written in a session that has
+       only that corner's libraries loaded
+   * - ``gostyn_ecc_func.sdc``, ``gostyn_ecc_shift.sdc``
+     - Constraints of each mode with every port delay resolved to its reference register
+       at SS, and every exception of the block's own constraints
+
+The timing views are written from the functional SDC without its ``set_driving_cell``
+lines, because the model would otherwise count the port driver into every arc. The top
+sets its own drivers. ``make handoff-sdc-check`` reads each hand-off SDC and the block's
+own constraints of the same mode on the routed netlist and SPEF, one session a corner
+(SS for setup, FF for hold), and compares the worst slack, the constrained endpoints and
+every exception as applied. ``make handoff-sdc-check-selftest`` runs it on a copy of the
+functional SDC with one exception taken out, which it must fail.
