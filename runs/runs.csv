@@ -17,3 +17,4 @@ signoff-1,2026-12-21,a13b83c,signoff,20.0,0.0,1.6,,0,13047,"Whole sign-off of la
 layout-13,2026-12-21,a13b83c,gds,38.7,0.0,-0.3,,0,,scan_en repair after the timing repair with a 40% margin: the same 17 slew misses (0.3597 ns) and a 0.3 ps hold miss at FF; reverted
 signoff-2,2026-12-21,9b173ef,signoff,20.0,0.0,1.6,,0,13047,"make signoff from a clean clone, recorded: all checks pass but the 17 scan_en slew pins; gatesim and record failed only on stale pending rows"
 layout-14,2026-12-21,59153ca,gds,21.9,0.0,2.3,17,0,13005,"Layout from constraints with scan_en free: sign-off slack and electrical pass, worst slew 0.217 ns (was 0.343); skew 31.6 ps, insertion 266.1 ps at SS; 9713 hold buffers, 6.33%"
+signoff-3,2026-12-21,59153ca,signoff,21.9,0.0,2.3,,0,12826,"make signoff from a clean clone of layout-14, not recorded: every check passes but the constraint audit (clocks, sdc, constrained, exceptions), which timed out at 60 minutes on a loaded machine; record then lacked its figures; power 123.9 mW"
