@@ -31,6 +31,24 @@ The last changes before the freeze each came from a failing test or report:
        split free-list search, tracker depth 16
      - Trial placement ``place-1`` at -22.6 ps, and the first synthesis' cell count
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``e0d7fc2``
+     - The assertions of seven modules check only once the synchronized reset has been
+       seen; no logic changed
+     - RTL runs from a random or all-ones start: the assertions fired at time zero, before
+       the reset synchronizer had asserted the reset
+
+Synthesis of ``e0d7fc2`` and later gives a netlist identical, byte for byte, to that of
+``fe5ea13``, so ``layout-14`` is the layout of both.
+
 Outline
 -------
 
