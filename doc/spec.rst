@@ -1031,14 +1031,14 @@ comes from the routed database at each corner.
      - Mean arrival
      - Source
    * - SS, 0.63 V, 100 C
-     - to be measured
-     - no routed run yet
+     - 244.7 ps
+     - ``layout-14``, clock report
    * - TT, 0.7 V, 25 C
-     - to be measured
-     - no routed run yet
+     - 186.8 ps
+     - ``layout-14``, clock report
    * - FF, 0.77 V, 0 C
-     - to be measured
-     - no routed run yet
+     - 155.6 ps
+     - ``layout-14``, clock report
 
 Second review
 =============
