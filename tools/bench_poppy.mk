@@ -81,3 +81,8 @@ bench-probe-poppy: $(BENCH_POPPY_DIR)/probe-files.f
 POWER_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1 --x-initial 0 \
   --threads {threads} --build-threads {threads} --cache {cache} \
   --activity {saif} --activity-scope {scope} --activity-from {from_ps}
+
+# Names for CI that leave the simulator out
+.PHONY: bench-random-start-two-state bench-probe-two-state
+bench-random-start-two-state: bench-random-start-poppy
+bench-probe-two-state: bench-probe-poppy
