@@ -6,16 +6,16 @@ gostyn_ecc,bench_load_start_ns,12985
 gostyn_ecc,bench_read_gbps,72.07
 gostyn_ecc,bench_read_latency_cycles,8
 gostyn_ecc,bench_write_gbps,72.07
-gostyn_ecc,cell_area_um2,13046.7
+gostyn_ecc,cell_area_um2,12826.5
 gostyn_ecc,core_area_um2,27209.2
 gostyn_ecc,die_area_um2,27970.9
 gostyn_ecc,excepted_endpoints,252
 gostyn_ecc,exceptions,14
-gostyn_ecc,hold_slack_ns,0.001644
+gostyn_ecc,hold_slack_ns,0.002253
 gostyn_ecc,max_delays_ns,0.888
 gostyn_ecc,period_ns,0.888
-gostyn_ecc,power_mw,125.18
-gostyn_ecc,setup_slack_ns,0.019988
+gostyn_ecc,power_mw,123.879
+gostyn_ecc,setup_slack_ns,0.021941
 gostyn_ecc,synth_cells,57183
-gostyn_ecc,timed_endpoints,83694
-gostyn_ecc,wire_length_um,633310
+gostyn_ecc,timed_endpoints,83156
+gostyn_ecc,wire_length_um,598409

@@ -1,0 +1,68 @@
+Signed-off run
+==============
+
+``signoff-4`` is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``a5b105f``. Synthesis, the flow, the hand-off views and the bump check were rebuilt from
+committed files alone. The routed DEF and netlist came out byte for byte the same as
+``layout-14``, since synthesis gives the same netlist after the assertion change and the
+flow repeats exactly at 8 threads. The sign-off command then ran every check in 82 minutes
+on 8 cores and wrote its figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 754 s
+   PASS  electrical   13 of 13 items passed, 869 s
+   PASS  slack        36 of 36 items passed, 880 s
+   PASS  equiv        6 of 6 items passed, 1027 s
+   PASS  bench        16 of 16 items passed, 1130 s
+   PASS  coverage     3 of 3 items passed, 1825 s
+   PASS  ir           2 of 2 items passed, 2389 s
+   PASS  gatesim      24 of 24 items passed, 2695 s
+   PASS  drc          3 of 3 items passed, 2788 s
+   PASS  mutants      2 of 2 items passed, 3008 s
+   PASS  clocks       16 of 16 items passed, 4890 s
+   PASS  sdc          21 of 21 items passed, 4896 s
+   SIGNOFF PASS gostyn_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The items not applicable are: no frozen region, no antenna rules in the kit, no committed
+views to rebuild, no hardened sub-block, no fault list, and the record written rather than
+compared in a recording run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-2`` (``layout-12``)
+     - ``signoff-4`` (``layout-14``)
+   * - Setup slack at SS
+     - +20.0 ps
+     - +21.9 ps
+   * - Hold slack at FF
+     - +1.6 ps
+     - +2.3 ps
+   * - Slew misses
+     - 17 (``scan_en`` tree)
+     - 0
+   * - Clock skew / latency
+     - 39.4 / 244 ps
+     - 33.3 / 245.3 ps
+   * - Port skew about the mean arrival
+     - 22 ps
+     - 17.8 ps
+   * - IR drop VSS / VDD
+     - 2.09% / 1.11%
+     - 2.07% / 1.19%
+   * - Workload power (macros)
+     - 125.2 mW
+     - 123.9 mW (93.6 mW)
+   * - Standard-cell area
+     - 13,047 um2
+     - 12,826 um2
+   * - Wire length
+     - 633,310 um
+     - 598,409 um
+
+The constraint audit behind the clocks, sdc, constrained and exceptions checks walks every
+one of 2,673 ports in each mode, and took 53 minutes here. In ``signoff-3``, on the same
+layout with other jobs on the machine, it reached the default 60-minute time-out, so the
+configuration now triples every time-out.
