@@ -63,6 +63,6 @@ compared in a recording run.
      - 598,409 um
 
 The constraint audit behind the clocks, sdc, constrained and exceptions checks walks every
-one of 2,673 ports in each mode, and took 53 minutes here. In ``signoff-3``, on the same
+one of 2,673 ports in each mode, and took 62 minutes (func) and 67 minutes (shift) here. In ``signoff-3``, on the same
 layout with other jobs on the machine, it reached the default 60-minute time-out, so the
 configuration now triples every time-out.
