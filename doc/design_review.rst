@@ -92,7 +92,7 @@ configuration.
        be unknown after reset, and the host port must open after host_enable, which needs
        both sweeps. The sign-off command's gate-level runs of every bench run on the
        synthesized and the final netlist, from three random starts and from all ones
-       (run ``signoff-2``). ``make bench-random-start``: every bench run on the RTL, with
+       (runs ``signoff-2`` and ``signoff-4``). ``make bench-random-start``: every bench run on the RTL, with
        its assertions, from three random starts and from all ones in each simulator.
    * - R8
      - With beat-major bit order a stuck DQ gives reduced mode's rare pattern for 63 of
@@ -212,9 +212,10 @@ configuration.
      - medium
      - Port budgets count from the mean clock arrival at the block's registers, and the
        neighbours clock at that latency.
-     - Sign-off timing of the ports on the routed database, not yet run in full. The
-       slack check on ``layout-6`` is in the run record Partial sign-off, port buffers
-       and clock gate copies. The mean arrival per corner is still to be measured.
+     - Sign-off timing of every port on the routed database at SS, TT and FF in both
+       modes (run ``signoff-4``, slack and clocks checks), with port registers within
+       17.8 ps of the mean arrival. The mean arrival per corner (244.7, 186.8 and
+       155.6 ps) is in the specification and the clock report.
    * - S5
      - Devices A and B in different ranks have failed and reads alternate between
        them every cycle. One coalescing register with a four-cycle update is free

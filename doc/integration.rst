@@ -10,7 +10,7 @@ port, register and handshake is specified in the interface document.
 
 Each measured figure below names the run that gave it. Runs are listed in ``runs/``.
 ``layout-14`` is the routed layout that the hand-off views are built from, and
-``signoff-2`` is the last whole sign-off run, on ``layout-12``.
+``signoff-4`` is the whole sign-off run that signed it off.
 
 Pins
 ====
@@ -190,10 +190,10 @@ but only these were analysed.
 The specification's limit is 3% of 0.7 V (21 mV) for each rail, measured from the bump
 footprints down to the cells. The block is flat, so that whole share is its own, and the
 chip's package, bumps and any grid above the block's M9 are not in it. The chip must
-budget their drop on top of the block's. In ``signoff-2`` the block dropped 14.6 mV (2.09%)
-on VSS and 7.7 mV (1.11%) on VDD, so it used about two thirds of its share.
+budget their drop on top of the block's. In ``signoff-4`` the block dropped 14.5 mV (2.07%)
+on VSS and 8.3 mV (1.19%) on VDD, so it used about two thirds of its share.
 
-The same run gave 125.2 mW at TT on the workload bench. Of that, 93.6 mW is the macros'
+The same run gave 123.9 mW at TT on the workload bench. Of that, 93.6 mW is the macros'
 own figure from their Liberty, which is a placeholder model. The IR analysis instead takes
 2 mW for each macro, as the specification does. The macro power is therefore an estimate
 in both figures.
@@ -295,7 +295,7 @@ ring domain's flops and is clocked by ``ring_clk``. Chains 0 to 30 hold the core
 and are clocked by ``clk``, so no chain crosses a clock. The synchronizers' first stages
 are in no chain. ``scan_in[k]`` and ``scan_out[k]`` are the ends of chain k.
 
-.. list-table:: Chains of ``signoff-2``
+.. list-table:: Chains of ``layout-14``
    :header-rows: 1
    :widths: 20 20 60
 
