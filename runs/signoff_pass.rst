@@ -66,3 +66,22 @@ The constraint audit behind the clocks, sdc, constrained and exceptions checks w
 one of 2,673 ports in each mode, and took 62 minutes (func) and 67 minutes (shift) here. In ``signoff-3``, on the same
 layout with other jobs on the machine, it reached the default 60-minute time-out, so the
 configuration now triples every time-out.
+
+The own checks ran in the same ``make signoff`` on the same layout and its hand-off SPEF:
+
+.. code-block:: text
+
+   SCAN FLUSH PASS
+   fourstate: PASS (reset 40 ns, log build/bench/fourstate/reset_40ns.log)
+   CLOCK REPORT PASS (ss, skew 31.6 ps, insertion 266.1 ps)
+   Hold buffers (share of area)           9713      811.6    6.33%     <10%  PASS
+   SLVT cells (share of cells)            8065              10.42%      28%  PASS
+   IDLE POWER PASS ratio_pct=5.90 limit_pct=15 idle_mW=2.246 full_mW=38.102
+
+   Check          Result
+   scan_flush     PASS
+   fourstate      PASS
+   clock_report   PASS
+   cell_shares    PASS
+   idle_power     PASS
+   signoff        SIGNOFF PASS gostyn_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -1,0 +1,116 @@
+======================
+Gostyn-ECC release 1.0
+======================
+
+Release 1.0 is ``gostyn_ecc`` at commit ``a5b105f``, on layout ``layout-14``. Its figures come
+from ``signoff-4``, the whole sign-off run that ``make signoff SIGNOFF_ARGS=--record`` made on a
+clean checkout of commit ``a5b105f``, and from the project's own checks in that run. Later
+commits change only documents, run records and CI.
+
+Contents
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Where
+   * - RTL, one module per file, logic frozen at ``fe5ea13``
+     - ``rtl/``
+   * - Testbench, probe bench, reference model and vectors
+     - ``tb/``, ``model/``, ``tests/cases/``
+   * - Constraints, one SDC per mode and the layout's own
+     - ``constraints/``
+   * - Flow from the netlist to GDS, ECO stage and hand-off scripts
+     - ``flow/``, ``mk/``, ``tools/``
+   * - Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC per mode
+     - built by ``make handoff`` into ``build/handoff/`` (not committed)
+   * - Specification, interface, integration notes, clock report, design review
+     - ``doc/``
+   * - Sign-off configuration and locked limits
+     - ``signoff/``
+
+Results
+=======
+
+The design is signed off: ``signoff-4`` ended SIGNOFF PASS with 28 checks passed and the
+rest not applicable, and every own check passed in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - Target
+     - Limit
+     - Measured
+     - From
+   * - Clock period at SS
+     - 888 ps
+     - setup +21.9 ps (SS), hold +2.3 ps (FF)
+     - ``signoff-4``
+   * - Skew, flops and SRAM clock pins
+     - 80 ps
+     - 31.6 ps at SS
+     - own clock report
+   * - Insertion delay
+     - 350 ps
+     - 266.1 ps at SS
+     - own clock report
+   * - Hold buffers
+     - under 10% of cell area
+     - 6.33%
+     - own cell shares
+   * - SLVT cells
+     - 28%
+     - 10.42%
+     - own cell shares
+   * - Idle standard-cell power
+     - 15% of full load
+     - 5.90%
+     - own idle power
+   * - Static IR drop
+     - 3% a rail
+     - 2.07% VSS, 1.19% VDD
+     - ``signoff-4``
+   * - Throughput, write and read
+     - 72 GB/s each
+     - 72.07 GB/s each
+     - ``test=workload``
+   * - Read latency, DFI to host
+     - 10 cycles
+     - 8 cycles
+     - ``test=workload``
+   * - Outline
+     - 27,971 um2
+     - 27,971 um2
+     - ``signoff-4``
+
+Routing and DRC are clean, LVS and equivalence pass, the gate-level bench passes on both
+netlists from every start, coverage is 99.2% of lines and 98.9% of branches, and 28 of 30
+and 19 of 20 mutants are caught. The workload power is 123.9 mW at TT, of which 93.6 mW is
+the macros' placeholder figure.
+
+Closed and open
+===============
+
+Closed in this release: the ``scan_en`` tree's slew (layout constraints with ``scan_en``
+free), the idle power measurement, the RTL assertions from a random start, the write-buffer
+parity path, the race of a ring mode write with the end-of-region table write, requests to
+a busy ring node, and the hand-off SDCs checked against the block's own in both modes.
+
+Open: ``signoff run --release`` has not been run on this layout. It must follow the
+recording run as a run of its own, and a whole run takes about 82 minutes, which did not fit
+in the time before this note was written. The release bars are therefore not yet shown to
+pass, and the block is handed on as signed off but not released.
+
+Known weaknesses
+================
+
+The README lists the weaknesses that runs, probes and reasoning found and that are not yet
+closed. In short: the conversion engine's clock gate stays open in idle (a listed miss of the
+probe bench's idle gate check); mutants 19, 25 and 105 survive sign-off's check and are
+answered outside it (a bench check and two proofs); the probe bench stands outside sign-off;
+one assertion compares an unknown value in four-state runs; poison plus one device error in
+reduced mode decodes as correctable for 9 of 65,535 error classes a device; and the hand-off
+SDCs use one reference pin for all corners.

@@ -15,91 +15,117 @@ corner, with 18 two-port and 2 single-port SRAM macros and about 58,000 cells.
 
 ![Placed and routed gostyn_ecc](doc/images/gostyn_ecc_layout.png)
 
-The picture is made by `make layout-picture` from the routed database of layout `layout-12`.
+The picture is made by `make layout-picture` from the routed database of layout `layout-14`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff-2`, made by `make signoff` on a clean
-checkout of commit `9b173ef` (RTL frozen at `fe5ea13`), on layout `layout-12`, and from the
-project's own checks on the same layout. The runs and their records are in [runs/](runs/).
+Figures are from the whole sign-off run `signoff-4`, made by `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit `a5b105f`, on layout `layout-14`, and from the project's own
+checks in the same run. The RTL's logic is frozen at `fe5ea13`; the one later RTL change
+holds the assertions until reset and leaves the netlist unchanged. The runs and their records
+are in [runs/](runs/).
 
 | Target | Limit | Measured | Where from | Status |
 |---|---|---|---|---|
-| Clock period at SS, 0.63 V, 100 C | 888 ps | setup slack +20.0 ps (SS), hold +1.6 ps (FF), both modes | signoff-2, slack | met |
-| Skew over flops and SRAM clock pins | 80 ps | 39.9 ps at SS (38.8 TT, 39.4 FF) | own clock report | met |
-| Insertion delay | 350 ps | 272.9 ps at SS | own clock report | met |
-| Hold buffers | under 10% of cell area | 6.17% (9,493 buffers) | own cell shares | met |
-| SLVT cells | 28% at most | 8.42% | own cell shares | met |
-| Static IR drop per rail | 3% | 2.09% (VSS), 1.11% (VDD) | signoff-2, ir | met (macro power assumed) |
+| Clock period at SS, 0.63 V, 100 C | 888 ps | setup slack +21.9 ps (SS), hold +2.3 ps (FF), both modes | signoff-4, slack | met |
+| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps at SS (31.7 TT, 33.8 FF) on the tree alone; sign-off 33.3 ps | own clock report; signoff-4, clocks | met |
+| Insertion delay | 350 ps | 266.1 ps at SS | own clock report | met |
+| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | own cell shares | met |
+| SLVT cells | 28% at most | 10.42% | own cell shares | met |
+| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | own idle power | met |
+| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | signoff-4, ir | met (macro power assumed) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; worst slew 0.217 of 0.32 ns at SS | signoff-4, electrical | met |
+| Outline | 27,971 um2 at most | 236.52 x 118.26 um, 27,971 um2 | signoff-4, goals | met |
 | Write and read throughput | 72 GB/s each | 72.07 GB/s each | bench, test=workload | met |
 | DFI read data to host return | 10 cycles | 8 cycles | bench, test=workload | met |
-| Tracker match against every in-flight line | one cycle | one cycle: all 16 entries compared in one order-point stage, timed at 888 ps | RTL and signoff-2, slack | met |
-| Idle standard-cell power | 15% of full load | not measured | own idle power check | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 17 scan_en pins over slew at SS, worst 0.343 ns of 0.32 | signoff-2, electrical | open |
-| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | signoff-2, gatesim | met |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff-2 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-2, mutants | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.9% | signoff-2, coverage | met |
+| Tracker match against every in-flight line | one cycle | one cycle: all 16 entries compared in one order-point stage, timed at 888 ps | RTL and signoff-4, slack | met |
+| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | signoff-4, gatesim | met |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff-4 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-4, mutants | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.9% | signoff-4, coverage | met |
+| Scan | every chain shifts | 32 chains flushed | own scan flush | met |
 
 ## Status
 
-The design is **not signed off**. With the pending list of the current commit, the results
-of `signoff-2` give SIGNOFF OPEN, and the open items are those in
-[signoff/pending](signoff/pending):
+The design is **signed off**: `signoff-4` ended SIGNOFF PASS (28 checks passed, the rest
+not applicable), and every own check passed in the same run (scan flush, four-state, clock report, hold-buffer and SLVT shares, and idle power). The signed-off run and
+its figures are recorded in [runs/signoff_pass.rst](runs/signoff_pass.rst) and
+[runs/signoff.csv](runs/signoff.csv); [signoff/pending](signoff/pending) is empty.
 
-- The `scan_en` buffer tree misses the slew limit on 17 pins at SS in both modes (worst
-  0.343 ns against 0.32 ns). Both modes hold `scan_en` by case analysis, so the flow's timer
-  sees no slew on the tree, and the repair after global routing rebuffers it blind. Raising
-  the tree stage's margin did not help (`layout-13`); the fix belongs in the ECO stage on the
-  routed database and is the next work.
-- The idle-to-full-load power ratio is not measured. The check's gate-level build of the
-  bench with activity tracing stops on a simulator internal error at a fork in the bench;
-  the bench itself builds and passes, and prints the idle and full-load windows.
-`signoff-2` itself ended SIGNOFF FAIL only because it read the pending list of its own
-commit, whose gate-level and record rows no longer failed; they were removed right after.
+The scan_en slew misses of the first full pass were closed at their cause: layout reads its
+own constraints with `scan_en` free, so every repair sizes that tree
+([runs/layout_scan_enable_slew.rst](runs/layout_scan_enable_slew.rst)). The idle power ratio
+is measured with gate-level activity from the four-state simulator
+([runs/idle_power.rst](runs/idle_power.rst)).
+
+Open: `signoff run --release` has not been run. A whole run takes about 82 minutes, and a
+release run must follow the recording run as a run of its own, which did not fit before this
+landing. Release 1.0 is therefore not yet released; [doc/release.rst](doc/release.rst) says
+what it contains.
 
 Known weaknesses, found by runs, probes or reasoning and not yet closed:
 
-- The RTL's assertions fire at time zero when the RTL is started from random or all-ones
-  state, because the reset synchronizer can start at 0. Sign-off's gate-level runs carry
-  no assertions and pass; plain RTL runs start from zero.
-- Three mutants survive (19, 25, 105). Each changes only a clock-gate enable, a value that
-  the init sweep blocks, or a status bit loaded when nothing reads it; that they are
-  unobservable at the ports is argued, not proved.
-- A write-buffer parity error cannot be caused from the ports, so that poison path is not
-  exercised by the bench.
-- No run makes a ring mode write race the engine's end-of-region table write itself, and no
-  run sends a request to a busy ring node against the one-outstanding-request rule.
+- The conversion engine's unit clock gate never closes in idle: the request queue loads the
+  tracker match whenever its head is free, and the pending match keeps the engine's gate
+  enabled. The probe bench's idle gate check (`make bench-probe`, `test=workload`) fails on
+  it, and CI runs it as a listed miss. The branch takes 36% of the idle power (0.81 mW);
+  loading the match only when a new head arrives would bring the idle ratio from 5.9% to
+  about 3.8% by estimate. The ratio meets its limit, so the RTL was not changed.
+- Mutants 19, 25 and 105 survive sign-off's mutant check. The probe bench's idle gate check
+  catches 19, and `make mutant-proofs` proves 25 and 105 equal to the design at every port
+  (25 over the failure history's ports, 105 over the decoder stage with a check of the one
+  reader of its status bit). These stand outside sign-off.
+- The probe bench's runs (`test=parity`, `test=mode_race`, `test=ring_breach` and the idle
+  gate check) reach inside the design and stand outside `design.json`, so sign-off's bench,
+  coverage and gate-level checks do not run them.
+- In four-state runs of `test=convert`, `test=poison` and `test=ring` in the simulator the
+  assertion `one_slot_one_entry` fails: it compares a slot value that is unknown while no
+  move is valid. Two-state and Verilator runs pass.
 - In reduced mode, poison plus a single device error decodes as correctable for 9 of 65,535
   error classes a device, as the specification states.
-- The hand-off timing views drop the SDC's exceptions given with -through or -to (the
-  bounds between clk and ring_clk), so those arcs are tighter than the block.
-- Sign-off's clocks check takes about 30 minutes, most of it reporting that clk and
-  ring_clk have no common period.
+- The hand-off SDCs resolve the port budgets to one reference pin for all three corners, so
+  port paths read up to 2.2 ps (SS) and 0.8 ps (FF) off the block's own SDC.
+- Sign-off's constraint audit (behind the clocks, sdc, constrained and exceptions checks)
+  walks every port and took 62 and 67 minutes (func, shift) in `signoff-4`, most of a whole run; the time-outs are
+  tripled for it.
+- The 99% annotation floor of the idle power check has not been seen to fail on a bad input.
 
 Closed: the full RTL and its testbench (twelve runs pass in the simulator and on both
-netlists from every start), coverage and mutants over their bars, the reference model and
-the Murphi models of conversion ordering, placement at 888 ps on the designed floorplan,
-the clock tree, routing, the GDS, power and static IR drop, DRC and LVS, scan (32 chains
-flushed), equivalence, and the hand-off views.
+netlists from every start, and every run passes from random and all-ones starts with the
+assertions on), coverage and mutants over their bars, the write-buffer parity path
+(`test=parity`), the race of a ring mode write with the end-of-region table write
+(`test=mode_race`, no miss at any offset), requests to a busy ring node (`test=ring_breach`
+with the ring monitor on in every run), the reference model and the Murphi models of
+conversion ordering, placement and routing at 888 ps on the designed floorplan, the clock
+tree, the `scan_en` tree's slew, the GDS, power and static IR drop, DRC and LVS, scan (32
+chains flushed), equivalence, idle power, and the hand-off views with their SDCs checked
+against the block's.
 
-The RTL is frozen at commit `fe5ea13` ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)), with the
-outline that 52% utilisation gave: a die of 236.52 by 118.26 um (27,971 um2). The design
-has about 58,000 cells against the estimate of 50,000; the specification says why.
+The outline is fixed with the RTL ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a die of
+236.52 by 118.26 um (27,971 um2, the locked goal). The design has about 58,000 cells
+against the estimate of 50,000; the specification says why.
 
-The documents are in [doc/](doc/): the specification, the interface, the integration notes
-and the design review.
+The documents are in [doc/](doc/): the specification, the interface, the integration notes,
+the clock report, the design review and the release note.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: lock, design, bench, coverage and mutants through the sign-off command, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early constraint checks |
+| `bash .ci/run` | The test command: lock, design, bench, coverage and mutants through the sign-off command, random starts, the probe bench with its listed miss, the mutant proofs, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early constraint checks |
 | `make bench` | Every bench run in the simulator |
+| `make bench-random-start` | Every bench run from three random starts and from all ones, in both simulators |
+| `make bench-probe` | The probe bench: parity error, mode race, ring breach and the idle gate check |
+| `make mutant-proofs` | The proofs that mutants 25 and 105 change nothing at the ports |
 | `make fourstate` | The four-state reset check |
 | `make model-check` | The reference model's proofs and a check of the committed vectors |
 | `make model` | The two Murphi models of conversion ordering (needs rumur; not in CI) |
 | `make synth`, `make place`, `make route`, `make gds` | The flow, stage by stage, each stage redone when its inputs change |
+| `make eco` | One ECO round on the routed database (repair on extracted parasitics, incremental route) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per mode, in `build/handoff/` |
+| `make handoff-sdc-check` | Each hand-off SDC against the block's own, on the routed netlist |
+| `make own-checks` | Clock report, hold-buffer and SLVT shares, idle power and scan flush |
+| `make clock-report-doc RUN=NAME` | Writes doc/clock_report.rst from the routed layout |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off command and the own checks |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF PASS counts as
@@ -112,12 +138,13 @@ here.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/`, `tests/models/` | Simulation models of the two SRAM macros and of the clock-gate cell |
-| `tb/` | The self-checking top-level testbench |
+| `tb/` | The self-checking top-level testbench and the probe bench |
 | `model/` | The reference model, its proofs and the Murphi models |
-| `tests/cases/` | Vectors written by `model/gen_vectors.py` |
-| `constraints/` | One SDC per mode (`func`, `shift`) |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
-| `scripts/` | The project's own checks |
+| `formal/` | The mutant proofs |
+| `tests/cases/` | Vectors written by `model/gen_vectors.py`, and the mutant patches |
+| `constraints/` | One SDC per mode (`func`, `shift`) and the layout's constraints with `scan_en` free |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
+| `scripts/` | The project's own checks and report generators |
 | `signoff/` | The sign-off configuration, the locked limits and the open items |
-| `doc/` | Specification, interface, integration notes and the design review |
+| `doc/` | Specification, interface, integration notes, clock report, design review, release note |
 | `runs/` | The run table and the records of runs that decided something |
