@@ -99,10 +99,9 @@ free), the idle power measurement, the RTL assertions from a random start, the w
 parity path, the race of a ring mode write with the end-of-region table write, requests to
 a busy ring node, and the hand-off SDCs checked against the block's own in both modes.
 
-Open: ``signoff run --release`` has not been run on this layout. It must follow the
-recording run as a run of its own, and a whole run takes about 82 minutes, which did not fit
-in the time before this note was written. The release bars are therefore not yet shown to
-pass, and the block is handed on as signed off but not released.
+The release run ``release-1``, ``signoff run --release`` on the same checkout and layout
+after the recording run, also ended SIGNOFF PASS, with the release bars applied and nothing
+open. No target is open in this release.
 
 Known weaknesses
 ================

@@ -19,3 +19,4 @@ signoff-2,2026-12-21,9b173ef,signoff,20.0,0.0,1.6,,0,13047,"make signoff from a 
 layout-14,2026-12-21,59153ca,gds,21.9,0.0,2.3,17,0,13005,"Layout from constraints with scan_en free: sign-off slack and electrical pass, worst slew 0.217 ns (was 0.343); skew 31.6 ps, insertion 266.1 ps at SS; 9713 hold buffers, 6.33%"
 signoff-3,2026-12-21,59153ca,signoff,21.9,0.0,2.3,,0,12826,"make signoff from a clean clone of layout-14, not recorded: every check passes but the constraint audit (clocks, sdc, constrained, exceptions), which timed out at 60 minutes on a loaded machine; record then lacked its figures; power 123.9 mW"
 signoff-4,2026-12-21,a5b105f,signoff,21.9,0.0,2.3,,0,12826,"make signoff from a clean clone, recorded: SIGNOFF PASS, 28 checks passed; skew 33.3 ps, latency 245.3 ps, port skew 17.8 ps, IR 2.07%/1.19%, power 123.9 mW; 82 minutes"
+release-1,2026-12-21,a5b105f,signoff,21.9,0.0,2.3,,0,12826,"signoff run --release on the signoff-4 checkout and layout: SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults"

@@ -85,3 +85,15 @@ The own checks ran in the same ``make signoff`` on the same layout and its hand-
    cell_shares    PASS
    idle_power     PASS
    signoff        SIGNOFF PASS gostyn_ecc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Release run
+-----------
+
+``release-1`` is ``signoff run --release`` on the same checkout, after the recording run, so
+that it compares its figures with the record. It applies the release bars and fails any
+open item:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

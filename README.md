@@ -58,10 +58,9 @@ own constraints with `scan_en` free, so every repair sizes that tree
 is measured with gate-level activity from the four-state simulator
 ([runs/idle_power.rst](runs/idle_power.rst)).
 
-Open: `signoff run --release` has not been run. A whole run takes about 82 minutes, and a
-release run must follow the recording run as a run of its own, which did not fit before this
-landing. Release 1.0 is therefore not yet released; [doc/release.rst](doc/release.rst) says
-what it contains.
+The release run `release-1` (`signoff run --release` on the same checkout and layout, after
+the recording run) also ended SIGNOFF PASS, so this is release 1.0;
+[doc/release.rst](doc/release.rst) says what it contains. Nothing in the targets is open.
 
 Known weaknesses, found by runs, probes or reasoning and not yet closed:
 
