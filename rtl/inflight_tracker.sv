@@ -168,8 +168,9 @@ module inflight_tracker
       reset_seen |-> !(release_valid && !valid[release_index]));
   one_line_one_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       reset_seen |-> (match_vector & (match_vector - 1'b1)) == '0);
+  // The slot search is read only on a move, and move_slot is unknown between moves.
   one_slot_one_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      reset_seen |-> (slot_vector & (slot_vector - 1'b1)) == '0);
+      reset_seen && move_valid |-> (slot_vector & (slot_vector - 1'b1)) == '0);
   move_of_unknown_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       reset_seen |-> !(move_valid && slot_vector == '0));
 
