@@ -2,6 +2,8 @@
 PYTHON ?= python3
 BUILD ?= build
 NAME := gostyn_ecc
+# Design description; the ECO's patched copy has its own
+DESIGN_JSON ?= design.json
 
 .PHONY: all help
 all: handoff

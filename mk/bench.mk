@@ -1,14 +1,14 @@
 # Testbench runs: every run of design.json in Verilator, and the four-state check
 
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR ?= $(BUILD)/bench
 BENCH_TOP := gostyn_ecc_tb
 BENCH_PERIOD_NS := 0.888
 BENCH_THREADS ?= 2
 
-design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+design_list = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 BENCH_RTL := $(call design_list,d["files"])
 BENCH_FILES := $(call design_list,d["bench"]["files"])
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; [print(p.replace(" ", ",")) for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]')
 
 # Simulation models of the kit macros and the clock-gate cell, bench only
 BENCH_MODELS := $(wildcard macros/*.v) $(wildcard tests/models/*.sv)
@@ -20,7 +20,7 @@ BENCH_BINARY := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_SOURCES) design.json
+$(BENCH_BINARY): $(BENCH_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(BENCH_TOP) \
@@ -74,7 +74,7 @@ PROBE_FILES := tb/gostyn_ecc_probe_tb.sv
 PROBE_RUNS := +test=parity +test=mode_race +test=ring_breach +test=workload
 PROBE_BINARY := $(BENCH_DIR)/verilator-probe/$(PROBE_TOP)
 
-$(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) design.json
+$(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  -j $(BENCH_THREADS) --top-module $(PROBE_TOP) -Mdir $(@D)/obj -o ../$(PROBE_TOP) \
