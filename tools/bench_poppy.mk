@@ -1,6 +1,6 @@
 # Testbench runs in Poppy: the same runs as the bench target, and the four-state check's command
 
-BENCH_POPPY_DIR := $(BUILD)/bench/poppy
+BENCH_POPPY_DIR := $(or $(BENCH_DIR),$(BUILD)/bench)/poppy
 BENCH_SEED ?= 1
 
 # Four states from reset, no random start; {files} and {top} are filled in by the script
@@ -8,7 +8,7 @@ FOURSTATE_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1
 
 .PHONY: bench-poppy bench-random-start-poppy bench-probe-poppy
 
-$(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES) design.json
+$(BENCH_POPPY_DIR)/files.f: $(BENCH_SOURCES) $(DESIGN_JSON)
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/1ps $(BENCH_SOURCES) > $@
 

@@ -7,8 +7,8 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 OPENROAD_EXE := $(shell command -v laypnr)
 export OPENROAD_EXE
 
-# Design sources, in compile order, from design.json
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Design sources, in compile order, from the design description
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FUNC := constraints/func.sdc
 
 # Liberty at SS for the Vt flavours given
@@ -27,7 +27,7 @@ SYNTH_CLOCK_GATE := ICGx2_ASAP7_75t_L
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* DHL* DLL* SDF* DFFHQN*_ASAP7_75t_R \
   ICGx1_* ICGx2_ASAP7_75t_R ICGx2p67DC_* ICGx3_* ICGx4_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*
 SYNTH_THREADS := 4
-SYNTH_DIR := $(BUILD)/synth/$(NAME)
+SYNTH_DIR ?= $(BUILD)/synth/$(NAME)
 SYNTH_NETLIST := $(abspath $(SYNTH_DIR)/$(NAME).v)
 
 synth_environment = SYNTH_TOP=$(NAME) SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -38,7 +38,7 @@ synth_environment = SYNTH_TOP=$(NAME) SYNTH_OUT=$(1) SYNTH_THREADS=$(SYNTH_THREA
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk design.json
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(DESIGN_JSON)
 	mkdir -p $(SYNTH_DIR)
 	$(call synth_environment,$(SYNTH_DIR)) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -56,6 +56,7 @@ synth-units:
 	$(PYTHON) tools/unit_counts.py $(SYNTH_UNITS_DIR)/cells.txt $(SYNTH_UNITS)
 
 # Equivalence of a gate netlist with the RTL
+EQCHECK_DIR ?= $(BUILD)/eqcheck
 # Repair in the flow may use any of the three Vt flavours.
 EQ_LIBS := $(call ss_libs,L R SL) $(MACRO_LIBS)
 EQ_CLOCKS := clk ring_clk
@@ -66,13 +67,13 @@ eq_run = cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1; sta
   grep -h 'Verdict' run.log; exit $$status
 
 eqcheck: $(SYNTH_NETLIST)
-	$(call eq_job,$(SYNTH_NETLIST),$(BUILD)/eqcheck/synth)
-	$(call eq_run,$(BUILD)/eqcheck/synth)
+	$(call eq_job,$(SYNTH_NETLIST),$(EQCHECK_DIR)/synth)
+	$(call eq_run,$(EQCHECK_DIR)/synth)
 
 # Placed netlist, written from the flow's DEF
 # It carries the stitched chains, so scan_out is compared in neither design.
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.odb.def
-PLACED_NETLIST := $(BUILD)/eqcheck/$(NAME)_placed.v
+PLACED_NETLIST := $(EQCHECK_DIR)/$(NAME)_placed.v
 PLACED_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -83,8 +84,8 @@ equivalence:
 	NETLIST_LEFS="$(PLACED_LEFS)" NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$(PLACED_NETLIST) \
 	  NETLIST_SKIP_CELLS="$(PLACED_SKIP_CELLS)" laypnr -exit tools/def_netlist.tcl > $(PLACED_NETLIST).log 2>&1 \
 	  || { tail -20 $(PLACED_NETLIST).log; exit 1; }
-	$(call eq_job,$(PLACED_NETLIST),$(BUILD)/eqcheck/placed,--remove-port scan_out)
-	$(call eq_run,$(BUILD)/eqcheck/placed)
+	$(call eq_job,$(PLACED_NETLIST),$(EQCHECK_DIR)/placed,--remove-port scan_out)
+	$(call eq_run,$(EQCHECK_DIR)/placed)
 
 # Constraints and taps on the placed design
 early:
