@@ -63,11 +63,13 @@ cell-shares:
 POWER_ENVIRONMENT = POWER_LEFS="$(OWN_LEFS)" POWER_LIBS="$(call own_libs,TT)" POWER_DEF=$(OWN_DEF) \
   POWER_SDC=$(OWN_SDC) POWER_SPEF=$(OWN_SPEF_TT) POWER_SET_RC=$(OWN_PLATFORM)/setRC.tcl
 POWER_WINDOWS ?= --idle idle_start_ns idle_end_ns --full load_start_ns load_end_ns
+# The specification's limit; the ECO sets its own, lower target
+IDLE_LIMIT_PCT ?= 15
 
 idle-power:
 	$(POWER_ENVIRONMENT) $(PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --bench $(BENCH_FILES) \
 	  --liberty-models $(call own_cell_libs,SS) --models $(OWN_MACRO_MODELS) --figures-log $(OWN_WORKLOAD_LOG) \
-	  $(POWER_WINDOWS) --sim '$(POWER_SIM)' --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) \
+	  $(POWER_WINDOWS) --limit-pct $(IDLE_LIMIT_PCT) --sim '$(POWER_SIM)' --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) \
 	  --build $(OWN_DIR)/idle_power
 
 # Shift through every chain
