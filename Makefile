@@ -12,4 +12,5 @@ help:
 	@echo "make lint | bench | model | vectors | synth | place | route | handoff | signoff | ci"
 
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(wildcard mk/*.mk))
+# The ECO builds on every other stage, so its include comes last.
+include $(filter-out mk/eco.mk,$(sort $(wildcard mk/*.mk))) mk/eco.mk

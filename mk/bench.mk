@@ -83,6 +83,11 @@ $(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) $(DESIGN_JSON)
 bench-probe: $(PROBE_BINARY)
 	@$(call bench_runs,$(PROBE_BINARY),$(BENCH_DIR)/probe-logs,$(PROBE_RUNS))
 
+# The idle gate check alone: every unit gate closed over the workload's idle window
+.PHONY: idle-gates
+idle-gates: $(PROBE_BINARY)
+	@$(call bench_runs,$(PROBE_BINARY),$(BENCH_DIR)/probe-logs,+test=workload)
+
 # Four-state run of the top after reset; the simulator command comes from the tools fragment
 FOURSTATE_RESET_NS ?= 40
 

@@ -33,3 +33,80 @@ eco-probe: $(ECO_DESIGN)
 # Synthesis of the patched copy, the reference of the ECO's equivalence
 eco-synth: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory synth $(ECO_SETTINGS)
+
+# Layout: the ECO stage on 1.0's routed and filled database, then extraction, the final
+# reports and the GDS merge of the flow, in a flow variant of its own
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/$(NAME)/eco
+ECO_FINAL := $(ECO_DIR)/final
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_LAYOUT_INPUTS := flow/eco_match_load.tcl flow/clock_reports.tcl flow/config.mk flow/route.mk \
+  flow/layer_rc.tcl flow/final_checks.tcl
+
+.PHONY: eco-layout eco-gds
+
+ifeq ($(ECO_VIEWS),)
+# Its signature follows the content of its inputs and of 1.0's finished layout.
+$(ECO_DIR)/layout.sig: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_LAYOUT_INPUTS) $(FLOW_WORK)/finish.sig > $@.new && echo "$(FLOW_SETTINGS)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the ECO layout changed"; fi
+
+$(ECO_RESULTS)/5_route.odb: $(FLOW_FINAL)/$(NAME).gds $(ECO_DIR)/layout.sig
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_start.odb
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/eco_start.sdc
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_match_load.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+
+$(ECO_FINAL)/$(NAME).gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/$(NAME).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/$(NAME).v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_FINAL)/$(NAME).sdc
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+endif
+
+eco-layout: $(ECO_RESULTS)/5_route.odb
+eco-gds: $(ECO_FINAL)/$(NAME).gds
+
+# Equivalence of the ECO layout's netlist with the patched RTL
+# The layout's netlist comes from 1.0's synthesis, so the hints are 1.0's.
+eco-equivalence: $(ECO_FINAL)/$(NAME).gds
+	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN) EQCHECK_DIR=$(ECO_DIR)/eqcheck \
+	  PLACED_DEF=$(ECO_FINAL)/$(NAME).def
+
+# Hand-off views and own checks of the ECO layout
+# A make of its own builds them with the rules of 1.0, pointed at the ECO's layout, which
+# it takes as it stands.
+ECO_HANDOFF := $(ECO_DIR)/handoff
+ECO_SIGNOFF_LOGS := $(ECO_DIR)/signoff_logs
+ECO_VIEW_SETTINGS := ECO_VIEWS=1 FLOW_FINAL=$(ECO_FINAL) FLOW_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(ECO_HANDOFF) \
+  -o $(ECO_FINAL)/$(NAME).gds
+ECO_CHECK_SETTINGS := $(ECO_VIEW_SETTINGS) DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench \
+  OWN_DEF=$(ECO_FINAL)/$(NAME).def OWN_NETLIST=$(ECO_FINAL)/$(NAME).v OWN_DIR=$(ECO_DIR)/ownchecks \
+  OWN_WORKLOAD_LOG=$(ECO_DIR)/bench/logs/test_workload.log SIGNOFF_LOGS=$(ECO_SIGNOFF_LOGS) \
+  SIGNOFF_CONFIG=signoff/$(NAME)_eco.toml
+# The ECO's own targets: the idle ratio at most 4.5%, and every unit gate, the engine's
+# too, closed over the probe bench's idle window.
+ECO_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates" IDLE_LIMIT_PCT=4.5
+
+.PHONY: eco-handoff eco-equivalence eco-signoff-run eco-signoff-checks eco-signoff
+
+eco-handoff: $(ECO_FINAL)/$(NAME).gds $(ECO_DESIGN)
+	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
+
+eco-signoff-run: eco-handoff
+	$(MAKE) --no-print-directory signoff-run $(ECO_CHECK_SETTINGS)
+
+eco-signoff-checks: eco-handoff
+	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
+
+eco-signoff: eco-handoff
+	-$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory eco-signoff-checks

@@ -101,19 +101,20 @@ bumps-check: $(FLOW_FINAL)/$(NAME).gds
 # Runs with --only or --early are smaller and do not hold it back.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG ?= signoff/$(NAME).toml
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/signoff.log
 	@if pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early'; then \
 	  echo "Another whole sign-off run is going, so this one is not started"; exit 1; fi
-	signoff run signoff/$(NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -1 $(SIGNOFF_LOGS)/signoff.log; exit $$status
 
 # Own checks and the summary
 # The pending keys of the own checks are their names, so each make target is the
 # key with hyphens. The checks read the hand-off SPEF at every corner.
-OWN_CHECKS := scan_flush fourstate clock_report cell_shares idle_power
+OWN_CHECKS ?= scan_flush fourstate clock_report cell_shares idle_power
 OWN_CHECK_SETTINGS := OWN_SPEF_SS=$(HANDOFF_SPEF) OWN_SPEF_TT=$(HANDOFF_SPEF) OWN_SPEF_FF=$(HANDOFF_SPEF)
 OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:)
 
