@@ -928,6 +928,16 @@ Where requests meet
      - Whichever reaches the order point first is written first. A host write ahead of
        the write-back makes it be dropped, and a host write behind it overwrites it.
        Either way the host's data is what remains.
+   * - Host request waiting at the order point while the engine reads or writes back
+       its line
+     - Handled in the format that the line has in DRAM when the request is taken, not
+       when it arrived. In release 1.1 the tracker loads the request's line into its
+       match register in the cycle the request becomes the head of the order point's
+       places, and compares that line with its live entries in every cycle while the
+       request waits. An engine read or write-back in the meantime is therefore seen.
+       Release 1.0 loaded the match register in every cycle with a free head, even with
+       no request arriving. The outcome was the same, but the conversion engine's clock
+       gate then stayed open in idle.
    * - Conversion start against lookups in flight
      - The engine's override applies at the order point, so a request looked up before
        the start is still handled in the right format.

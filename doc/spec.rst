@@ -352,8 +352,21 @@ What the host sees is simple. Every request is handled in the format that DRAM a
 holds for that line at that point in the order, and the engine never overwrites a host
 write. If the host write is taken first, the write-back is superseded and dropped. If the
 write-back is taken first, the host write lands after it. A host read of a line that the
-engine holds returns the line as DRAM has it, in the source format. The tracker match
-compares the order point's line address with every entry in one cycle.
+engine holds returns the line as DRAM has it, in the source format.
+
+Host requests wait at H4 in six places (the head register and five behind it), and only
+the head is offered to the order point. The tracker match compares the head's line with
+every entry in one cycle. The tracker keeps its own copy of that line in a match register
+placed among the entries. In release 1.1 the register is loaded only in a cycle in which
+the head register takes a request, from the waiting places or straight from H3, so while
+the head holds a request the register holds its line. The match stays current while a
+head waits, because every entry compares the registered line with its live valid, line
+and superseded bits in every cycle. An engine read or write-back of that line while the
+head waits is therefore seen at the pick. For example, a host read of line 0 that waits
+one cycle at the head while the engine reads line 0 finds the new entry and is decoded in
+the source format. Release 1.0 loaded the register in every cycle with a free head, even
+with no request arriving. The formats were the same, but a load is tracker work that
+enables the conversion engine's unit clock gate, so that gate stayed open in idle.
 
 An engine write-back is offered to the order point only after its line is in the write
 buffer. The engine first reads its slot back through the read buffer's read port, and
@@ -362,8 +375,8 @@ bubble. The issue side reads a write-buffer entry two cycles after its write at 
 earliest, so it can never read an entry before its data lands.
 
 This ordering is model-checked in two Murphi models (``make model``), one at the level of
-messages and one of the order-point pipeline cycle by cycle. Each file states what it
-leaves out.
+messages and one of the order-point pipeline cycle by cycle. The pipeline model checks the
+match register under the rules of both releases. Each file states what it leaves out.
 
 Conversion
 ----------

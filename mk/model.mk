@@ -5,7 +5,7 @@ MODEL_BUILD := $(BUILD)/model
 .PHONY: model vectors model-check
 
 # Model-checks the conversion ordering. Needs rumur (Debian package rumur)
-# and gcc, takes about three minutes and is not part of CI.
+# and gcc, takes about eight minutes and is not part of CI.
 model:
 	sh model/murphi/check_models.sh $(MODEL_BUILD)/murphi
 

@@ -50,9 +50,15 @@ check() {
 check messages conversion_messages stuck - -
 check messages_no_supersede conversion_messages stuck SUPERSEDE "write-back carries a stale value"
 check pipeline order_point_pipeline off - -
+check pipeline_release_1_0 order_point_pipeline off MATCH_ON_REQUEST -
 check pipeline_write_back_first order_point_pipeline off MOVE_FIRST \
     "issue read a write-buffer entry before its data landed"
 check pipeline_fixed_hold order_point_pipeline off OVERRIDE_BY_TOKEN "read decoded in the wrong format"
 check pipeline_format_on_arrival order_point_pipeline off FORMAT_AT_PICK "read decoded in the wrong format"
+
+# A stale match shows as either error, whichever trace a thread reaches first.
+stale_match="read decoded in the wrong format\|write-back carries a stale value"
+check pipeline_match_on_arrival order_point_pipeline off MATCH_FROM_PLACES "$stale_match"
+check pipeline_match_held order_point_pipeline off MATCH_LIVE "$stale_match"
 
 exit $failed

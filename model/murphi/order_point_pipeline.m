@@ -1,5 +1,6 @@
--- Order-point pipeline, cycle by cycle: host stages H1 to H4, control queue,
--- issue stage I1 with the write-buffer read, adapter, read return, tracker
+-- Order-point pipeline, cycle by cycle: host stages H1 to H4 with the order
+-- point's places, control queue, issue stage I1 with the write-buffer read,
+-- adapter, read return, tracker and the order point's match register
 --
 -- One rule is one clock cycle. Its parameters are the inputs of that cycle:
 -- the host request presented, the order point's pick, the engine's use of
@@ -13,6 +14,11 @@
 -- host_rsp backpressure (a host slot is freed when its data returns), the
 -- read-modify-write read of the mode-table word (only the converting
 -- region's field is kept), poison, and every region but the converting one.
+-- H4 has PLACES places (the head and one waiting) where the RTL has
+-- ORDER_PLACES (6). The lookup credits are replaced by a stall of H1 to H3
+-- while every place is taken, which allows at least every arrival at H4 that
+-- credits for PLACES would. The end-of-region table write takes a place on
+-- its way to the head, where the RTL counts the lookups ahead of it instead.
 -- One conversion runs per trace and the host presents at most HOST_OPS
 -- requests, each write with a new value. The tracker has one entry. With two
 -- entries and three slots the search alone takes three minutes and the
@@ -29,6 +35,7 @@ const
   WB_ENTRIES: 3;
   QUEUE_DEPTH: 2;
   EGRESS_DEPTH: 2;
+  PLACES: 2;
 
   -- The engine moves its line into the write buffer before it offers the
   -- write-back. Set false for the order before the fix.
@@ -42,6 +49,20 @@ const
   -- The order point decides the format in the cycle it takes the request.
   -- Set false to decide it when the request reaches H4 and keep it.
   FORMAT_AT_PICK: true;
+
+  -- The match register takes the head's line only in a cycle in which the
+  -- head place takes a request (release 1.1). Set false to load it in every
+  -- cycle with a free head (release 1.0), with an unknown line when no
+  -- request is taken.
+  MATCH_ON_REQUEST: true;
+
+  -- With MATCH_ON_REQUEST, a head taken from the waiting places loads the
+  -- match too. Set false to load it only while a request arrives from H3.
+  MATCH_FROM_PLACES: true;
+
+  -- Every tracker entry compares the registered line in every cycle. Set
+  -- false to register each entry's line compare at the load instead.
+  MATCH_LIVE: true;
 
 type
   line_t: 0..LINES-1;
@@ -58,6 +79,8 @@ type
   egress_index_t: 0..EGRESS_DEPTH-1;
   egress_count_t: 0..EGRESS_DEPTH;
   hold_t: 0..HOLD_CYCLES;
+  place_index_t: 0..PLACES-2;
+  place_count_t: 0..PLACES-1;
 
   stage_kind_t: enum {EMPTY, HOST_READ, HOST_WRITE, MOVE, TABLE_WRITE};
   kind_t: enum {READ, WRITE};
@@ -130,6 +153,10 @@ type
 
 var
   stage: array [stage_t] of host_stage_t;
+  waiting: array [place_index_t] of host_stage_t;
+  waiting_count: place_count_t;
+  match_line: line_t;
+  match_held: array [entry_t] of boolean;
   queue: array [queue_index_t] of issue_t;
   queue_count: queue_count_t;
   issue_valid: boolean;
@@ -184,6 +211,43 @@ begin
     return mode;
   endif;
   if (l < pointer & !tracked(l)) | tracked_superseded(l) then
+    return target;
+  endif;
+  return source;
+end;
+
+-- the tracker's compare with the registered match line, as the RTL makes it
+function match_vector(e: entry_t): boolean;
+begin
+  if MATCH_LIVE then
+    return tracker[e].state != FREE & tracker[e].line = match_line;
+  endif;
+  return tracker[e].state != FREE & match_held[e];
+end;
+
+function match_hit(): boolean;
+begin
+  return exists e: entry_t do match_vector(e) end;
+end;
+
+function match_superseded(): boolean;
+begin
+  return exists e: entry_t do match_vector(e) & tracker[e].superseded end;
+end;
+
+-- format of the head's request at the order point, from the match register
+function head_format(): format_t;
+begin
+  if !converting then
+    return stage[4].mode;
+  endif;
+  if match_hit() then
+    if stage[4].kind = HOST_WRITE | match_superseded() then
+      return target;
+    endif;
+    return source;
+  endif;
+  if stage[4].line < pointer then
     return target;
   endif;
   return source;
@@ -312,6 +376,10 @@ end;
 
 startstate "reset"
   for k: stage_t do clear_stage(k); endfor;
+  for i: place_index_t do undefine waiting[i]; endfor;
+  waiting_count := 0;
+  undefine match_line;
+  for e: entry_t do undefine match_held[e]; endfor;
   for i: queue_index_t do undefine queue[i]; endfor;
   queue_count := 0;
   issue_valid := false;
@@ -343,15 +411,21 @@ endstartstate;
 
 -- one clock cycle
 
-function advance_possible(p: pick_t): boolean;
+function head_free(p: pick_t): boolean;
 begin
   return !host_stage_busy(4) | p = PICK_HOST;
+end;
+
+-- H1 to H3 hold only while H3 has work that no place can take
+function pipeline_moves(p: pick_t): boolean;
+begin
+  return stage[3].kind = EMPTY | head_free(p) | waiting_count < PLACES - 1;
 end;
 
 function drained(): boolean;
 begin
   return (forall k: stage_t do stage[k].kind = EMPTY end)
-    & queue_count = 0 & !issue_valid & egress_count = 0
+    & waiting_count = 0 & queue_count = 0 & !issue_valid & egress_count = 0
     & (forall s: slot_t do slots[s].state = SLOT_FREE end)
     & tracker_empty() & !pending_move.valid;
 end;
@@ -370,7 +444,7 @@ ruleset port: port_t; p: pick_t; ready: boolean; r: return_choice_t do
 rule "cycle"
   pick_ready(p)
   & (p != PICK_NONE | !pick_ready(PICK_HOST))
-  & (port = PORT_IDLE | advance_possible(p))
+  & (port = PORT_IDLE | pipeline_moves(p))
   & (port = PORT_IDLE | port >= PORT_MOVE | host_ops_left > 0)
   & (port <= LINES | port >= PORT_MOVE | free_wb_exists())
   & (port <= LINES | port >= PORT_MOVE | MOVE_FIRST | p != PICK_WRITE_BACK
@@ -386,6 +460,11 @@ rule "cycle"
 var
   picked: issue_t;
   head: issue_t;
+  free_head: boolean;
+  moves: boolean;
+  arriving: boolean;
+  took_host: boolean;
+  load: boolean;
   new_stage: host_stage_t;
   e: entry_t;
   s: slot_t;
@@ -449,19 +528,18 @@ begin
   switch p
   case PICK_HOST:
     l := stage[4].line;
-    if !FORMAT_AT_PICK then
+    if FORMAT_AT_PICK then
+      f := head_format();
+    else
       f := stage[4].held_format;
     endif;
     if stage[4].kind = HOST_WRITE then
-      if converting & tracked(l) then
+      if converting then
         for x: entry_t do
-          if tracker[x].state != FREE & tracker[x].line = l then
+          if match_vector(x) then
             tracker[x].superseded := true;
           endif;
         endfor;
-        if FORMAT_AT_PICK then f := target; endif;
-      elsif FORMAT_AT_PICK then
-        f := line_format(l, stage[4].mode);
       endif;
       picked.kind := WRITE;
       picked.line := l;
@@ -473,9 +551,6 @@ begin
       last_written[l] := stage[4].value;
     else
       s := first_free_slot();
-      if FORMAT_AT_PICK then
-        f := line_format(l, stage[4].mode);
-      endif;
       picked.kind := READ;
       picked.line := l;
       picked.format := f;
@@ -615,14 +690,75 @@ begin
     endif;
   endif;
 
-  -- host pipeline, stalled as a whole while H4 holds a host request
-  if advance_possible(p) then
+  -- H4 places
+  -- The head takes the oldest waiting request first, then the one arriving
+  -- from H3. The pick above has already read the head's request.
+  free_head := head_free(p);
+  moves := pipeline_moves(p);
+  arriving := moves & host_stage_busy(3);
+  if free_head then
     if stage[4].kind = TABLE_WRITE & OVERRIDE_BY_TOKEN then
       converting := false;
       undefine source;
       undefine target;
     endif;
-    stage[4] := stage[3];
+    if waiting_count > 0 then
+      stage[4] := waiting[0];
+      for i: place_index_t do
+        if i + 1 < waiting_count then waiting[i] := waiting[i + 1]; endif;
+      endfor;
+      waiting_count := waiting_count - 1;
+      undefine waiting[waiting_count];
+      if moves & stage[3].kind != EMPTY then
+        waiting[waiting_count] := stage[3];
+        waiting_count := waiting_count + 1;
+      endif;
+    elsif moves & stage[3].kind != EMPTY then
+      stage[4] := stage[3];
+    else
+      clear_stage(4);
+    endif;
+  elsif moves & stage[3].kind != EMPTY then
+    waiting[waiting_count] := stage[3];
+    waiting_count := waiting_count + 1;
+  endif;
+  took_host := free_head & host_stage_busy(4);
+
+  -- match register
+  if !MATCH_ON_REQUEST then
+    load := free_head;
+  elsif MATCH_FROM_PLACES then
+    load := took_host;
+  else
+    load := free_head & arriving;
+  endif;
+  if load then
+    if took_host then
+      match_line := stage[4].line;
+    elsif arriving then
+      match_line := stage[3].line;
+    else
+      undefine match_line;
+    endif;
+    for x: entry_t do
+      if MATCH_LIVE | isundefined(match_line) then
+        undefine match_held[x];
+      else
+        match_held[x] := tracker[x].state != FREE & tracker[x].line = match_line;
+      endif;
+    endfor;
+  endif;
+
+  if !FORMAT_AT_PICK & took_host then
+    if stage[4].kind = HOST_WRITE & converting & tracked(stage[4].line) then
+      stage[4].held_format := target;
+    else
+      stage[4].held_format := line_format(stage[4].line, stage[4].mode);
+    endif;
+  endif;
+
+  -- H1 to H3
+  if moves then
     stage[3] := stage[2];
     stage[2] := stage[1];
     clear_stage(1);
@@ -688,14 +824,6 @@ begin
       undefine new_stage.entry;
       stage[1] := new_stage;
       table_write_sent := true;
-    endif;
-
-    if !FORMAT_AT_PICK & host_stage_busy(4) then
-      if stage[4].kind = HOST_WRITE & converting & tracked(stage[4].line) then
-        stage[4].held_format := target;
-      else
-        stage[4].held_format := line_format(stage[4].line, stage[4].mode);
-      endif;
     endif;
   endif;
 endrule;
