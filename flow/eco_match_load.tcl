@@ -156,7 +156,8 @@ proc new_cell { master_name name place inputs } {
   if { $master == "NULL" } {
     error "ECO: no cell $master_name"
   }
-  set inst [odb::dbInst_create $::block $master $name]
+  # A cell and a net of one name would clash in the written netlist.
+  set inst [odb::dbInst_create $::block $master ${name}_gate]
   set net [odb::dbNet_create $::block $name]
   foreach {pin input} $inputs {
     [$inst findITerm $pin] connect $input
@@ -184,7 +185,7 @@ $engine_term connect $engine_load
 global_connect
 
 detailed_placement
-set new_cells {eco_queue_empty eco_queue_busy eco_match_load eco_engine_load}
+set new_cells {eco_queue_empty_gate eco_queue_busy_gate eco_match_load_gate eco_engine_load_gate}
 foreach name $new_cells {
   set inst [$block findInst $name]
   note "added $name ([[$inst getMaster] getName]) at [location $inst]"
