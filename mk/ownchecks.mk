@@ -65,12 +65,14 @@ POWER_ENVIRONMENT = POWER_LEFS="$(OWN_LEFS)" POWER_LIBS="$(call own_libs,TT)" PO
 POWER_WINDOWS ?= --idle idle_start_ns idle_end_ns --full load_start_ns load_end_ns
 # The specification's limit; the ECO sets its own, lower target
 IDLE_LIMIT_PCT ?= 15
+POWER_BUILD ?= $(OWN_DIR)/idle_power
+POWER_SELF_TEST ?=
 
 idle-power:
 	$(POWER_ENVIRONMENT) $(PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --bench $(BENCH_FILES) \
 	  --liberty-models $(call own_cell_libs,SS) --models $(OWN_MACRO_MODELS) --figures-log $(OWN_WORKLOAD_LOG) \
 	  $(POWER_WINDOWS) --limit-pct $(IDLE_LIMIT_PCT) --sim '$(POWER_SIM)' --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) \
-	  --build $(OWN_DIR)/idle_power
+	  --build $(POWER_BUILD) $(POWER_SELF_TEST)
 
 # Shift through every chain
 scan-flush:
@@ -86,7 +88,9 @@ own-checks:
 	echo "Own checks passed"
 
 # Each check must fail on a bad input: a tiny skew limit, a tiny hold limit, an
-# empty power window, and a cut scan link and a scan enable tied low in copies of the netlist.
+# empty power window, a SAIF whose instances match no cell, and a cut scan link and a
+# scan enable tied low in copies of the netlist.
+# The renamed SAIF counts only when the annotation floor stops it, not on any other failure.
 own-checks-selftest:
 	@mkdir -p $(OWN_DIR)/selftest
 	@caught=0; \
@@ -96,9 +100,16 @@ own-checks-selftest:
 	  then echo "cell-shares: zero hold limit not caught"; else echo "cell-shares: zero hold limit caught"; caught=$$((caught + 1)); fi; \
 	if $(MAKE) --no-print-directory idle-power POWER_WINDOWS="--idle 100 100 --full 100 200" > $(OWN_DIR)/selftest/power.log 2>&1; \
 	  then echo "idle-power: empty window not caught"; else echo "idle-power: empty window caught"; caught=$$((caught + 1)); fi; \
+	rm -f $(OWN_DIR)/selftest/idle_power/*_power.log; \
+	$(MAKE) --no-print-directory idle-power POWER_BUILD=$(OWN_DIR)/selftest/idle_power \
+	  POWER_SELF_TEST=--self-test-rename-instances > $(OWN_DIR)/selftest/annotation.log 2>&1; \
+	if grep -q '^IDLE POWER FAIL: .*of pins have activity' $(OWN_DIR)/selftest/annotation.log; \
+	  then echo "idle-power: renamed instances caught"; caught=$$((caught + 1)); \
+	  else echo "idle-power: renamed instances not caught by the annotation floor"; tail -3 $(OWN_DIR)/selftest/annotation.log; fi; \
+	grep -h '^activity on' $(OWN_DIR)/selftest/idle_power/*_power.log 2>/dev/null; \
 	$(PYTHON) scripts/scan_flush.py --netlist $(OWN_NETLIST) --liberty $(call own_cell_libs,SS) \
 	  --models $(OWN_MACRO_MODELS) --build $(OWN_DIR)/selftest/scan_flush --self-test 5 > $(OWN_DIR)/selftest/scan.log 2>&1; \
 	grep '^self-test' $(OWN_DIR)/selftest/scan.log; \
 	grep -q '^SELF-TEST PASS' $(OWN_DIR)/selftest/scan.log && caught=$$((caught + 1)); \
-	echo "$$caught of 4 checks failed on their bad input"; \
-	[ $$caught -eq 4 ]
+	echo "$$caught of 5 bad inputs caught"; \
+	[ $$caught -eq 5 ]

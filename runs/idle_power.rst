@@ -76,4 +76,50 @@ as frozen, and the open gate is listed as a weakness.
 The check was seen to fail, with IDLE POWER FAIL and exit 1, on each of these inputs: an
 empty window, a window the workload log does not print, a missing workload log, a simulator
 that writes no SAIF, a SAIF from time zero that does not match its window, and a power
-report that cannot be parsed. The 99% annotation floor was not tried on a bad input.
+report that cannot be parsed. The 99% annotation floor was tried later with a SAIF whose
+instances match no cell (below).
+
+Annotation floor
+----------------
+
+Each power session stops when less than 99% of the netlist's pins get activity from the SAIF.
+The self-test (``make own-checks-selftest``) now has a fifth case for this floor. The check's
+``--self-test-rename-instances`` option appends ``_renamed`` to every cell instance in both
+windows' SAIF before power is read, so only the design's own ports still match. The case
+counts as caught only when the check stops with the floor's message, and not on any other
+failure.
+
+We ran the self-test and the normal check on the routed netlist of release 1.0, rebuilt by
+``make handoff``, with the hand-off SPEF and the workload log of a Verilator run of
+``test=workload`` (idle window 6,312 to 7,414 ns, full load 12,985 to 16,537 ns). The renamed
+SAIF was stopped in both power sessions:
+
+.. code-block:: text
+
+   activity on 2676 pins, 292541 without (0.91% annotated)
+   IDLE POWER FAIL: only 0.91% of pins have activity from .../selftest/idle_power/idle.saif
+   IDLE POWER FAIL: power analysis of the idle window failed: only 0.91% of pins have activity from .../selftest/idle_power/idle.saif (see .../selftest/idle_power/idle_power.log)
+   idle-power: renamed instances caught
+   5 of 5 bad inputs caught
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pins with activity
+     - Pins without
+     - Annotated
+     - Result
+   * - ``make idle-power``
+     - 295,217
+     - 0
+     - 100.00%
+     - IDLE POWER PASS ratio_pct=5.90 limit_pct=15 idle_mW=2.246 full_mW=38.102
+   * - Self-test, instances renamed
+     - 2,676
+     - 292,541
+     - 0.91%
+     - IDLE POWER FAIL at the annotation floor
+
+The figures are the same in the idle and the full-load window. The normal check took 4.9
+minutes and the whole self-test 14.2 minutes, of which the renamed case took 3 minutes.

@@ -45,9 +45,15 @@ Changes after the freeze
        seen; no logic changed
      - RTL runs from a random or all-ones start: the assertions fired at time zero, before
        the reset synchronizer had asserted the reset
+   * - ``c6abffb``
+     - ``one_slot_one_entry`` compares slots only on a valid move, and no logic changed
+     - Four-state runs of ``test=convert``, ``test=poison`` and ``test=ring`` in the simulator:
+       the assertion compared ``move_slot`` between moves, where it is unknown
 
 Synthesis of ``e0d7fc2`` and later gives a netlist identical, byte for byte, to that of
 ``fe5ea13``, so ``layout-14`` is the layout of both.
+The netlist synthesized from ``c6abffb`` is also identical to that of ``fe5ea13`` (SHA-256
+``8ad168a0957b7be36eb4904fd2c92718bd93ef6b2f5f6297f03e075dcf7ecb9a`` for both).
 
 Outline
 -------

@@ -97,7 +97,7 @@ def keep_instance(text, top):
     return "".join(kept)
 
 
-def prepare_activity(path, start_ns, end_ns, top):
+def prepare_activity(path, start_ns, end_ns, top, rename_keep=None):
     """Check that one window's SAIF covers exactly the window, and return how many entries it has."""
     if not path.is_file():
         raise CheckError(f"the simulator wrote no activity file {path}")
@@ -120,6 +120,13 @@ def prepare_activity(path, start_ns, end_ns, top):
     # The simulator escapes '$' and '.' in names, and the SAIF reader keeps such a backslash as part
     # of the name, so every pin of those instances would go unannotated. Escaped brackets are kept.
     text = re.sub(r"\\([^\[\]/()\s\\])", r"\1", text)
+
+    # For the self-test every cell instance is renamed, so that almost no pin is annotated
+    # and the annotation floor must fail.
+    if rename_keep is not None:
+        text = re.sub(r"\(INSTANCE\s+(\S+)",
+                      lambda match: match.group(0) if match.group(1) in rename_keep
+                      else f"(INSTANCE {match.group(1)}_renamed", text)
     path.write_text(text)
     return entries
 
@@ -340,6 +347,8 @@ def main():
     parser.add_argument("--power-tcl", default=str(pathlib.Path(__file__).resolve().parent / "idle_power.tcl"))
     parser.add_argument("--build", default="build/ownchecks/idle_power")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--self-test-rename-instances", action="store_true",
+                        help="rename every cell instance in the SAIF, so that the annotation floor must fail")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build).resolve()
@@ -409,7 +418,8 @@ def check(args, build):
             if seen and float(seen[-1]) != figure_value(text, edge):
                 raise CheckError(f"the netlist run printed {edge} {seen[-1]}, the workload log "
                                  f"{figure_value(text, edge):g} (see {log})")
-        entries[name] = prepare_activity(saif, start, end, args.bench_top)
+        rename_keep = {args.bench_top, args.dut} if args.self_test_rename_instances else None
+        entries[name] = prepare_activity(saif, start, end, args.bench_top, rename_keep)
 
     # Power of each window in a session of its own, so that no activity carries over
     environment = dict(os.environ)
@@ -428,7 +438,10 @@ def check(args, build):
         results = dict(zip(windows, pool.map(power, windows)))
     for name, result in results.items():
         if result is None or result.returncode != 0:
-            raise CheckError(f"power analysis of the {name} window failed (see {build / (name + '_power.log')})")
+            reasons = re.findall(r"^IDLE POWER FAIL: (.*)$", result.stdout, re.M) if result else []
+            reason = f": {reasons[-1]}" if reasons else ""
+            raise CheckError(f"power analysis of the {name} window failed{reason} "
+                             f"(see {build / (name + '_power.log')})")
 
     totals = {name: report_mw(build / f"{name}.json") for name in windows}
     instances = {name: read_instance_power(build / f"{name}.tsv") for name in windows}
