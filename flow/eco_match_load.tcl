@@ -117,6 +117,22 @@ if { [llength $engine_terms] != 1 } {
 set engine_term [lindex $engine_terms 0]
 note "engine gate enable [$engine_or getName] ([[$engine_or getMaster] getName]) pin [[$engine_term getMTerm] getName]"
 
+# Slack of the enables before the change, on the start's own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/eco_start.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set enable_pins [concat [list u_convert_gate.u_icg/ENA] [lmap gate $match_gates { string cat [$gate getName] /ENA }]]
+close $log
+foreach pin $enable_pins {
+  report_checks -to [get_pins $pin] -path_delay min_max -format full_clock_expanded -digits 1 >> $report
+}
+set log [open $report a]
+puts $log "End of the start's paths; the ECO's follow."
+
 # Requests that the head can take: the places' count and the H3 valid
 # The flops give QN only, so the four inverted outputs meet in an AND.
 set request_registers [list \
@@ -217,7 +233,6 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # Slack of the changed enables on extracted parasitics
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 write_spef $spef
@@ -225,7 +240,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 close $log
-foreach pin [concat [list u_convert_gate.u_icg/ENA] [lmap gate $match_gates { string cat [$gate getName] /ENA }]] {
+foreach pin $enable_pins {
   report_checks -to [get_pins $pin] -path_delay min_max -format full_clock_expanded -digits 1 >> $report
 }
 report_corner_slack
