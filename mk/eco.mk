@@ -76,10 +76,11 @@ eco-layout: $(ECO_RESULTS)/5_route.odb
 eco-gds: $(ECO_FINAL)/$(NAME).gds
 
 # Equivalence of the ECO layout's netlist with the patched RTL
-# The layout's netlist comes from 1.0's synthesis, so the hints are 1.0's.
+# The hints must come from a synthesis of the same RTL as the reference, so they are the
+# patched copy's, although the layout's netlist descends from 1.0's synthesis.
 eco-equivalence: $(ECO_FINAL)/$(NAME).gds
-	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(ECO_DESIGN) EQCHECK_DIR=$(ECO_DIR)/eqcheck \
-	  PLACED_DEF=$(ECO_FINAL)/$(NAME).def
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory equivalence $(ECO_SETTINGS) PLACED_DEF=$(ECO_FINAL)/$(NAME).def
 
 # Hand-off views and own checks of the ECO layout
 # A make of its own builds them with the rules of 1.0, pointed at the ECO's layout, which
@@ -98,8 +99,13 @@ ECO_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle
 
 .PHONY: eco-handoff eco-equivalence eco-signoff-run eco-signoff-checks eco-signoff
 
-eco-handoff: $(ECO_FINAL)/$(NAME).gds $(ECO_DESIGN)
+# The sub-make takes the layout as it stands, so the views are built afresh for each new layout.
+$(ECO_HANDOFF)/built: $(ECO_FINAL)/$(NAME).gds
+	rm -rf $(ECO_HANDOFF)
 	$(MAKE) --no-print-directory handoff $(ECO_VIEW_SETTINGS)
+	touch $@
+
+eco-handoff: $(ECO_HANDOFF)/built $(ECO_DESIGN)
 
 eco-signoff-run: eco-handoff
 	$(MAKE) --no-print-directory signoff-run $(ECO_CHECK_SETTINGS)
