@@ -116,3 +116,18 @@ eco-signoff-checks: eco-handoff
 eco-signoff: eco-handoff
 	-$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-signoff-checks
+
+# Picture and clock report document of the ECO layout
+ECO_PICTURE := $(ECO_DIR)/layout.png
+
+$(ECO_PICTURE): $(ECO_FINAL)/$(NAME).gds flow/picture.tcl
+	PICTURE_DEF=$(ECO_FINAL)/$(NAME).def PICTURE_FILE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+.PHONY: eco-layout-picture eco-clock-report-doc
+eco-layout-picture: $(ECO_PICTURE)
+
+eco-clock-report-doc: eco-handoff
+	$(MAKE) --no-print-directory clock-report-doc $(ECO_CHECK_SETTINGS) OWN_SPEF_SS=$(ECO_HANDOFF)/$(NAME).spef \
+	  OWN_SPEF_TT=$(ECO_HANDOFF)/$(NAME).spef OWN_SPEF_FF=$(ECO_HANDOFF)/$(NAME).spef \
+	  CLOCK_DOC_POWER_LOG=$(ECO_SIGNOFF_LOGS)/idle_power.log

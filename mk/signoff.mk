@@ -139,8 +139,12 @@ signoff-checks: $(HANDOFF_SPEF)
 	echo; cat $$summary; \
 	[ $$failed -eq 0 ]
 
-# Everything from a clean checkout
+# Everything from a clean checkout: release 1.0, then the ECO on its routed database
+# Both are signed off in turn, and the ECO's run goes on whatever 1.0's own checks gave.
 signoff:
 	$(MAKE) --no-print-directory handoff bumps-check
 	-$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory signoff-checks
+	status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
