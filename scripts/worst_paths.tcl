@@ -1,0 +1,247 @@
+# Worst setup or hold paths of one mode at one corner, with what limits each
+
+proc fail { message } {
+  puts "WORST PATHS FAIL: $message"
+  exit 1
+}
+
+proc setting { name } {
+  if { ![info exists ::env($name)] || $::env($name) == "" } {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc read_input { command file } {
+  if { ![file readable $file] } { fail "cannot read $file: no such file" }
+  if { [catch { $command $file } message] } { fail "cannot read $file: $message" }
+}
+
+set role [setting PATHS_ROLE]
+if { $role ni { setup hold } } { fail "PATHS_ROLE must be setup or hold, not $role" }
+set side [expr { $role == "setup" ? "max" : "min" }]
+set name [setting PATHS_NAME]
+set count [setting PATHS_COUNT]
+set out [setting PATHS_OUT]
+set_thread_count [setting PATHS_THREADS]
+
+# Design and parasitics
+# Standard-cell Liberty goes first, because the first file read sets the time unit.
+foreach lef [setting PATHS_LEFS] { read_input read_lef $lef }
+foreach liberty [setting PATHS_LIBS] { read_input read_liberty $liberty }
+set def [setting PATHS_DEF]
+read_input read_def $def
+set spef [setting PATHS_SPEF]
+read_input read_spef $spef
+
+# The port budgets of the SDC count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+set sdc [setting PATHS_SDC]
+read_input read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# Loads set by the SDC are timed right only once the parasitics are read again.
+read_input read_spef $spef
+
+# Outputs left open (adder carries, unused macro read bits) have no wire to extract, so
+# only drivers of nets with a load must be annotated.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+  fail "cannot read the parasitic annotation report"
+}
+set open_outputs 0
+set missing {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set driver [string trim $line]
+  if { $driver == "" || [regexp {^Found \d+ (partially )?unannotated drivers} $driver] } { continue }
+  if { [string first "/" $driver] < 0 } {
+    set object [get_ports -quiet $driver]
+    set net [get_nets -quiet $driver]
+  } else {
+    set object [get_pins -quiet $driver]
+    set net [get_nets -quiet -of_objects $object]
+  }
+  if { [llength $object] != 1 } { fail "cannot find unannotated driver $driver" }
+  set loads 0
+  if { [llength $net] == 1 } {
+    set loads [expr { [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 }]
+  }
+  if { $loads > 0 } { lappend missing $driver } else { incr open_outputs }
+}
+if { [llength $missing] > 0 } {
+  fail "[llength $missing] drivers with loads have no parasitics in $spef, for example [lindex $missing 0]"
+}
+
+# Derates as the SDC left them
+set written $out/$name.sdc
+write_sdc -no_timestamp $written
+set handle [open $written]
+set derates [lsearch -all -inline -regexp [split [read $handle] "\n"] {^\s*set_timing_derate}]
+close $handle
+file delete $written
+
+# Full report
+set report_options [list -path_delay $side -group_path_count $count \
+  -endpoint_path_count 1 -unique_paths_to_endpoint]
+set report $out/$name.rpt
+report_checks {*}$report_options -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $report
+if { ![file exists $report] || [file size $report] == 0 } { fail "no report written to $report" }
+
+# One line a path
+set path_ends [find_timing_paths {*}$report_options -sort_by_slack]
+if { [llength $path_ends] == 0 } { fail "no $role path found" }
+
+proc picoseconds { seconds } {
+  return [expr { $seconds / [sta::unit_scale time] }]
+}
+
+# Liberty does not mark the SRAMs as macros, so the LEF class decides.
+proc macro_instance { pin } {
+  if { [get_property $pin is_port] } { return 0 }
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+# Every path end is read before any pin's arrival is asked for, because that query
+# updates the timing and leaves the path ends dangling (the session then crashes).
+set paths {}
+foreach path_end $path_ends {
+  set slack [get_property $path_end slack]
+  set end_pin [get_property $path_end endpoint]
+  if { ![string is double -strict $slack] } { fail "path with no slack to [get_full_name $end_pin]" }
+  set points {}
+  foreach point [get_property $path_end points] {
+    lappend points [list [get_property $point pin] [get_property $point arrival]]
+  }
+  if { [$path_end is_path_delay] } {
+    set check bound
+  } elseif { [$path_end is_output_delay] } {
+    set check output
+  } elseif { [$path_end is_gated_clock] } {
+    set check gating
+  } else {
+    set check cell
+  }
+  set capture ""
+  if { $check in { cell gating } } {
+    set launch_clock [get_property $path_end startpoint_clock]
+    set capture [list [picoseconds [lindex [$launch_clock waveform] 0]] [picoseconds [$path_end target_clk_delay]]]
+  }
+  lappend paths [list $slack $end_pin $points $capture $check]
+}
+
+set lines {}
+foreach path $paths {
+  lassign $path slack end_pin points capture check
+  set start_pin [lindex $points 0 0]
+
+  # Cell and wire delays along the data path
+  set launch_delay ""
+  set cells 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set previous ""
+  foreach point $points {
+    lassign $point pin arrival
+    if { $previous != "" } {
+      lassign $previous previous_pin previous_arrival
+      set step [expr { $arrival - $previous_arrival }]
+      if { [get_property $previous_pin is_port] && [get_property $previous_pin direction] == "input" } {
+        # The SDC's driving cell is timed on the port's net, so the first step of a path
+        # from an input holds both and counts as its launch.
+        set launch_delay $step
+        set cell_delay [expr { $cell_delay + $step }]
+      } elseif { ![get_property $pin is_port] && ![get_property $previous_pin is_port]
+                 && [$pin instance] == [$previous_pin instance] } {
+        incr cells
+        set cell_delay [expr { $cell_delay + $step }]
+      } else {
+        set wire_delay [expr { $wire_delay + $step }]
+      }
+    }
+    set previous $point
+  }
+
+  # Launch arc from the start instance's clock pin
+  set launch_cell port
+  set skew ""
+  if { ![get_property $start_pin is_port] } {
+    set instance [$start_pin instance]
+    set launch_cell [get_property $instance ref_name]
+    foreach clock_pin [get_pins -of_objects $instance -filter "direction==input"] {
+      if { ![sta::is_clock $clock_pin] } { continue }
+      set launch_arrival [get_property $clock_pin arrival_${side}_rise]
+      if { ![string is double -strict $launch_arrival] || abs($launch_arrival) > 1e6 } { continue }
+      set launch_delay [expr { [lindex $points 0 1] - $launch_arrival }]
+      set cell_delay [expr { $cell_delay + $launch_delay }]
+
+      # Skew is the capture latency less the launch latency, without the CRPR credit.
+      if { $capture != "" } {
+        lassign $capture launch_edge capture_latency
+        set skew [expr { $capture_latency - ($launch_arrival - $launch_edge) }]
+      }
+      break
+    }
+  }
+
+  set macro {}
+  if { [macro_instance $start_pin] } { lappend macro launch }
+  if { [macro_instance $end_pin] } { lappend macro capture }
+  if { $macro == {} } { set macro no }
+
+  lappend lines [format "%8.1f %5d %7.1f %7.1f %7s %7s %-6s %-14s %-22s %s -> %s" \
+    $slack $cells $cell_delay $wire_delay \
+    [expr { $skew == "" ? "-" : [format %.1f $skew] }] \
+    [expr { $launch_delay == "" ? "-" : [format %.1f $launch_delay] }] \
+    $check [join $macro +] $launch_cell [get_full_name $start_pin] [get_full_name $end_pin]]
+}
+set worst [lindex $paths 0 0]
+
+# Endpoints that the mode times at all
+# In shift, scan_en holds the SE pin of every clock gate at 1, and the timer then passes no
+# rising edge through the gate, so only ungated registers and ports are timed there.
+set endpoints [sta::endpoints]
+set timed 0
+foreach pin $endpoints {
+  set slack [get_property $pin slack_$side]
+  if { [string is double -strict $slack] && abs($slack) < 1e20 } { incr timed }
+}
+
+# Worst slack at the macros' pins, which the listed paths may not reach
+set macro_worst [dict create input {} output {}]
+foreach instance [get_cells *] {
+  if { ![[[sta::sta_to_db_inst $instance] getMaster] isBlock] } { continue }
+  foreach pin [get_pins -of_objects $instance] {
+    if { [sta::is_clock $pin] } { continue }
+    set slack [get_property $pin slack_$side]
+    if { ![string is double -strict $slack] || abs($slack) > 1e20 } { continue }
+    set direction [expr { [get_property $pin direction] == "input" ? "input" : "output" }]
+    set current [dict get $macro_worst $direction]
+    if { $current == {} || $slack < [lindex $current 0] } {
+      dict set macro_worst $direction [list $slack [get_full_name $pin]]
+    }
+  }
+}
+
+# Summary
+set summary [open $out/$name.txt w]
+puts $summary "$name: worst $role paths in ps, [llength $path_ends] listed, up to $count a path group"
+puts $summary "DEF $def"
+puts $summary "SPEF $spef ($open_outputs open outputs without a wire)"
+puts $summary "SDC $sdc ($timed of [llength $endpoints] endpoints have a $role slack)"
+foreach derate $derates { puts $summary "  $derate" }
+dict for {direction worst_pin} $macro_worst {
+  if { $worst_pin == {} } {
+    puts $summary "No $role slack at a macro $direction"
+  } else {
+    puts $summary [format "Worst %s slack at a macro %s: %.1f (%s)" $role $direction {*}$worst_pin]
+  }
+}
+puts $summary [format "%8s %5s %7s %7s %7s %7s %-6s %-14s %-22s %s" \
+  slack depth cell wire skew launch check macro launch-cell "startpoint -> endpoint"]
+foreach line $lines { puts $summary $line }
+close $summary
+
+puts [format "WORST PATHS %s: worst %s slack %.1f ps, %d paths, %d of %d endpoints timed" \
+  $name $role $worst [llength $path_ends] $timed [llength $endpoints]]
+exit 0
