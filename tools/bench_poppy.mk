@@ -2,6 +2,7 @@
 
 BENCH_POPPY_DIR := $(or $(BENCH_DIR),$(BUILD)/bench)/poppy
 BENCH_SEED ?= 1
+BENCH_POPPY_THREADS = --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS)
 
 # Four states from reset, no random start; {files} and {top} are filled in by the script
 FOURSTATE_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1
@@ -18,7 +19,7 @@ bench-poppy: $(BENCH_POPPY_DIR)/files.f
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_POPPY_DIR)/logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	  start=$$(date +%s%N); \
-	  poppy sim -f $(BENCH_POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache \
+	  poppy sim -f $(BENCH_POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache $(BENCH_POPPY_THREADS) \
 	    $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
@@ -44,7 +45,7 @@ bench-random-start-poppy: $(BENCH_POPPY_DIR)/files.f
 	  for run in $(BENCH_RUNS); do \
 	    log=$$logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
 	    start_ns=$$(date +%s%N); \
-	    poppy sim -f $(BENCH_POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache \
+	    poppy sim -f $(BENCH_POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache $(BENCH_POPPY_THREADS) \
 	      --two-state=$$start --two-state-module gostyn_ecc $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	    status=$$?; \
 	    milliseconds=$$(( ($$(date +%s%N) - start_ns) / 1000000 )); \
@@ -66,7 +67,7 @@ bench-probe-poppy: $(BENCH_POPPY_DIR)/probe-files.f
 	@failed=0; \
 	for run in $(PROBE_RUNS); do \
 	  log=$(BENCH_POPPY_DIR)/probe-logs/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
-	  poppy sim -f $(BENCH_POPPY_DIR)/probe-files.f --top $(PROBE_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache \
+	  poppy sim -f $(BENCH_POPPY_DIR)/probe-files.f --top $(PROBE_TOP) --seed $(BENCH_SEED) --cache $(BENCH_POPPY_DIR)/cache $(BENCH_POPPY_THREADS) \
 	    --two-state=0 --two-state-module gostyn_ecc $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  last=$$(grep -v '^poppy' $$log | tail -1); \
@@ -83,6 +84,10 @@ POWER_SIM := poppy sim --timescale 1ns/1ps -f {files} --top {top} --seed 1 --x-i
   --activity {saif} --activity-scope {scope} --activity-from {from_ps}
 
 # Names for CI that leave the simulator out
-.PHONY: bench-random-start-two-state bench-probe-two-state
+.PHONY: bench-random-start-two-state bench-probe-two-state print-probe-logs
 bench-random-start-two-state: bench-random-start-poppy
 bench-probe-two-state: bench-probe-poppy
+
+# Log folder of bench-probe-two-state, where CI reads the message of a listed miss
+print-probe-logs:
+	@echo $(BENCH_POPPY_DIR)/probe-logs

@@ -88,8 +88,10 @@ equivalence:
 	$(call eq_run,$(EQCHECK_DIR)/placed)
 
 # Constraints and taps on the placed design
+EARLY_JOBS ?= 8
+
 early:
-	signoff run signoff/$(NAME).toml --early $(PLACED_DEF)
+	signoff run signoff/$(NAME).toml --early $(PLACED_DEF) -j $(EARLY_JOBS)
 
 # Clock tree
 # laypnr's tree builder spends skew on setup paths unless -max_skew bounds it. The
