@@ -9,8 +9,29 @@ the core 1.08 um inside it, and the clock pin is at the middle of the north edge
 port, register and handshake is specified in the interface document.
 
 Each measured figure below names the run that gave it. Runs are listed in ``runs/``.
-``layout-14`` is the routed layout that the hand-off views are built from, and
-``signoff-4`` is the whole sign-off run that signed it off.
+``layout-14`` is the routed layout of release 1.0, and ``signoff-4`` is the whole sign-off
+run that signed it off. Release 1.1 is a functional ECO on that layout (``eco-3``), and the
+section Release 1.1 below says what it changes for integration. Figures of 1.0 hold for
+1.1 where that section gives no other.
+
+Release 1.1
+===========
+
+Release 1.1 changes when the in-flight tracker loads the order point's line, so that the
+conversion engine's clock gate closes while the block idles. The ports, their timing
+budgets, the registers and the behaviour seen at the ports are those of 1.0, and the pin
+shapes, the outline, the power grid and the clock tree are unchanged. Only the idle power
+is lower: 3.77% of full load in place of 5.90% (own idle power check on ``eco-3``).
+
+The change was made on the routed 1.0 database. The 1.0 layout holds no spare cells, so
+it could not be made in metal alone: four standard cells were added (an AND4, an inverter
+and two AND2s) in room that six filler and decap cells gave up, and nine nets were routed
+again. Every other cell stays where it was. The GDS of 1.1 therefore
+differs from that of 1.0 in the base layers at those four places as well as in the metal
+of the nine nets. A chip that has taped out 1.0 takes 1.1 with new base-layer masks.
+
+The hand-off views of 1.1 are built by ``make eco-handoff`` into ``build/eco/handoff/``, with
+the same files and names as those of 1.0 below.
 
 Pins
 ====

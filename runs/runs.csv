@@ -1,22 +1,26 @@
-run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,note
-place-1,2026-12-21,b846f6d,place,-22.6,-67.4,-12.4,176,,9125,Trial netlist at tracker depth 32 on the designed floorplan; failure-history drain pick misses
-place-2,2026-12-21,f34c5dd,place,4.8,0.0,,,,,"Staged drain, D1 line sums, host registers on the root clock, tracker depth 16"
-layout-1,2026-12-21,b846f6d,cts,20.1,0.0,5.7,,,,"Tree builder skew limit 50 ps: skew spent on setup, registers 88.2 ps apart derated; 35 ps gave 75.4"
-layout-2,2026-12-21,a168e91,grt,21.1,0.0,5.0,34,,12929,"Own 2W/2S trunk rule given after the tree: skew on global routes 71.9 ps (118.5 derated), insertion 341 ps at SS"
-layout-3,2026-12-21,a168e91,gds,19.2,0.0,6.7,11,0,12817,"First routed GDS. Tool's rule on the root only, horizontal adjustment 0.1: extracted skew 40.0 ps (86.1 derated), insertion 305.8 ps"
-layout-4,2026-12-21,a168e91,gds,40.2,0.0,6.5,3,0,12802,"Estimates from the extraction rules: extracted skew 36.1 ps (80.8 derated), insertion 301.8 ps"
-layout-5,2026-12-21,a168e91,gds,35.6,0.0,1.6,3,0,12788,"Layout-4 plus the routed tree evened out again: skew 36.8 ps (81.0 derated), fast hold down to 1.6 ps; step dropped"
-layout-6,2026-12-21,a168e91,gds,16.9,0.0,6.4,2,0,12710,"SLVT clock buffers: extracted skew 36.1 ps (73.5 derated), insertion 270.4 ps (289.1 derated); 10250 hold buffers, 6.9% of cell area"
-layout-7,2026-12-21,a168e91,gds,12.9,0.0,6.8,3,0,12796,"Scan-out port buffers and scan_en tree repaired with its case lifted; new placement: skew 45.6 ps (84.3 derated), insertion 264.6 ps"
-layout-8,2026-12-21,a168e91,gds,28.1,0.0,5.5,6,0,13325,"Trial: tree builder may copy clock gates, all ICG sizes and Vt free: skew 35.1 ps (76.5 derated); RVT and x1 gates appeared"
-layout-9,2026-12-21,a168e91,gds,12.3,0.0,5.2,3,0,13245,"Gate copies with ICGs kept LVT/SLVT and x2 or larger: skew 38.9 ps (75.1 derated), insertion 244.1 ps (263.1 derated); 9508 hold buffers, 6.1%"
-layout-10,2026-12-21,f34c5dd,gds,14.9,0.0,5.4,21,0,13201,"Current RTL (58,216 cells, tracker depth 16) and committed constraints: skew 31.2 ps (70.8 derated), insertion 254.3 ps"
-layout-11,2026-12-21,f34c5dd,gds,6.8,0.0,5.3,23,0,13188,"scan_en tree repaired with a 20% slew margin: skew 28.7 ps (68.6 derated), insertion 251.3 ps (272.6 derated); 8878 hold buffers, 5.7%"
-layout-12,2026-12-21,fe5ea13,gds,10.6,0.0,4.2,11,0,13047,"Frozen RTL; flow final report: skew 38.4 ps (77.2 derated), insertion 265.4 ps at SS"
-signoff-1,2026-12-21,a13b83c,signoff,20.0,0.0,1.6,,0,13047,"Whole sign-off of layout-12: OPEN on scan_en slew (17 pins), gatesim, mutant baseline, record"
-layout-13,2026-12-21,a13b83c,gds,38.7,0.0,-0.3,,0,,scan_en repair after the timing repair with a 40% margin: the same 17 slew misses (0.3597 ns) and a 0.3 ps hold miss at FF; reverted
-signoff-2,2026-12-21,9b173ef,signoff,20.0,0.0,1.6,,0,13047,"make signoff from a clean clone, recorded: all checks pass but the 17 scan_en slew pins; gatesim and record failed only on stale pending rows"
-layout-14,2026-12-21,59153ca,gds,21.9,0.0,2.3,17,0,13005,"Layout from constraints with scan_en free: sign-off slack and electrical pass, worst slew 0.217 ns (was 0.343); skew 31.6 ps, insertion 266.1 ps at SS; 9713 hold buffers, 6.33%"
-signoff-3,2026-12-21,59153ca,signoff,21.9,0.0,2.3,,0,12826,"make signoff from a clean clone of layout-14, not recorded: every check passes but the constraint audit (clocks, sdc, constrained, exceptions), which timed out at 60 minutes on a loaded machine; record then lacked its figures; power 123.9 mW"
-signoff-4,2026-12-21,a5b105f,signoff,21.9,0.0,2.3,,0,12826,"make signoff from a clean clone, recorded: SIGNOFF PASS, 28 checks passed; skew 33.3 ps, latency 245.3 ps, port skew 17.8 ps, IR 2.07%/1.19%, power 123.9 mW; 82 minutes"
-release-1,2026-12-21,a5b105f,signoff,21.9,0.0,2.3,,0,12826,"signoff run --release on the signoff-4 checkout and layout: SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults"
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells_added,cells_removed,cells_resized,note
+place-1,2026-12-21,b846f6d,place,-22.6,-67.4,-12.4,176,,9125,,,,Trial netlist at tracker depth 32 on the designed floorplan; failure-history drain pick misses
+place-2,2026-12-21,f34c5dd,place,4.8,0.0,,,,,,,,"Staged drain, D1 line sums, host registers on the root clock, tracker depth 16"
+layout-1,2026-12-21,b846f6d,cts,20.1,0.0,5.7,,,,,,,"Tree builder skew limit 50 ps: skew spent on setup, registers 88.2 ps apart derated; 35 ps gave 75.4"
+layout-2,2026-12-21,a168e91,grt,21.1,0.0,5.0,34,,12929,,,,"Own 2W/2S trunk rule given after the tree: skew on global routes 71.9 ps (118.5 derated), insertion 341 ps at SS"
+layout-3,2026-12-21,a168e91,gds,19.2,0.0,6.7,11,0,12817,,,,"First routed GDS. Tool's rule on the root only, horizontal adjustment 0.1: extracted skew 40.0 ps (86.1 derated), insertion 305.8 ps"
+layout-4,2026-12-21,a168e91,gds,40.2,0.0,6.5,3,0,12802,,,,"Estimates from the extraction rules: extracted skew 36.1 ps (80.8 derated), insertion 301.8 ps"
+layout-5,2026-12-21,a168e91,gds,35.6,0.0,1.6,3,0,12788,,,,"Layout-4 plus the routed tree evened out again: skew 36.8 ps (81.0 derated), fast hold down to 1.6 ps; step dropped"
+layout-6,2026-12-21,a168e91,gds,16.9,0.0,6.4,2,0,12710,,,,"SLVT clock buffers: extracted skew 36.1 ps (73.5 derated), insertion 270.4 ps (289.1 derated); 10250 hold buffers, 6.9% of cell area"
+layout-7,2026-12-21,a168e91,gds,12.9,0.0,6.8,3,0,12796,,,,"Scan-out port buffers and scan_en tree repaired with its case lifted; new placement: skew 45.6 ps (84.3 derated), insertion 264.6 ps"
+layout-8,2026-12-21,a168e91,gds,28.1,0.0,5.5,6,0,13325,,,,"Trial: tree builder may copy clock gates, all ICG sizes and Vt free: skew 35.1 ps (76.5 derated); RVT and x1 gates appeared"
+layout-9,2026-12-21,a168e91,gds,12.3,0.0,5.2,3,0,13245,,,,"Gate copies with ICGs kept LVT/SLVT and x2 or larger: skew 38.9 ps (75.1 derated), insertion 244.1 ps (263.1 derated); 9508 hold buffers, 6.1%"
+layout-10,2026-12-21,f34c5dd,gds,14.9,0.0,5.4,21,0,13201,,,,"Current RTL (58,216 cells, tracker depth 16) and committed constraints: skew 31.2 ps (70.8 derated), insertion 254.3 ps"
+layout-11,2026-12-21,f34c5dd,gds,6.8,0.0,5.3,23,0,13188,,,,"scan_en tree repaired with a 20% slew margin: skew 28.7 ps (68.6 derated), insertion 251.3 ps (272.6 derated); 8878 hold buffers, 5.7%"
+layout-12,2026-12-21,fe5ea13,gds,10.6,0.0,4.2,11,0,13047,,,,"Frozen RTL; flow final report: skew 38.4 ps (77.2 derated), insertion 265.4 ps at SS"
+signoff-1,2026-12-21,a13b83c,signoff,20.0,0.0,1.6,,0,13047,,,,"Whole sign-off of layout-12: OPEN on scan_en slew (17 pins), gatesim, mutant baseline, record"
+layout-13,2026-12-21,a13b83c,gds,38.7,0.0,-0.3,,0,,,,,scan_en repair after the timing repair with a 40% margin: the same 17 slew misses (0.3597 ns) and a 0.3 ps hold miss at FF; reverted
+signoff-2,2026-12-21,9b173ef,signoff,20.0,0.0,1.6,,0,13047,,,,"make signoff from a clean clone, recorded: all checks pass but the 17 scan_en slew pins; gatesim and record failed only on stale pending rows"
+layout-14,2026-12-21,59153ca,gds,21.9,0.0,2.3,17,0,13005,,,,"Layout from constraints with scan_en free: sign-off slack and electrical pass, worst slew 0.217 ns (was 0.343); skew 31.6 ps, insertion 266.1 ps at SS; 9713 hold buffers, 6.33%"
+signoff-3,2026-12-21,59153ca,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff from a clean clone of layout-14, not recorded: every check passes but the constraint audit (clocks, sdc, constrained, exceptions), which timed out at 60 minutes on a loaded machine; record then lacked its figures; power 123.9 mW"
+signoff-4,2026-12-21,a5b105f,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff from a clean clone, recorded: SIGNOFF PASS, 28 checks passed; skew 33.3 ps, latency 245.3 ps, port skew 17.8 ps, IR 2.07%/1.19%, power 123.9 mW; 82 minutes"
+release-1,2026-12-21,a5b105f,signoff,21.9,0.0,2.3,,0,12826,,,,"signoff run --release on the signoff-4 checkout and layout: SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults"
+signoff-5,2026-12-21,c9525eb,signoff,21.9,0.0,2.3,,0,12826,,,,"Whole sign-off of 1.0 on layout-14 rebuilt from this tree (DEF and netlist byte-identical): SIGNOFF PASS, 29 passed, record within bounds; own checks all pass; 72 minutes"
+eco-1,2026-12-21,367fe28,gds,13.3,0.0,5.7,,0,12827,4,0,0,"ECO with one match AND beside the match gates (uncommitted script): the engine gate enable falls from +46.4 to +13.3 ps at SS, the AND driving 63 um back to the engine gate OR"
+eco-2,2026-12-21,c7851bb,gds,16.3,0.0,5.7,,0,12827,4,0,0,"A copy of the match AND beside the engine gate OR: enable +36.3 ps; sign-off slack and electrical pass, setup +21.9 ps SS, hold +1.7 ps FF"
+eco-3,2026-12-21,2e09ede,gds,16.3,0.0,5.7,,0,12827,4,0,0,"eco-2 with the enables also reported on the start extraction; same cells and places, nine nets routed a little differently; the layout of release 1.1; idle ratio 3.77%"
