@@ -346,5 +346,42 @@ setup path found`` (exit 1). With the ECO's routed DEF and the 1.0 SPEF, it stop
 Release 1.1 (ECO)
 -----------------
 
-The figures of release 1.1 are added here from ``make worst-paths`` on the ECO's routed
-database.
+Run ``paths-2`` is ``make worst-paths`` on the ECO layout ``eco-3`` with its own hand-off
+SPEF (``PATHS_DEF=build/eco/final/gostyn_ecc.def PATHS_SPEF=build/eco/handoff/gostyn_ecc.spef``).
+The worst paths of every mode and corner are those of 1.0, with the same slacks, because
+the ECO moved no cell and rerouted only nine nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.0 (``paths-1``)
+     - 1.1 (``paths-2``)
+     - Worst path in 1.1
+   * - Setup, func at SS
+     - +16.4 ps
+     - +16.4 ps
+     - ``u_encoder.i3_meta[27]`` to ``u_encoder.out_data[566]``
+   * - Setup, shift at SS
+     - +564.0 ps
+     - +564.0 ps
+     - The 888 ps bound on the reset crossing
+   * - Hold, func at FF
+     - +5.7 ps
+     - +5.7 ps
+     - Scan link ``skid_request[271]`` to ``skid_request[269]/SI``
+   * - Hold, shift at FF
+     - +15.8 ps
+     - +15.8 ps
+     - ``u_ring_reset.first_stage`` to ``second_stage``
+
+The path that the ECO changed is the enable of the engine's unit gate, which starts at the
+order point's pick and ends at ``u_convert_gate.u_icg``, a gate near the root with an early
+clock. The ECO stage reports it on the flow's extraction before and after the change (see
+the ECO's run record): +46.4 ps before and +36.3 ps after at SS, so it stays outside the ten
+worst paths of its group. It runs through 17 cells from ``u_read_buffer.stage3`` through
+the order point's pick, the head-free OR, the new AND2 and the gate's OR5, and the gate's
+clock pin is reached at 77.5 ps against 268.2 ps at the launch register, so the early clock
+of the root gate costs 191 ps of it. The OR5 alone takes 74.2 ps. An OR of fewer inputs in
+its place, with the engine's other terms merged ahead of it, would gain the most here if
+this path ever bound.
