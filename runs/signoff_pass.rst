@@ -97,3 +97,31 @@ open item:
 
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 on this tree
+------------------------
+
+``signoff-5`` is ``make signoff-run`` on commit ``c9525eb``, after the 1.0 layout was rebuilt
+from that tree by ``make handoff``. The tree holds the assertion qualification of ``c6abffb``
+and the ECO's files, and none of them changes 1.0's netlist or layout: the routed DEF and
+netlist came out byte for byte the same as ``layout-14``. The run was not recorded, so its
+record check compared every main figure with those of ``signoff-4`` and found them within
+bounds. It took 72 minutes on 8 cores with other jobs on the machine.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 569 s
+   PASS  slack        36 of 36 items passed, 868 s
+   PASS  bench        16 of 16 items passed, 1742 s
+   PASS  gatesim      24 of 24 items passed, 2172 s
+   PASS  mutants      2 of 2 items passed, 2454 s
+   PASS  rtl          7 of 7 items passed, 2596 s
+   PASS  clocks       16 of 16 items passed, 4281 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of ``signoff-4``: setup +21.9 ps at SS, hold +2.3 ps at FF, clock skew
+33.3 ps, IR drop 2.07% (VSS) and 1.19% (VDD), 123.9 mW at TT. The own checks ran after it
+(``make signoff-checks``) on the same layout and its rebuilt hand-off SPEF, all passing, with
+the figures above. The workload run for their power windows reused a Verilator build of the
+same bench and RTL.
