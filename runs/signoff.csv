@@ -19,3 +19,23 @@ gostyn_ecc,setup_slack_ns,0.021941
 gostyn_ecc,synth_cells,57183
 gostyn_ecc,timed_endpoints,83156
 gostyn_ecc,wire_length_um,598409
+gostyn_ecc-eco,bench_idle_end_ns,7414
+gostyn_ecc-eco,bench_idle_start_ns,6312
+gostyn_ecc-eco,bench_load_end_ns,16537
+gostyn_ecc-eco,bench_load_start_ns,12985
+gostyn_ecc-eco,bench_read_gbps,72.07
+gostyn_ecc-eco,bench_read_latency_cycles,8
+gostyn_ecc-eco,bench_write_gbps,72.07
+gostyn_ecc-eco,cell_area_um2,12826.8
+gostyn_ecc-eco,core_area_um2,27209.2
+gostyn_ecc-eco,die_area_um2,27970.9
+gostyn_ecc-eco,excepted_endpoints,252
+gostyn_ecc-eco,exceptions,14
+gostyn_ecc-eco,hold_slack_ns,0.002397
+gostyn_ecc-eco,max_delays_ns,0.888
+gostyn_ecc-eco,period_ns,0.888
+gostyn_ecc-eco,power_mw,123.779
+gostyn_ecc-eco,setup_slack_ns,0.021941
+gostyn_ecc-eco,synth_cells,57301
+gostyn_ecc-eco,timed_endpoints,83156
+gostyn_ecc-eco,wire_length_um,598536
