@@ -1,14 +1,111 @@
-======================
-Gostyn-ECC release 1.0
-======================
+===================
+Gostyn-ECC releases
+===================
 
-Release 1.0 is ``gostyn_ecc`` at commit ``a5b105f``, on layout ``layout-14``. Its figures come
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed database of release 1.0. The tracker's copy
+of the order point's line now loads only when the request queue's head register takes a
+request, so an idle queue leaves the conversion engine's clock gate closed. In 1.0 it
+loaded on every cycle with a free head. Nothing changes at the ports or in the registers,
+and a firmware or testbench that ran on 1.0 runs unchanged.
+
+The change is ``eco/rtl.patch`` on the frozen RTL, and ``make eco-gds`` applies it to
+``layout-14`` as the stage ``flow/eco_match_load.tcl``: four cells are added beside the
+match register and the engine gate's OR, nine nets are routed again, and no start cell is
+moved, resized or removed. The 1.0 layout has no spare cells, so the change is not
+metal-only and needs new base layers. The RTL, scripts and database of 1.0 are unchanged
+and still built by ``make``; its record is below. The ECO layout is ``eco-3``, and the
+record of its runs is ``runs/eco_match_load.rst``.
+
+Release 1.1 is layout ``eco-3``, made by the ECO stage of commit ``2e09ede``, and signed off on commit ``03a0c0c``. Its figures come from ``signoff-6``, the
+whole sign-off run of the ECO configuration (``signoff/gostyn_ecc_eco.toml``) recorded with
+``make eco-signoff-run SIGNOFF_ARGS=--record``, and from the ECO's own checks. The release
+run @@RELEASERUN@@, ``signoff run --release`` on the ECO configuration after the recording
+run, ended @@RELEASEVERDICT@@.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - Target
+     - Limit
+     - 1.0 (``signoff-5``)
+     - 1.1 (``signoff-6``)
+   * - Clock period at SS
+     - 888 ps
+     - setup +21.9 ps (SS), hold +2.3 ps (FF)
+     - setup +21.9 ps (SS), hold +2.4 ps (FF)
+   * - Skew, flops and SRAM clock pins
+     - 80 ps
+     - 31.6 ps at SS (own clock report)
+     - 31.6 ps at SS (own clock report)
+   * - Insertion delay
+     - 350 ps
+     - 266.1 ps at SS
+     - 266.1 ps at SS
+   * - Hold buffers
+     - under 10% of cell area
+     - 6.33%
+     - 6.33%
+   * - SLVT cells
+     - 28%
+     - 10.42%
+     - 10.42%
+   * - Idle standard-cell power
+     - 15% of full load (1.1's own target 4.5%)
+     - 5.90%
+     - 3.77%
+   * - Static IR drop
+     - 3% a rail
+     - 2.07% VSS, 1.19% VDD
+     - 2.07% VSS, 1.19% VDD
+   * - Throughput, write and read
+     - 72 GB/s each
+     - 72.07 GB/s each
+     - 72.07 GB/s each
+   * - Read latency, DFI to host
+     - 10 cycles
+     - 8 cycles
+     - 8 cycles
+   * - Outline
+     - 27,971 um2
+     - 27,971 um2
+     - unchanged (frozen)
+   * - Convert unit gate in idle (1.1's own target)
+     - closed
+     - open 1,241 of 1,241 cycles
+     - closed, 0 of 1,241
+
+Routing and DRC are clean, LVS passes, the ECO netlist is proved equal to the
+resynthesized patched RTL (equiv) and to the patched RTL (rtl), the gate-level bench
+passes on both netlists from every start, coverage is 99.2% of lines and 98.9% of branches,
+and 28 of 30 and 19 of 20 mutants are caught, with the same three survivors as 1.0. The
+workload power is 123.8 mW at TT.
+
+The ECO's own targets are met: the idle ratio is 3.77% against the 4.5% it set itself,
+and the probe bench's idle gate check passes on the patched RTL (convert gate open 0 of
+1,241 idle cycles). Sign-off's frozen check finds the placement, the clock tree, the pins
+and the outline of 1.0 unchanged (4 cells added, 0 removed, resized or moved, 9 nets routed
+again).
+
+Closed in release 1.1: the conversion engine's clock gate open in idle, the four-state
+runs of ``test=convert``, ``test=poison`` and ``test=ring`` (the assertion
+``one_slot_one_entry`` now compares slots only on a valid move), and the idle power
+check's annotation floor, now seen to fail on a SAIF whose instances match no cell.
+
+Release 1.0
+===========
+
+Release 1.0 is ``gostyn_ecc`` at commit ``a5b105f``, on layout ``layout-14``. ``signoff-5``
+signed it off again on the tree of release 1.1, with the 1.0 layout rebuilt byte for byte. Its figures come
 from ``signoff-4``, the whole sign-off run that ``make signoff SIGNOFF_ARGS=--record`` made on a
 clean checkout of commit ``a5b105f``, and from the project's own checks in that run. Later
 commits change only documents, run records and CI.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +129,7 @@ Contents
      - ``signoff/``
 
 Results
-=======
+-------
 
 The design is signed off: ``signoff-4`` ended SIGNOFF PASS with 28 checks passed and the
 rest not applicable, and every own check passed in the same run.
@@ -92,7 +189,7 @@ and 19 of 20 mutants are caught. The workload power is 123.9 mW at TT, of which 
 the macros' placeholder figure.
 
 Closed and open
-===============
+---------------
 
 Closed in this release: the ``scan_en`` tree's slew (layout constraints with ``scan_en``
 free), the idle power measurement, the RTL assertions from a random start, the write-buffer
@@ -104,7 +201,7 @@ after the recording run, also ended SIGNOFF PASS, with the release bars applied 
 open. No target is open in this release.
 
 Known weaknesses
-================
+----------------
 
 The README lists the weaknesses that runs, probes and reasoning found and that are not yet
 closed. In short: the conversion engine's clock gate stays open in idle (a listed miss of the
