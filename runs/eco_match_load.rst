@@ -113,6 +113,11 @@ Sign-off's slack and electrical checks on ``eco-2`` (``signoff run --only slack,
 passed in both modes at every corner, with setup +21.9 ps at SS and hold +1.7 ps at FF
 (1.0: +21.9 and +2.3 ps).
 
+The whole sign-off run of the ECO configuration on ``eco-3`` (``signoff-6``, recorded) ended
+SIGNOFF PASS with 29 checks passed: setup +21.9 ps at SS, hold +2.4 ps at FF, and the
+frozen check found placement, clock tree, pins and outline unchanged, with 4 cells added
+and 9 nets routed again. Its excerpts are in the record of the signed-off ECO.
+
 Equivalence
 -----------
 
