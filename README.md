@@ -11,94 +11,122 @@ device and forces a rank with a marked device into strong mode. Firmware reaches
 over the register ring.
 
 The block is one flat level, `gostyn_ecc`, in ASAP7 at 888 ps (1.125 GHz) at the slow
-corner, with 18 two-port and 2 single-port SRAM macros and about 58,000 cells.
+corner, with 18 two-port and 2 single-port SRAM macros and about 58,000 cells. Release 1.1
+is a functional ECO on the routed database of release 1.0: the in-flight tracker now loads
+the order point's line only when the request queue's head takes a request, so the
+conversion engine's clock gate closes while the block idles.
 
 ![Placed and routed gostyn_ecc](doc/images/gostyn_ecc_layout.png)
 
-The picture is made by `make layout-picture` from the routed database of layout `layout-14`.
+The picture is made by `make eco-layout-picture` from the routed ECO layout `eco-3`, which
+is layout `layout-14` of 1.0 with four cells added.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `signoff-4`, made by `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit `a5b105f`, on layout `layout-14`, and from the project's own
-checks in the same run. The RTL's logic is frozen at `fe5ea13`; the one later RTL change
-holds the assertions until reset and leaves the netlist unchanged. The runs and their records
-are in [runs/](runs/).
+Release 1.0 is commit `a5b105f` on `layout-14`, signed off by `signoff-4` on a clean
+checkout, and signed off again on this tree by `signoff-5` (`make signoff-run` on commit
+`c9525eb`, with the 1.0 layout rebuilt byte for byte) with every own check passing. Release
+1.1 is the ECO layout `eco-3` (commit `2e09ede`), signed off by `signoff-6` (the ECO's
+configuration `signoff/gostyn_ecc_eco.toml`, recorded on commit `03a0c0c`) and its own
+checks, and is to be cut by the release run `release-2`, which has not ended yet. The runs and their records are in
+[runs/](runs/), the ECO's in [runs/eco_match_load.rst](runs/eco_match_load.rst).
 
-| Target | Limit | Measured | Where from | Status |
+| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-6`) | Status |
 |---|---|---|---|---|
-| Clock period at SS, 0.63 V, 100 C | 888 ps | setup slack +21.9 ps (SS), hold +2.3 ps (FF), both modes | signoff-4, slack | met |
-| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps at SS (31.7 TT, 33.8 FF) on the tree alone; sign-off 33.3 ps | own clock report; signoff-4, clocks | met |
-| Insertion delay | 350 ps | 266.1 ps at SS | own clock report | met |
-| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | own cell shares | met |
-| SLVT cells | 28% at most | 10.42% | own cell shares | met |
-| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | own idle power | met |
-| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | signoff-4, ir | met (macro power assumed) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; worst slew 0.217 of 0.32 ns at SS | signoff-4, electrical | met |
-| Outline | 27,971 um2 at most | 236.52 x 118.26 um, 27,971 um2 | signoff-4, goals | met |
-| Write and read throughput | 72 GB/s each | 72.07 GB/s each | bench, test=workload | met |
-| DFI read data to host return | 10 cycles | 8 cycles | bench, test=workload | met |
-| Tracker match against every in-flight line | one cycle | one cycle: all 16 entries compared in one order-point stage, timed at 888 ps | RTL and signoff-4, slack | met |
-| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | signoff-4, gatesim | met |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | signoff-4 | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | signoff-4, mutants | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.9% | signoff-4, coverage | met |
-| Scan | every chain shifts | 32 chains flushed | own scan flush | met |
+| Clock period at SS, 0.63 V, 100 C | 888 ps | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | met |
+| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | met |
+| Insertion delay | 350 ps | 266.1 ps at SS | 266.1 ps at SS | met |
+| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | 6.33% (9,713 buffers) | met |
+| SLVT cells | 28% at most | 10.42% | 10.42% | met |
+| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | 3.77% (1.435 of 38.101 mW), ECO target 4.5% | met |
+| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | met (macro power assumed) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | met |
+| Outline | 27,971 um2 at most | 236.52 x 118.26 um | unchanged (frozen) | met |
+| Write and read throughput | 72 GB/s each | 72.07 GB/s each | 72.07 GB/s each | met |
+| DFI read data to host return | 10 cycles | 8 cycles | 8 cycles | met |
+| Tracker match against every in-flight line | one cycle | one cycle, timed at 888 ps | one cycle, timed at 888 ps | met |
+| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | 12 of 12 from every start | met |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | 0 router and 0 DRC violations, LVS pass | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.9% | 99.2% and 98.9% | met |
+| Scan | every chain shifts | 32 chains flushed | 32 chains flushed | met |
+| Convert unit gate in idle (1.1's own target) | closed | open 1,241 of 1,241 idle cycles (listed miss) | closed, 0 of 1,241 | met in 1.1 |
+
+The 1.0 figures of the own checks come from this tree's run on the rebuilt layout, and equal
+those of `signoff-4`. The ECO's frozen check finds the placement, clock tree, pins and
+outline of 1.0 unchanged: 4 cells added, none removed, resized or moved, 9 nets routed again.
 
 ## Status
 
-The design is **signed off**: `signoff-4` ended SIGNOFF PASS (28 checks passed, the rest
-not applicable), and every own check passed in the same run (scan flush, four-state, clock report, hold-buffer and SLVT shares, and idle power). The signed-off run and
-its figures are recorded in [runs/signoff_pass.rst](runs/signoff_pass.rst) and
-[runs/signoff.csv](runs/signoff.csv); [signoff/pending](signoff/pending) is empty.
+Both releases are **signed off**. `signoff-5` ended SIGNOFF PASS on 1.0 (29 checks passed,
+the rest not applicable), and `signoff-6` ended SIGNOFF PASS (29 checks passed) on the ECO, each with every
+own check passing (scan flush, four-state, clock report, hold-buffer and SLVT shares, idle
+power, and for the ECO the idle gate check). The release run `release-2`
+(`signoff run --release` on the ECO configuration, after its recording run) has not ended
+yet; [doc/release.rst](doc/release.rst) says what it
+contains. Sign-off's excerpts are in [runs/signoff_pass.rst](runs/signoff_pass.rst) (1.0) and
+[runs/signoff_eco.rst](runs/signoff_eco.rst) (1.1), and the recorded figures in
+[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
 
-The scan_en slew misses of the first full pass were closed at their cause: layout reads its
-own constraints with `scan_en` free, so every repair sizes that tree
-([runs/layout_scan_enable_slew.rst](runs/layout_scan_enable_slew.rst)). The idle power ratio
-is measured with gate-level activity from the four-state simulator
-([runs/idle_power.rst](runs/idle_power.rst)).
+The ECO is made as a block owner makes one after tape-out freeze. The frozen RTL and scripts
+are unchanged, so `make` still rebuilds the 1.0 database. The RTL change and a test change
+are patches in [eco/](eco/) that make applies to a copy, and the layout change is the stage
+`flow/eco_match_load.tcl` on the routed 1.0 database, with every start cell locked. The 1.0
+layout has no spare cells, so the ECO adds cells and is not metal-only
+([doc/integration.rst](doc/integration.rst)).
 
-The release run `release-1` (`signoff run --release` on the same checkout and layout, after
-the recording run) also ended SIGNOFF PASS, so this is release 1.0;
-[doc/release.rst](doc/release.rst) says what it contains. Nothing in the targets is open.
+Closed by release 1.1:
+
+- The conversion engine's unit gate stayed open in idle (36% of 1.0's idle power). The probe
+  bench's idle gate check passes on the patched RTL, and the idle ratio fell from 5.90% to
+  3.77% (`eco-3`, [runs/eco_match_load.rst](runs/eco_match_load.rst)). The check stays a
+  listed miss on 1.0 in CI, as it must.
+- The assertion `one_slot_one_entry` compared an unknown slot in four-state runs of
+  `test=convert`, `test=poison` and `test=ring`. It now compares only on a valid move
+  (`c6abffb`, assertions only, netlist byte-identical), and those runs pass
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+- The idle power check's 99% annotation floor was seen to fail on a SAIF with renamed
+  instances (0.91% annotated), as a fifth case of `make own-checks-selftest`
+  ([runs/idle_power.rst](runs/idle_power.rst)).
+- The worst setup and hold paths are reported with what limits each
+  ([runs/worst_paths.rst](runs/worst_paths.rst)): setup in the encoder's reduced-mode
+  locator tree at +16.4 ps in the project's own session, hold on a scan link at +5.7 ps.
+- CI runs its groups side by side and took 10.5 minutes on a clean clone of `239036a` (13
+  passed, 0 failed, the listed miss), against 30 before.
 
 Known weaknesses, found by runs, probes or reasoning and not yet closed:
 
-- The conversion engine's unit clock gate never closes in idle: the request queue loads the
-  tracker match whenever its head is free, and the pending match keeps the engine's gate
-  enabled. The probe bench's idle gate check (`make bench-probe`, `test=workload`) fails on
-  it, and CI runs it as a listed miss. The branch takes 36% of the idle power (0.81 mW);
-  loading the match only when a new head arrives would bring the idle ratio from 5.9% to
-  about 3.8% by estimate. The ratio meets its limit, so the RTL was not changed.
-- Mutants 19, 25 and 105 survive sign-off's mutant check. The probe bench's idle gate check
-  catches 19, and `make mutant-proofs` proves 25 and 105 equal to the design at every port
-  (25 over the failure history's ports, 105 over the decoder stage with a check of the one
-  reader of its status bit). These stand outside sign-off.
+- Mutants 19, 25 and 105 survive sign-off's mutant check, the same three on 1.0 and on the
+  ECO. The probe bench's idle gate check catches 19 on 1.0 (not tried on the ECO's copy), and
+  `make mutant-proofs` proves 25 and 105 equal to the design at every port, in modules that
+  the ECO leaves unchanged. These stand outside sign-off.
 - The probe bench's runs (`test=parity`, `test=mode_race`, `test=ring_breach` and the idle
   gate check) reach inside the design and stand outside `design.json`, so sign-off's bench,
   coverage and gate-level checks do not run them.
-- In four-state runs of `test=convert`, `test=poison` and `test=ring` in the simulator the
-  assertion `one_slot_one_entry` fails: it compares a slot value that is unknown while no
-  move is valid. Two-state and Verilator runs pass.
+- The order-point model's cases E and F are in the ECO's bench only, since the released
+  testbench is held. They were seen to catch their faults in diagnostic runs of a copy of the
+  bench in the four-state simulator, not in the shipped test, where the conversion test's
+  streaming part already catches the fault of case E. Case E caught its fault at only 3 of
+  its 21 offsets with seed 1.
+- During a conversion the host scoreboard masks status bit 3, so a read decoded in the wrong
+  format shows only as wrong or uncorrectable data, not by its format bit.
 - In reduced mode, poison plus a single device error decodes as correctable for 9 of 65,535
   error classes a device, as the specification states.
 - The hand-off SDCs resolve the port budgets to one reference pin for all three corners, so
   port paths read up to 2.2 ps (SS) and 0.8 ps (FF) off the block's own SDC.
 - Sign-off's constraint audit (behind the clocks, sdc, constrained and exceptions checks)
-  walks every port and took 62 and 67 minutes (func, shift) in `signoff-4`, most of a whole run; the time-outs are
-  tripled for it.
-- The 99% annotation floor of the idle power check has not been seen to fail on a bad input.
+  walks every port and takes about an hour of each whole run; the time-outs are tripled.
+- In mode `shift` the project's own timing sessions see no clock through the gates held open
+  by `scan_en`, so `make worst-paths` times only 227 of 41,620 endpoints there; sign-off's
+  timer times them all.
 
-Closed: the full RTL and its testbench (twelve runs pass in the simulator and on both
-netlists from every start, and every run passes from random and all-ones starts with the
-assertions on), coverage and mutants over their bars, the write-buffer parity path
-(`test=parity`), the race of a ring mode write with the end-of-region table write
-(`test=mode_race`, no miss at any offset), requests to a busy ring node (`test=ring_breach`
-with the ring monitor on in every run), the reference model and the Murphi models of
-conversion ordering, placement and routing at 888 ps on the designed floorplan, the clock
-tree, the `scan_en` tree's slew, the GDS, power and static IR drop, DRC and LVS, scan (32
-chains flushed), equivalence, idle power, and the hand-off views with their SDCs checked
-against the block's.
+Closed before: the full RTL and its testbench, coverage and mutants over their bars, the
+write-buffer parity path, the mode race with the end-of-region table write, requests to a
+busy ring node, the reference model and the Murphi models of conversion ordering (now with
+the match register under both load rules), placement and routing at 888 ps on the designed
+floorplan, the clock tree, the `scan_en` tree's slew, the GDS, power and static IR drop, DRC
+and LVS, scan, equivalence, and the hand-off views with their SDCs checked against the
+block's.
 
 The outline is fixed with the RTL ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a die of
 236.52 by 118.26 um (27,971 um2, the locked goal). The design has about 58,000 cells
@@ -111,21 +139,25 @@ the clock report, the design review and the release note.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: lock, design, bench, coverage and mutants through the sign-off command, random starts, the probe bench with its listed miss, the mutant proofs, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early constraint checks |
+| `bash .ci/run` | The test command, in four groups side by side: lock, design, bench, coverage and mutants through the sign-off command; random starts, the probe bench with its listed miss on 1.0, and the ECO's patched copy with its sign-off bench and the idle gate check that must pass there; the mutant proofs; synthesis, placement, the floorplan check, equivalence of the placed netlist and the early constraint checks |
 | `make bench` | Every bench run in the simulator |
 | `make bench-random-start` | Every bench run from three random starts and from all ones, in both simulators |
 | `make bench-probe` | The probe bench: parity error, mode race, ring breach and the idle gate check |
 | `make mutant-proofs` | The proofs that mutants 25 and 105 change nothing at the ports |
 | `make fourstate` | The four-state reset check |
 | `make model-check` | The reference model's proofs and a check of the committed vectors |
-| `make model` | The two Murphi models of conversion ordering (needs rumur; not in CI) |
-| `make synth`, `make place`, `make route`, `make gds` | The flow, stage by stage, each stage redone when its inputs change |
-| `make eco` | One ECO round on the routed database (repair on extracted parasitics, incremental route) |
+| `make model` | The Murphi models of conversion ordering, under both match-load rules (needs rumur; about eight minutes; not in CI) |
+| `make synth`, `make place`, `make route`, `make gds` | The 1.0 flow, stage by stage, each stage redone when its inputs change |
+| `make eco` | One repair round on the routed 1.0 database (repair on extracted parasitics, incremental route) |
+| `make eco-source`, `make eco-bench`, `make eco-probe` | The ECO's patched copy, and the bench and probe bench on it |
+| `make eco-gds`, `make eco-handoff` | The ECO stage on the routed 1.0 database, its GDS, and its hand-off views in `build/eco/handoff/` |
+| `make eco-equivalence` | The ECO netlist proved equal to the patched RTL |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per mode, in `build/handoff/` |
 | `make handoff-sdc-check` | Each hand-off SDC against the block's own, on the routed netlist |
-| `make own-checks` | Clock report, hold-buffer and SLVT shares, idle power and scan flush |
-| `make clock-report-doc RUN=NAME` | Writes doc/clock_report.rst from the routed layout |
-| `make signoff` | Everything from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make own-checks`, `make own-checks-selftest` | Clock report, hold-buffer and SLVT shares, idle power and scan flush, and each seen to fail on a bad input |
+| `make worst-paths` | The worst setup and hold paths of a routed layout (`PATHS_DEF`, `PATHS_SPEF`) |
+| `make clock-report-doc RUN=NAME`, `make eco-clock-report-doc RUN=NAME` | Writes doc/clock_report.rst from the routed 1.0 or ECO layout |
+| `make signoff` | Everything from a clean checkout to GDS, 1.0 and then the ECO, each with the sign-off command and the own checks |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and
@@ -135,7 +167,8 @@ here.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
+| `eco/` | The ECO's patches to the RTL and the bench, applied to a copy |
 | `macros/`, `tests/models/` | Simulation models of the two SRAM macros and of the clock-gate cell |
 | `tb/` | The self-checking top-level testbench and the probe bench |
 | `model/` | The reference model, its proofs and the Murphi models |
@@ -144,6 +177,6 @@ here.
 | `constraints/` | One SDC per mode (`func`, `shift`) and the layout's constraints with `scan_en` free |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
 | `scripts/` | The project's own checks and report generators |
-| `signoff/` | The sign-off configuration, the locked limits and the open items |
+| `signoff/` | The sign-off configurations of 1.0 and the ECO, the locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, clock report, design review, release note |
 | `runs/` | The run table and the records of runs that decided something |
