@@ -16,14 +16,14 @@ The change is ``eco/rtl.patch`` on the frozen RTL, and ``make eco-gds`` applies 
 match register and the engine gate's OR, nine nets are routed again, and no start cell is
 moved, resized or removed. The 1.0 layout has no spare cells, so the change is not
 metal-only and needs new base layers. The RTL, scripts and database of 1.0 are unchanged
-and still built by ``make``; its record is below. The ECO layout is ``eco-3``, and the
+and still built by ``make``, and the record of 1.0 is below. The ECO layout is ``eco-3``, and the
 record of its runs is ``runs/eco_match_load.rst``.
 
-Release 1.1 is layout ``eco-3``, made by the ECO stage of commit ``2e09ede``, and signed off on commit ``03a0c0c``. Its figures come from ``signoff-6``, the
-whole sign-off run of the ECO configuration (``signoff/gostyn_ecc_eco.toml``) recorded with
-``make eco-signoff-run SIGNOFF_ARGS=--record``, and from the ECO's own checks. The release
-run @@RELEASERUN@@, ``signoff run --release`` on the ECO configuration after the recording
-run, ended @@RELEASEVERDICT@@.
+Release 1.1 is layout ``eco-3``, made by the ECO stage of commit ``2e09ede`` and signed off
+on commit ``03a0c0c``. Its figures come from ``signoff-6``, the whole sign-off run of the ECO
+configuration (``signoff/gostyn_ecc_eco.toml``) recorded with ``make eco-signoff-run
+SIGNOFF_ARGS=--record``, and from the ECO's own checks. The release run ``release-2``,
+``signoff run --release`` on the ECO configuration after the recording run, has not ended yet.
 
 .. list-table::
    :header-rows: 1
