@@ -68,6 +68,11 @@ contains. Sign-off's excerpts are in [runs/signoff_pass.rst](runs/signoff_pass.r
 [runs/signoff_eco.rst](runs/signoff_eco.rst) (1.1), and the recorded figures in
 [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
 
+`make signoff` signs off both releases in one run from a clean checkout. It has not been
+run that way since the ECO was added: its parts ran in turn on this tree (the 1.0 rebuild,
+`signoff-5` and 1.0's own checks, the ECO stage, `signoff-6` and the ECO's own checks), from
+the commits named above, and CI ran on a clean clone.
+
 The ECO is made as a block owner makes one after tape-out freeze. The frozen RTL and scripts
 are unchanged, so `make` still rebuilds the 1.0 database. The RTL change and a test change
 are patches in [eco/](eco/) that make applies to a copy, and the layout change is the stage
