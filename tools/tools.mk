@@ -56,7 +56,7 @@ synth-units:
 	$(PYTHON) tools/unit_counts.py $(SYNTH_UNITS_DIR)/cells.txt $(SYNTH_UNITS)
 
 # Equivalence of a gate netlist with the RTL
-EQCHECK_DIR ?= $(BUILD)/eqcheck
+EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 # Repair in the flow may use any of the three Vt flavours.
 EQ_LIBS := $(call ss_libs,L R SL) $(MACRO_LIBS)
 EQ_CLOCKS := clk ring_clk
@@ -67,13 +67,13 @@ eq_run = cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1; sta
   grep -h 'Verdict' run.log; exit $$status
 
 eqcheck: $(SYNTH_NETLIST)
-	$(call eq_job,$(SYNTH_NETLIST),$(EQCHECK_DIR)/synth)
-	$(call eq_run,$(EQCHECK_DIR)/synth)
+	$(call eq_job,$(SYNTH_NETLIST),$(EQUIVALENCE_DIR)/synth)
+	$(call eq_run,$(EQUIVALENCE_DIR)/synth)
 
 # Placed netlist, written from the flow's DEF
 # It carries the stitched chains, so scan_out is compared in neither design.
 PLACED_DEF ?= $(FLOW_RESULTS)/3_place.odb.def
-PLACED_NETLIST := $(EQCHECK_DIR)/$(NAME)_placed.v
+PLACED_NETLIST := $(EQUIVALENCE_DIR)/$(NAME)_placed.v
 PLACED_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -84,8 +84,8 @@ equivalence:
 	NETLIST_LEFS="$(PLACED_LEFS)" NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$(PLACED_NETLIST) \
 	  NETLIST_SKIP_CELLS="$(PLACED_SKIP_CELLS)" laypnr -exit tools/def_netlist.tcl > $(PLACED_NETLIST).log 2>&1 \
 	  || { tail -20 $(PLACED_NETLIST).log; exit 1; }
-	$(call eq_job,$(PLACED_NETLIST),$(EQCHECK_DIR)/placed,--remove-port scan_out)
-	$(call eq_run,$(EQCHECK_DIR)/placed)
+	$(call eq_job,$(PLACED_NETLIST),$(EQUIVALENCE_DIR)/placed,--remove-port scan_out)
+	$(call eq_run,$(EQUIVALENCE_DIR)/placed)
 
 # Constraints and taps on the placed design
 EARLY_JOBS ?= 8
