@@ -8,7 +8,7 @@ ECO_SOURCE := $(ECO_DIR)/source
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_SETTINGS := DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench SYNTH_DIR=$(ECO_DIR)/synth/$(NAME) \
-  EQCHECK_DIR=$(ECO_DIR)/eqcheck
+  EQUIVALENCE_DIR=$(ECO_DIR)/equivalence
 
 .PHONY: eco-source eco-bench eco-probe eco-synth
 
