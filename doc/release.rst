@@ -23,7 +23,9 @@ Release 1.1 is layout ``eco-3``, made by the ECO stage of commit ``2e09ede`` and
 on commit ``03a0c0c``. Its figures come from ``signoff-6``, the whole sign-off run of the ECO
 configuration (``signoff/gostyn_ecc_eco.toml``) recorded with ``make eco-signoff-run
 SIGNOFF_ARGS=--record``, and from the ECO's own checks. The release run ``release-2``,
-``signoff run --release`` on the ECO configuration after the recording run, has not ended yet.
+``signoff run --release`` on the ECO configuration after the recording run, ended SIGNOFF PASS with
+the release bars applied and nothing open (30 passed, the record within bounds), so this is
+release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -25,3 +25,4 @@ eco-1,2026-12-21,367fe28,gds,13.3,0.0,5.7,,0,12827,4,0,0,"ECO with one match AND
 eco-2,2026-12-21,c7851bb,gds,16.3,0.0,5.7,,0,12827,4,0,0,"A copy of the match AND beside the engine gate OR: enable +36.3 ps; sign-off slack and electrical pass, setup +21.9 ps SS, hold +1.7 ps FF"
 eco-3,2026-12-21,2e09ede,gds,16.3,0.0,5.7,,0,12827,4,0,0,"eco-2 with the enables also reported on the start extraction; same cells and places, nine nets routed a little differently; the layout of release 1.1; idle ratio 3.77%"
 signoff-6,2026-12-21,03a0c0c,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"Whole sign-off of the ECO configuration on eco-3, recorded: SIGNOFF PASS, 29 passed; frozen placement, clock tree, pins and outline unchanged, 9 nets rerouted; skew 33.3 ps, IR 2.07%/1.19%, power 123.8 mW; 64 minutes; own checks pass, idle 3.77%"
+release-2,2026-12-21,0bd9e1d,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"signoff run --release on the ECO configuration after signoff-6, on eco-3: SIGNOFF PASS gostyn_ecc-eco: 30 passed, record 22 of 22 within bounds; not applicable: antenna, rebuilt, levels, faults; 57 minutes"

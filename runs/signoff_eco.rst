@@ -91,3 +91,20 @@ probe bench on the patched RTL:
    SLVT cells (share of cells)            8066              10.42%      28%  PASS
    IDLE POWER PASS ratio_pct=3.77 limit_pct=4.5 idle_mW=1.435 full_mW=38.101
    probe: convert gate open 0 of 1241 idle cycles
+
+Release run
+-----------
+
+``release-2`` is ``signoff run --release`` on the ECO configuration (``make eco-signoff-run
+SIGNOFF_ARGS=--release``) on commit ``0bd9e1d``, after the recording run and on the same
+layout. It applies the release bars, under which nothing may be open, and compares the main
+figures with those just recorded. It took 57 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 422 s
+   PASS  mutants      2 of 2 items passed, 2428 s
+   PASS  clocks       16 of 16 items passed, 3359 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

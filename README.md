@@ -28,7 +28,7 @@ checkout, and signed off again on this tree by `signoff-5` (`make signoff-run` o
 `c9525eb`, with the 1.0 layout rebuilt byte for byte) with every own check passing. Release
 1.1 is the ECO layout `eco-3` (commit `2e09ede`), signed off by `signoff-6` (the ECO's
 configuration `signoff/gostyn_ecc_eco.toml`, recorded on commit `03a0c0c`) and its own
-checks, and is to be cut by the release run `release-2`, which has not ended yet. The runs and their records are in
+checks, and cut by the release run `release-2`. The runs and their records are in
 [runs/](runs/), the ECO's in [runs/eco_match_load.rst](runs/eco_match_load.rst).
 
 | Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-6`) | Status |
@@ -62,8 +62,8 @@ Both releases are **signed off**. `signoff-5` ended SIGNOFF PASS on 1.0 (29 chec
 the rest not applicable), and `signoff-6` ended SIGNOFF PASS (29 checks passed) on the ECO, each with every
 own check passing (scan flush, four-state, clock report, hold-buffer and SLVT shares, idle
 power, and for the ECO the idle gate check). The release run `release-2`
-(`signoff run --release` on the ECO configuration, after its recording run) has not ended
-yet; [doc/release.rst](doc/release.rst) says what it
+(`signoff run --release` on the ECO configuration, after its recording run) ended
+SIGNOFF PASS (30 passed, nothing open), so this is release 1.1; [doc/release.rst](doc/release.rst) says what it
 contains. Sign-off's excerpts are in [runs/signoff_pass.rst](runs/signoff_pass.rst) (1.0) and
 [runs/signoff_eco.rst](runs/signoff_eco.rst) (1.1), and the recorded figures in
 [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
