@@ -107,13 +107,18 @@ $(ECO_HANDOFF)/built: $(ECO_FINAL)/$(NAME).gds
 
 eco-handoff: $(ECO_HANDOFF)/built $(ECO_DESIGN)
 
-eco-signoff-run: eco-handoff
+# Everything that the ECO's sign-off configuration reads: its design description, the
+# synthesis of the patched copy (files.synth), the ECO layout (files.def and files.gds) and
+# 1.0's routed DEF ([frozen] start), which the ECO layout depends on.
+ECO_SIGNOFF_INPUTS := eco-handoff eco-synth
+
+eco-signoff-run: $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory signoff-run $(ECO_CHECK_SETTINGS)
 
-eco-signoff-checks: eco-handoff
+eco-signoff-checks: $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
 
-eco-signoff: eco-handoff
+eco-signoff: $(ECO_SIGNOFF_INPUTS)
 	-$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-signoff-checks
 

@@ -1,4 +1,6 @@
-# Gostyn-ECC sign-off settings common to release 1.0 and its ECO
+# Gostyn-ECC sign-off settings common to every release
+# The modes and their SDCs follow each release's clock, so they stand in each release's own
+# configuration: included files add up and cannot override one another.
 
 # Kit macros with the project's own simulation models
 [[macro]]
@@ -32,14 +34,6 @@ input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # Scan
 [[inserted]]

@@ -6,6 +6,15 @@ design = "design.json"
 # 60-minute default time-out on layout-14, so every time-out is tripled.
 patience = 3
 
+# Modes, with this release's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/synth/gostyn_ecc/gostyn_ecc.v"
 def = "build/flow/final/gostyn_ecc.def"

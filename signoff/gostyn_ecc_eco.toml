@@ -8,6 +8,15 @@ design = "build/eco/design.json"
 # As for 1.0, the constraint audit needs three times the default time-outs.
 patience = 3
 
+# Modes, with this release's constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/eco/synth/gostyn_ecc/gostyn_ecc.v"
 def = "build/eco/final/gostyn_ecc.def"

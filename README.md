@@ -68,10 +68,14 @@ contains. Sign-off's excerpts are in [runs/signoff_pass.rst](runs/signoff_pass.r
 [runs/signoff_eco.rst](runs/signoff_eco.rst) (1.1), and the recorded figures in
 [runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
 
-`make signoff` signs off both releases in one run from a clean checkout. It has not been
-run that way since the ECO was added: its parts ran in turn on this tree (the 1.0 rebuild,
-`signoff-5` and 1.0's own checks, the ECO stage, `signoff-6` and the ECO's own checks), from
-the commits named above, and CI ran on a clean clone.
+**1.1 is not signed off from a clean checkout.** `make signoff` from a clean checkout of
+`fbf642f` gave SIGNOFF PASS on 1.0 (29 passed, every own check passing, figures equal to
+those above), but the ECO's run ended SIGNOFF FAIL (26 passed; gatesim, size, equiv and
+record failed), because nothing on its path synthesized the patched copy that its
+configuration names as `files.synth`. `signoff-6` and `release-2` passed on a tree where
+another target had built it. The ECO's sign-off targets now depend on that synthesis as well
+as on the ECO layout and its design description; until a clean-checkout `make signoff` is
+seen to pass on the ECO, 1.1 stays signed off only on the tree named above.
 
 The ECO is made as a block owner makes one after tape-out freeze. The frozen RTL and scripts
 are unchanged, so `make` still rebuilds the 1.0 database. The RTL change and a test change
