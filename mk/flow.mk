@@ -1,6 +1,10 @@
 # Layout flow from the netlist to GDS
 
 FLOW_WORK := $(CURDIR)/build/flow
+# Layout settings; a grade gives its own, which include these
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
+FLOW_STAGE_FILES ?=
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/gostyn_ecc/base
 FLOW_CORES ?= 8
 FLOW_PICTURE ?= $(FLOW_WORK)/layout.png
@@ -8,21 +12,21 @@ FLOW_PICTURE ?= $(FLOW_WORK)/layout.png
 FLOW_SETTINGS := NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(OPENROAD_EXE)
 FLOW_SDC ?= constraints/flow.sdc
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) TIMING_SDC_FILE=$(abspath $(FLOW_SDC)) $(FLOW_SETTINGS) \
   LAYOUT_TOOL_STEPS=$(abspath $(FLOW_TOOL_STEPS)) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) constraints/func.sdc flow/config.mk \
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(SDC_FUNC) $(FLOW_CONFIG_FILES) \
   flow/checks.tcl flow/scan.tcl flow/pre_floorplan.tcl flow/scan_swap.tcl \
   flow/slices.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS := flow/config.mk flow/checks.tcl flow/scan.tcl flow/scan_stitch.tcl flow/post_place.tcl
+PLACE_INPUTS := $(FLOW_CONFIG_FILES) flow/checks.tcl flow/scan.tcl flow/scan_stitch.tcl flow/post_place.tcl
 CTS_INPUTS := flow/route.mk flow/checks.tcl flow/clock_reports.tcl flow/tool_steps.tcl flow/pre_cts.tcl \
-  flow/post_cts.tcl $(FLOW_SDC) constraints/func.sdc $(FLOW_TOOL_STEPS)
+  flow/post_cts.tcl $(FLOW_SDC) $(SDC_FUNC) $(FLOW_TOOL_STEPS) $(FLOW_STAGE_FILES)
 GRT_INPUTS := flow/route.mk flow/clock_reports.tcl flow/tool_steps.tcl flow/pre_grt.tcl flow/post_grt.tcl \
-  $(FLOW_TOOL_STEPS)
-ROUTE_INPUTS := flow/route.mk
-FINISH_INPUTS := flow/route.mk flow/clock_reports.tcl flow/layer_rc.tcl flow/final_checks.tcl
+  $(FLOW_TOOL_STEPS) $(FLOW_STAGE_FILES)
+ROUTE_INPUTS := flow/route.mk $(FLOW_STAGE_FILES)
+FINISH_INPUTS := flow/route.mk flow/clock_reports.tcl flow/layer_rc.tcl flow/final_checks.tcl $(FLOW_STAGE_FILES)
 ECO_INPUTS := flow/route.mk flow/clock_reports.tcl flow/eco.tcl
 
 # Hand-off files at the paths that the sign-off configuration names
