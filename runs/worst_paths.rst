@@ -18,10 +18,12 @@ mode's SDC at one corner. It writes the full report of the 10 worst paths of eac
 group (one path an endpoint, clocks expanded, with slew, load and fanout) and a summary
 line for each path. ``make worst-paths`` runs setup at SS and hold at FF in ``func`` and
 ``shift``, one session at a time on 4 threads, in 7 to 9 minutes and 1.5 GB a session.
-``PATHS_DEF``, ``PATHS_SPEF`` and ``PATHS_OUT`` point it at another layout. Both SDCs
+``PATHS_DEF``, ``PATHS_SPEF`` and ``PATHS_OUT`` point it at another layout, and
+``PATHS_SDC_DIR`` at the folder that holds its ``func.sdc`` and ``shift.sdc``. Both SDCs
 derate cell and net delays by 5% early and late and the two SRAM macros by 10%, and the
 summary lists the derates as the session applied them. A session stops with an error when
-a file can't be read, when a driver with loads has no parasitics, or when it finds no path.
+a file can't be read, when a driver with loads has no parasitics, when it finds no path, or
+when a ``shift`` session leaves out an endpoint that ``func`` times (see below).
 
 .. list-table::
    :header-rows: 1
@@ -115,21 +117,39 @@ Setup at SS
    * - shift
      - ``rst_n``
      - ``u_core_reset.first_stage``
-     - 579.4
+     - 567.9
      - 1
      - 36.7
      - 1.0
      - n/a
      - The 888 ps bound on the reset input
    * - shift
-     - ``u_ring_node.request_level``
-     - ``u_ring_node.u_request_sync.first_stage``
-     - 721.9
+     - ``u_csr_block.csr_rsp_data[31]``
+     - ``u_ring_node.response_packet[31]``
+     - 678.1
      - 1
-     - 147.6
-     - 0.6
+     - 164.8
+     - 3.5
      - n/a
-     - The 888 ps bound on the handshake level
+     - The 888 ps bound on the response crossing into ``ring_clk``, from a gated register
+   * - shift
+     - ``scan_in[0]``
+     - ``u_dfi_ingress.d0_data[31]`` (SI)
+     - 7463.1
+     - 5
+     - 207.2
+     - 0.4
+     - n/a
+     - The 2250 ps scan input budget and five hold buffers at the 10 ns shift clock
+   * - shift
+     - ``u_read_buffer.g_slice[0].u_sram.read_data[24]``
+     - ``scan_out[21]``
+     - 7486.5
+     - 1
+     - 233.0
+     - 6.1
+     - n/a
+     - The 2250 ps scan output budget
 
 Times are in ps. The run confirms the worst path of the flow's final report:
 ``u_encoder.i3_meta[27]`` to ``u_encoder.out_data[566]`` at +16.4 ps, launched by an
@@ -164,11 +184,26 @@ capture clock 35 to 63 ps before the launch clock. No macro arc is among them. T
 setup path into a macro pin has 209.7 ps of slack (the write address of read-buffer slice
 0) and the worst from a macro output has 530.2 ps.
 
-In ``shift`` the tightest checks are the 888 ps bounds on the reset and handshake
-crossings, which keep over 560 ps. Registers behind a clock gate are not timed in this
-session in ``shift`` (see below). Sign-off's shift report on the same rebuild, which does
-time them, gives 7,468 ps as the worst slack of ``clk`` at the 10 ns shift clock
-(``scan_in[0]`` to ``u_dfi_ingress.d0_data[31]``).
+The ``shift`` rows come from run ``paths-3``, which times the registers behind the clock
+gates in ``shift`` too (see Shift timing through the clock gates). The tightest checks there
+are still the 888 ps bounds on the reset crossings, which keep over 560 ps. Next come the
+bounds on the register ring's crossings from ``csr_rsp_data`` into ``response_packet``,
+which start at gated registers and were not timed in ``shift`` before. The worst path of
+``clk`` runs from ``scan_in[0]`` to the scan input of ``u_dfi_ingress.d0_data[31]``. It
+spends the 2250 ps input budget and 198 ps in five hold buffers, and its capture clock
+passes ``clockgate$_877``:
+
+.. code-block:: text
+
+   2518.0 v input external delay
+   2527.4 v scan_in[0] (in)
+   2725.6 v u_dfi_ingress.d0_data[31]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_SL)
+  10200.3 ^ clockgate$_877/CLK (ICGx5_ASAP7_75t_SL)
+  10227.6 ^ clockgate$_877/GCLK (ICGx5_ASAP7_75t_SL)
+  10228.8 ^ u_dfi_ingress.d0_data[31]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_SL)
+   7463.1   slack (MET)
+
+Sign-off's shift report on the same rebuild gives +7,468.4 ps on this path.
 
 Hold at FF
 ----------
@@ -222,23 +257,23 @@ Hold at FF
      - n/a
      - Zero minimum input delay against a capture register clocked 24.7 ps late
    * - shift
-     - ``u_ring_reset.first_stage``
-     - ``u_ring_reset.second_stage``
-     - 15.8
-     - 1
-     - 35.5
-     - 0.3
-     - 10.6
-     - Synchronizer stages one inverter apart
+     - ``u_host_ingress.skid_request[271]``
+     - ``u_host_ingress.skid_request[269]`` (SI)
+     - 5.7
+     - 0
+     - 29.7
+     - 0.0
+     - 23.8
+     - The same scan link as in ``func``
    * - shift
-     - ``ring_in_valid``
-     - ``u_ring_node.in_valid_q``
-     - 16.3
-     - 2
-     - 32.0
-     - 1.3
+     - ``dfi_rd_data[388]``
+     - ``u_dfi_ingress.d0_data[388]``
+     - 6.5
+     - 1
+     - 44.1
+     - 0.2
      - n/a
-     - Zero minimum input delay
+     - The same port path as in ``func``
 
 The worst hold paths in ``func`` are scan links, where the scan input of one register
 takes the output of the register before it in the chain directly. Both registers sit in the
@@ -264,6 +299,102 @@ register of ``ring_clk``, behind an input buffer and a hold buffer. The worst ho
 into a macro pin has 11.6 ps (write data into ``u_write_buffer.g_slice[0]``), and the
 worst from a macro output has 159.6 ps.
 
+In ``shift`` (run ``paths-3``) the twenty worst hold paths are those of ``func``, path for
+path and slack for slack. Both modes check the scan input of every register on the same
+clock edges, and the port budgets of both count from the same register
+(``u_request_queue.u_places.storage[3][31]`` for ``clk`` at FF).
+
+Shift timing through the clock gates
+------------------------------------
+
+In ``shift`` the SDC holds ``scan_en`` at 1 by case analysis. The constant reaches the SE
+pins of the 18,344 scan flops, the 12 gate inputs that hold off the macro writes, and the
+SE pins of all 2,108 clock gates. The ASAP7 ICG has an unconditional CLK to GCLK arc and
+two conditional ones, and the timer turns the unconditional arc off as soon as one
+condition evaluates to 1. With SE at 1 that is ``ENA+(!ENA*SE)``, whose arc carries only
+the falling edge, so GCLK never rises and no register behind a gate is clocked. The edges of
+``clockgate$_1`` in a ``shift`` session on 1.0 show it:
+
+.. code-block:: text
+
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 19.16:20.76
+     v -> v 19.77:21.29
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 19.77:21.29
+
+Run ``paths-1`` therefore timed only the ungated registers (synchronizers and ring node)
+and the ports in ``shift``. The port budgets suffered too, because the SDC takes them from
+the register nearest the mean clock arrival, and that mean then covered the ungated
+registers alone. At SS the budgets of ``clk`` counted from ``u_host_ingress.main_valid``,
+clocked at 256.6 ps, while ``func`` counts from ``u_read_buffer.slot_host_tag[14][5]`` at
+268.0 ps. That is also why the bound on ``rst_n`` now reads 11.5 ps less than in
+``paths-1``.
+
+The session now moves such a case value off the gates as soon as the SDC sets it. It takes
+the value off the port and puts it on every other load of the port's buffer tree, so each
+scan flop still selects its scan input and the macro writes stay off. The SE pins of the
+gates are then unknown, as their ENA pins are, and the gates pass both edges on the same
+arcs as in ``func``. Because the move comes before the SDC measures the mean arrival, the
+budgets count from the same register as in ``func``. A session stops with an error if any
+gate enable is still held at 1 after the SDC has been read. ``constraints/shift.sdc`` is not
+changed.
+
+Every session also writes the endpoints that it times to ``NAME.endpoints``, and
+``make worst-paths`` gives each ``shift`` session the list of the ``func`` session of the
+same check. The ``shift`` session stops with an error if an endpoint of that list has no
+slack, unless the case analysis of ``shift`` holds the pin constant. The lists are compared
+rather than the counts, because on 1.0 that case analysis holds 20 of the ``func`` endpoints
+constant. These are the write enables of the 20 macros (``we_in`` and ``wen_in``), held at
+0 so that no macro is written while the chains shift. Shift has 44,362 endpoints in all, against 41,628 in
+``func``. The extra ones are the SE pins of the 2,108 gates, the outputs of the 634 buffers
+and inverters of the ``scan_en`` tree and the other inputs of the 12 gates that hold off
+the writes, none of which has an arrival in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on 1.0
+     - Before (``paths-1``)
+     - After (``paths-3``)
+   * - Endpoints timed in ``shift``, setup at SS
+     - 227 of 41,620
+     - 41,568 of 44,362
+   * - Endpoints timed in ``shift``, hold at FF
+     - 223 of 41,620
+     - 41,537 of 44,362
+   * - Endpoints timed in ``func``, setup at SS and hold at FF
+     - 41,588 and 41,557 of 41,628
+     - The same
+   * - Worst setup in ``shift`` at SS
+     - +564.0 ps, the reset crossing bound
+     - +564.0 ps, the same path
+   * - Worst setup of ``clk`` in ``shift`` at SS
+     - +9,233.3 ps, ``dfi_rd_valid`` to a gate's ENA
+     - +7,463.1 ps, ``scan_in[0]`` to ``d0_data[31]/SI``
+   * - Worst hold in ``shift`` at FF
+     - +15.8 ps, ``u_ring_reset.first_stage`` to ``second_stage``
+     - +5.7 ps, ``skid_request[271]`` to ``skid_request[269]/SI``
+
+Both checks were seen to fail on bad input. A scratch copy of the script without the move,
+run as the ``shift`` setup session on 1.0 against the ``func`` list of ``paths-3``, gave the
+``paths-1`` figures above and stopped with exit 1:
+
+.. code-block:: text
+
+   WORST PATHS FAIL: 227 of 41620 endpoints have a setup slack, and 41341 of the 41588
+   that setup_func_ss.endpoints lists are missing, for example clockgate$_1/ENA
+
+With an SDC that sources ``shift.sdc`` and then sets the case value 1 on the pin
+``clockgate$_1/ENA`` itself, the session moved the value of ``scan_en`` as before and then
+stopped (exit 1):
+
+.. code-block:: text
+
+   WORST PATHS FAIL: 1 clock gate enables are still held at 1, for example clockgate$_1/ENA
+
 Against sign-off
 ----------------
 
@@ -280,10 +411,13 @@ Against sign-off
      - +5.7 ps, ``skid_request[271]`` to ``skid_request[269]``
      - +2.3 ps, ``dfi_rd_data[388]`` to ``d0_data[388]``
    * - Setup, shift at SS
-     - +564.0 ps, the reset crossing bound
+     - +564.0 ps, the reset crossing bound (``paths-3``)
      - +571.3 ps, the same path
+   * - Setup of ``clk``, shift at SS
+     - +7,463.1 ps, ``scan_in[0]`` to ``d0_data[31]`` (``paths-3``)
+     - +7,468.4 ps, the same path
    * - Hold, shift at FF
-     - +15.8 ps, ungated registers only
+     - +5.7 ps, as in func (``paths-3``)
      - +2.3 ps, as in func
 
 Sign-off extracts the layout again, and its extraction gives lighter loads here. On the
@@ -324,12 +458,11 @@ These are the changes that we would try, cheapest first:
 What was not checked
 --------------------
 
-In ``shift``, ``scan_en`` holds the SE pin of every clock gate at 1, and the timer then
-passes no rising edge through the gate. The session therefore times 227 of 41,620
-endpoints for setup and 223 for hold, which are the ungated registers (synchronizers and
-ring node) and the ports. Shift timing of the gated registers comes from sign-off's
-report alone. Their hold checks are the same as in ``func``, with the same tree and the
-same edge, and ``func`` times 41,557 of 41,628 endpoints at FF.
+In ``shift`` the session leaves untimed the 20 macro write enables, which that mode holds
+at 0, and the endpoints without an arrival listed under Shift timing through the clock
+gates. ``scan_en`` has no input delay in ``shift``, so its own paths to the gates are not
+timed there. The gate enables (ENA) are timed in ``shift`` as in ``func``, although a gate
+ignores them while ``scan_en`` is high.
 
 The figures rest on the hand-off SPEF, not on sign-off's extraction, with the differences
 shown above. Paths through the SRAM macros are estimates, because the macros have a
@@ -373,7 +506,42 @@ the ECO moved no cell and rerouted only nine nets:
    * - Hold, shift at FF
      - +15.8 ps
      - +15.8 ps
-     - ``u_ring_reset.first_stage`` to ``second_stage``
+     - ``u_ring_reset.first_stage`` to ``second_stage``, ungated registers only
+
+Runs ``paths-3`` (1.0) and ``paths-4`` (1.1) repeat these with the session that times the
+gated registers in ``shift``. Run ``paths-4`` is ``make worst-paths`` with the same
+``PATHS_DEF`` and ``PATHS_SPEF`` as ``paths-2``. Both ``func`` sessions give the figures of
+``paths-1`` and ``paths-2``. In ``shift`` the two releases differ only in the port paths,
+by about 1 ps, because the port budgets of the two layouts count from different registers
+(at SS ``u_read_buffer.slot_host_tag[14][5]`` in 1.0 and
+``u_request_queue.u_backlog.storage[13][24]`` in 1.1, as in their ``func`` sessions):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in ``shift``
+     - 1.0 (``paths-3``)
+     - 1.1 (``paths-4``)
+     - Worst path in 1.1
+   * - Setup at SS
+     - +564.0 ps
+     - +564.0 ps
+     - The 888 ps bound on the reset crossing
+   * - Setup of ``clk`` at SS
+     - +7,463.1 ps
+     - +7,464.1 ps
+     - ``scan_in[0]`` to ``u_dfi_ingress.d0_data[31]/SI``
+   * - Hold at FF
+     - +5.7 ps
+     - +5.7 ps
+     - Scan link ``skid_request[271]`` to ``skid_request[269]/SI``, as in ``func``
+   * - Endpoints timed, setup and hold
+     - 41,568 and 41,537 of 44,362
+     - 41,568 and 41,537 of 44,362
+     - The ``func`` endpoints less the 20 macro write enables
+
+Sign-off's shift report on 1.1 gives +571.2 ps (``rst_n``), +7,468.2 ps on the same
+``scan_in[0]`` path, and +2.4 ps of hold on ``dfi_rd_data[388]``.
 
 The path that the ECO changed is the enable of the engine's unit gate, which starts at the
 order point's pick and ends at ``u_convert_gate.u_icg``, a gate near the root with an early

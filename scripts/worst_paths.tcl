@@ -25,6 +25,17 @@ set count [setting PATHS_COUNT]
 set out [setting PATHS_OUT]
 set_thread_count [setting PATHS_THREADS]
 
+# Endpoints of the reference session, which this one must time as well
+set reference {}
+if { [info exists ::env(PATHS_REFERENCE)] && $::env(PATHS_REFERENCE) != "" } {
+  set reference_file $::env(PATHS_REFERENCE)
+  if { ![file readable $reference_file] } { fail "cannot read the reference endpoints $reference_file" }
+  set handle [open $reference_file]
+  set reference [split [string trim [read $handle]] "\n"]
+  close $handle
+  if { [llength $reference] == 0 } { fail "no endpoints listed in $reference_file" }
+}
+
 # Design and parasitics
 # Standard-cell Liberty goes first, because the first file read sets the time unit.
 foreach lef [setting PATHS_LEFS] { read_input read_lef $lef }
@@ -34,10 +45,107 @@ read_input read_def $def
 set spef [setting PATHS_SPEF]
 read_input read_spef $spef
 
+# Clock gates held open by case analysis
+# The timer turns off an ICG's unconditional CLK to GCLK arc once its enable is held at 1, and the
+# conditional arc left on passes only the falling edge, so no register behind the gate is clocked.
+# We move such a case value from its port to every load of the port's buffer tree except the gates,
+# so each scan flop still takes its scan input, macro writes stay off and the gates clock as in func.
+set enable_names [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  foreach arc_set [$lib_cell timing_arc_sets] {
+    if { [$arc_set role] == "combinational" && [get_property [$arc_set from] is_clock] } {
+      foreach lib_pin [get_lib_pins */[get_name $lib_cell]/*] {
+        if { [get_property $lib_pin direction] == "input" && ![get_property $lib_pin is_clock] } {
+          dict lappend enable_names [get_name $lib_cell] [get_name $lib_pin]
+        }
+      }
+      break
+    }
+  }
+}
+
+set enable_pins {}
+foreach instance [get_cells *] {
+  set cell [get_property $instance ref_name]
+  if { ![dict exists $enable_names $cell] } { continue }
+  foreach pin [get_pins -of_objects $instance] {
+    if { [get_property $pin lib_pin_name] in [dict get $enable_names $cell] } { lappend enable_pins $pin }
+  }
+}
+
+proc held_open { pins } {
+  set held [dict create]
+  foreach pin $pins {
+    if { [sta::pin_sim_logic_value $pin] == "1" } { dict set held $pin 1 }
+  }
+  return $held
+}
+
+proc buffer_tree_loads { port } {
+  set loads {}
+  set nets [get_nets -quiet [get_full_name $port]]
+  if { [llength $nets] != 1 || [get_ports -of_objects $nets] != $port } {
+    fail "cannot find the net of port [get_full_name $port]"
+  }
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set instance [$pin instance]
+      set lib_cell [get_lib_cells -of_objects $instance]
+      if { [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] } {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $instance -filter "direction==output"]]
+      } else {
+        lappend loads $pin
+      }
+    }
+  }
+  return $loads
+}
+
+proc open_held_gates { args } {
+  global enable_pins case_moves moving
+  if { $moving } { return }
+  set held [held_open $enable_pins]
+  if { [dict size $held] == 0 } { return }
+  set moving 1
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if { $value ni { 0 1 } } { continue }
+    set gates 0
+    set values [dict create]
+    foreach pin [buffer_tree_loads $port] {
+      if { [dict exists $held $pin] } {
+        incr gates
+      } else {
+        dict lappend values [sta::pin_sim_logic_value $pin] $pin
+      }
+    }
+    if { $gates == 0 } { continue }
+    unset_case_analysis $port
+    dict for {load_value pins} $values {
+      if { $load_value ni { 0 1 } } { fail "[get_full_name [lindex $pins 0]] is not held by [get_full_name $port]" }
+      set_case_analysis $load_value $pins
+    }
+    lappend case_moves "Case value $value of [get_full_name $port] moved off $gates clock gate pins\
+      onto [llength [concat {*}[dict values $values]]] other loads of its tree"
+    puts [lindex $case_moves end]
+  }
+  set moving 0
+}
+
 # The port budgets of the SDC count from the mean arrival of the built tree.
+# The gates are opened as soon as the SDC holds them, so that this mean covers every register.
 set ::clock_tree_built 1
 set sdc [setting PATHS_SDC]
+set case_moves {}
+set moving 0
+trace add execution set_case_analysis leave open_held_gates
 read_input read_sdc $sdc
+trace remove execution set_case_analysis leave open_held_gates
+set held [dict keys [held_open $enable_pins]]
+if { [llength $held] > 0 } {
+  fail "[llength $held] clock gate enables are still held at 1, for example [get_full_name [lindex $held 0]]"
+}
 set_propagated_clock [all_clocks]
 
 # Loads set by the SDC are timed right only once the parasitics are read again.
@@ -198,13 +306,41 @@ foreach path $paths {
 set worst [lindex $paths 0 0]
 
 # Endpoints that the mode times at all
-# In shift, scan_en holds the SE pin of every clock gate at 1, and the timer then passes no
-# rising edge through the gate, so only ungated registers and ports are timed there.
 set endpoints [sta::endpoints]
-set timed 0
+set timed_names {}
 foreach pin $endpoints {
   set slack [get_property $pin slack_$side]
-  if { [string is double -strict $slack] && abs($slack) < 1e20 } { incr timed }
+  if { [string is double -strict $slack] && abs($slack) < 1e20 } { lappend timed_names [get_full_name $pin] }
+}
+set timed [llength $timed_names]
+set handle [open $out/$name.endpoints w]
+puts $handle [join [lsort $timed_names] "\n"]
+close $handle
+set registers [llength [all_registers -cells]]
+set ports [expr { [llength [all_inputs]] + [llength [all_outputs]] }]
+
+# Endpoints that the reference times and this session does not
+# Only a pin that this mode's case analysis holds constant may drop out.
+if { $reference != {} } {
+  set timed_set [dict create]
+  foreach timed_name $timed_names { dict set timed_set $timed_name 1 }
+  set constant 0
+  set missing {}
+  foreach reference_name $reference {
+    if { [dict exists $timed_set $reference_name] } { continue }
+    set pin [get_pins -quiet $reference_name]
+    if { [llength $pin] != 1 } {
+      set port [get_ports -quiet $reference_name]
+      set pin [expr { [llength $port] == 1 ? [sta::get_port_pin $port] : "" }]
+    }
+    if { [llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in { 0 1 } } {
+      incr constant
+    } else {
+      lappend missing $reference_name
+    }
+  }
+  set reference_line "Reference: [llength $reference] endpoints timed in [file rootname [file tail $reference_file]],\
+    $constant of them held constant here, [llength $missing] missing"
 }
 
 # Worst slack at the macros' pins, which the listed paths may not reach
@@ -229,6 +365,9 @@ puts $summary "$name: worst $role paths in ps, [llength $path_ends] listed, up t
 puts $summary "DEF $def"
 puts $summary "SPEF $spef ($open_outputs open outputs without a wire)"
 puts $summary "SDC $sdc ($timed of [llength $endpoints] endpoints have a $role slack)"
+foreach move $case_moves { puts $summary "  $move" }
+puts $summary "Registers $registers, ports $ports"
+if { $reference != {} } { puts $summary $reference_line }
 foreach derate $derates { puts $summary "  $derate" }
 dict for {direction worst_pin} $macro_worst {
   if { $worst_pin == {} } {
@@ -242,6 +381,10 @@ puts $summary [format "%8s %5s %7s %7s %7s %7s %-6s %-14s %-22s %s" \
 foreach line $lines { puts $summary $line }
 close $summary
 
+if { $reference != {} && [llength $missing] > 0 } {
+  fail "$timed of [llength $endpoints] endpoints have a $role slack, and [llength $missing] of the\
+    [llength $reference] that [file tail $reference_file] lists are missing, for example [lindex $missing 0]"
+}
 puts [format "WORST PATHS %s: worst %s slack %.1f ps, %d paths, %d of %d endpoints timed" \
   $name $role $worst [llength $path_ends] $timed [llength $endpoints]]
 exit 0
