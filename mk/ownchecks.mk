@@ -39,7 +39,8 @@ CLOCK_INSERTION_LIMIT_PS ?= 350
 clock_environment = CLOCK_CORNER=$(1) CLOCK_LEFS="$(OWN_LEFS)" CLOCK_LIBS="$(call own_libs,$(2))" \
   CLOCK_DEF=$(OWN_DEF) CLOCK_SDC=$(OWN_SDC) CLOCK_SPEF=$(3) CLOCK_SET_RC=$(OWN_PLATFORM)/setRC.tcl \
   CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
-  CLOCK_THREADS=$(OWN_THREADS) CLOCK_TABLE=$(OWN_DIR)/clock/$(1).txt
+  CLOCK_THREADS=$(OWN_THREADS) CLOCK_TABLE=$(OWN_DIR)/clock/$(1).txt \
+  CLOCK_MEAN_REFERENCE_PS_$(2)=$(CLOCK_MEAN_REFERENCE_PS_$(2))
 
 clock_run = rm -f $(OWN_DIR)/clock/$(1).txt; \
   $(call clock_environment,$(1),$(2),$(3)) $(OWN_TCL_SHELL) scripts/clock_report.tcl > $(OWN_DIR)/clock/$(1).log 2>&1 \
@@ -71,6 +72,7 @@ POWER_SELF_TEST ?=
 idle-power:
 	$(POWER_ENVIRONMENT) $(PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --bench $(BENCH_FILES) \
 	  --liberty-models $(call own_cell_libs,SS) --models $(OWN_MACRO_MODELS) --figures-log $(OWN_WORKLOAD_LOG) \
+	  --plusargs "+test=workload +period_ns=$(BENCH_PERIOD_NS)" \
 	  $(POWER_WINDOWS) --limit-pct $(IDLE_LIMIT_PCT) --sim '$(POWER_SIM)' --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) \
 	  --build $(POWER_BUILD) $(POWER_SELF_TEST)
 
@@ -88,8 +90,8 @@ own-checks:
 	echo "Own checks passed"
 
 # Each check must fail on a bad input: a tiny skew limit, a tiny hold limit, an
-# empty power window, a SAIF whose instances match no cell, and a cut scan link and a
-# scan enable tied low in copies of the netlist.
+# empty power window, a SAIF whose instances match no cell, a cut scan link and a
+# scan enable tied low in copies of the netlist, and a mean arrival reference far off.
 # The renamed SAIF counts only when the annotation floor stops it, not on any other failure.
 own-checks-selftest:
 	@mkdir -p $(OWN_DIR)/selftest
@@ -111,5 +113,9 @@ own-checks-selftest:
 	  --models $(OWN_MACRO_MODELS) --build $(OWN_DIR)/selftest/scan_flush --self-test 5 > $(OWN_DIR)/selftest/scan.log 2>&1; \
 	grep '^self-test' $(OWN_DIR)/selftest/scan.log; \
 	grep -q '^SELF-TEST PASS' $(OWN_DIR)/selftest/scan.log && caught=$$((caught + 1)); \
-	echo "$$caught of 5 bad inputs caught"; \
-	[ $$caught -eq 5 ]
+	$(MAKE) --no-print-directory clock-report CLOCK_MEAN_REFERENCE_PS_SS=0 > $(OWN_DIR)/selftest/mean.log 2>&1; \
+	if grep -q '^miss: mean register arrival' $(OWN_DIR)/selftest/mean.log; \
+	  then echo "clock-report: far mean reference caught"; caught=$$((caught + 1)); \
+	  else echo "clock-report: far mean reference not caught"; fi; \
+	echo "$$caught of 6 bad inputs caught"; \
+	[ $$caught -eq 6 ]

@@ -143,6 +143,10 @@ lappend lines [format "%-44s %10s" "Sinks (flop and macro clock pins)" [llength 
 lappend lines [format "%-44s %10.1f ps  %s" "Insertion (latest arrival)" $insertion [lindex $latest 1]]
 lappend lines [format "%-44s %10.1f ps  %s" "Earliest arrival" [expr { [lindex $earliest 0] * $to_ps }] [lindex $earliest 1]]
 lappend lines [format "%-44s %10.1f ps" "Skew" $skew]
+# The port budgets count from this mean (the constraints' at_mean_arrival).
+if { [catch { mean_clock_arrival $clock_name } mean] } { fail "no mean clock arrival: $mean" }
+set mean [expr { $mean * $to_ps }]
+lappend lines [format "%-44s %10.1f ps" "Mean register arrival" $mean]
 lappend lines ""
 lappend lines [format "%-42s %-5s %-18s %10s" "Macro" "Pin" "Cell" "Arrival ps"]
 set missing_macro_arrivals 0
@@ -171,6 +175,14 @@ if { [llength $macro_rows] != $macro_pins_expected } {
 }
 if { $missing_macro_arrivals > 0 } {
   lappend misses "$missing_macro_arrivals macro clock pins have no arrival"
+}
+# A drop-in grade keeps the mean of the release that it replaces, at every corner given.
+set mean_reference [setting CLOCK_MEAN_REFERENCE_PS_[string toupper $corner] none]
+if { $mean_reference != "none" } {
+  set mean_tolerance [setting CLOCK_MEAN_TOLERANCE_PS 5]
+  if { abs($mean - $mean_reference) > $mean_tolerance } {
+    lappend misses [format "mean register arrival %.1f ps is more than %s ps from %s ps" $mean $mean_tolerance $mean_reference]
+  }
 }
 if { $corner == $judged_corner } {
   if { $skew > $skew_limit } {
