@@ -241,3 +241,70 @@ configuration.
        monitor must count each breach, a request that reaches the node before its open
        access is answered must get an error response, and a packet for the next node
        must pass beside a response, with no packet lost.
+
+Review of the 1.25 GHz grade
+============================
+
+The plan for release 1.2, a grade of 1.1 at 800 ps in the same slot, was reviewed against
+the requirements before its layout, and five faults were fixed in it. The grade needed no
+change to the architecture or the RTL, so no further review was due.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The ``[[mode]]`` tables stood in the sign-off settings that every release
+       includes, and included files add up without overriding one another, so a grade
+       that includes them is timed with 1.0's constraints at 888 ps and passes at a
+       clock it does not meet.
+     - high
+     - The modes moved into each release's own configuration. The grade's names its own
+       constraints at 800 ps, and its goal bounds ``period_ns`` at 0.800.
+     - The grade's sign-off timing, whose constraints as read give the 800 ps clock, and
+       the ``period_ns`` goal of its configuration
+   * - G2
+     - A read-path stage added between the order point and D5 holds each host slot one
+       cycle longer. 64 slots carry one line a cycle only at the adapter's 51-cycle round
+       trip plus 13 cycles, so the workload falls to 64/65 of a line a cycle and fails the
+       bench, while the latency check still passes at 9 cycles.
+     - high
+     - A stage may be added only ahead of the order point or after D5, and between them
+       only retiming within the existing stages is allowed. The grade closed with no RTL
+       change.
+     - ``test=workload`` at 800 ps: the read rate at a 51-cycle adapter round trip must
+       be one line a cycle, and the throughput goals of the grade's configuration
+   * - G3
+     - The neighbours clock their port registers at the block's mean register arrival,
+       and sign-off re-anchors the port budgets to whatever tree is built, so a grade
+       whose tree is shorter or longer passes sign-off and breaks the drop-in at the
+       neighbours.
+     - high
+     - The grade keeps 1.1's mean arrival within 5 ps at SS and FF, gaining speed below
+       the common trunk. Its own tree came out 11 ps early at SS, and one buffer ahead of
+       the root puts the mean back.
+     - The grade's clock report, which misses when the mean is more than 5 ps from 1.1's
+       244.7 ps (SS) or 155.6 ps (FF)
+   * - G4
+     - The mode race run steps every 111 ring cycles, exactly 625 core cycles at 888 ps.
+       At 800 ps that is 693.75 cycles, so about a quarter of the phase offsets are
+       skipped and the crossing moves toward the run's error that the round trips do not
+       span the end of the conversion.
+     - medium
+     - The held bench runs at 800 ps as it is, and a bench patch applied to a copy adds
+       a race run aligned to 112 ring cycles, 700 core cycles at 800 ps.
+     - The probe bench's ``test=mode_race`` on the grade's copy (``make grade-probe``),
+       with the offsets it covers recorded
+   * - G5
+     - A whole sign-off run takes about 36 GB of the machine's 47. Started beside a layout
+       build, or beside another whole run, it can run out of memory.
+     - medium
+     - ``make signoff`` builds the three layouts and their views first, then runs the
+       three sign-offs one at a time with nothing beside them. The run target refuses to
+       start beside another whole run.
+     - ``make signoff`` and its ``signoff-run`` guard

@@ -11,12 +11,12 @@ GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_FLOW := $(CURDIR)/$(GRADE_DIR)/flow
 GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/base
 GRADE_FINAL := $(GRADE_FLOW)/final
-GRADE_FLOW_FILES := flow/config.mk flow/grade/config.mk
-GRADE_STAGE_FILES := flow/grade/route.mk
+GRADE_FLOW_FILES := flow/config.mk flow/grade/config.mk flow/grade/post_global_place.tcl flow/spares.tcl
+GRADE_STAGE_FILES := flow/grade/route.mk flow/grade/post_cts.tcl
 GRADE_SETTINGS := DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth/$(NAME) SDC_FUNC=constraints/grade/func.sdc \
   FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=flow/grade/config.mk FLOW_CONFIG_FILES="$(GRADE_FLOW_FILES)" \
   FLOW_STAGE_FILES="$(GRADE_STAGE_FILES)" FLOW_SDC=constraints/grade/flow.sdc \
-  BENCH_DIR=$(GRADE_DIR)/bench EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence
+  BENCH_DIR=$(GRADE_DIR)/bench BENCH_PERIOD_NS=0.800 EQUIVALENCE_DIR=$(GRADE_DIR)/equivalence
 
 .PHONY: grade-source grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-gds \
   grade-floorplan-check grade-early grade-equivalence
@@ -47,3 +47,49 @@ grade-early-run:
 # Equivalence of the placed grade with the patched RTL
 grade-equivalence: grade-place
 	$(MAKE) --no-print-directory equivalence $(GRADE_SETTINGS) PLACED_DEF=$(GRADE_RESULTS)/3_place.odb.def
+
+# Hand-off views and own checks of the grade
+GRADE_HANDOFF := $(GRADE_DIR)/handoff
+GRADE_SIGNOFF_LOGS := $(GRADE_DIR)/signoff_logs
+GRADE_VIEW_SETTINGS := $(GRADE_SETTINGS) HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_SDC_DIR=constraints/grade
+# The mean register arrival stays within 5 ps of 1.1's (its clock report on eco-3), since the
+# neighbours clock their port registers there.
+GRADE_MEAN_REFERENCE := CLOCK_MEAN_REFERENCE_PS_SS=244.7 CLOCK_MEAN_REFERENCE_PS_FF=155.6
+GRADE_CHECK_SETTINGS := $(GRADE_VIEW_SETTINGS) OWN_DEF=$(GRADE_FINAL)/$(NAME).def \
+  OWN_NETLIST=$(GRADE_FINAL)/$(NAME).v OWN_SDC=constraints/grade/func.sdc OWN_DIR=$(GRADE_DIR)/ownchecks \
+  OWN_WORKLOAD_LOG=$(GRADE_DIR)/bench/logs/test_workload.log SIGNOFF_LOGS=$(GRADE_SIGNOFF_LOGS) \
+  SIGNOFF_CONFIG=signoff/$(NAME)_grade.toml PATHS_DEF=$(GRADE_FINAL)/$(NAME).def \
+  PATHS_SPEF=$(GRADE_HANDOFF)/$(NAME).spef PATHS_SDC_DIR=constraints/grade PATHS_OUT=$(GRADE_DIR)/paths \
+  $(GRADE_MEAN_REFERENCE)
+# The ECO's checks, and the worst-path report in both modes
+GRADE_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates worst_paths"
+
+.PHONY: grade-handoff grade-signoff-run grade-signoff-checks grade-signoff grade-layout-picture
+
+grade-handoff: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory handoff $(GRADE_VIEW_SETTINGS)
+
+# The grade's grid is 1.0's, so its bumps are those of the sign-off settings.
+.PHONY: grade-bumps-check
+grade-bumps-check: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory bumps-check $(GRADE_CHECK_SETTINGS)
+
+# Everything that the grade's sign-off configuration reads: its design description, its
+# synthesis, its layout, and 1.1's routed DEF as the frozen start.
+GRADE_SIGNOFF_INPUTS := grade-handoff grade-synth eco-gds
+
+grade-signoff-run: $(GRADE_SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS)
+
+grade-signoff-checks: $(GRADE_SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory signoff-checks $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)
+
+grade-signoff: $(GRADE_SIGNOFF_INPUTS)
+	-$(MAKE) --no-print-directory grade-signoff-run
+	$(MAKE) --no-print-directory grade-signoff-checks
+
+# Picture of the grade's layout
+GRADE_PICTURE := $(GRADE_DIR)/layout.png
+
+grade-layout-picture: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory layout-picture $(GRADE_SETTINGS) FLOW_PICTURE=$(CURDIR)/$(GRADE_PICTURE)

@@ -6,6 +6,7 @@ HANDOFF_DB := $(FLOW_RESULTS)/6_final.odb
 HANDOFF_SPEF := $(HANDOFF_DIR)/$(NAME).spef
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_SDC_DIR ?= constraints
 HANDOFF_THREADS ?= 4
 HANDOFF_SHELL = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
@@ -44,7 +45,7 @@ $(HANDOFF_DIR)/$(NAME).lef $(HANDOFF_SPEF) &: $(FLOW_FINAL)/$(NAME).gds flow/han
 # held high, so the port delays that named it lost their budget.
 HANDOFF_SDC_SHELL := openroad -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 
-$(HANDOFF_DIR)/$(NAME)_%.sdc: constraints/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(NAME)_%.sdc: $(HANDOFF_SDC_DIR)/%.sdc $(HANDOFF_SPEF) flow/handoff_sdc.tcl
 	rm -f $@
 	HANDOFF_LEFS="$(OWN_LEFS)" HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call own_libs,$(corner))") \
 	  HANDOFF_DEF=$(FLOW_FINAL)/$(NAME).def HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_MODE_SDC=$< HANDOFF_OUT=$@ \
@@ -116,7 +117,7 @@ signoff-run:
 # key with hyphens. The checks read the hand-off SPEF at every corner.
 OWN_CHECKS ?= scan_flush fourstate clock_report cell_shares idle_power
 OWN_CHECK_SETTINGS := OWN_SPEF_SS=$(HANDOFF_SPEF) OWN_SPEF_TT=$(HANDOFF_SPEF) OWN_SPEF_FF=$(HANDOFF_SPEF)
-OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:)
+OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |Mean register|CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:)
 
 signoff-checks: $(HANDOFF_SPEF)
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -139,12 +140,17 @@ signoff-checks: $(HANDOFF_SPEF)
 	echo; cat $$summary; \
 	[ $$failed -eq 0 ]
 
-# Everything from a clean checkout: release 1.0, then the ECO on its routed database
-# Both are signed off in turn, and the ECO's run goes on whatever 1.0's own checks gave.
+# Everything from a clean checkout: releases 1.0 and 1.1 and the 1.25 GHz grade
+# The three layouts and their views are built first. A whole sign-off run takes about 36 GB
+# of the machine's 47, so the runs follow, one at a time, each with its own checks and with
+# nothing else beside it. Each goes on whatever the one before gave.
 signoff:
 	$(MAKE) --no-print-directory handoff bumps-check
+	$(MAKE) --no-print-directory eco-handoff eco-synth
+	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check
 	-$(MAKE) --no-print-directory signoff-run
 	status=0; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status

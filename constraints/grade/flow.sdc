@@ -12,3 +12,13 @@ unset_case_analysis [get_ports scan_en]
 # The tester drives scan_en on the core clock with the scan pins' budget.
 set_input_delay {*}$core_reference -max 355 [get_ports scan_en]
 set_input_delay {*}$core_reference -min 0 [get_ports scan_en]
+
+# The ring flops take scan_en on ring_clk with the same budget, and each domain's flops
+# only from their own clock. The one-cycle bound between the clocks is for the ring
+# handshake's data, and on a port budget counted from the core's mean arrival it left the
+# scan_en tree about 150 ps to reach the ring's clock gates, which repair then chased in
+# place of real paths. scan_en only moves between modes, with the clocks stopped.
+set_input_delay {*}$ring_reference -max 355 [get_ports scan_en] -add_delay
+set_input_delay {*}$ring_reference -min 0 [get_ports scan_en] -add_delay
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]

@@ -1,1 +1,11 @@
 # Gostyn-ECC 1.25 GHz grade: clock tree and repair settings on top of release 1.0's
+
+# Clock tree
+# One SLVT buffer ahead of the root keeps the mean register arrival within 2 ps of 1.1's.
+export CLOCK_ROOT_DELAY_CELLS = BUFx2_ASAP7_75t_SL
+export POST_CTS_TCL = $(GRADE_SETTINGS_DIR)/post_cts.tcl
+
+# Timing repair
+# On global routes the decoder's syndrome paths read about 15 ps better than they did once
+# extracted, so repair after the tree and after global routing aims 20 ps above the clock.
+export SETUP_SLACK_MARGIN = 20

@@ -1,0 +1,12 @@
+# Clock root delay, then the repair of release 1.0
+
+# The neighbours clock their port registers at 1.1's mean register arrival, which the grade
+# keeps. Its own tree came out 11 ps (SS) and 6 ps (FF) earlier, so a buffer on the common
+# trunk ahead of the root puts the mean back without touching a branch.
+set block [ord::get_db_block]
+foreach cell $::env(CLOCK_ROOT_DELAY_CELLS) {
+  set port_net [[$block findBTerm clk] getNet]
+  insert_buffer -net [$port_net getName] -buffer_cell $cell -buffer_name clk_root_delay -net_name clk_root_delay
+}
+
+source [file join [file dirname [info script]] .. post_cts.tcl]
