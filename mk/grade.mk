@@ -10,7 +10,8 @@ GRADE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_FLOW := $(CURDIR)/$(GRADE_DIR)/flow
 GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/base
-GRADE_FINAL := $(GRADE_FLOW)/final
+GRADE_ROOT_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/root
+GRADE_FINAL := $(GRADE_DIR)/final
 GRADE_FLOW_FILES := flow/config.mk flow/grade/config.mk flow/grade/post_global_place.tcl flow/spares.tcl
 GRADE_STAGE_FILES := flow/grade/route.mk flow/grade/post_cts.tcl
 GRADE_SETTINGS := DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth/$(NAME) SDC_FUNC=constraints/grade/func.sdc \
@@ -36,6 +37,52 @@ grade-source: $(GRADE_DESIGN)
 grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-gds grade-floorplan-check: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) $(GRADE_SETTINGS)
 
+# Root size on the routed grade
+# The stage measures the routed tree's mean register arrival against 1.1's (its clock report
+# on eco-3) and sizes the root to it, then the flow's extraction, reports and GDS merge follow
+# in a flow variant of its own.
+GRADE_ROOT_SETTINGS := CLOCK_ROOT_CELLS="BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
+  CLOCK_MEAN_REFERENCE_PS_SLOW=244.7 CLOCK_MEAN_REFERENCE_PS_FAST=155.6
+GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade/config.mk \
+  WORK_HOME=$(GRADE_FLOW) SYNTH_NETLIST=$(abspath $(GRADE_DIR)/synth/$(NAME)/$(NAME).v) \
+  TIMING_SDC_FILE=$(abspath constraints/grade/flow.sdc) $(FLOW_SETTINGS) LAYOUT_TOOL_STEPS=$(abspath $(FLOW_TOOL_STEPS)) \
+  -o $(GRADE_RESULTS)/1_2_yosys.v -o $(GRADE_RESULTS)/1_2_yosys.sdc FLOW_VARIANT=root $(GRADE_ROOT_SETTINGS)
+GRADE_ROOT_INPUTS := flow/grade/root_eco.tcl flow/config.mk flow/grade/config.mk flow/route.mk flow/grade/route.mk \
+  flow/layer_rc.tcl flow/final_checks.tcl flow/clock_reports.tcl
+
+.PHONY: grade-root grade-final
+
+ifeq ($(GRADE_VIEWS),)
+# Its signature follows the content of its inputs and of the routed grade, which is brought
+# up to date first.
+$(GRADE_DIR)/root.sig: grade-gds FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GRADE_ROOT_INPUTS) $(GRADE_FLOW)/finish.sig > $@.new && echo '$(FLOW_SETTINGS) $(GRADE_ROOT_SETTINGS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the grade's root stage changed"; fi
+
+$(GRADE_ROOT_RESULTS)/5_route.odb: $(GRADE_DIR)/root.sig
+	rm -rf $(GRADE_ROOT_RESULTS)
+	mkdir -p $(GRADE_ROOT_RESULTS)
+	cp $(GRADE_RESULTS)/6_1_fill.odb $(GRADE_ROOT_RESULTS)/eco_start.odb
+	cp $(GRADE_RESULTS)/6_1_fill.sdc $(GRADE_ROOT_RESULTS)/eco_start.sdc
+	cp $(GRADE_RESULTS)/6_1_fill.sdc $(GRADE_ROOT_RESULTS)/5_route.sdc
+	$(GRADE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/grade/root_eco.tcl RUN_LOG_NAME_STEM=5_4_root run
+	test -f $@
+
+$(GRADE_FINAL)/$(NAME).gds: $(GRADE_ROOT_RESULTS)/5_route.odb
+	rm -f $(GRADE_ROOT_RESULTS)/6_*
+	$(GRADE_ORFS) do-finish
+	$(GRADE_ORFS) do-gds
+	mkdir -p $(GRADE_FINAL)
+	cp $(GRADE_ROOT_RESULTS)/6_final.def $(GRADE_FINAL)/$(NAME).def
+	cp $(GRADE_ROOT_RESULTS)/6_final.v $(GRADE_FINAL)/$(NAME).v
+	cp $(GRADE_ROOT_RESULTS)/6_final.sdc $(GRADE_FINAL)/$(NAME).sdc
+	cp $(GRADE_ROOT_RESULTS)/6_final.gds $@
+endif
+
+grade-root: $(GRADE_DESIGN) $(GRADE_ROOT_RESULTS)/5_route.odb
+grade-final: $(GRADE_DESIGN) $(GRADE_FINAL)/$(NAME).gds
+
 # Constraints and taps on the placed grade
 grade-early: grade-place
 	$(MAKE) --no-print-directory grade-early-run
@@ -51,7 +98,8 @@ grade-equivalence: grade-place
 # Hand-off views and own checks of the grade
 GRADE_HANDOFF := $(GRADE_DIR)/handoff
 GRADE_SIGNOFF_LOGS := $(GRADE_DIR)/signoff_logs
-GRADE_VIEW_SETTINGS := $(GRADE_SETTINGS) HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_SDC_DIR=constraints/grade
+GRADE_VIEW_SETTINGS := $(GRADE_SETTINGS) GRADE_VIEWS=1 FLOW_FINAL=$(GRADE_FINAL) FLOW_RESULTS=$(GRADE_ROOT_RESULTS) \
+  HANDOFF_DIR=$(GRADE_HANDOFF) HANDOFF_SDC_DIR=constraints/grade -o $(GRADE_FINAL)/$(NAME).gds
 # The mean register arrival stays within 5 ps of 1.1's (its clock report on eco-3), since the
 # neighbours clock their port registers there.
 GRADE_MEAN_REFERENCE := CLOCK_MEAN_REFERENCE_PS_SS=244.7 CLOCK_MEAN_REFERENCE_PS_FF=155.6
@@ -61,22 +109,29 @@ GRADE_CHECK_SETTINGS := $(GRADE_VIEW_SETTINGS) OWN_DEF=$(GRADE_FINAL)/$(NAME).de
   SIGNOFF_CONFIG=signoff/$(NAME)_grade.toml PATHS_DEF=$(GRADE_FINAL)/$(NAME).def \
   PATHS_SPEF=$(GRADE_HANDOFF)/$(NAME).spef PATHS_SDC_DIR=constraints/grade PATHS_OUT=$(GRADE_DIR)/paths \
   $(GRADE_MEAN_REFERENCE)
-# The ECO's checks, and the worst-path report in both modes
-GRADE_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates worst_paths"
+# The ECO's checks, the probe bench with the race aligned to 800 ps, the worst-path report in
+# both modes, and the abstract against 1.1's
+GRADE_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates grade_probe worst_paths abstract"
 
 .PHONY: grade-handoff grade-signoff-run grade-signoff-checks grade-signoff grade-layout-picture
 
-grade-handoff: $(GRADE_DESIGN)
+# The sub-make takes the layout as it stands, so the views are built afresh for each new layout.
+$(GRADE_HANDOFF)/built: $(GRADE_FINAL)/$(NAME).gds
+	rm -rf $(GRADE_HANDOFF)
 	$(MAKE) --no-print-directory handoff $(GRADE_VIEW_SETTINGS)
+	touch $@
+
+grade-handoff: $(GRADE_DESIGN) $(GRADE_HANDOFF)/built
 
 # The grade's grid is 1.0's, so its bumps are those of the sign-off settings.
 .PHONY: grade-bumps-check
-grade-bumps-check: $(GRADE_DESIGN)
+grade-bumps-check: grade-final
 	$(MAKE) --no-print-directory bumps-check $(GRADE_CHECK_SETTINGS)
 
 # Everything that the grade's sign-off configuration reads: its design description, its
-# synthesis, its layout, and 1.1's routed DEF as the frozen start.
-GRADE_SIGNOFF_INPUTS := grade-handoff grade-synth eco-gds
+# synthesis, its layout, and 1.1's routed DEF as the frozen start. 1.1's views give the
+# reference of the abstract check.
+GRADE_SIGNOFF_INPUTS := grade-handoff grade-synth eco-gds eco-handoff
 
 grade-signoff-run: $(GRADE_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS)
@@ -91,5 +146,15 @@ grade-signoff: $(GRADE_SIGNOFF_INPUTS)
 # Picture of the grade's layout
 GRADE_PICTURE := $(GRADE_DIR)/layout.png
 
-grade-layout-picture: $(GRADE_DESIGN)
-	$(MAKE) --no-print-directory layout-picture $(GRADE_SETTINGS) FLOW_PICTURE=$(CURDIR)/$(GRADE_PICTURE)
+$(GRADE_PICTURE): $(GRADE_FINAL)/$(NAME).gds flow/picture.tcl
+	PICTURE_DEF=$(GRADE_FINAL)/$(NAME).def PICTURE_FILE=$@ FLOW_HOME=$(FLOW_HOME) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+grade-layout-picture: $(GRADE_PICTURE)
+
+# Drop-in: the grade's abstract keeps the outline and signal pins of 1.1's
+ABSTRACT_REFERENCE ?= $(BUILD)/eco/handoff/$(NAME).lef
+
+.PHONY: abstract
+abstract:
+	$(PYTHON) scripts/lef_compare.py --reference $(ABSTRACT_REFERENCE) --candidate $(HANDOFF_DIR)/$(NAME).lef --self-test

@@ -117,7 +117,7 @@ signoff-run:
 # key with hyphens. The checks read the hand-off SPEF at every corner.
 OWN_CHECKS ?= scan_flush fourstate clock_report cell_shares idle_power
 OWN_CHECK_SETTINGS := OWN_SPEF_SS=$(HANDOFF_SPEF) OWN_SPEF_TT=$(HANDOFF_SPEF) OWN_SPEF_FF=$(HANDOFF_SPEF)
-OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |Mean register|CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:)
+OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |Mean register|CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:|ABSTRACT|WORST PATHS|self-test:)
 
 signoff-checks: $(HANDOFF_SPEF)
 	@mkdir -p $(SIGNOFF_LOGS)

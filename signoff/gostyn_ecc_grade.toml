@@ -19,8 +19,8 @@ sdc = ["constraints/grade/shift.sdc"]
 
 [files]
 synth = "build/grade/synth/gostyn_ecc/gostyn_ecc.v"
-def = "build/grade/flow/final/gostyn_ecc.def"
-gds = "build/grade/flow/final/gostyn_ecc.gds"
+def = "build/grade/final/gostyn_ecc.def"
+gds = "build/grade/final/gostyn_ecc.gds"
 
 # Drop-in: 1.1's routed database is the start, and its pins and outline stay.
 [frozen]
