@@ -12,7 +12,8 @@ Each measured figure below names the run that gave it. Runs are listed in ``runs
 ``layout-14`` is the routed layout of release 1.0, and ``signoff-4`` is the whole sign-off
 run that signed it off. Release 1.1 is a functional ECO on that layout (``eco-3``), and the
 section Release 1.1 below says what it changes for integration. Figures of 1.0 hold for
-1.1 where that section gives no other.
+1.1 where that section gives no other. Release 1.2 is a faster grade of 1.1 in the same
+slot, and its section says what changes.
 
 Release 1.1
 ===========
@@ -32,6 +33,39 @@ of the nine nets. A chip that has taped out 1.0 takes 1.1 with new base-layer ma
 
 The hand-off views of 1.1 are built by ``make eco-handoff`` into ``build/eco/handoff/``, with
 the same files and names as those of 1.0 below.
+
+Release 1.2
+===========
+
+Release 1.2 is a grade of 1.1 at an 800 ps core clock (1.25 GHz) at SS, 0.63 V, 100 C. Its
+function is 1.1's, and it drops into the same slot: the outline, the pin shapes, layers and
+names, and the port budgets in absolute time (host 355 ps, DFI 440 ps, ring 2.25 ns) are
+those of 1.1. The abstract check compares the grade's LEF with 1.1's and finds the outline
+and all 2,676 signal pins equal, and sign-off's frozen check finds the DEF's pins and outline
+unchanged from 1.1's routed layout.
+
+The grade is a new layout from synthesis on, so its GDS differs from 1.1's in every layer.
+What an integrator changes between 1.1 and 1.2:
+
+* Nothing at the pins.
+* The core clock's period in the block's constraints: 800 ps in place of 888 ps. The hand-off
+  views of the grade are built by ``make grade-handoff`` into ``build/grade/handoff/``, with
+  the same files and names as those of 1.0 below.
+* The macro power. The specification's 2 mW a macro is a figure at 1.125 GHz. Scaled to
+  1.25 GHz it is 2.22 mW, which the IR figures of the grade's record estimate beside the
+  2 mW that sign-off analyses.
+
+The neighbours keep clocking their port registers at the block's mean register arrival, and
+the grade holds 1.1's within 5 ps at SS and FF (section Clock latency reference), so a chip
+balanced to 1.1 needs no change to its clock tree.
+
+The cycle counts of the interface stay, so the times that follow from them shrink by 800 to
+888. The adapter's promise of a read return within 1,024 cycles becomes 819 ns, and one line
+a cycle each way (80 GB/s) needs an adapter round trip of at most 51 cycles, 40.8 ns. The
+read path is still 8 cycles from DFI to host, 6.4 ns.
+
+The grade carries 720 spare cells in 40 islands, so that a later functional fix to it can be
+made in metal alone (see the specification, section Spare cells).
 
 Pins
 ====
@@ -137,6 +171,30 @@ registers of each interface.
      - 155.6 ps
      - 60.4 ps
      - -9.4 to +16.3 ps
+
+The grade (release 1.2) keeps these means within 5 ps at SS and FF, so the neighbours'
+clocking stays as it is. Its clock report checks them against the figures above.
+
+.. list-table:: Mean ``clk`` arrival at the registers of the grade, ``grade-8``
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Corner
+     - Grade
+     - 1.1
+     - Difference
+   * - SS, 0.63 V, 100 C
+     - 249.3 ps
+     - 244.7 ps
+     - +4.6 ps
+   * - TT, 0.7 V, 25 C
+     - 190.2 ps
+     - 186.8 ps
+     - +3.4 ps
+   * - FF, 0.77 V, 0 C
+     - 158.5 ps
+     - 155.6 ps
+     - +2.9 ps
 
 The budgets then mean this for a neighbour, with the clock edge taken at our ``clk`` pin
 and L the mean arrival of the corner:

@@ -1053,6 +1053,83 @@ comes from the routed database at each corner.
      - 155.6 ps
      - ``layout-14``, clock report
 
+The 1.25 GHz grade
+==================
+
+Release 1.2 is a grade of release 1.1 at a core clock of 800 ps at SS, 0.63 V, 100 C. It has
+1.1's function and fits 1.1's slot, and every other target of this specification applies to
+it at its own clock: the same skew, insertion, hold-buffer, SLVT, idle power and IR drop
+limits, one line a cycle each way (80 GB/s at 800 ps), DFI read data to host return within
+10 cycles, and the one-cycle tracker match. The ring clock (200 MHz) and scan shift
+(100 MHz) stay as they are.
+
+The port budgets are kept in absolute time, because the neighbours do not get faster with
+the block. At 800 ps the host ports keep 355 ps and the DFI ports 440 ps, so the block's own
+share of a DFI port path falls from 421 ps to 333 ps after uncertainty. The one-cycle bounds
+on the resets and on the ring handshake's data become 800 ps.
+
+The pipeline tables above hold unchanged. The grade closed at 800 ps by layout alone, so no
+stage was added or moved. A stage could only have gone ahead of the order point or after
+D5, since 64 host slots carry one line a cycle only at the adapter's 51-cycle round trip
+plus 13 cycles, and one more cycle between the order point and D5 drops the workload to
+64/65 of a line a cycle.
+
+The grade's layout differs from 1.0's in three ways besides its constraints. Repair aims
+20 ps above the clock, because the decoder's syndrome paths (D0 into D1) read about 15 ps
+better on global routes than once extracted. The layout constraints take ``scan_en`` into
+the ring flops on ``ring_clk``, so that the one-cycle bound between the clocks no longer
+falls on the ``scan_en`` tree. And the clock keeps 1.1's mean register arrival, as the next
+section says.
+
+Mean clock arrival of the grade
+-------------------------------
+
+The neighbours clock their port registers at the block's mean register arrival (section
+Port budgets and the clock reference), so a grade that drops into 1.1's slot must keep
+1.1's mean. Sign-off counts the budgets from whatever tree is built, so it cannot see a
+change there, and the grade's clock report checks the mean against 1.1's 244.7 ps (SS) and
+155.6 ps (FF) with a tolerance of 5 ps. The speed comes from below the common trunk, where
+the reconvergence credit keeps it, and not from a shorter trunk.
+
+The tree builder's own tree came out 11 ps (SS) and 6 ps (FF) earlier than 1.1's on the
+first layout, and by an amount that follows the placement on later ones. One SLVT buffer
+(BUFx2) therefore stands ahead of the tree's root, and once the layout is routed a stage
+measures the mean on its extraction and gives the root buffer the size, of x8, x12 and
+x16f, that brings the mean nearest 1.1's at both corners. A new size at the root moves
+every register's clock alike, so no path between registers moves.
+
+Spare cells
+-----------
+
+The grade carries 720 spare cells so that the next functional fix can be made in metal
+alone. They stand in 40 islands of 18 cells. Every unit has at least one island and the
+rest are shared by register count, so the request queue has seven, the read buffer and the
+decoder four each, and a unit that spans the die, such as the host ingress, has an island
+at each end and one in the middle. We split a unit's registers into equal groups along its
+longer side and put each island on the group's register nearest the group's centre, clear
+of the macros and their halos.
+
+Every island holds the same cells, taken from the netlist's own mix. In RVT there are two
+inverters, a buffer, two NAND2, two NOR2, an AND2, an AO32, an OA22, an OAI22 and two XOR2.
+An inverter, an AO32 and an XOR2 also come in LVT, because a metal fix cannot change a
+threshold and a fix on a critical path may need the faster cell. Each island also has one
+SDFHx1 scan flop and one ICGx2 clock gate. Every gate input is tied low by a tie cell of its
+own (1,680 ties in all), since the resizer leaves a tie that feeds several pins as it is,
+and every output is open. Gates and ties are dont_touch, so repair neither resizes nor
+removes them. The clock gate's clock is tied too, which keeps it out of the clock tree.
+
+The spare flop is clocked by the unit clock of its neighbours, its D is tied low, and it
+sits in a scan chain like any other flop. A flop with a tied clock failed either the timing
+constraints (as a chain link) or the rule that every scan flop is in a chain, and the tree
+builder stops on a dont_touch flop, so the spare flops are left free.
+
+An ECO finds the cells by name, for example ``spare_decoder_1_xor2_r_13``. To use a gate it
+clears the gate's dont_touch, moves its inputs from their ties to the new nets, connects its
+output and routes only the nets it touched. A spare flop keeps its chain link on QN, so the
+ECO adds loads to QN and moves D off its tie. Where the new register needs an enable, the
+island's clock gate takes the unit clock on CLK and the enable on ENA, and drives the flop's
+clock.
+
 Second review
 =============
 

@@ -158,3 +158,10 @@ ABSTRACT_REFERENCE ?= $(BUILD)/eco/handoff/$(NAME).lef
 .PHONY: abstract
 abstract:
 	$(PYTHON) scripts/lef_compare.py --reference $(ABSTRACT_REFERENCE) --candidate $(HANDOFF_DIR)/$(NAME).lef --self-test
+
+# Clock report document of the grade
+.PHONY: grade-clock-report-doc
+grade-clock-report-doc: grade-handoff
+	$(MAKE) --no-print-directory clock-report-doc $(GRADE_CHECK_SETTINGS) CLOCK_DOC=doc/clock_report_grade.rst \
+	  OWN_SPEF_SS=$(GRADE_HANDOFF)/$(NAME).spef OWN_SPEF_TT=$(GRADE_HANDOFF)/$(NAME).spef \
+	  OWN_SPEF_FF=$(GRADE_HANDOFF)/$(NAME).spef CLOCK_DOC_POWER_LOG=$(GRADE_SIGNOFF_LOGS)/idle_power.log

@@ -26,3 +26,12 @@ eco-2,2026-12-21,c7851bb,gds,16.3,0.0,5.7,,0,12827,4,0,0,"A copy of the match AN
 eco-3,2026-12-21,2e09ede,gds,16.3,0.0,5.7,,0,12827,4,0,0,"eco-2 with the enables also reported on the start extraction; same cells and places, nine nets routed a little differently; the layout of release 1.1; idle ratio 3.77%"
 signoff-6,2026-12-21,03a0c0c,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"Whole sign-off of the ECO configuration on eco-3, recorded: SIGNOFF PASS, 29 passed; frozen placement, clock tree, pins and outline unchanged, 9 nets rerouted; skew 33.3 ps, IR 2.07%/1.19%, power 123.8 mW; 64 minutes; own checks pass, idle 3.77%"
 release-2,2026-12-21,0bd9e1d,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"signoff run --release on the ECO configuration after signoff-6, on eco-3: SIGNOFF PASS gostyn_ecc-eco: 30 passed, record 22 of 22 within bounds; not applicable: antenna, rebuilt, levels, faults; 57 minutes"
+grade-synth-1,2026-12-22,22ba5af,synth,-48,,,,,14328,,,,"1.1's RTL synthesized at 800 ps: 57,671 cells, 18,349 registers; the estimate misses by 48 ps"
+grade-1,2026-12-22,22ba5af,gds,12.5,0.0,4.7,6,,12990,,,,"1.0's settings at 800 ps: placement -131.8 ps before repair (215 endpoints), global route -7.4 ps, routed met; sign-off slack (so-slack-1) setup +12.5 ps, hold +4.7 ps; hold buffers 6.16%, SLVT 10.56%; mean arrival 11 ps (SS) and 6 ps (FF) under 1.1's"
+grade-2,2026-12-22,22ba5af,gds,-6.9,,,,,,,,,"One BUFx2 SLVT ahead of the clock root: mean arrival 245.7/187.8/156.7 ps at SS/TT/FF against 1.1's 244.7/186.8/155.6; skew 36.8 ps; own session one endpoint at -6.9 ps (decoder syndrome sums)"
+grade-3,2026-12-22,22ba5af,gds,-14.1,,,,,13461,,,,"720 spare cells in 40 islands: flow -42.0 ps on global routes and -33.7 ps routed on scan_en into a ring-domain clock gate (layout constraints only), -14.1 ps on a syndrome path; hold buffers 6.28%, SLVT 13.43%"
+grade-4,2026-12-22,22ba5af,gds,-17.0,,,,,,,,,"Layout constraints time scan_en into the ring flops on ring_clk: global route -2.1 ps; routed -17.0 ps on a syndrome path (launch branch 61 ps later than capture)"
+grade-5,2026-12-22,3b4483c,gds,20.3,0.0,2.6,,,13162,,,,"Repair aims 20 ps above the clock: sign-off slack (so-slack-5) setup +20.3 ps, hold +2.6 ps, pins and outline frozen; mean arrival 250.4 ps at SS, 5.7 ps over 1.1's; hold buffers 6.62%, SLVT 9.65%"
+grade-6,2026-12-22,3b4483c,gds,1.6,0.0,-8.4,,,,,,,"Root delay and root size picked after the tree from the estimated mean: mean 246.3/188.2/157.0 ps, but sign-off (so-slack-6) setup +1.6 ps and hold -8.4 ps on 15 DFI inputs; rejected, its settings never committed"
+grade-7,2026-12-22,3b4483c,gds,20.3,0.0,2.6,,,13162,,,,"grade-5's settings rebuilt: DEF byte-identical to grade-5"
+grade-8,2026-12-22,523d09d,gds,20.9,0.0,2.7,,0,13162,,,1,"Root-size stage on grade-7's routed database: root BUFx8 to BUFx16f, two nets routed again, 0 violations; mean arrival 249.3/190.2/158.5 ps; sign-off (so-slack-7) setup +20.9 ps, hold +2.7 ps, routing, electrical and frozen pass; skew 34.1 ps, insertion 276.2 ps"

@@ -1,7 +1,8 @@
 # Gostyn-ECC 1.25 GHz grade: clock tree and repair settings on top of release 1.0's
 
 # Clock tree
-# One SLVT buffer ahead of the root keeps the mean register arrival within 2 ps of 1.1's.
+# One SLVT buffer ahead of the root brings the mean register arrival up to 1.1's, and the
+# root's size is set on the routed database to meet it within 5 ps.
 export CLOCK_ROOT_DELAY_CELLS = BUFx2_ASAP7_75t_SL
 export POST_CTS_TCL = $(GRADE_SETTINGS_DIR)/post_cts.tcl
 

@@ -14,12 +14,15 @@ The block is one flat level, `gostyn_ecc`, in ASAP7 at 888 ps (1.125 GHz) at the
 corner, with 18 two-port and 2 single-port SRAM macros and about 58,000 cells. Release 1.1
 is a functional ECO on the routed database of release 1.0: the in-flight tracker now loads
 the order point's line only when the request queue's head takes a request, so the
-conversion engine's clock gate closes while the block idles.
+conversion engine's clock gate closes while the block idles. Release 1.2 is a grade of 1.1 at
+800 ps (1.25 GHz) in the same slot: the same function, pins, outline and port budgets, a new
+layout from synthesis on, and 720 spare cells for metal-only fixes.
 
-![Placed and routed gostyn_ecc](doc/images/gostyn_ecc_layout.png)
+![Placed and routed gostyn_ecc, grade 1.2](doc/images/gostyn_ecc_grade_layout.png)
 
-The picture is made by `make eco-layout-picture` from the routed ECO layout `eco-3`, which
-is layout `layout-14` of 1.0 with four cells added.
+The picture is made by `make grade-layout-picture` from the routed grade layout `grade-8`.
+The 1.1 layout `eco-3` is in [doc/images/gostyn_ecc_layout.png](doc/images/gostyn_ecc_layout.png)
+(`make eco-layout-picture`).
 
 ## Targets and results
 
@@ -148,7 +151,7 @@ the clock report, the design review and the release note.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command, in four groups side by side: lock, design, bench, coverage and mutants through the sign-off command; random starts, the probe bench with its listed miss on 1.0, and the ECO's patched copy with its sign-off bench and the idle gate check that must pass there; the mutant proofs; synthesis, placement, the floorplan check, equivalence of the placed netlist and the early constraint checks |
+| `bash .ci/run` | The test command, in four groups side by side: lock, design, bench, coverage and mutants through the sign-off command; random starts, the probe bench with its listed miss on 1.0, the ECO's patched copy with its sign-off bench and the idle gate check that must pass there, and the grade's sign-off bench at 800 ps; the mutant proofs; synthesis, placement, the floorplan check, equivalence of the placed netlist and the early constraint checks, and the grade's synthesis, placement, floorplan check and early checks |
 | `make bench` | Every bench run in the simulator |
 | `make bench-random-start` | Every bench run from three random starts and from all ones, in both simulators |
 | `make bench-probe` | The probe bench: parity error, mode race, ring breach and the idle gate check |
@@ -166,7 +169,12 @@ the clock report, the design review and the release note.
 | `make own-checks`, `make own-checks-selftest` | Clock report, hold-buffer and SLVT shares, idle power and scan flush, and each seen to fail on a bad input |
 | `make worst-paths` | The worst setup and hold paths of a routed layout (`PATHS_DEF`, `PATHS_SPEF`) |
 | `make clock-report-doc RUN=NAME`, `make eco-clock-report-doc RUN=NAME` | Writes doc/clock_report.rst from the routed 1.0 or ECO layout |
-| `make signoff` | Everything from a clean checkout to GDS, 1.0 and then the ECO, each with the sign-off command and the own checks |
+| `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-gds` | The grade's patched copy at 800 ps, its synthesis and its flow, stage by stage, in `build/grade/` |
+| `make grade-final`, `make grade-handoff` | The root-size stage on the routed grade, its GDS in `build/grade/final/`, and its hand-off views in `build/grade/handoff/` |
+| `make grade-bench-held`, `make grade-probe` | The twelve bench runs at 800 ps, and the probe bench with the mode race aligned to 112 ring cycles |
+| `make grade-signoff-run`, `make grade-signoff-checks` | The grade's whole sign-off run, and its own checks (those of the ECO, the probe bench, the worst paths in both modes and the abstract against 1.1's) |
+| `make grade-layout-picture`, `make grade-clock-report-doc RUN=NAME` | The grade's layout picture, and doc/clock_report_grade.rst |
+| `make signoff` | Everything from a clean checkout: the layouts and views of 1.0, the ECO and the grade first, then the three sign-off runs in turn, each with its own checks |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and
@@ -178,14 +186,15 @@ here.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
 | `eco/` | The ECO's patches to the RTL and the bench, applied to a copy |
+| `grade/` | The grade's patch to the bench (the race run's step), applied to a copy after the ECO's |
 | `macros/`, `tests/models/` | Simulation models of the two SRAM macros and of the clock-gate cell |
 | `tb/` | The self-checking top-level testbench and the probe bench |
 | `model/` | The reference model, its proofs and the Murphi models |
 | `formal/` | The mutant proofs |
 | `tests/cases/` | Vectors written by `model/gen_vectors.py`, and the mutant patches |
-| `constraints/` | One SDC per mode (`func`, `shift`) and the layout's constraints with `scan_en` free |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and hand-off scripts |
+| `constraints/` | One SDC per mode (`func`, `shift`) and the layout's constraints with `scan_en` free; the grade's at 800 ps in `constraints/grade/` |
+| `flow/` | Floorplan, power grid, scan, spare cells, placement, clock tree, routing, ECO and hand-off scripts; the grade's settings and stages in `flow/grade/` |
 | `scripts/` | The project's own checks and report generators |
-| `signoff/` | The sign-off configurations of 1.0 and the ECO, the locked limits and the open items |
+| `signoff/` | The sign-off configurations of 1.0, the ECO and the grade, the common settings, the locked limits and the open items |
 | `doc/` | Specification, interface, integration notes, clock report, design review, release note |
 | `runs/` | The run table and the records of runs that decided something |
