@@ -2,6 +2,23 @@
 Gostyn-ECC releases
 ===================
 
+Release 1.2
+===========
+
+Release 1.2 is a grade of release 1.1 at an 800 ps core clock (1.25 GHz) at SS. It has
+1.1's function, the 1.0 RTL with ``eco/rtl.patch``, and it drops into 1.1's slot: the same
+outline, pins and port budgets in absolute time, and 1.1's mean register arrival within
+5 ps at SS and FF. The layout is new from synthesis on (``make grade-final``), with the
+constraints in ``constraints/grade/``, the settings in ``flow/grade/`` and 720 spare cells
+for metal-only fixes. The runs that decided it are in ``runs/grade_layout.rst`` and
+``runs/grade_bench.rst``.
+
+Release 1.2 is not cut yet. Its layout is ``grade-8``, from commit ``523d09d``, and the
+checks that have run on it are sign-off's slack, electrical, frozen and routing checks
+(``so-slack-7``: setup +20.9 ps at SS, hold +2.7 ps at FF, pins and outline unchanged from
+1.1) and the grade's own checks. The grade's whole sign-off run with ``--record`` and the
+release run on ``signoff/gostyn_ecc_grade.toml`` follow.
+
 Release 1.1
 ===========
 

@@ -13,7 +13,7 @@ GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/base
 GRADE_ROOT_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/root
 GRADE_FINAL := $(GRADE_DIR)/final
 GRADE_FLOW_FILES := flow/config.mk flow/grade/config.mk flow/grade/post_global_place.tcl flow/spares.tcl
-GRADE_STAGE_FILES := flow/grade/route.mk flow/grade/post_cts.tcl
+GRADE_STAGE_FILES := flow/grade/route.mk flow/grade/post_cts.tcl flow/grade/pre_grt.tcl
 GRADE_SETTINGS := DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth/$(NAME) SDC_FUNC=constraints/grade/func.sdc \
   FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=flow/grade/config.mk FLOW_CONFIG_FILES="$(GRADE_FLOW_FILES)" \
   FLOW_STAGE_FILES="$(GRADE_STAGE_FILES)" FLOW_SDC=constraints/grade/flow.sdc \
@@ -47,7 +47,7 @@ GRADE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG
   WORK_HOME=$(GRADE_FLOW) SYNTH_NETLIST=$(abspath $(GRADE_DIR)/synth/$(NAME)/$(NAME).v) \
   TIMING_SDC_FILE=$(abspath constraints/grade/flow.sdc) $(FLOW_SETTINGS) LAYOUT_TOOL_STEPS=$(abspath $(FLOW_TOOL_STEPS)) \
   -o $(GRADE_RESULTS)/1_2_yosys.v -o $(GRADE_RESULTS)/1_2_yosys.sdc FLOW_VARIANT=root $(GRADE_ROOT_SETTINGS)
-GRADE_ROOT_INPUTS := flow/grade/root_eco.tcl flow/config.mk flow/grade/config.mk flow/route.mk flow/grade/route.mk \
+GRADE_ROOT_INPUTS := flow/grade/root_eco.tcl flow/config.mk flow/grade/config.mk flow/route.mk flow/grade/route.mk flow/grade/pre_grt.tcl \
   flow/layer_rc.tcl flow/final_checks.tcl flow/clock_reports.tcl
 
 .PHONY: grade-root grade-final

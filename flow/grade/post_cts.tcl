@@ -10,4 +10,7 @@ foreach cell $::env(CLOCK_ROOT_DELAY_CELLS) {
   insert_buffer -net [$port_net getName] -buffer_cell $cell -buffer_name clk_root_delay -net_name clk_root_delay
 }
 
+# Repair margin of the grade
+set ::env(SETUP_SLACK_MARGIN) $::env(GRADE_SETUP_SLACK_MARGIN)
+
 source [file join [file dirname [info script]] .. post_cts.tcl]

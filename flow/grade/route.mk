@@ -9,4 +9,7 @@ export POST_CTS_TCL = $(GRADE_SETTINGS_DIR)/post_cts.tcl
 # Timing repair
 # On global routes the decoder's syndrome paths read about 15 ps better than they did once
 # extracted, so repair after the tree and after global routing aims 20 ps above the clock.
-export SETUP_SLACK_MARGIN = 20
+# The hooks of those two stages set it, because the flow's variable also drives the
+# floorplan's repair, which keeps 1.0's margin.
+export GRADE_SETUP_SLACK_MARGIN = 20
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_SETTINGS_DIR)/pre_grt.tcl
