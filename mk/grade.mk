@@ -12,7 +12,8 @@ GRADE_FLOW := $(CURDIR)/$(GRADE_DIR)/flow
 GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/base
 GRADE_ROOT_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/root
 GRADE_FINAL := $(GRADE_DIR)/final
-GRADE_FLOW_FILES := flow/config.mk flow/grade/config.mk flow/grade/post_global_place.tcl flow/spares.tcl
+# The floorplan's repair reads the margins of flow/route.mk, so it is a floorplan input too.
+GRADE_FLOW_FILES := flow/config.mk flow/grade/config.mk flow/grade/post_global_place.tcl flow/spares.tcl flow/route.mk
 GRADE_STAGE_FILES := flow/grade/route.mk flow/grade/post_cts.tcl flow/grade/pre_grt.tcl
 GRADE_SETTINGS := DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth/$(NAME) SDC_FUNC=constraints/grade/func.sdc \
   FLOW_WORK=$(GRADE_FLOW) FLOW_CONFIG=flow/grade/config.mk FLOW_CONFIG_FILES="$(GRADE_FLOW_FILES)" \

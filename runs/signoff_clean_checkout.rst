@@ -34,3 +34,48 @@ and the record was written, so both failures are those stale rows alone. They we
 in the next commit, with which the same results give SIGNOFF OPEN with the ``scan_en`` slew
 as the only open item. Coverage rose to 99.2% of lines and 98.9% of branches with the
 stricter bench; every other figure equals ``signoff-1``.
+
+Releases 1.0 and 1.1 from a clean checkout of ``287fbfa``
+=========================================================
+
+A clean-checkout ``make signoff`` of ``fbf642f`` signed off 1.0 but ended the ECO's run
+with SIGNOFF FAIL (26 passed; gatesim, size, equiv and record failed), because nothing on
+the ECO's sign-off path synthesized the patched copy that its configuration names as
+``files.synth``. ``287fbfa`` makes the ECO's sign-off targets depend on that synthesis,
+beside its layout and design description, and moves the modes into each release's own
+configuration.
+
+``signoff-7`` and ``signoff-8`` are ``make signoff`` (8 jobs) in a fresh clone of ``287fbfa``
+with no ``../shared`` beside it, so sign-off's lock check had nothing to compare and was not
+applicable. The 1.0 layout was rebuilt from committed files, then the ECO stage on it and the
+patched copy's synthesis, and each sign-off run was followed by its own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Power
+   * - ``signoff-7``
+     - ``signoff/gostyn_ecc.toml``
+     - SIGNOFF PASS, 28 passed
+     - +21.9 ps
+     - +2.3 ps
+     - 123.88 mW
+   * - ``signoff-8``
+     - ``signoff/gostyn_ecc_eco.toml``
+     - SIGNOFF PASS, 29 passed
+     - +21.9 ps
+     - +2.4 ps
+     - 123.78 mW
+
+.. code-block:: text
+
+   SIGNOFF PASS gostyn_ecc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every own check of 1.0 passed (scan flush, four-state, clock report, cell shares, idle power
+at 5.90%). The record check of each run found its figures within 2% of ``runs/signoff.csv``.

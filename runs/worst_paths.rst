@@ -553,3 +553,39 @@ clock pin is reached at 77.5 ps against 268.2 ps at the launch register, so the 
 of the root gate costs 191 ps of it. The OR5 alone takes 74.2 ps. An OR of fewer inputs in
 its place, with the engine's other terms merged ahead of it, would gain the most here if
 this path ever bound.
+
+Release 1.2 (the 1.25 GHz grade)
+--------------------------------
+
+``paths-5`` is ``make worst-paths`` on ``grade-8`` with the grade's constraints at 800 ps, run
+as one of the grade's own checks on ``58dbcbc`` (``build/grade/paths/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst
+     - Path
+     - Endpoints timed
+   * - Setup, ``func``, SS
+     - +19.1 ps
+     - ``u_dfi_ingress.d0_data[184]`` to ``u_decoder.u_syndrome.out_check_sum1[4]``
+     - 41,698 of 41,739
+   * - Setup, ``shift``, SS
+     - +465.9 ps
+     - ``rst_n`` to ``u_core_reset.first_stage``, the 800 ps reset bound
+     - 41,678 of 44,069, none of ``func``'s missing but the 20 held
+   * - Hold, ``func``, FF
+     - +5.2 ps
+     - ``dfi_rd_data[529]`` to ``u_dfi_ingress.d0_data[529]``
+     - 41,667 of 41,739
+
+The setup path is the decoder's D1 line sum, as on every grade layout. It has 13 cells and
+659 ps of cell delay (much of it full adders used as three-input XORs), 15 ps of wire, and
+gives up 54 ps to the tree, because its launch registers are the latest sinks and its
+capture registers sit behind the decoder's unit gate. The next try is to hang the
+``d0_data`` registers higher in the tree, which gains on this path and on the DFI inputs'
+hold at once, since both lose to the late clock of those registers. The worst shift path is
+the reset's one-cycle bound, as in 1.0. The hold path is a DFI input into the same
+``d0_data`` registers, whose late clock every input's hold must cover; sign-off's report on
+this layout (``so-slack-7``) gives +2.7 ps on that class.

@@ -26,38 +26,42 @@ The 1.1 layout `eco-3` is in [doc/images/gostyn_ecc_layout.png](doc/images/gosty
 
 ## Targets and results
 
-Release 1.0 is commit `a5b105f` on `layout-14`, signed off by `signoff-4` on a clean
-checkout, and signed off again on this tree by `signoff-5` (`make signoff-run` on commit
-`c9525eb`, with the 1.0 layout rebuilt byte for byte) with every own check passing. Release
-1.1 is the ECO layout `eco-3` (commit `2e09ede`), signed off by `signoff-6` (the ECO's
-configuration `signoff/gostyn_ecc_eco.toml`, recorded on commit `03a0c0c`) and its own
-checks, and cut by the release run `release-2`. The runs and their records are in
-[runs/](runs/), the ECO's in [runs/eco_match_load.rst](runs/eco_match_load.rst).
+Release 1.0 is commit `a5b105f` on `layout-14`, and release 1.1 is the ECO layout `eco-3`
+(commit `2e09ede`), cut by the release run `release-2`. Both were signed off again from a
+clean checkout of `287fbfa` by `make signoff`: `signoff-7` (1.0) and `signoff-8` (1.1), with
+the layouts rebuilt from committed files ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
+The 1.25 GHz grade is layout `grade-8`, built by `make grade-final` from commit `58dbcbc`
+(a clean clone rebuilt its DEF and netlist byte for byte) and signed off in part so far:
+sign-off's slack, electrical, frozen and routing checks in `so-slack-7`, and its own checks.
+The runs and their records are in [runs/](runs/), the grade's in
+[runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst).
 
-| Target | Limit | 1.0 (`signoff-5`) | 1.1 (`signoff-6`) | Status |
-|---|---|---|---|---|
-| Clock period at SS, 0.63 V, 100 C | 888 ps | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | met |
-| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | met |
-| Insertion delay | 350 ps | 266.1 ps at SS | 266.1 ps at SS | met |
-| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | 6.33% (9,713 buffers) | met |
-| SLVT cells | 28% at most | 10.42% | 10.42% | met |
-| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | 3.77% (1.435 of 38.101 mW), ECO target 4.5% | met |
-| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | met (macro power assumed) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | met |
-| Outline | 27,971 um2 at most | 236.52 x 118.26 um | unchanged (frozen) | met |
-| Write and read throughput | 72 GB/s each | 72.07 GB/s each | 72.07 GB/s each | met |
-| DFI read data to host return | 10 cycles | 8 cycles | 8 cycles | met |
-| Tracker match against every in-flight line | one cycle | one cycle, timed at 888 ps | one cycle, timed at 888 ps | met |
-| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | 12 of 12 from every start | met |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | 0 router and 0 DRC violations, LVS pass | met |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.9% | 99.2% and 98.9% | met |
-| Scan | every chain shifts | 32 chains flushed | 32 chains flushed | met |
-| Convert unit gate in idle (1.1's own target) | closed | open 1,241 of 1,241 idle cycles (listed miss) | closed, 0 of 1,241 | met in 1.1 |
+| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`grade-8`) | Status |
+|---|---|---|---|---|---|
+| Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps (`so-slack-7`) | met |
+| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS) | met |
+| Insertion delay | 350 ps | 266.1 ps at SS | 266.1 ps at SS | 276.2 ps at SS | met |
+| Mean register arrival (1.2: within 5 ps of 1.1's) | port budgets' reference | 244.7 / 186.8 / 155.6 ps (SS/TT/FF) | the same | 249.3 / 190.2 / 158.5 ps (+4.6 / +3.4 / +2.9) | met |
+| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | 6.33% (9,713 buffers) | 6.62% (10,168 buffers) | met |
+| SLVT cells | 28% at most | 10.42% | 10.42% | 9.65% | met |
+| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | 3.77% (1.435 of 38.101 mW), ECO target 4.5% | 3.47% (1.510 of 43.554 mW, at 800 ps) | met |
+| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | not yet run | met (macro power assumed); 1.2 open |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss (`so-slack-7`) | met |
+| Outline and pins | 27,971 um2 at most; 1.2: 1.1's | 236.52 x 118.26 um | unchanged (frozen) | pins and outline frozen against 1.1; abstract equal to 1.1's | met |
+| Write and read throughput | 72 GB/s each (1.2: 80) | 72.07 GB/s each | 72.07 GB/s each | 80.00 GB/s each (`bench-800-1`) | met |
+| DFI read data to host return | 10 cycles | 8 cycles | 8 cycles | 8 cycles | met |
+| Tracker match against every in-flight line | one cycle | one cycle, timed at 888 ps | one cycle, timed at 888 ps | one cycle, timed at 800 ps | met |
+| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | 12 of 12 from every start | not yet run | 1.2 open |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | 0 router and 0 DRC violations, LVS pass | routing pass (`so-slack-7`); DRC and LVS not yet run | 1.2 open |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | the RTL of 1.1 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.9% | 99.2% and 98.9% | the RTL and bench of 1.1 | met |
+| Scan | every chain shifts | 32 chains flushed | 32 chains flushed | 32 chains flushed | met |
+| Convert unit gate in idle (1.1's own target) | closed | open 1,241 of 1,241 idle cycles (listed miss) | closed, 0 of 1,241 | closed | met in 1.1 and 1.2 |
 
-The 1.0 figures of the own checks come from this tree's run on the rebuilt layout, and equal
-those of `signoff-4`. The ECO's frozen check finds the placement, clock tree, pins and
-outline of 1.0 unchanged: 4 cells added, none removed, resized or moved, 9 nets routed again.
+The 1.0 and 1.1 figures of the own checks come from this tree's runs on the rebuilt layouts,
+and equal those of `signoff-4`. The ECO's frozen check finds the placement, clock tree, pins
+and outline of 1.0 unchanged: 4 cells added, none removed, resized or moved, 9 nets routed
+again. The grade's frozen check finds the pins and outline of 1.1 unchanged.
 
 ## Status
 
