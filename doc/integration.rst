@@ -52,8 +52,9 @@ What an integrator changes between 1.1 and 1.2:
   views of the grade are built by ``make grade-handoff`` into ``build/grade/handoff/``, with
   the same files and names as those of 1.0 below.
 * The macro power. The specification's 2 mW a macro is a figure at 1.125 GHz. Scaled to
-  1.25 GHz it is 2.22 mW, which the IR figures of the grade's record estimate beside the
-  2 mW that sign-off analyses.
+  1.25 GHz it is 2.22 mW. Sign-off analyses 2 mW, and on it the grade drops 2.26% on VSS
+  and 1.18% on VDD (``signoff-9``); with 2.22 mW the drop is about 2.33% and 1.22%, an
+  estimate scaled from that run's drop and power, not an analysis.
 
 The neighbours keep clocking their port registers at the block's mean register arrival, and
 the grade holds 1.1's within 5 ps at SS and FF (section Clock latency reference), so a chip
@@ -272,10 +273,11 @@ chip's package, bumps and any grid above the block's M9 are not in it. The chip 
 budget their drop on top of the block's. In ``signoff-4`` the block dropped 14.5 mV (2.07%)
 on VSS and 8.3 mV (1.19%) on VDD, so it used about two thirds of its share.
 
-The same run gave 123.9 mW at TT on the workload bench. Of that, 93.6 mW is the macros'
-own figure from their Liberty, which is a placeholder model. The IR analysis instead takes
-2 mW for each macro, as the specification does. The macro power is therefore an estimate
-in both figures.
+The same run gave 123.9 mW at TT on the workload bench. Of that, 93.6 mW is the macros':
+the figure of their Liberty, which is a placeholder model, plus the specification's 2 mW
+for each, which sign-off adds to every macro in both the power and the IR analysis (in
+``signoff-8`` the smallest macro draws 0.16 mW by its Liberty and 2.16 mW in all). The macro
+power is therefore an estimate in both figures.
 
 Resets
 ======

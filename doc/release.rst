@@ -13,11 +13,13 @@ constraints in ``constraints/grade/``, the settings in ``flow/grade/`` and 720 s
 for metal-only fixes. The runs that decided it are in ``runs/grade_layout.rst`` and
 ``runs/grade_bench.rst``.
 
-Release 1.2 is not cut yet. Its layout is ``grade-8``, from commit ``523d09d``, and the
-checks that have run on it are sign-off's slack, electrical, frozen and routing checks
-(``so-slack-7``: setup +20.9 ps at SS, hold +2.7 ps at FF, pins and outline unchanged from
-1.1) and the grade's own checks. The grade's whole sign-off run with ``--record`` and the
-release run on ``signoff/gostyn_ecc_grade.toml`` follow.
+Release 1.2 is not cut yet. Its layout is ``grade-8``, built by ``make grade-final`` from
+commit ``58dbcbc`` (a clean clone rebuilt its DEF and netlist byte for byte). The recording
+run ``signoff-9`` on the grade's configuration ended SIGNOFF PASS (29 passed): setup +20.9 ps
+at SS and hold +2.7 ps at FF at 800 ps, 80.00 GB/s each way, the pins and outline of 1.1,
+static IR drop 2.26% (about 2.33% with the macro power scaled to 1.25 GHz, an estimate),
+and every own check of the grade passed (``runs/signoff_grade.rst``). The release run on
+``signoff/gostyn_ecc_grade.toml`` has not been run, so nothing of 1.2 is released.
 
 Release 1.1
 ===========
@@ -205,7 +207,7 @@ rest not applicable, and every own check passed in the same run.
 Routing and DRC are clean, LVS and equivalence pass, the gate-level bench passes on both
 netlists from every start, coverage is 99.2% of lines and 98.9% of branches, and 28 of 30
 and 19 of 20 mutants are caught. The workload power is 123.9 mW at TT, of which 93.6 mW is
-the macros' placeholder figure.
+the macros' placeholder figure with the specification's 2 mW a macro added.
 
 Closed and open
 ---------------

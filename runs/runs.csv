@@ -35,3 +35,7 @@ grade-5,2026-12-22,3b4483c,gds,20.3,0.0,2.6,,,13162,,,,"Repair aims 20 ps above 
 grade-6,2026-12-22,3b4483c,gds,1.6,0.0,-8.4,,,,,,,"Root delay and root size picked after the tree from the estimated mean: mean 246.3/188.2/157.0 ps, but sign-off (so-slack-6) setup +1.6 ps and hold -8.4 ps on 15 DFI inputs; rejected, its settings never committed"
 grade-7,2026-12-22,3b4483c,gds,20.3,0.0,2.6,,,13162,,,,"grade-5's settings rebuilt: DEF byte-identical to grade-5"
 grade-8,2026-12-22,523d09d,gds,20.9,0.0,2.7,,0,13162,,,1,"Root-size stage on grade-7's routed database: root BUFx8 to BUFx16f, two nets routed again, 0 violations; mean arrival 249.3/190.2/158.5 ps; sign-off (so-slack-7) setup +20.9 ps, hold +2.7 ps, routing, electrical and frozen pass; skew 34.1 ps, insertion 276.2 ps"
+signoff-7,2026-12-22,287fbfa,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff in a clean clone of 287fbfa, 1.0 part: SIGNOFF PASS gostyn_ecc, 28 passed (lock not applicable without the locked copies beside the clone); power 123.88 mW; every own check passes, idle 5.90%"
+signoff-8,2026-12-22,287fbfa,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff in the same clone, ECO part: SIGNOFF PASS gostyn_ecc-eco, 29 passed; power 123.78 mW"
+paths-5,2026-12-22,58dbcbc,paths,19.1,,5.2,,,,,,,"make worst-paths on grade-8 at 800 ps: setup func +19.1 ps (D1 line sums, 54 ps lost to the tree), shift +465.9 ps (reset bound), hold +5.2 ps (DFI input); shift times every func endpoint but the 20 it holds"
+signoff-9,2026-12-22,58dbcbc,signoff,20.9,0.0,2.7,,0,13162,,,,"Recording run of the grade's configuration on grade-8: SIGNOFF PASS gostyn_ecc-grade, 29 passed; period 0.800 ns, 80 GB/s each way, skew 36.8 ps, IR 2.26%/1.18%, power 133.61 mW; 79 minutes"

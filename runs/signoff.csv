@@ -39,3 +39,23 @@ gostyn_ecc-eco,setup_slack_ns,0.021941
 gostyn_ecc-eco,synth_cells,57301
 gostyn_ecc-eco,timed_endpoints,83156
 gostyn_ecc-eco,wire_length_um,598536
+gostyn_ecc-grade,bench_idle_end_ns,6679
+gostyn_ecc-grade,bench_idle_start_ns,5690
+gostyn_ecc-grade,bench_load_end_ns,14898
+gostyn_ecc-grade,bench_load_start_ns,11698
+gostyn_ecc-grade,bench_read_gbps,80
+gostyn_ecc-grade,bench_read_latency_cycles,8
+gostyn_ecc-grade,bench_write_gbps,80
+gostyn_ecc-grade,cell_area_um2,13162
+gostyn_ecc-grade,core_area_um2,27209.2
+gostyn_ecc-grade,die_area_um2,27970.9
+gostyn_ecc-grade,excepted_endpoints,252
+gostyn_ecc-grade,exceptions,14
+gostyn_ecc-grade,hold_slack_ns,0.002683
+gostyn_ecc-grade,max_delays_ns,0.8
+gostyn_ecc-grade,period_ns,0.8
+gostyn_ecc-grade,power_mw,133.609
+gostyn_ecc-grade,setup_slack_ns,0.020926
+gostyn_ecc-grade,synth_cells,57651
+gostyn_ecc-grade,timed_endpoints,83376
+gostyn_ecc-grade,wire_length_um,604189

@@ -31,30 +31,30 @@ Release 1.0 is commit `a5b105f` on `layout-14`, and release 1.1 is the ECO layou
 clean checkout of `287fbfa` by `make signoff`: `signoff-7` (1.0) and `signoff-8` (1.1), with
 the layouts rebuilt from committed files ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
 The 1.25 GHz grade is layout `grade-8`, built by `make grade-final` from commit `58dbcbc`
-(a clean clone rebuilt its DEF and netlist byte for byte) and signed off in part so far:
-sign-off's slack, electrical, frozen and routing checks in `so-slack-7`, and its own checks.
+(a clean clone rebuilt its DEF and netlist byte for byte) and signed off by its recording
+run `signoff-9` with every own check passing ([runs/signoff_grade.rst](runs/signoff_grade.rst)).
 The runs and their records are in [runs/](runs/), the grade's in
 [runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst).
 
-| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`grade-8`) | Status |
+| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`) | Status |
 |---|---|---|---|---|---|
-| Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps (`so-slack-7`) | met |
-| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS) | met |
+| Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps | met |
+| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS); sign-off 36.8 ps | met |
 | Insertion delay | 350 ps | 266.1 ps at SS | 266.1 ps at SS | 276.2 ps at SS | met |
 | Mean register arrival (1.2: within 5 ps of 1.1's) | port budgets' reference | 244.7 / 186.8 / 155.6 ps (SS/TT/FF) | the same | 249.3 / 190.2 / 158.5 ps (+4.6 / +3.4 / +2.9) | met |
 | Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | 6.33% (9,713 buffers) | 6.62% (10,168 buffers) | met |
 | SLVT cells | 28% at most | 10.42% | 10.42% | 9.65% | met |
 | Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | 3.77% (1.435 of 38.101 mW), ECO target 4.5% | 3.47% (1.510 of 43.554 mW, at 800 ps) | met |
-| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | not yet run | met (macro power assumed); 1.2 open |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss (`so-slack-7`) | met |
+| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | 2.26% (VSS), 1.18% (VDD); about 2.33% at 2.22 mW a macro (estimate) | met (macro power assumed) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | met |
 | Outline and pins | 27,971 um2 at most; 1.2: 1.1's | 236.52 x 118.26 um | unchanged (frozen) | pins and outline frozen against 1.1; abstract equal to 1.1's | met |
-| Write and read throughput | 72 GB/s each (1.2: 80) | 72.07 GB/s each | 72.07 GB/s each | 80.00 GB/s each (`bench-800-1`) | met |
+| Write and read throughput | 72 GB/s each (1.2: 80) | 72.07 GB/s each | 72.07 GB/s each | 80.00 GB/s each | met |
 | DFI read data to host return | 10 cycles | 8 cycles | 8 cycles | 8 cycles | met |
 | Tracker match against every in-flight line | one cycle | one cycle, timed at 888 ps | one cycle, timed at 888 ps | one cycle, timed at 800 ps | met |
-| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | 12 of 12 from every start | not yet run | 1.2 open |
-| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | 0 router and 0 DRC violations, LVS pass | routing pass (`so-slack-7`); DRC and LVS not yet run | 1.2 open |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | the RTL of 1.1 | met |
-| Coverage | 90% of lines and branches | 99.2% and 98.9% | 99.2% and 98.9% | the RTL and bench of 1.1 | met |
+| Gate-level bench on both netlists | every run passes | 12 of 12 from every start | 12 of 12 from every start | 12 of 12 from every start | met |
+| Routing, DRC, LVS | clean | 0 router and 0 DRC violations, LVS pass | 0 router and 0 DRC violations, LVS pass | 0 router and 0 DRC violations, LVS pass | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | met |
+| Coverage | 90% of lines and branches | 99.2% and 98.9% | 99.2% and 98.9% | 99.2% and 98.9% | met |
 | Scan | every chain shifts | 32 chains flushed | 32 chains flushed | 32 chains flushed | met |
 | Convert unit gate in idle (1.1's own target) | closed | open 1,241 of 1,241 idle cycles (listed miss) | closed, 0 of 1,241 | closed | met in 1.1 and 1.2 |
 
@@ -65,24 +65,26 @@ again. The grade's frozen check finds the pins and outline of 1.1 unchanged.
 
 ## Status
 
-Both releases are **signed off**. `signoff-5` ended SIGNOFF PASS on 1.0 (29 checks passed,
-the rest not applicable), and `signoff-6` ended SIGNOFF PASS (29 checks passed) on the ECO, each with every
-own check passing (scan flush, four-state, clock report, hold-buffer and SLVT shares, idle
-power, and for the ECO the idle gate check). The release run `release-2`
-(`signoff run --release` on the ECO configuration, after its recording run) ended
-SIGNOFF PASS (30 passed, nothing open), so this is release 1.1; [doc/release.rst](doc/release.rst) says what it
-contains. Sign-off's excerpts are in [runs/signoff_pass.rst](runs/signoff_pass.rst) (1.0) and
-[runs/signoff_eco.rst](runs/signoff_eco.rst) (1.1), and the recorded figures in
-[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending) is empty.
+Releases 1.0 and 1.1 are **signed off**, now also from a clean checkout. `make signoff` in
+a fresh clone of `287fbfa` rebuilt both layouts and ended SIGNOFF PASS on 1.0 (`signoff-7`,
+28 passed, the lock check not applicable without the locked copies beside the clone) and on
+1.1 (`signoff-8`, 29 passed), with every own check of 1.0 passing and figures equal to those
+of `signoff-5` and `signoff-6` ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
+A clean checkout of `fbf642f` had failed the ECO's run, because nothing on its sign-off path
+synthesized the patched copy that its configuration reads; the ECO's sign-off targets now
+depend on everything that configuration names. Release 1.1 is cut by `release-2`, and
+[doc/release.rst](doc/release.rst) says what each release contains.
 
-**1.1 is not signed off from a clean checkout.** `make signoff` from a clean checkout of
-`fbf642f` gave SIGNOFF PASS on 1.0 (29 passed, every own check passing, figures equal to
-those above), but the ECO's run ended SIGNOFF FAIL (26 passed; gatesim, size, equiv and
-record failed), because nothing on its path synthesized the patched copy that its
-configuration names as `files.synth`. `signoff-6` and `release-2` passed on a tree where
-another target had built it. The ECO's sign-off targets now depend on that synthesis as well
-as on the ECO layout and its design description; until a clean-checkout `make signoff` is
-seen to pass on the ECO, 1.1 stays signed off only on the tree named above.
+The 1.25 GHz grade is **signed off** but **not yet released**. Its recording run
+`signoff-9` on `grade-8` ended SIGNOFF PASS (29 passed, the rest not applicable) at 800 ps,
+with setup +20.9 ps at SS and hold +2.7 ps at FF, 1.1's pins and outline kept (frozen
+check) and the period and throughput goals met, and every own check of the grade passed,
+among them the mean register arrival within 5 ps of 1.1's (4.6 ps at SS, 2.9 ps at FF).
+Release 1.2 is not cut: the release run on its configuration has not been run, and
+`make signoff` has not yet run the three sign-offs as one from a clean checkout (its parts
+ran: `signoff-7` and `signoff-8` from a clean clone of `287fbfa`, and the grade's layout,
+rebuilt byte for byte from a clean clone of `58dbcbc`, signed off on this tree).
+CI on a clean clone of `890f001` passed in 16.7 minutes (19 passed, 0 failed, the listed miss).
 
 The ECO is made as a block owner makes one after tape-out freeze. The frozen RTL and scripts
 are unchanged, so `make` still rebuilds the 1.0 database. The RTL change and a test change
@@ -91,65 +93,84 @@ are patches in [eco/](eco/) that make applies to a copy, and the layout change i
 layout has no spare cells, so the ECO adds cells and is not metal-only
 ([doc/integration.rst](doc/integration.rst)).
 
-Closed by release 1.1:
+The grade is a new layout of the same patched RTL from synthesis on, in `build/grade/`, with
+its own constraints at 800 ps (`constraints/grade/`), settings (`flow/grade/`) and sign-off
+configuration (`signoff/gostyn_ecc_grade.toml`, whose `[frozen]` start is 1.1's routed DEF
+with pins and outline kept). It closed by layout alone: no RTL change, no added stage.
 
-- The conversion engine's unit gate stayed open in idle (36% of 1.0's idle power). The probe
-  bench's idle gate check passes on the patched RTL, and the idle ratio fell from 5.90% to
-  3.77% (`eco-3`, [runs/eco_match_load.rst](runs/eco_match_load.rst)). The check stays a
-  listed miss on 1.0 in CI, as it must.
-- The assertion `one_slot_one_entry` compared an unknown slot in four-state runs of
-  `test=convert`, `test=poison` and `test=ring`. It now compares only on a valid move
-  (`c6abffb`, assertions only, netlist byte-identical), and those runs pass
-  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
-- The idle power check's 99% annotation floor was seen to fail on a SAIF with renamed
-  instances (0.91% annotated), as a fifth case of `make own-checks-selftest`
-  ([runs/idle_power.rst](runs/idle_power.rst)).
-- The worst setup and hold paths are reported with what limits each
-  ([runs/worst_paths.rst](runs/worst_paths.rst)): setup in the encoder's reduced-mode
-  locator tree at +16.4 ps in the project's own session, hold on a scan link at +5.7 ps.
-- CI runs its groups side by side and took 10.5 minutes on a clean clone of `239036a` (13
-  passed, 0 failed, the listed miss), against 30 before.
+Closed in this round:
+
+- 1.1 signed off from a clean checkout (`signoff-8`), after the ECO's sign-off targets were
+  made to depend on the synthesis of the patched copy.
+- The modes stand in each release's own sign-off configuration, so the grade is timed with
+  its own constraints at 800 ps.
+- The grade's layout at 800 ps (`grade-8`), its 720 spare cells, its mean register arrival
+  held to 1.1's by a root buffer and a root-size stage on the routed database, its abstract
+  equal to 1.1's, and every own check passing: scan flush of all 32 chains, four-state,
+  clock report with the mean against 1.1's, hold-buffer and SLVT shares, idle power at
+  800 ps (3.47%), the idle gate check, the probe bench with the race aligned to 112 ring
+  cycles, the worst paths in both modes and the abstract check.
+- The held bench passes unchanged at 800 ps (12 of 12, 80.00 GB/s each way). At 800 ps the
+  default race step of 111 ring cycles skips no offset after all, because the mode write
+  follows CONVERT by exactly 75 core cycles, but offset -8 is reached only at the last step
+  ([runs/grade_bench.rst](runs/grade_bench.rst)).
+- Mutant 19 is caught on the 1.1 copy and on the grade's copy by the probe bench's idle
+  gate check (the issue unit's gate stays open), as on 1.0.
+- The own worst-path report times every endpoint in mode `shift` too (41,568 on 1.0, the
+  `func` endpoints less the 20 that shift holds constant), and fails if it leaves one out.
 
 Known weaknesses, found by runs, probes or reasoning and not yet closed:
 
-- Mutants 19, 25 and 105 survive sign-off's mutant check, the same three on 1.0 and on the
-  ECO. The probe bench's idle gate check catches 19 on 1.0 (not tried on the ECO's copy), and
-  `make mutant-proofs` proves 25 and 105 equal to the design at every port, in modules that
-  the ECO leaves unchanged. These stand outside sign-off.
+- Mutants 19, 25 and 105 survive sign-off's mutant check, the same three on 1.0, 1.1 and the
+  grade. The probe bench's idle gate check catches 19 on all three copies, and
+  `make mutant-proofs` proves 25 and 105 equal to the design at every port. These stand
+  outside sign-off, because its bench may not reach inside the design.
 - The probe bench's runs (`test=parity`, `test=mode_race`, `test=ring_breach` and the idle
   gate check) reach inside the design and stand outside `design.json`, so sign-off's bench,
-  coverage and gate-level checks do not run them.
+  coverage and gate-level checks do not run them. The testbench is held, so this stays.
 - The order-point model's cases E and F are in the ECO's bench only, since the released
   testbench is held. They were seen to catch their faults in diagnostic runs of a copy of the
   bench in the four-state simulator, not in the shipped test, where the conversion test's
   streaming part already catches the fault of case E. Case E caught its fault at only 3 of
   its 21 offsets with seed 1.
 - During a conversion the host scoreboard masks status bit 3, so a read decoded in the wrong
-  format shows only as wrong or uncorrectable data, not by its format bit.
+  format shows only as wrong or uncorrectable data, not by its format bit. The testbench is
+  held, so this stays.
 - In reduced mode, poison plus a single device error decodes as correctable for 9 of 65,535
   error classes a device, as the specification states.
 - The hand-off SDCs resolve the port budgets to one reference pin for all three corners, so
   port paths read up to 2.2 ps (SS) and 0.8 ps (FF) off the block's own SDC.
 - Sign-off's constraint audit (behind the clocks, sdc, constrained and exceptions checks)
   walks every port and takes about an hour of each whole run; the time-outs are tripled.
-- In mode `shift` the project's own timing sessions see no clock through the gates held open
-  by `scan_en`, so `make worst-paths` times only 227 of 41,620 endpoints there; sign-off's
-  timer times them all.
+- The grade's margin is thin in two places. Its mean register arrival at SS is 4.6 ps over
+  1.1's, against the 5 ps allowed, with x16f the largest root size on offer. Its worst setup
+  class, the decoder's D1 line sums, loses over 50 ps to the tree because the DFI input
+  registers that launch it are the tree's latest sinks; the same late clock is what the DFI
+  inputs' hold (+2.7 ps) must cover.
+- The mode race at 800 ps with the default step reaches the probe's offset -8 only at its
+  last round trip, so that side of the window has no margin.
+- The spare cells have not yet been used by an ECO, so a metal-only fix through them is
+  untried.
+- 1.0's stage signatures do not count `flow/route.mk` as a floorplan input, although the
+  floorplan's repair reads its margins. 1.0's margins have never changed, so its layout is
+  not affected; the grade's signature counts the file.
+- The grade's figures of IR drop at a macro power scaled to 1.25 GHz are an estimate scaled
+  from sign-off's drop and power, not an analysis.
 
 Closed before: the full RTL and its testbench, coverage and mutants over their bars, the
 write-buffer parity path, the mode race with the end-of-region table write, requests to a
-busy ring node, the reference model and the Murphi models of conversion ordering (now with
+busy ring node, the reference model and the Murphi models of conversion ordering (with
 the match register under both load rules), placement and routing at 888 ps on the designed
 floorplan, the clock tree, the `scan_en` tree's slew, the GDS, power and static IR drop, DRC
-and LVS, scan, equivalence, and the hand-off views with their SDCs checked against the
-block's.
+and LVS, scan, equivalence, the hand-off views with their SDCs checked against the block's,
+and release 1.1's ECO.
 
 The outline is fixed with the RTL ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)): a die of
 236.52 by 118.26 um (27,971 um2, the locked goal). The design has about 58,000 cells
 against the estimate of 50,000; the specification says why.
 
 The documents are in [doc/](doc/): the specification, the interface, the integration notes,
-the clock report, the design review and the release note.
+the clock reports of 1.1 and of the grade, the design review and the release note.
 
 ## Using the repository
 
