@@ -46,7 +46,7 @@ beside its layout and design description, and moves the modes into each release'
 configuration.
 
 ``signoff-7`` and ``signoff-8`` are ``make signoff`` (8 jobs) in a fresh clone of ``287fbfa``
-with no ``../shared`` beside it, so sign-off's lock check had nothing to compare and was not
+with no locked copies beside it, so sign-off's lock check had nothing to compare and was not
 applicable. The 1.0 layout was rebuilt from committed files, then the ECO stage on it and the
 patched copy's synthesis, and each sign-off run was followed by its own checks.
 
