@@ -77,5 +77,7 @@ patched copy's synthesis, and each sign-off run was followed by its own checks.
    SIGNOFF PASS gostyn_ecc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS gostyn_ecc-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-Every own check of 1.0 passed (scan flush, four-state, clock report, cell shares, idle power
-at 5.90%). The record check of each run found its figures within 2% of ``runs/signoff.csv``.
+Every own check passed on both: scan flush, four-state, clock report, cell shares and idle
+power (5.90% on 1.0, 3.77% on 1.1), and on 1.1 the idle gate check. ``make signoff`` exited 0
+after 5 hours 24 minutes on a machine shared with other runs. The record check of each run
+found its figures within 2% of ``runs/signoff.csv``.

@@ -68,8 +68,8 @@ again. The grade's frozen check finds the pins and outline of 1.1 unchanged.
 Releases 1.0 and 1.1 are **signed off**, now also from a clean checkout. `make signoff` in
 a fresh clone of `287fbfa` rebuilt both layouts and ended SIGNOFF PASS on 1.0 (`signoff-7`,
 28 passed, the lock check not applicable without the locked copies beside the clone) and on
-1.1 (`signoff-8`, 29 passed), with every own check of 1.0 passing and figures equal to those
-of `signoff-5` and `signoff-6` ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
+1.1 (`signoff-8`, 29 passed), with every own check of both passing and figures equal to
+those of `signoff-5` and `signoff-6` ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
 A clean checkout of `fbf642f` had failed the ECO's run, because nothing on its sign-off path
 synthesized the patched copy that its configuration reads; the ECO's sign-off targets now
 depend on everything that configuration names. Release 1.1 is cut by `release-2`, and
