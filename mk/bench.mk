@@ -80,6 +80,9 @@ $(PROBE_BINARY): $(BENCH_SOURCES) $(PROBE_FILES) $(DESIGN_JSON)
 	  -j $(BENCH_THREADS) --top-module $(PROBE_TOP) -Mdir $(@D)/obj -o ../$(PROBE_TOP) \
 	  $(BENCH_SOURCES) $(PROBE_FILES) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
+.PHONY: probe-build
+probe-build: $(PROBE_BINARY)
+
 bench-probe: $(PROBE_BINARY)
 	@$(call bench_runs,$(PROBE_BINARY),$(BENCH_DIR)/probe-logs,$(PROBE_RUNS))
 

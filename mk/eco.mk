@@ -116,7 +116,22 @@ eco-signoff-run: $(ECO_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory signoff-run $(ECO_CHECK_SETTINGS)
 
 eco-signoff-checks: $(ECO_SIGNOFF_INPUTS)
-	$(MAKE) --no-print-directory signoff-checks $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-own $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-summary $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
+
+# The own checks and the summary alone, on the layout and views as they stand
+.PHONY: eco-signoff-own eco-signoff-summary
+eco-signoff-own:
+	@mkdir -p $(ECO_SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-own $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS) > $(ECO_SIGNOFF_LOGS)/own.log 2>&1; \
+	  cat $(ECO_SIGNOFF_LOGS)/own.log
+
+eco-signoff-summary:
+	@$(MAKE) --no-print-directory signoff-summary $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
+
+.PHONY: eco-signoff-binaries
+eco-signoff-binaries:
+	$(MAKE) --no-print-directory signoff-own-binaries $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
 
 eco-signoff: $(ECO_SIGNOFF_INPUTS)
 	-$(MAKE) --no-print-directory eco-signoff-run

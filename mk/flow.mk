@@ -3,7 +3,8 @@
 FLOW_WORK := $(CURDIR)/build/flow
 # Layout settings; a grade gives its own, which include these
 FLOW_CONFIG ?= flow/config.mk
-FLOW_CONFIG_FILES ?= flow/config.mk
+# The floorplan's repair reads the margins of flow/route.mk, so it is a floorplan input too.
+FLOW_CONFIG_FILES ?= flow/config.mk flow/route.mk
 FLOW_STAGE_FILES ?=
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/gostyn_ecc/base
 FLOW_CORES ?= 8

@@ -138,7 +138,22 @@ grade-signoff-run: $(GRADE_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS)
 
 grade-signoff-checks: $(GRADE_SIGNOFF_INPUTS)
-	$(MAKE) --no-print-directory signoff-checks $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-own $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)
+	$(MAKE) --no-print-directory signoff-summary $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)
+
+# The own checks and the summary alone, on the layout and views as they stand
+.PHONY: grade-signoff-own grade-signoff-summary
+grade-signoff-own:
+	@mkdir -p $(GRADE_SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-own $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS) > $(GRADE_SIGNOFF_LOGS)/own.log 2>&1; \
+	  cat $(GRADE_SIGNOFF_LOGS)/own.log
+
+grade-signoff-summary:
+	@$(MAKE) --no-print-directory signoff-summary $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)
+
+.PHONY: grade-signoff-binaries
+grade-signoff-binaries:
+	$(MAKE) --no-print-directory signoff-own-binaries $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)
 
 grade-signoff: $(GRADE_SIGNOFF_INPUTS)
 	-$(MAKE) --no-print-directory grade-signoff-run

@@ -119,38 +119,91 @@ OWN_CHECKS ?= scan_flush fourstate clock_report cell_shares idle_power
 OWN_CHECK_SETTINGS := OWN_SPEF_SS=$(HANDOFF_SPEF) OWN_SPEF_TT=$(HANDOFF_SPEF) OWN_SPEF_FF=$(HANDOFF_SPEF)
 OWN_CHECK_FIGURES := ^(Clock .* at corner|Insertion \(latest|Skew |Mean register|CLOCK REPORT|miss:|Hold buffers \(|SLVT cells|Idle share|IDLE POWER|SCAN FLUSH|fourstate:|ABSTRACT|WORST PATHS|self-test:)
 
-signoff-checks: $(HANDOFF_SPEF)
+# signoff-own runs the workload bench and each own check, and writes one result line a check;
+# signoff-summary adds the sign-off run's verdict and fails on any check that failed outside
+# the pending list, did not run, or on a run without SIGNOFF PASS or OPEN. Neither builds
+# anything: signoff-checks brings the layout and its views up to date first.
+OWN_RESULTS = $(SIGNOFF_LOGS)/own_results.txt
+# The bench binaries that the checks run, built side by side ahead of the checks
+OWN_BINARIES ?= bench-build $(if $(filter idle_gates grade_probe,$(OWN_CHECKS)),probe-build)
+OWN_BUILD_JOBS ?= 2
+
+signoff-own-binaries:
+	$(MAKE) --no-print-directory -j $(OWN_BUILD_JOBS) $(OWN_BINARIES)
+
+signoff-own:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(OWN_RESULTS) $(OWN_RESULTS).new
+	@echo "Bench binaries: $(OWN_BINARIES)"
+	@$(MAKE) --no-print-directory -j $(OWN_BUILD_JOBS) $(OWN_BINARIES) > $(SIGNOFF_LOGS)/bench_build.log 2>&1 \
+	  || { tail -5 $(SIGNOFF_LOGS)/bench_build.log; echo "bench binaries not built"; }
 	@echo "Workload run for the power windows"
 	@$(MAKE) --no-print-directory bench BENCH_RUNS=+test=workload > $(SIGNOFF_LOGS)/bench.log 2>&1 || true
-	@failed=0; summary=$(SIGNOFF_LOGS)/summary.txt; \
-	printf '%-14s %s\n' Check Result > $$summary; \
-	for check in $(OWN_CHECKS); do \
+	@for check in $(OWN_CHECKS); do \
 	  echo "Own check $$check"; \
 	  if $(MAKE) --no-print-directory $$(echo $$check | tr _ -) $(OWN_CHECK_SETTINGS) > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
 	    then result=PASS; \
 	  elif grep -Eq "^$$check([[:space:]]|$$)" signoff/pending; then result="FAIL (pending)"; \
-	  else result=FAIL; failed=1; fi; \
-	  printf '%-14s %s\n' $$check "$$result" >> $$summary; \
+	  else result=FAIL; fi; \
+	  printf '%-14s %s\n' $$check "$$result" >> $(OWN_RESULTS).new; \
+	done; \
+	mv $(OWN_RESULTS).new $(OWN_RESULTS)
+
+signoff-summary:
+	@failed=0; summary=$(SIGNOFF_LOGS)/summary.txt; \
+	printf '%-14s %s\n' Check Result > $$summary; \
+	for check in $(OWN_CHECKS); do \
+	  line=$$(grep -E "^$$check[[:space:]]" $(OWN_RESULTS) 2>/dev/null | tail -1); \
+	  case "$$line" in \
+	    "") line=$$(printf '%-14s %s' $$check "FAIL (no result)"); failed=1 ;; \
+	    *"FAIL (pending)") ;; \
+	    *PASS) ;; \
+	    *) failed=1 ;; \
+	  esac; \
+	  echo "$$line" >> $$summary; \
 	done; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_LOGS)/signoff.log 2>/dev/null | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) ;; *) failed=1 ;; esac; \
 	printf '%-14s %s\n' signoff "$${verdict:-no verdict}" >> $$summary; \
-	for check in $(OWN_CHECKS); do grep -hE '$(OWN_CHECK_FIGURES)' $(SIGNOFF_LOGS)/$$check.log; done; \
+	for check in $(OWN_CHECKS); do grep -hE '$(OWN_CHECK_FIGURES)' $(SIGNOFF_LOGS)/$$check.log 2>/dev/null; done; \
 	echo; cat $$summary; \
 	[ $$failed -eq 0 ]
 
+signoff-checks: $(HANDOFF_SPEF)
+	@$(MAKE) --no-print-directory signoff-own
+	@$(MAKE) --no-print-directory signoff-summary
+
 # Everything from a clean checkout: releases 1.0 and 1.1 and the 1.25 GHz grade
-# The three layouts and their views are built first. A whole sign-off run takes about 36 GB
-# of the machine's 47, so the runs follow, one at a time, each with its own checks and with
-# nothing else beside it. Each goes on whatever the one before gave.
+# The three layouts and their views are built first, one after the other. The own checks of
+# the three follow side by side (each set one check at a time, a few GB each), with no
+# sign-off run beside them. A whole sign-off run takes about 36 GB of the machine's 47, so the
+# three runs then follow one at a time with nothing else beside them, and the summaries
+# judge each release's own checks and its run. Each goes on whatever the one before gave.
+# The bench binaries need only the sources, so they build beside the layouts.
 signoff:
-	$(MAKE) --no-print-directory handoff bumps-check
-	$(MAKE) --no-print-directory eco-handoff eco-synth
-	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check
-	-$(MAKE) --no-print-directory signoff-run
-	status=0; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-source grade-source
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -j 3 signoff-benches > $(BUILD)/signoff_benches.log 2>&1 & benches=$$!; \
+	$(MAKE) --no-print-directory handoff bumps-check \
+	  && $(MAKE) --no-print-directory eco-handoff eco-synth \
+	  && $(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check; \
+	status=$$?; wait $$benches || echo "Some bench binaries were not built: $(BUILD)/signoff_benches.log"; \
 	exit $$status
+	-$(MAKE) --no-print-directory -j 3 signoff-own-all
+	-$(MAKE) --no-print-directory signoff-run
+	-$(MAKE) --no-print-directory eco-signoff-run
+	-$(MAKE) --no-print-directory grade-signoff-run
+	status=0; \
+	$(MAKE) --no-print-directory signoff-summary || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-summary || status=1; \
+	$(MAKE) --no-print-directory grade-signoff-summary || status=1; \
+	exit $$status
+
+# The own checks of the three releases side by side, on layouts and views already built
+.PHONY: signoff-own signoff-summary signoff-own-all signoff-own-base signoff-own-binaries signoff-benches
+signoff-own-all: signoff-own-base eco-signoff-own grade-signoff-own
+signoff-benches: signoff-own-binaries eco-signoff-binaries grade-signoff-binaries
+
+signoff-own-base:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_LOGS)/own.log 2>&1; cat $(SIGNOFF_LOGS)/own.log
