@@ -134,8 +134,10 @@ grade-bumps-check: grade-final
 # reference of the abstract check.
 GRADE_SIGNOFF_INPUTS := grade-handoff grade-synth eco-gds eco-handoff
 
+# GRADE_SIGNOFF_ARGS=--release makes the grade's run of `make signoff` its release run.
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 grade-signoff-run: $(GRADE_SIGNOFF_INPUTS)
-	$(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)"
 
 grade-signoff-checks: $(GRADE_SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory signoff-own $(GRADE_CHECK_SETTINGS) $(GRADE_OWN_CHECKS)

@@ -174,7 +174,8 @@ signoff-checks: $(HANDOFF_SPEF)
 	@$(MAKE) --no-print-directory signoff-summary
 
 # Everything from a clean checkout: releases 1.0 and 1.1 and the 1.25 GHz grade
-# The three layouts and their views are built first, one after the other. The own checks of
+# The three layouts and their views are built first: 1.0 and then 1.1 on it, and the grade
+# (a layout of its own from synthesis on) beside them, each at its fixed thread count. The own checks of
 # the three follow side by side (each set one check at a time, a few GB each), with no
 # sign-off run beside them. A whole sign-off run takes about 36 GB of the machine's 47, so the
 # three runs then follow one at a time with nothing else beside them, and the summaries
@@ -184,10 +185,12 @@ signoff:
 	$(MAKE) --no-print-directory eco-source grade-source
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -j 3 signoff-benches > $(BUILD)/signoff_benches.log 2>&1 & benches=$$!; \
+	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check > $(BUILD)/signoff_grade_layout.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory handoff bumps-check \
-	  && $(MAKE) --no-print-directory eco-handoff eco-synth \
-	  && $(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check; \
-	status=$$?; wait $$benches || echo "Some bench binaries were not built: $(BUILD)/signoff_benches.log"; \
+	  && $(MAKE) --no-print-directory eco-handoff eco-synth; \
+	status=$$?; \
+	wait $$grade || { status=1; tail -30 $(BUILD)/signoff_grade_layout.log; echo "The grade's layout or views failed: $(BUILD)/signoff_grade_layout.log"; }; \
+	wait $$benches || echo "Some bench binaries were not built: $(BUILD)/signoff_benches.log"; \
 	exit $$status
 	-$(MAKE) --no-print-directory -j 3 signoff-own-all
 	-$(MAKE) --no-print-directory signoff-run
