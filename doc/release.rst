@@ -13,13 +13,16 @@ constraints in ``constraints/grade/``, the settings in ``flow/grade/`` and 720 s
 for metal-only fixes. The runs that decided it are in ``runs/grade_layout.rst`` and
 ``runs/grade_bench.rst``.
 
-Release 1.2 is not cut yet. Its layout is ``grade-8``, built by ``make grade-final`` from
-commit ``58dbcbc`` (a clean clone rebuilt its DEF and netlist byte for byte). The recording
-run ``signoff-9`` on the grade's configuration ended SIGNOFF PASS (29 passed): setup +20.9 ps
-at SS and hold +2.7 ps at FF at 800 ps, 80.00 GB/s each way, the pins and outline of 1.1,
-static IR drop 2.26% (about 2.33% with the macro power scaled to 1.25 GHz, an estimate),
-and every own check of the grade passed (``runs/signoff_grade.rst``). The release run on
-``signoff/gostyn_ecc_grade.toml`` has not been run, so nothing of 1.2 is released.
+Release 1.2 is cut by the release run ``release-4``: ``signoff run --release`` on
+``signoff/gostyn_ecc_grade.toml``, made by ``make signoff GRADE_SIGNOFF_ARGS=--release`` in a
+clean clone of commit ``89ce739`` with the layouts rebuilt from committed files, ended
+SIGNOFF PASS gostyn_ecc-grade (30 passed; lock, frozen, goals and record passed, the record
+22 of 22 within the figures of the recording run ``signoff-9``). Its layout is ``grade-8``,
+built by ``make grade-final``. The figures: setup +20.9 ps at SS and hold +2.7 ps at FF at
+800 ps, 80.00 GB/s each way, the pins and outline of 1.1, static IR drop 2.26% (about 2.33%
+with the macro power scaled to 1.25 GHz, an estimate), 133.61 mW at TT. Every own check of
+the grade passed in the same clone (``runs/signoff_clean_checkout.rst``), and the record of
+the grade is ``runs/signoff_grade.rst``. Nothing is open in release 1.2's sign-off.
 
 Release 1.1
 ===========

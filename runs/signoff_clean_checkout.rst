@@ -81,3 +81,59 @@ Every own check passed on both: scan flush, four-state, clock report, cell share
 power (5.90% on 1.0, 3.77% on 1.1), and on 1.1 the idle gate check. ``make signoff`` exited 0
 after 5 hours 24 minutes on a machine shared with other runs. The record check of each run
 found its figures within 2% of ``runs/signoff.csv``.
+
+Release 1.2 from a clean clone of ``89ce739`` (``release-4``)
+=============================================================
+
+A fresh clone of ``89ce739``, beside the locked copies, with an empty build folder, ran
+``make signoff GRADE_SIGNOFF_ARGS=--release``. The layouts and views of 1.0, the ECO and the
+grade, with the grade's beside the other two, and every bench binary were built in 21
+minutes. 1.0's synthesized netlist is byte-identical to release 1.0's (sha256 ``8ad168a0…``),
+and the grade's release run finds every figure of the grade within the record of its
+recording run ``signoff-9``. The make was then stopped before its own checks, and the parts
+that followed ran by hand in the same clone, in this order:
+
+- ``make grade-signoff-run GRADE_SIGNOFF_ARGS=--release``: the release run ``release-4`` on
+  ``signoff/gostyn_ecc_grade.toml``, 58 minutes, peak 11.6 GB resident in the run's own
+  process.
+- ``make -j 3 signoff-own-all``: the own checks of the three releases side by side, 27
+  minutes, every one passing.
+- ``make signoff-summary``, ``make eco-signoff-summary``, ``make grade-signoff-summary``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 250 s
+   PASS  slack        36 of 36 items passed, 301 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... power_mw=133.61 period_ns=0.8 setup_slack_ns=0.020926 hold_slack_ns=0.002683 timed_endpoints=83376 ...
+   SIGNOFF PASS gostyn_ecc-grade: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's summary (``build/grade/signoff_logs/summary.txt``):
+
+.. code-block:: text
+
+   scan_flush     PASS
+   fourstate      PASS
+   clock_report   PASS     (SS: skew 34.1 ps, insertion 276.2 ps, mean 249.3 ps; FF mean 158.5 ps)
+   cell_shares    PASS     (hold buffers 6.62%, SLVT 9.65%)
+   idle_power     PASS     (3.47%, 1.510 of 43.554 mW)
+   idle_gates     PASS
+   grade_probe    PASS
+   worst_paths    PASS
+   abstract       PASS     (outline and signal pins equal 1.1's)
+   signoff        SIGNOFF PASS gostyn_ecc-grade: 30 passed
+
+The own checks of 1.0 and 1.1 in the same clone all passed with the figures of ``signoff-7``
+and ``signoff-8`` (skew 31.6 ps, insertion 266.1 ps, mean 244.7 / 186.8 / 155.6 ps, hold
+buffers 6.33%, SLVT 10.42%, idle 5.90% on 1.0 and 3.77% on 1.1). Their summaries fail, as
+they must, because no sign-off run of 1.0 or 1.1 was made in this clone: a whole run takes
+about 70 minutes each, and the two did not fit the time left. So ``make signoff`` has still
+not been seen to end with SIGNOFF PASS on all three releases in one clean checkout; 1.0 and
+1.1 were signed off from a clean checkout by ``signoff-7`` and ``signoff-8`` above (commit
+``287fbfa``), and the only changes since to what their runs read are the make rules of
+``make signoff`` itself and the grade's files.
+
+An earlier release run of the grade on the tree of ``2cacdff`` (``release-3``) also ended
+SIGNOFF PASS, but its report was lost with the machine it ran on; it is not the release.

@@ -66,4 +66,4 @@ idle gate check, the probe bench with the race aligned to 112 ring cycles, the w
 in both modes (``paths-5``) and the abstract against 1.1's. Their summary read no verdict
 from this run, since they finished while it was still going.
 
-Release 1.2 is not cut: the release run (``signoff run --release``) has not been run.
+Release 1.2 is cut by the release run ``release-4`` (SIGNOFF PASS, 30 passed, record 22 of 22 within this run's figures), from a clean clone of ``89ce739``; see ``runs/signoff_clean_checkout.rst``.

@@ -33,10 +33,12 @@ the layouts rebuilt from committed files ([runs/signoff_clean_checkout.rst](runs
 The 1.25 GHz grade is layout `grade-8`, built by `make grade-final` from commit `58dbcbc`
 (a clean clone rebuilt its DEF and netlist byte for byte) and signed off by its recording
 run `signoff-9` with every own check passing ([runs/signoff_grade.rst](runs/signoff_grade.rst)).
+Release 1.2 is cut by the release run `release-4` from a clean clone of `89ce739`
+([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
 The runs and their records are in [runs/](runs/), the grade's in
 [runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst).
 
-| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`) | Status |
+| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`, released by `release-4`) | Status |
 |---|---|---|---|---|---|
 | Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps | met |
 | Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS); sign-off 36.8 ps | met |
@@ -75,15 +77,20 @@ synthesized the patched copy that its configuration reads; the ECO's sign-off ta
 depend on everything that configuration names. Release 1.1 is cut by `release-2`, and
 [doc/release.rst](doc/release.rst) says what each release contains.
 
-The 1.25 GHz grade is **signed off** but **not yet released**. Its recording run
+Release 1.2, the 1.25 GHz grade, is **signed off and released**. Its recording run
 `signoff-9` on `grade-8` ended SIGNOFF PASS (29 passed, the rest not applicable) at 800 ps,
 with setup +20.9 ps at SS and hold +2.7 ps at FF, 1.1's pins and outline kept (frozen
-check) and the period and throughput goals met, and every own check of the grade passed,
-among them the mean register arrival within 5 ps of 1.1's (4.6 ps at SS, 2.9 ps at FF).
-Release 1.2 is not cut: the release run on its configuration has not been run, and
-`make signoff` has not yet run the three sign-offs as one from a clean checkout (its parts
-ran: `signoff-7` and `signoff-8` from a clean clone of `287fbfa`, and the grade's layout,
-rebuilt byte for byte from a clean clone of `58dbcbc`, signed off on this tree).
+check) and the period and throughput goals met. `make signoff GRADE_SIGNOFF_ARGS=--release`
+in a clean clone of `89ce739` rebuilt the three layouts and made the release run `release-4`:
+SIGNOFF PASS gostyn_ecc-grade, 30 passed, record 22 of 22 within `signoff-9`'s figures. Every
+own check of the three releases passed in that clone, among them the grade's mean register
+arrival within 5 ps of 1.1's (4.6 ps at SS, 2.9 ps at FF).
+
+Open: `make signoff` has not been seen to end with SIGNOFF PASS on all three releases in one
+clean checkout. In the clone of `89ce739` the make was stopped after the layouts, and the
+grade's release run and the own checks of all three followed by hand; the sign-off runs of
+1.0 and 1.1 (about 70 minutes each) were not made there, so their summaries fail for want of
+a run. 1.0 and 1.1 were signed off from a clean clone of `287fbfa` (`signoff-7`, `signoff-8`).
 CI on a clean clone of `890f001` passed in 16.7 minutes (19 passed, 0 failed, the listed miss).
 
 The ECO is made as a block owner makes one after tape-out freeze. The frozen RTL and scripts
