@@ -232,6 +232,12 @@ with 27 ps of setup and 8 ps of hold uncertainty. Every input is timed with a
 ``BUFx2_ASAP7_75t_R`` driving it and every output with 4 fF. ``rst_n`` and ``ring_rst_n``
 are asynchronous and ``scan_en`` is a static mode pin, so none of the three has a budget.
 
+The block's own sign-off meets hold at FF with +2.3 ps (1.0), +2.4 ps (1.1) and +2.7 ps
+(1.2), the worst on a ``dfi_rd_data`` input, whose capture register sits at the late end of
+the tree. A top that times the block flat, with its own clock tree and parasitics, can read
+hold inside a block a few picoseconds worse than the block alone. That margin has not been
+checked in any top, so the top's own timing of those registers decides it.
+
 Power
 =====
 

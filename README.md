@@ -154,6 +154,10 @@ Known weaknesses, found by runs, probes or reasoning and not yet closed:
   class, the decoder's D1 line sums, loses over 50 ps to the tree because the DFI input
   registers that launch it are the tree's latest sinks; the same late clock is what the DFI
   inputs' hold (+2.7 ps) must cover.
+- The block's hold margin at FF is small (+2.3 ps on 1.0, +2.4 ps on 1.1, +2.7 ps on the
+  grade), and a top that times the block flat, with its own tree and parasitics, can read
+  hold inside a block a few picoseconds worse than the block's own sign-off does. No top
+  has timed this block flat, so whether that margin covers the difference is not known.
 - The mode race at 800 ps with the default step reaches the probe's offset -8 only at its
   last round trip, so that side of the window has no margin.
 - The spare cells have not yet been used by an ECO, so a metal-only fix through them is
