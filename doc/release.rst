@@ -24,6 +24,10 @@ with the macro power scaled to 1.25 GHz, an estimate), 133.61 mW at TT. Every ow
 the grade passed in the same clone (``runs/signoff_clean_checkout.rst``), and the record of
 the grade is ``runs/signoff_grade.rst``. Nothing is open in release 1.2's sign-off.
 
+A later plain ``make signoff`` in a fresh clone of ``4df0691`` rebuilt the same three layouts
+and ended SIGNOFF PASS on 1.0 (``signoff-10``), 1.1 (``signoff-11``) and 1.2 (``signoff-12``)
+in one run, with every own check passing and the same figures.
+
 Release 1.1
 ===========
 

@@ -40,3 +40,6 @@ signoff-8,2026-12-22,287fbfa,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff i
 paths-5,2026-12-22,58dbcbc,paths,19.1,,5.2,,,,,,,"make worst-paths on grade-8 at 800 ps: setup func +19.1 ps (D1 line sums, 54 ps lost to the tree), shift +465.9 ps (reset bound), hold +5.2 ps (DFI input); shift times every func endpoint but the 20 it holds"
 signoff-9,2026-12-22,58dbcbc,signoff,20.9,0.0,2.7,,0,13162,,,,"Recording run of the grade's configuration on grade-8: SIGNOFF PASS gostyn_ecc-grade, 29 passed; period 0.800 ns, 80 GB/s each way, skew 36.8 ps, IR 2.26%/1.18%, power 133.61 mW; 79 minutes"
 release-4,2026-12-22,89ce739,signoff,20.9,0.0,2.7,,0,13162,,,,"signoff run --release on the grade's configuration, from a clean clone of 89ce739 (make signoff GRADE_SIGNOFF_ARGS=--release, layouts rebuilt): SIGNOFF PASS gostyn_ecc-grade, 30 passed, lock 2/2, frozen 2/2, goals 7/7, record 22/22 against signoff-9; own checks of all three releases pass; release 1.2; 58 minutes"
+signoff-10,2026-12-22,4df0691,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff in a fresh clone of 4df0691, 1.0 part (layout rebuilt, netlist sha256 8ad168a0): SIGNOFF PASS gostyn_ecc, 29 passed, lock 3/3, record 22/22; power 123.88 mW; own checks pass; 32 minutes"
+signoff-11,2026-12-22,4df0691,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff in the same clone, ECO part: SIGNOFF PASS gostyn_ecc-eco, 30 passed, lock 2/2, frozen 4/4, record 22/22; power 123.78 mW; own checks pass, idle 3.77%; 35 minutes"
+signoff-12,2026-12-22,4df0691,signoff,20.9,0.0,2.7,,0,13162,,,,"make signoff in the same clone, grade part: SIGNOFF PASS gostyn_ecc-grade, 30 passed, lock 2/2, frozen 2/2, goals 7/7, record 22/22; power 133.61 mW; own checks pass; 30 minutes; the make exited 0 after 2 h 4 min"

@@ -137,3 +137,97 @@ not been seen to end with SIGNOFF PASS on all three releases in one clean checko
 
 An earlier release run of the grade on the tree of ``2cacdff`` (``release-3``) also ended
 SIGNOFF PASS, but its report was lost with the machine it ran on; it is not the release.
+
+All three releases from one clean clone of ``4df0691``
+======================================================
+
+``signoff-10``, ``signoff-11`` and ``signoff-12`` are one plain ``make signoff`` (8 jobs a
+sign-off run) in a fresh clone of ``4df0691`` beside the locked copies, with an empty build
+folder, on a machine with nothing else running. The make ran every step in its own order:
+the three layouts and their views with the bench binaries beside them, the own checks of the
+three releases side by side, then the three whole sign-off runs one at a time, then the three
+summaries. It exited 0 after 2 hours 4 minutes (``/usr/bin/time -v``: 2:03:32 wall clock,
+peak resident set 13.1 GB in one process).
+
+The rebuilt layouts are those of the releases: 1.0's synthesized netlist has sha256
+``8ad168a0…`` as before, and the DEFs of the ECO (``c189dc10…``) and of the grade
+(``8251b9b6…``) equal those of the clone of ``89ce739``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Power
+     - Time
+   * - ``signoff-10``
+     - ``signoff/gostyn_ecc.toml``
+     - SIGNOFF PASS, 29 passed, lock 3 of 3
+     - +21.9 ps
+     - +2.3 ps
+     - 123.88 mW
+     - 32 min
+   * - ``signoff-11``
+     - ``signoff/gostyn_ecc_eco.toml``
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, frozen 4 of 4
+     - +21.9 ps
+     - +2.4 ps
+     - 123.78 mW
+     - 35 min
+   * - ``signoff-12``
+     - ``signoff/gostyn_ecc_grade.toml``
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, frozen 2 of 2, goals 7 of 7
+     - +20.9 ps
+     - +2.7 ps
+     - 133.61 mW
+     - 30 min
+
+.. code-block:: text
+
+   SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-grade: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each run's record check found its figures within bounds of ``runs/signoff.csv`` (22 of 22),
+and the figures equal those of ``signoff-7``, ``signoff-8`` and ``signoff-9``. Every own
+check passed, with the figures of the earlier clones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - 1.0
+     - 1.1
+     - 1.2 grade
+   * - Scan flush, four-state
+     - PASS
+     - PASS
+     - PASS
+   * - Clock report at SS
+     - skew 31.6 ps, insertion 266.1 ps
+     - skew 31.6 ps, insertion 266.1 ps
+     - skew 34.1 ps, insertion 276.2 ps, mean within 5 ps of 1.1's
+   * - Hold buffers, SLVT
+     - 6.33%, 10.42%
+     - 6.33%, 10.42%
+     - 6.62%, 9.65%
+   * - Idle power
+     - 5.90% (limit 15%)
+     - 3.77% (ECO target 4.5%)
+     - 3.47% at 800 ps (limit 15%)
+   * - Idle gate check
+     - not part of 1.0's checks
+     - PASS
+     - PASS
+   * - Probe bench, worst paths, abstract
+     - not part of 1.0's checks
+     - not part of 1.1's checks
+     - PASS (worst setup +19.1 ps func, +465.9 ps shift; hold +5.2 ps)
+
+The summaries (``build/signoff_logs/summary.txt`` and those under ``build/eco/`` and
+``build/grade/``) each end with their release's SIGNOFF PASS line. The three sign-off runs
+took 30 to 35 minutes each here, against 58 to 79 minutes for the earlier runs in this
+record and in the grade's.

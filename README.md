@@ -34,7 +34,9 @@ The 1.25 GHz grade is layout `grade-8`, built by `make grade-final` from commit 
 (a clean clone rebuilt its DEF and netlist byte for byte) and signed off by its recording
 run `signoff-9` with every own check passing ([runs/signoff_grade.rst](runs/signoff_grade.rst)).
 Release 1.2 is cut by the release run `release-4` from a clean clone of `89ce739`
-([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
+([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)). One plain `make signoff`
+in a fresh clone of `4df0691` then signed off all three in turn: `signoff-10` (1.0),
+`signoff-11` (1.1) and `signoff-12` (1.2), with the same figures as in the table.
 The runs and their records are in [runs/](runs/), the grade's in
 [runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst).
 
@@ -86,12 +88,15 @@ SIGNOFF PASS gostyn_ecc-grade, 30 passed, record 22 of 22 within `signoff-9`'s f
 own check of the three releases passed in that clone, among them the grade's mean register
 arrival within 5 ps of 1.1's (4.6 ps at SS, 2.9 ps at FF).
 
-Open: `make signoff` has not been seen to end with SIGNOFF PASS on all three releases in one
-clean checkout. In the clone of `89ce739` the make was stopped after the layouts, and the
-grade's release run and the own checks of all three followed by hand; the sign-off runs of
-1.0 and 1.1 (about 70 minutes each) were not made there, so their summaries fail for want of
-a run. 1.0 and 1.1 were signed off from a clean clone of `287fbfa` (`signoff-7`, `signoff-8`).
-CI on a clean clone of `890f001` passed in 16.7 minutes (19 passed, 0 failed, the listed miss).
+All three releases are signed off by one clean-checkout `make signoff`. In a fresh clone of
+`4df0691` beside the locked copies it rebuilt the three layouts (1.0's netlist and the ECO's
+and grade's DEFs byte-identical to the released ones), ran every own check of the three,
+then the three whole sign-off runs one at a time, and exited 0 after 2 hours 4 minutes:
+SIGNOFF PASS gostyn_ecc (`signoff-10`, 29 passed, lock 3 of 3), gostyn_ecc-eco (`signoff-11`,
+30 passed) and gostyn_ecc-grade (`signoff-12`, 30 passed), each with its record within
+bounds and every own check passing
+([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)). CI on a clean clone of
+`4df0691` passed in 14.6 minutes.
 
 The ECO is made as a block owner makes one after tape-out freeze. The frozen RTL and scripts
 are unchanged, so `make` still rebuilds the 1.0 database. The RTL change and a test change
@@ -107,6 +112,8 @@ with pins and outline kept). It closed by layout alone: no RTL change, no added 
 
 Closed in this round:
 
+- A clean-checkout `make signoff` ends SIGNOFF PASS on 1.0, 1.1 and the grade in one run
+  (`signoff-10` to `signoff-12`), with every own check of the three passing.
 - 1.1 signed off from a clean checkout (`signoff-8`), after the ECO's sign-off targets were
   made to depend on the synthesis of the patched copy.
 - The modes stand in each release's own sign-off configuration, so the grade is timed with
