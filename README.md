@@ -217,7 +217,7 @@ the clock reports of 1.1 and of the grade, the design review and the release not
 | `make grade-bench-held`, `make grade-probe` | The twelve bench runs at 800 ps, and the probe bench with the mode race aligned to 112 ring cycles |
 | `make grade-signoff-run`, `make grade-signoff-checks` | The grade's whole sign-off run, and its own checks (those of the ECO, the probe bench, the worst paths in both modes and the abstract against 1.1's) |
 | `make grade-layout-picture`, `make grade-clock-report-doc RUN=NAME` | The grade's layout picture, and doc/clock_report_grade.rst |
-| `make signoff` | Everything from a clean checkout: the layouts and views of 1.0 and the ECO, with the grade's beside them (and the bench binaries), then the own checks of the three side by side, then the three sign-off runs one at a time with nothing beside them, then each release's summary of its own checks and its run; `GRADE_SIGNOFF_ARGS=--release` makes the grade's run its release run |
+| `make signoff` | Everything from a clean checkout: the layouts and views of 1.0 and the ECO, with the grade's beside them (and the bench binaries), then the own checks of the three side by side, then the three sign-off runs one at a time with nothing beside them, then each release's summary of its own checks and its run; `GRADE_SIGNOFF_ARGS=--release` makes the grade's run its release run; about 2 hours on an otherwise idle machine (`signoff-10` to `signoff-12`) |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and
