@@ -161,6 +161,59 @@ grade-signoff: $(GRADE_SIGNOFF_INPUTS)
 	-$(MAKE) --no-print-directory grade-signoff-run
 	$(MAKE) --no-print-directory grade-signoff-checks
 
+# Spare-cell trial: a change in metal alone through one island of the routed grade
+# The stage puts an island's two inverters in series into one register's output net, which
+# keeps the function, and routes the touched nets again, in a flow variant of its own. It is
+# a trial of the spare cells' path, not a release.
+GRADE_SPARE_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/spare
+GRADE_SPARE_FINAL := $(GRADE_DIR)/spare_trial
+GRADE_SPARE_SETTINGS := SPARE_TRIAL_ISLAND=spare_ring_node_0 'SPARE_TRIAL_REGISTERS=u_ring_node.in_packet*'
+GRADE_SPARE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade/config.mk \
+  WORK_HOME=$(GRADE_FLOW) SYNTH_NETLIST=$(abspath $(GRADE_DIR)/synth/$(NAME)/$(NAME).v) \
+  TIMING_SDC_FILE=$(abspath constraints/grade/flow.sdc) $(FLOW_SETTINGS) LAYOUT_TOOL_STEPS=$(abspath $(FLOW_TOOL_STEPS)) \
+  -o $(GRADE_RESULTS)/1_2_yosys.v -o $(GRADE_RESULTS)/1_2_yosys.sdc FLOW_VARIANT=spare $(GRADE_SPARE_SETTINGS)
+GRADE_SPARE_INPUTS := flow/grade/spare_trial.tcl flow/config.mk flow/grade/config.mk flow/route.mk flow/grade/route.mk \
+  flow/grade/pre_grt.tcl flow/layer_rc.tcl flow/final_checks.tcl flow/clock_reports.tcl
+
+.PHONY: grade-spare-trial grade-spare-trial-signoff
+
+ifeq ($(GRADE_VIEWS),)
+# Its signature follows the content of its inputs and of the routed grade.
+$(GRADE_DIR)/spare.sig: grade-final FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GRADE_SPARE_INPUTS) $(GRADE_FINAL)/$(NAME).def > $@.new && echo '$(FLOW_SETTINGS) $(GRADE_SPARE_SETTINGS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the spare-cell trial changed"; fi
+
+$(GRADE_SPARE_RESULTS)/5_route.odb: $(GRADE_DIR)/spare.sig
+	rm -rf $(GRADE_SPARE_RESULTS)
+	mkdir -p $(GRADE_SPARE_RESULTS)
+	cp $(GRADE_ROOT_RESULTS)/6_1_fill.odb $(GRADE_SPARE_RESULTS)/eco_start.odb
+	cp $(GRADE_ROOT_RESULTS)/6_1_fill.sdc $(GRADE_SPARE_RESULTS)/eco_start.sdc
+	cp $(GRADE_ROOT_RESULTS)/6_1_fill.sdc $(GRADE_SPARE_RESULTS)/5_route.sdc
+	$(GRADE_SPARE_ORFS) RUN_SCRIPT=$(CURDIR)/flow/grade/spare_trial.tcl RUN_LOG_NAME_STEM=5_4_spare run
+	test -f $@
+
+$(GRADE_SPARE_FINAL)/$(NAME).gds: $(GRADE_SPARE_RESULTS)/5_route.odb
+	rm -f $(GRADE_SPARE_RESULTS)/6_*
+	$(GRADE_SPARE_ORFS) do-finish
+	$(GRADE_SPARE_ORFS) do-gds
+	mkdir -p $(GRADE_SPARE_FINAL)
+	cp $(GRADE_SPARE_RESULTS)/6_final.def $(GRADE_SPARE_FINAL)/$(NAME).def
+	cp $(GRADE_SPARE_RESULTS)/6_final.v $(GRADE_SPARE_FINAL)/$(NAME).v
+	cp $(GRADE_SPARE_RESULTS)/6_final.gds $@
+endif
+
+grade-spare-trial: $(GRADE_DESIGN) $(GRADE_SPARE_FINAL)/$(NAME).gds
+
+# Sign-off's logic, timing, layout and deck checks on the trial, against the routed grade as
+# its frozen start; a trial has no record, so the run leaves the rest out (SIGNOFF PARTIAL).
+GRADE_SPARE_SIGNOFF_OUT := $(GRADE_SPARE_FINAL)/signoff
+grade-spare-trial-signoff: grade-spare-trial grade-synth
+	@if pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early'; then \
+	  echo "A whole sign-off run is going; this run waits for it to end"; exit 1; fi
+	signoff run signoff/$(NAME)_spare_trial.toml --only logic,timing,layout,decks --out $(GRADE_SPARE_SIGNOFF_OUT) \
+	  -j $(SIGNOFF_JOBS) > $(GRADE_SPARE_FINAL)/signoff.log 2>&1; status=$$?; tail -1 $(GRADE_SPARE_FINAL)/signoff.log; exit $$status
+
 # Picture of the grade's layout
 GRADE_PICTURE := $(GRADE_DIR)/layout.png
 
