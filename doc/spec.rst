@@ -1128,7 +1128,16 @@ clears the gate's dont_touch, moves its inputs from their ties to the new nets, 
 output and routes only the nets it touched. A spare flop keeps its chain link on QN, so the
 ECO adds loads to QN and moves D off its tie. Where the new register needs an enable, the
 island's clock gate takes the unit clock on CLK and the enable on ENA, and drives the flop's
-clock.
+clock. The ties are dont_touch as well, and the database will not disconnect a pin of a
+dont_touch cell, so the ECO clears a tie's dont_touch while it removes the tie's net, and
+sets it again after; the tie cell stays in place, so the base layers do not change.
+
+A trial of this path on the routed grade (``make grade-spare-trial``) put the ring node
+island's two inverters in series into one register's output net, which keeps the function,
+and routed the three touched nets again. Sign-off's frozen check against the routed grade
+found the base layers, clock tree, pins, outline and logic unchanged, and equivalence,
+timing, DRC and LVS passed (runs ``spare-1`` and ``so-spare-1``, in the run record Spare-cell
+trial on the routed grade). No spare flop or clock gate has yet been used.
 
 Second review
 =============

@@ -43,3 +43,5 @@ release-4,2026-12-22,89ce739,signoff,20.9,0.0,2.7,,0,13162,,,,"signoff run --rel
 signoff-10,2026-12-22,4df0691,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff in a fresh clone of 4df0691, 1.0 part (layout rebuilt, netlist sha256 8ad168a0): SIGNOFF PASS gostyn_ecc, 29 passed, lock 3/3, record 22/22; power 123.88 mW; own checks pass; 32 minutes"
 signoff-11,2026-12-22,4df0691,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff in the same clone, ECO part: SIGNOFF PASS gostyn_ecc-eco, 30 passed, lock 2/2, frozen 4/4, record 22/22; power 123.78 mW; own checks pass, idle 3.77%; 35 minutes"
 signoff-12,2026-12-22,4df0691,signoff,20.9,0.0,2.7,,0,13162,,,,"make signoff in the same clone, grade part: SIGNOFF PASS gostyn_ecc-grade, 30 passed, lock 2/2, frozen 2/2, goals 7/7, record 22/22; power 133.61 mW; own checks pass; 30 minutes; the make exited 0 after 2 h 4 min"
+spare-1,2026-12-22,15ed5a5,gds,20.9,0.0,2.7,,0,13162,0,0,0,"Spare-cell trial on grade-8: the ring node island's two RVT inverters in series into u_ring_node.in_packet[43]'s QN net, ties released, 3 nets routed again, no cell added, moved or resized; function kept; DEF byte-identical on a second run; slack figures are so-spare-1's"
+so-spare-1,2026-12-22,15ed5a5,signoff,20.9,0.0,2.7,,0,13162,0,0,0,"signoff run --only logic,timing,layout,decks on spare-1 against the routed grade: SIGNOFF PARTIAL, 22 passed, none failed; frozen 5/5 (base layers, clock tree, pins, outline, logic unchanged), equiv, lvs, drc, slack pass; cells_removed reads 2 (the released ties, still placed); 28 minutes"

@@ -114,6 +114,8 @@ Closed in this round:
 
 - A clean-checkout `make signoff` ends SIGNOFF PASS on 1.0, 1.1 and the grade in one run
   (`signoff-10` to `signoff-12`), with every own check of the three passing.
+- A first change through the grade's spare cells, in metal alone and keeping the function,
+  judged by sign-off against the routed grade (`spare-1`, `so-spare-1`).
 - 1.1 signed off from a clean checkout (`signoff-8`), after the ECO's sign-off targets were
   made to depend on the synthesis of the patched copy.
 - The modes stand in each release's own sign-off configuration, so the grade is timed with
@@ -167,8 +169,11 @@ Known weaknesses, found by runs, probes or reasoning and not yet closed:
   has timed this block flat, so whether that margin covers the difference is not known.
 - The mode race at 800 ps with the default step reaches the probe's offset -8 only at its
   last round trip, so that side of the window has no margin.
-- The spare cells have not yet been used by an ECO, so a metal-only fix through them is
-  untried.
+- No functional fix has yet gone through the spare cells. A trial that keeps the function
+  (`spare-1`: an island's two inverters put in series into one register's output net, in
+  metal alone) passed sign-off's frozen, equivalence, timing, DRC and LVS checks against the
+  routed grade (`so-spare-1`, [runs/spare_trial.rst](runs/spare_trial.rst)), but no spare
+  flop or clock gate has been used, and its net lay 20 um from its island.
 - 1.0's stage signatures do not count `flow/route.mk` as a floorplan input, although the
   floorplan's repair reads its margins. 1.0's margins have never changed, so its layout is
   not affected; the grade's signature counts the file.
@@ -215,6 +220,7 @@ the clock reports of 1.1 and of the grade, the design review and the release not
 | `make grade-source`, `make grade-synth`, `make grade-place`, `make grade-gds` | The grade's patched copy at 800 ps, its synthesis and its flow, stage by stage, in `build/grade/` |
 | `make grade-final`, `make grade-handoff` | The root-size stage on the routed grade, its GDS in `build/grade/final/`, and its hand-off views in `build/grade/handoff/` |
 | `make grade-bench-held`, `make grade-probe` | The twelve bench runs at 800 ps, and the probe bench with the mode race aligned to 112 ring cycles |
+| `make grade-spare-trial`, `make grade-spare-trial-signoff` | The spare-cell trial on the routed grade (an inverter pair from one island, in metal alone), and sign-off's logic, timing, layout and deck checks on it against the routed grade |
 | `make grade-signoff-run`, `make grade-signoff-checks` | The grade's whole sign-off run, and its own checks (those of the ECO, the probe bench, the worst paths in both modes and the abstract against 1.1's) |
 | `make grade-layout-picture`, `make grade-clock-report-doc RUN=NAME` | The grade's layout picture, and doc/clock_report_grade.rst |
 | `make signoff` | Everything from a clean checkout: the layouts and views of 1.0 and the ECO, with the grade's beside them (and the bench binaries), then the own checks of the three side by side, then the three sign-off runs one at a time with nothing beside them, then each release's summary of its own checks and its run; `GRADE_SIGNOFF_ARGS=--release` makes the grade's run its release run; about 2 hours on an otherwise idle machine (`signoff-10` to `signoff-12`) |
