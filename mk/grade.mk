@@ -236,3 +236,8 @@ grade-clock-report-doc: grade-handoff
 	$(MAKE) --no-print-directory clock-report-doc $(GRADE_CHECK_SETTINGS) CLOCK_DOC=doc/clock_report_grade.rst \
 	  OWN_SPEF_SS=$(GRADE_HANDOFF)/$(NAME).spef OWN_SPEF_TT=$(GRADE_HANDOFF)/$(NAME).spef \
 	  OWN_SPEF_FF=$(GRADE_HANDOFF)/$(NAME).spef CLOCK_DOC_POWER_LOG=$(GRADE_SIGNOFF_LOGS)/idle_power.log
+
+# Hold-buffer power by class of the grade, at TT in the idle power check's windows
+.PHONY: grade-hold-power
+grade-hold-power:
+	$(MAKE) --no-print-directory hold-power $(GRADE_CHECK_SETTINGS)

@@ -30,7 +30,7 @@ own_cell_libs = $(foreach vt,L R SL, \
 own_libs = $(call own_cell_libs,$(1)) $(foreach macro,$(OWN_MACROS),$(OWN_PLATFORM)/lib/NLDM/$(macro).lib)
 OWN_MACRO_MODELS := $(foreach macro,$(OWN_MACROS),macros/$(macro).v)
 
-.PHONY: own-checks clock-report cell-shares idle-power scan-flush own-checks-selftest
+.PHONY: own-checks clock-report cell-shares idle-power hold-power scan-flush own-checks-selftest
 
 # Clock tree, one session per corner, limits judged at SS
 CLOCK_SKEW_LIMIT_PS ?= 80
@@ -68,13 +68,31 @@ POWER_WINDOWS ?= --idle idle_start_ns idle_end_ns --full load_start_ns load_end_
 IDLE_LIMIT_PCT ?= 15
 POWER_BUILD ?= $(OWN_DIR)/idle_power
 POWER_SELF_TEST ?=
+POWER_HOLD_LISTS ?=
 
 idle-power:
 	$(POWER_ENVIRONMENT) $(PYTHON) scripts/idle_power.py --netlist $(OWN_NETLIST) --bench $(BENCH_FILES) \
 	  --liberty-models $(call own_cell_libs,SS) --models $(OWN_MACRO_MODELS) --figures-log $(OWN_WORKLOAD_LOG) \
 	  --plusargs "+test=workload +period_ns=$(BENCH_PERIOD_NS)" \
 	  $(POWER_WINDOWS) --limit-pct $(IDLE_LIMIT_PCT) --sim '$(POWER_SIM)' --power-command "$(OWN_TCL_SHELL)" --threads $(OWN_THREADS) \
-	  --build $(POWER_BUILD) $(POWER_SELF_TEST)
+	  --build $(POWER_BUILD) $(POWER_SELF_TEST) $(if $(POWER_HOLD_LISTS),--hold-lists $(POWER_HOLD_LISTS))
+
+# Power of the hold buffers by class, in the idle power check's windows
+# The classes come from the clock report's details at TT. That session exits 1 on any missed
+# clock limit, which is not this check's concern, so the power step judges it by the lists
+# that it leaves: a missing list fails there.
+HOLD_CLASSES := macro port scan other
+HOLD_POWER_BUILD ?= $(OWN_DIR)/hold_power
+
+hold-power:
+	@mkdir -p $(HOLD_POWER_BUILD)
+	@rm -rf $(HOLD_POWER_BUILD)/classes
+	-$(call clock_environment,tt,TT,$(OWN_SPEF_TT)) CLOCK_TABLE=$(HOLD_POWER_BUILD)/clock_tt.txt \
+	  CLOCK_DETAILS=$(HOLD_POWER_BUILD)/clock_tt.details CLOCK_HOLD_LISTS=$(HOLD_POWER_BUILD)/classes \
+	  $(OWN_TCL_SHELL) scripts/clock_report.tcl > $(HOLD_POWER_BUILD)/clock_tt.log 2>&1 \
+	  || tail -3 $(HOLD_POWER_BUILD)/clock_tt.log
+	$(MAKE) --no-print-directory idle-power POWER_BUILD=$(HOLD_POWER_BUILD) \
+	  POWER_HOLD_LISTS="$(foreach class,$(HOLD_CLASSES),$(HOLD_POWER_BUILD)/classes/$(class).txt)"
 
 # Shift through every chain
 scan-flush:

@@ -295,6 +295,7 @@ proc hold_source { inst } {
 }
 
 set hold_classes [dict create macro {0 0.0} port {0 0.0} scan {0 0.0} other {0 0.0}]
+set hold_members [dict create macro {} port {} scan {} other {}]
 foreach inst [get_cells -quiet *] {
   if { ![regexp $hold_pattern [get_full_name $inst]] } { continue }
   set loads [hold_sinks [get_pins -of_objects $inst -filter "direction == output"]]
@@ -310,9 +311,22 @@ foreach inst [get_cells -quiet *] {
   }
   lassign [dict get $hold_classes $class] count area
   dict set hold_classes $class [list [incr count] [expr { $area + [area_um2 $inst] }]]
+  dict lappend hold_members $class [get_full_name $inst]
 }
 dict for { class figures } $hold_classes {
   record hold $class [lindex $figures 0] [format %.2f [lindex $figures 1]]
+}
+
+# Hold-buffer names by class
+set hold_lists [setting CLOCK_HOLD_LISTS none]
+if { $hold_lists != "none" } {
+  file mkdir $hold_lists
+  dict for { class members } $hold_members {
+    set handle [open [file join $hold_lists $class.txt] w]
+    puts -nonewline $handle [join [lmap name $members { string cat $name "\n" }] ""]
+    close $handle
+  }
+  puts "wrote the hold-buffer classes in $hold_lists"
 }
 
 foreach miss $misses { record miss $miss }

@@ -22,6 +22,7 @@ import cell_models  # noqa: E402
 TIME_LIMIT_S = 7200
 MIN_ANNOTATED_PCT = 99.0
 REPORT_TOLERANCE = 0.01
+HOLD_PATTERN = r"hold[0-9]+"
 
 WINDOW_MODULE = """`timescale 1ns/1ps
 module power_window;
@@ -347,6 +348,8 @@ def main():
     parser.add_argument("--power-tcl", default=str(pathlib.Path(__file__).resolve().parent / "idle_power.tcl"))
     parser.add_argument("--build", default="build/ownchecks/idle_power")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--hold-lists", nargs="+", default=[], metavar="FILE",
+                        help="instance names of one hold-buffer class a file, named after the class")
     parser.add_argument("--self-test-rename-instances", action="store_true",
                         help="rename every cell instance in the SAIF, so that the annotation floor must fail")
     args = parser.parse_args()
@@ -396,6 +399,25 @@ def check(args, build):
     sources += [str(build / "cells.v"), str(build / "power_window.sv")]
     file_list = build / "files.f"
     file_list.write_text("\n".join(sources) + "\n")
+
+    # Hold-buffer classes
+    # Together the lists must name every hold buffer of this netlist once, so that lists of
+    # another layout cannot pass with names that happen to exist here.
+    hold_classes = {}
+    for path in map(pathlib.Path, args.hold_lists):
+        try:
+            hold_classes[path.stem] = path.read_text().split()
+        except OSError as error:
+            raise CheckError(f"cannot read the hold-buffer class {path.stem}: {error}")
+    listed = [name for members in hold_classes.values() for name in members]
+    netlist_names = {instance.name for instance in netlist.instances}
+    unknown = sorted(set(listed) - netlist_names)
+    if unknown:
+        raise CheckError(f"{len(unknown)} listed hold buffers, {unknown[0]} among them, are not in the netlist")
+    hold_buffers = {name for name in netlist_names if re.fullmatch(HOLD_PATTERN, name)}
+    if hold_classes and (len(listed) != len(set(listed)) or set(listed) != hold_buffers):
+        raise CheckError(f"the class lists name {len(listed)} hold buffers ({len(set(listed))} different), "
+                         f"the netlist has {len(hold_buffers)}")
 
     # One gate-level run up to the end of each window
     scope = f"{args.bench_top}.{args.dut}"
@@ -497,6 +519,18 @@ def check(args, build):
     for value, key in ranked[:12]:
         print(f"{value:>9.4f} {loads[key]['gates']:>6} {loads[key]['registers']:>9}  {key}")
     print()
+    if hold_classes:
+        hold_total = collections.Counter()
+        for hold_class, members in hold_classes.items():
+            class_power = {name: sum(sum(rows[member][1:]) for member in members)
+                           for name, rows in instances.items()}
+            hold_total.update(class_power)
+            print(f"Hold buffers {hold_class}: {len(members)} cells, idle {class_power['idle']:.5f} mW, "
+                  f"full load {class_power['full']:.5f} mW")
+        print(f"Hold buffers in all: {len(listed)} cells, idle {hold_total['idle']:.5f} mW, "
+              f"full load {hold_total['full']:.5f} mW ({100 * hold_total['full'] / full:.2f}% of the "
+              f"standard cells at full load)")
+        print()
     passed = share <= args.limit_pct
     print(f"IDLE POWER {'PASS' if passed else 'FAIL'} ratio_pct={share:.2f} limit_pct={args.limit_pct:g} "
           f"idle_mW={idle:.3f} full_mW={full:.3f}")
