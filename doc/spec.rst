@@ -1134,8 +1134,10 @@ sets it again after; the tie cell stays in place, so the base layers do not chan
 
 A trial of this path on the routed grade (``make grade-spare-trial``) put the ring node
 island's two inverters in series into one register's output net, which keeps the function,
-and routed the three touched nets again. Sign-off's frozen check against the routed grade
-found the base layers, clock tree, pins, outline and logic unchanged, and equivalence,
+and routed the three touched nets again (the router also moved one pin access of a
+neighbouring net). Sign-off's frozen check against the routed grade found the base layers,
+clock tree, pins, outline and logic unchanged, and counted the two freed ties, which stay
+placed without a connection, as removed cells, and equivalence,
 timing, DRC and LVS passed (runs ``spare-1`` and ``so-spare-1``, in the run record Spare-cell
 trial on the routed grade). No spare flop or clock gate has yet been used.
 

@@ -45,3 +45,4 @@ signoff-11,2026-12-22,4df0691,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff 
 signoff-12,2026-12-22,4df0691,signoff,20.9,0.0,2.7,,0,13162,,,,"make signoff in the same clone, grade part: SIGNOFF PASS gostyn_ecc-grade, 30 passed, lock 2/2, frozen 2/2, goals 7/7, record 22/22; power 133.61 mW; own checks pass; 30 minutes; the make exited 0 after 2 h 4 min"
 spare-1,2026-12-22,15ed5a5,gds,20.9,0.0,2.7,,0,13162,0,0,0,"Spare-cell trial on grade-8: the ring node island's two RVT inverters in series into u_ring_node.in_packet[43]'s QN net, ties released, 3 nets routed again, no cell added, moved or resized; function kept; DEF byte-identical on a second run; slack figures are so-spare-1's"
 so-spare-1,2026-12-22,15ed5a5,signoff,20.9,0.0,2.7,,0,13162,0,0,0,"signoff run --only logic,timing,layout,decks on spare-1 against the routed grade: SIGNOFF PARTIAL, 22 passed, none failed; frozen 5/5 (base layers, clock tree, pins, outline, logic unchanged), equiv, lvs, drc, slack pass; cells_removed reads 2 (the released ties, still placed); 28 minutes"
+so-spare-2,2026-12-22,15ed5a5,signoff,,,,,,,,,,"signoff run --only frozen on spare-1 against the routed grade, 4 jobs, 2 minutes: frozen 5/5, cells_removed 2 and nets_rerouted 6 as in so-spare-1; the check's final netlist writes spare_ring_node_0_tie_0 and tie_1 with no connection, so these are the 2 removed cells; the 6 nets are the 3 touched nets, the 2 removed tie nets and _016453_ (a pin access moved 0.07 um)"

@@ -22,7 +22,8 @@ and the ``u_ring_node.in_packet`` register nearest to them, ``in_packet[43]``, 2
 Its QN net has five loads: four gates and the next flop's scan input. The stage clears the
 inverters' dont_touch, takes their inputs off their ties (the two tie nets are removed, the
 tie cells stay where they are), and puts the inverters in series between QN and those five
-loads. Only the three touched nets are routed again, with every cell and the fill in place.
+loads. The three touched nets are routed again, with every cell and the fill in place; the
+router also moved one pin access of a neighbouring net (below).
 
 .. code-block:: text
 
@@ -63,14 +64,35 @@ Sign-off of the trial
 Every check that ran passed (22), in 28 minutes with 8 jobs. The frozen check finds no
 change in the base layers (the same cells in the same places, fill too), the clock tree,
 the pins, the outline or the logic beyond the inverter pair; its figures are 0 cells added,
-resized or moved, 6 nets routed again, and 2 cells removed. The check's start and final
-placement listings are identical, and its start and final netlists differ only in the
-connections of the two inverters, the two ties and the register's QN, with both ties still
-in them. So those 2 are taken to be the two ties that the change left without a connection;
-the check's report does not name them. Setup (+20.9 ps at SS),
+resized or moved, 6 nets routed again, and 2 cells removed. Setup (+20.9 ps at SS),
 hold (+2.7 ps at FF) and power (133.61 mW) equal the grade's, because the register and its
 loads are in the ring clock domain (5 ns), far from the worst paths. The wire length grew by
 about 40 um.
+
+What the frozen check counts
+----------------------------
+
+The report gives the two figures without naming cells or nets. ``so-spare-2`` ran the frozen
+check alone on the same two DEFs (``signoff run signoff/gostyn_ecc_spare_trial.toml --only
+frozen``, 2 minutes with 4 jobs), and gave the same figures. The check's own netlists in its
+output folder show which cells they are. The start netlist has the two ties of
+``spare_ring_node_0`` connected to their nets, and the final netlist writes them with no
+connection at all::
+
+   TIELOx1_ASAP7_75t_L spare_ring_node_0_tie_0 ();
+   TIELOx1_ASAP7_75t_L spare_ring_node_0_tie_1 ();
+
+Every other cell of the start netlist is in the final one with at least one connection, and
+the two placement listings are identical. So the 2 cells removed are ``spare_ring_node_0_tie_0``
+and ``spare_ring_node_0_tie_1``, which the change left placed but unconnected; no placed cell
+went away. A comparison of the two DEFs gives the same: 159,981 components in both with no
+change of master, place or orientation, and only five instances with changed connections
+(the two inverters, the register and the two ties).
+
+The 6 nets routed again are more than the stage's three. The two removed tie nets count, and
+so does ``_016453_``, the QN net of the neighbouring register ``in_packet[44]``, whose pin
+access the router moved by 0.07 um on M1 to M3 while it routed the touched nets. That net's
+connections did not change, and the stage does not list it.
 
 Not run on the trial: the function group (bench, gate-level simulation, coverage, mutants),
 the lock, goals and record, since the function is the grade's and a trial has no record.
