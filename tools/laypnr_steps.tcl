@@ -6,3 +6,12 @@ proc tool_forecast_estimates { } {
   set_extraction_rules_file $::env(RCX_RULES)
 }
 
+
+# laypnr has no all_fanout or all_fanin; its get_fanout and get_fanin walk the same arcs.
+proc tool_fanout_endpoints { ports } {
+  get_fanout -from $ports -flat -endpoints_only
+}
+
+proc tool_fanin_startpoints { ports } {
+  get_fanin -to $ports -flat -startpoints_only
+}
