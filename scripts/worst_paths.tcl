@@ -25,6 +25,19 @@ set count [setting PATHS_COUNT]
 set out [setting PATHS_OUT]
 set_thread_count [setting PATHS_THREADS]
 
+# Input port groups of the hold table
+# Each group is a name, the mode whose session judges it and its port patterns.
+if { $role == "hold" } {
+  set mode [setting PATHS_MODE]
+  set port_groups [setting PATHS_PORT_GROUPS]
+  if { [catch { llength $port_groups } group_words] || $group_words % 3 != 0 } {
+    fail "PATHS_PORT_GROUPS must list a name, a mode and a list of port patterns for each group"
+  }
+  set port_limit [setting PATHS_PORT_HOLD_LIMIT_PS]
+  if { ![string is double -strict $port_limit] } { fail "PATHS_PORT_HOLD_LIMIT_PS is not a number: $port_limit" }
+  set non_data_inputs [setting PATHS_NON_DATA_INPUTS]
+}
+
 # Endpoints of the reference session, which this one must time as well
 set reference {}
 if { [info exists ::env(PATHS_REFERENCE)] && $::env(PATHS_REFERENCE) != "" } {
@@ -359,6 +372,101 @@ foreach instance [get_cells *] {
   }
 }
 
+# Worst hold slack from each input port group
+# A group fails when a pattern matches no input, when one of its ports has no hold path, or
+# when its worst path cannot be found, so a missing figure never passes.
+if { $role == "hold" } {
+  set group_of [dict create]
+  foreach port [get_ports -quiet $non_data_inputs] { dict set group_of [get_full_name $port] "" }
+  set port_problems {}
+  set group_ports [dict create]
+  foreach {group group_mode patterns} $port_groups {
+    set unmatched {}
+    set members {}
+    foreach pattern $patterns {
+      # The timer throws on a bus pattern such as name[*] when no such bus exists, so an
+      # error counts as no match.
+      if { [catch { get_ports -quiet $pattern } found] } { set found {} }
+      set matched {}
+      foreach port $found {
+        if { [get_property $port direction] == "input" } { lappend matched $port }
+      }
+      if { [llength $matched] == 0 } { lappend unmatched $pattern }
+      foreach port $matched {
+        set port_name [get_full_name $port]
+        if { [dict exists $group_of $port_name] } {
+          set other [dict get $group_of $port_name]
+          lappend port_problems "$port_name is in $group and in [expr { $other == "" ? "the non-data inputs" : $other }]"
+          continue
+        }
+        dict set group_of $port_name $group
+        lappend members $port
+      }
+    }
+    if { $group_mode == $mode } { dict set group_ports $group [list $members $unmatched] }
+  }
+
+  set ungrouped {}
+  foreach port [all_inputs] {
+    if { ![dict exists $group_of [get_full_name $port]] } { lappend ungrouped [get_full_name $port] }
+  }
+  if { [llength $ungrouped] > 0 } {
+    lappend port_problems "inputs in no group: [llength $ungrouped], for example [lindex $ungrouped 0]"
+  }
+  if { [dict size $group_ports] == 0 } { lappend port_problems "no port group is judged in $mode" }
+
+  set port_rows {}
+  set failed_groups {}
+  dict for {group members_and_patterns} $group_ports {
+    lassign $members_and_patterns members unmatched
+    set untimed {}
+    set port_worst {}
+    foreach port $members {
+      set port_slack [get_property $port slack_min]
+      if { ![string is double -strict $port_slack] || abs($port_slack) > 1e20 } {
+        lappend untimed [get_full_name $port]
+        continue
+      }
+      if { $port_worst == {} || $port_slack < [lindex $port_worst 0] } { set port_worst [list $port_slack $port] }
+    }
+
+    # The worst port's own path gives the figure, its endpoint and its capture clock.
+    set group_slack ""
+    set group_start ""
+    set group_end ""
+    set group_clock ""
+    if { $port_worst != {} } {
+      set group_start [get_full_name [lindex $port_worst 1]]
+      set path_end [lindex [find_timing_paths -from [lindex $port_worst 1] -path_delay min -sort_by_slack] 0]
+      if { $path_end != "" } {
+        set group_slack [get_property $path_end slack]
+        set group_end [get_full_name [get_property $path_end endpoint]]
+        set end_clock [get_property $path_end endpoint_clock]
+        set group_clock [expr { $end_clock == "" ? "-" : [get_name $end_clock] }]
+        report_checks -from [lindex $port_worst 1] -path_delay min -format full_clock_expanded \
+          -fields {slew cap input_pins fanout} -digits 1 >> $report
+      }
+    }
+
+    set reasons {}
+    if { [llength $members] == 0 } { lappend reasons "no port" }
+    foreach pattern $unmatched { lappend reasons "$pattern matches no input" }
+    if { $port_worst == {} && [llength $members] > 0 } {
+      lappend reasons "no timed port"
+    } elseif { [llength $untimed] > 0 } {
+      lappend reasons "ports without a hold path: [llength $untimed], for example [lindex $untimed 0]"
+    }
+    if { $port_worst != {} && ![string is double -strict $group_slack] } { lappend reasons "no path from $group_start" }
+    if { [string is double -strict $group_slack] && $group_slack < $port_limit } { lappend reasons "under the limit" }
+    if { [llength $reasons] > 0 } { lappend failed_groups $group }
+
+    set figure [expr { [string is double -strict $group_slack] ? [format %.1f $group_slack] : "-" }]
+    lappend port_rows [list $group [llength $members] [expr { [llength $members] - [llength $untimed] }] \
+      $figure $group_clock $group_start $group_end $reasons]
+  }
+  set port_verdict [expr { [llength $failed_groups] == 0 && [llength $port_problems] == 0 ? "PASS" : "FAIL" }]
+}
+
 # Summary
 set summary [open $out/$name.txt w]
 puts $summary "$name: worst $role paths in ps, [llength $path_ends] listed, up to $count a path group"
@@ -379,6 +487,20 @@ dict for {direction worst_pin} $macro_worst {
 puts $summary [format "%8s %5s %7s %7s %7s %7s %-6s %-14s %-22s %s" \
   slack depth cell wire skew launch check macro launch-cell "startpoint -> endpoint"]
 foreach line $lines { puts $summary $line }
+if { $role == "hold" } {
+  puts $summary ""
+  puts $summary [format "Worst hold slack from the input ports judged in %s, by group, in ps (limit %.1f)" $mode $port_limit]
+  puts $summary [format "%-9s %5s %5s %8s %-8s %-4s %s" group ports timed slack clock pass "port -> endpoint"]
+  foreach row $port_rows {
+    lassign $row group group_count group_timed figure group_clock group_start group_end reasons
+    set route [expr { $group_start == "" ? "-" : "$group_start -> [expr { $group_end == "" ? "-" : $group_end }]" }]
+    puts $summary [format "%-9s %5d %5d %8s %-8s %-4s %s" $group $group_count $group_timed $figure \
+      [expr { $group_clock == "" ? "-" : $group_clock }] [expr { $reasons == {} ? "yes" : "no" }] $route]
+    foreach reason $reasons { puts $summary "          $reason" }
+  }
+  foreach problem $port_problems { puts $summary "  $problem" }
+  puts $summary "Input port hold $port_verdict"
+}
 close $summary
 
 if { $reference != {} && [llength $missing] > 0 } {
@@ -387,4 +509,18 @@ if { $reference != {} && [llength $missing] > 0 } {
 }
 puts [format "WORST PATHS %s: worst %s slack %.1f ps, %d paths, %d of %d endpoints timed" \
   $name $role $worst [llength $path_ends] $timed [llength $endpoints]]
+
+if { $role == "hold" } {
+  set figures {}
+  foreach row $port_rows {
+    lassign $row group group_count group_timed figure group_clock group_start group_end reasons
+    lappend figures "$group [expr { $figure == "-" ? "none" : "$figure ps" }][expr { $reasons == {} ? "" : " ([join $reasons {, }])" }]"
+  }
+  set details {}
+  if { $figures != {} } { lappend details [join $figures {, }] }
+  lappend details {*}$port_problems
+  puts [format "WORST PATHS %s: input port hold %s against %.1f ps, %s" \
+    $name $port_verdict $port_limit [join $details {; }]]
+  if { $port_verdict != "PASS" } { exit 1 }
+}
 exit 0
