@@ -6,10 +6,10 @@ NAME := gostyn_ecc
 DESIGN_JSON ?= design.json
 
 .PHONY: all help
-all: handoff eco-handoff grade-handoff
+all: handoff eco-handoff grade-handoff recovery-handoff
 
 help:
-	@echo "make lint | bench | model | vectors | synth | place | route | handoff | eco-handoff | grade-handoff | signoff | ci"
+	@echo "make lint | bench | model | vectors | synth | place | route | handoff | eco-handoff | grade-handoff | recovery-handoff | signoff | ci"
 
 include $(sort $(wildcard tools/*.mk))
 # The ECO builds on every other stage, so its include comes last.

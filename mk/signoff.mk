@@ -185,27 +185,30 @@ signoff:
 	$(MAKE) --no-print-directory eco-source grade-source
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -j 3 signoff-benches > $(BUILD)/signoff_benches.log 2>&1 & benches=$$!; \
-	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check > $(BUILD)/signoff_grade_layout.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check recovery-handoff \
+	  > $(BUILD)/signoff_grade_layout.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory handoff bumps-check \
 	  && $(MAKE) --no-print-directory eco-handoff eco-synth; \
 	status=$$?; \
-	wait $$grade || { status=1; tail -30 $(BUILD)/signoff_grade_layout.log; echo "The grade's layout or views failed: $(BUILD)/signoff_grade_layout.log"; }; \
+	wait $$grade || { status=1; tail -30 $(BUILD)/signoff_grade_layout.log; echo "The layout or views of 1.2 or 1.3 failed: $(BUILD)/signoff_grade_layout.log"; }; \
 	wait $$benches || echo "Some bench binaries were not built: $(BUILD)/signoff_benches.log"; \
 	exit $$status
 	-$(MAKE) --no-print-directory -j 3 signoff-own-all
 	-$(MAKE) --no-print-directory signoff-run
 	-$(MAKE) --no-print-directory eco-signoff-run
 	-$(MAKE) --no-print-directory grade-signoff-run
+	-$(MAKE) --no-print-directory recovery-signoff-run
 	status=0; \
 	$(MAKE) --no-print-directory signoff-summary || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-summary || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-summary || status=1; \
+	$(MAKE) --no-print-directory recovery-signoff-summary || status=1; \
 	exit $$status
 
-# The own checks of the three releases side by side, on layouts and views already built
+# The own checks of the four releases side by side, on layouts and views already built
 .PHONY: signoff-own signoff-summary signoff-own-all signoff-own-base signoff-own-binaries signoff-benches
-signoff-own-all: signoff-own-base eco-signoff-own grade-signoff-own
-signoff-benches: signoff-own-binaries eco-signoff-binaries grade-signoff-binaries
+signoff-own-all: signoff-own-base eco-signoff-own grade-signoff-own recovery-signoff-own
+signoff-benches: signoff-own-binaries eco-signoff-binaries grade-signoff-binaries recovery-signoff-binaries
 
 signoff-own-base:
 	@mkdir -p $(SIGNOFF_LOGS)

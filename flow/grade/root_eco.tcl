@@ -28,19 +28,27 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-# The root buffer, behind the delay buffer at the clock pin
+# The root buffer, behind the delay buffer at the clock pin where the layout has one
 set port_net [[$block findBTerm clk] getNet]
-set delay [[lindex [$port_net getITerms] 0] getInst]
-set root_net [[$delay findITerm Y] getNet]
-set root ""
-foreach iterm [$root_net getITerms] {
-  if { [$iterm getInst] != $delay } { set root [$iterm getInst] }
+if { [llength [$port_net getITerms]] != 1 } {
+  utl::error FLW 172 "The clock pin drives more than one cell"
 }
-if { [llength [$port_net getITerms]] != 1 || $root == "" || [llength [$root_net getITerms]] != 2 } {
-  utl::error FLW 171 "The clock pin does not drive a delay buffer and the root buffer alone"
+set root [[lindex [$port_net getITerms] 0] getInst]
+set delay_note "no delay buffer"
+if { $::env(CLOCK_ROOT_DELAY_CELLS) != "" } {
+  set delay $root
+  set root_net [[$delay findITerm Y] getNet]
+  set root ""
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm getInst] != $delay } { set root [$iterm getInst] }
+  }
+  if { $root == "" || [llength [$root_net getITerms]] != 2 } {
+    utl::error FLW 171 "The clock pin does not drive a delay buffer and the root buffer alone"
+  }
+  set delay_note "delay [$delay getName] ([[$delay getMaster] getName])"
 }
 set start_cell [[$root getMaster] getName]
-note "delay [$delay getName] ([[$delay getMaster] getName]), root [$root getName] ($start_cell)"
+note "$delay_note, root [$root getName] ($start_cell)"
 
 # The mean is taken without the derates, as the clock report takes it.
 unset_timing_derate
