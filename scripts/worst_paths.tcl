@@ -321,9 +321,22 @@ set worst [lindex $paths 0 0]
 # Endpoints that the mode times at all
 set endpoints [sta::endpoints]
 set timed_names {}
+set timed_slacks {}
 foreach pin $endpoints {
   set slack [get_property $pin slack_$side]
-  if { [string is double -strict $slack] && abs($slack) < 1e20 } { lappend timed_names [get_full_name $pin] }
+  if { [string is double -strict $slack] && abs($slack) < 1e20 } {
+    lappend timed_names [get_full_name $pin]
+    lappend timed_slacks $slack
+  }
+}
+
+# Endpoint slack histogram
+set bin_edges [expr { $role == "setup" ? {0 10 20 50 100 200} : {0 5 10 20 50 100} }]
+set bin_counts [lrepeat [expr { [llength $bin_edges] + 1 }] 0]
+foreach slack $timed_slacks {
+  set bin 0
+  while { $bin < [llength $bin_edges] && $slack >= [lindex $bin_edges $bin] } { incr bin }
+  lset bin_counts $bin [expr { [lindex $bin_counts $bin] + 1 }]
 }
 set timed [llength $timed_names]
 set handle [open $out/$name.endpoints w]
@@ -476,6 +489,12 @@ puts $summary "SDC $sdc ($timed of [llength $endpoints] endpoints have a $role s
 foreach move $case_moves { puts $summary "  $move" }
 puts $summary "Registers $registers, ports $ports"
 if { $reference != {} } { puts $summary $reference_line }
+set bin_labels [list "< [lindex $bin_edges 0]"]
+for { set bin 1 } { $bin < [llength $bin_edges] } { incr bin } {
+  lappend bin_labels "[lindex $bin_edges $bin-1] to [lindex $bin_edges $bin]"
+}
+lappend bin_labels ">= [lindex $bin_edges end]"
+puts $summary "Endpoint $role slack histogram (ps): [join [lmap label $bin_labels count $bin_counts { string cat "$label: $count" }] {, }]"
 foreach derate $derates { puts $summary "  $derate" }
 dict for {direction worst_pin} $macro_worst {
   if { $worst_pin == {} } {

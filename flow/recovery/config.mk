@@ -29,7 +29,7 @@ export SCAN_SWAP_WIRE_UM ?= 10
 
 # Delay cells for hold repair
 # The platform bars every cell with "xp" in its name. Hold repair gets the RVT delay cells
-# HB1xp67 to HB4xp67, which give about 1.5 times a BUFx2's delay for its area at FF, and
+# HB1xp67 to HB4xp67, which give 1.2 to 1.8 times a BUFx2's delay for their area at FF, and
 # the others stay barred by name (the fillers have no Liberty).
 HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 BARRED_XP_CELLS := $(filter-out $(HOLD_DELAY_CELLS) FILLER%,$(shell sed -n 's/^MACRO \([A-Za-z0-9_]*x1\{0,1\}p[A-Za-z0-9_]*\)/\1/p' \
