@@ -16,10 +16,10 @@ PATHS_PORT_GROUPS ?= \
   ring func {ring_in_valid ring_in_data[*]} \
   scan shift {scan_in[*]}
 PATHS_NON_DATA_INPUTS ?= clk ring_clk rst_n ring_rst_n scan_en
-# The specification asks only that port hold is met; 1.3 offers 10 ps at every input.
+# The specification asks only that port hold is met; 1.3's input_hold check asks 10 ps.
 PATHS_PORT_HOLD_LIMIT_PS ?= 0
 
-.PHONY: worst-paths worst-paths-hold-func worst-paths-selftest
+.PHONY: worst-paths worst-paths-hold-func worst-paths-selftest input-hold input-hold-run
 
 # Setup at SS and hold at FF, one session each, in turn
 # Each shift session is checked against the endpoints that the func session of its check timed.
@@ -50,6 +50,20 @@ worst-paths-hold-func:
 	@rm -f $(PATHS_OUT)/summary.txt
 	@failed=0; \
 	$(call paths_run,hold,func,ff,FF); \
+	[ $$failed -eq 0 ]
+
+# Hold at FF of every input port group, in both modes, against a limit of its own
+INPUT_HOLD_LIMIT_PS ?= 10
+
+input-hold:
+	$(MAKE) --no-print-directory input-hold-run PATHS_OUT=$(PATHS_OUT)/input_hold PATHS_PORT_HOLD_LIMIT_PS=$(INPUT_HOLD_LIMIT_PS)
+
+input-hold-run:
+	@mkdir -p $(PATHS_OUT)
+	@rm -f $(PATHS_OUT)/summary.txt
+	@failed=0; \
+	$(call paths_run,hold,func,ff,FF); \
+	$(call paths_run,hold,shift,ff,FF,$(PATHS_OUT)/hold_func_ff.endpoints); \
 	[ $$failed -eq 0 ]
 
 # The port hold table must fail on a group whose pattern matches no input.

@@ -108,8 +108,8 @@ RECOVERY_CHECK_SETTINGS := $(RECOVERY_VIEW_SETTINGS) OWN_DEF=$(RECOVERY_FINAL)/$
   OWN_WORKLOAD_LOG=$(GRADE_DIR)/bench/logs/test_workload.log SIGNOFF_LOGS=$(RECOVERY_SIGNOFF_LOGS) \
   SIGNOFF_CONFIG=signoff/$(NAME)_recovery.toml PATHS_DEF=$(RECOVERY_FINAL)/$(NAME).def \
   PATHS_SPEF=$(RECOVERY_HANDOFF)/$(NAME).spef PATHS_SDC_DIR=constraints/grade PATHS_OUT=$(RECOVERY_DIR)/paths \
-  $(GRADE_MEAN_REFERENCE) ABSTRACT_REFERENCE=$(GRADE_HANDOFF)/$(NAME).lef PATHS_PORT_HOLD_LIMIT_PS=10
-RECOVERY_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates grade_probe worst_paths abstract hold_recovery"
+  $(GRADE_MEAN_REFERENCE) ABSTRACT_REFERENCE=$(GRADE_HANDOFF)/$(NAME).lef
+RECOVERY_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates grade_probe worst_paths abstract hold_recovery input_hold"
 
 .PHONY: recovery-handoff recovery-signoff-run recovery-signoff-checks recovery-signoff recovery-signoff-own \
   recovery-signoff-summary recovery-signoff-binaries recovery-layout-picture recovery-clock-report-doc
