@@ -308,3 +308,75 @@ change to the architecture or the RTL, so no further review was due.
        three sign-offs one at a time with nothing beside them. The run target refuses to
        start beside another whole run.
      - ``make signoff`` and its ``signoff-run`` guard
+
+Review of the hold recovery
+===========================
+
+The plan for release 1.3, a new clock tree, scan order and hold repair on 1.2's placement
+with 1.2's function in the same slot, was reviewed against the requirements and the block as
+built before the work began. Five faults were fixed in it. Each row gives the failing case,
+the fix and the run or test that covers it; the runs are those of the run record Release
+1.3 layout: hold recovery on the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - The plan asks 10 ps of hold at FF on every input port, but hold repair stops at its
+       5 ps margin. 1.2's DFI inputs ended at +5.2 ps in the own report and +2.7 ps at
+       sign-off, so any input group that its clock arrival does not help stays near 5 ps.
+     - high
+     - The layout constraints of 1.3 set the minimum input delay of every data input 5 ps
+       lower than sign-off's modes, so repair aims at 10 ps there. Sign-off keeps the
+       specification's budgets, and the buffers that this costs count in the area target.
+     - 1.3's own check ``input_hold``, the own worst-path report's table of hold by input
+       port group at FF held to 10 ps. On ``recovery-7`` the DFI group keeps 8.2 ps and the
+       check is listed as open; aiming higher there broke setup of the D1 line sums
+       (``recovery-8``)
+   * - H2
+     - Re-ordering a chain strictly by falling clock arrival puts its latest flop right
+       behind ``scan_in`` and its earliest ahead of ``scan_out``, against both port windows,
+       and pulls the chain off its location loop into long links.
+     - medium
+     - The chains keep their location order. Only a link whose capture is clocked more than
+       5 ps after its launch at FF is changed, by swapping a flop with one of the next six
+       of its chain, for at most 10 um more wire. The ports count as a launch and a capture
+       at the mean arrival, so each chain's first flop comes from the early sinks and its
+       last from those at or after the mean.
+     - The stage's report of each chain, the scan flush of all 32 chains on 1.3, and the
+       scan group of the input port hold table
+   * - H3
+     - Making some sinks early by delaying the other 17,000 registers lifts the mean about
+       20 ps past the 5 ps window, and the tree-stage estimate reads the mean 3.5 to 3.7 ps
+       high, so a tree judged there can look inside the window and miss it once extracted.
+     - high
+     - Sinks move by climbing tree levels, which delays nothing else. The tree builder's own
+       skew on the input registers lifted the mean 19 to 26 ps and was dropped. The mean is
+       judged on the extraction, by the root stage and the clock report.
+     - The clock report's mean against 1.1's 244.7 ps (SS) and 155.6 ps (FF), within 5 ps
+   * - H4
+     - A macro clock pin is the only load of its wrapper's clock gate, so its offset must be
+       taken ahead of that gate. The offset is bounded by the macro's 50 ps input setup and
+       by the gate's enable slack at SS, each counted from the registers that launch into
+       that pin, and the read buffer's write inputs come from the decoder's registers on the
+       decoder's unit clock, not from the wrapper's read-side registers.
+     - high
+     - Each gate's clock input climbs one tree level, about 25 ps at SS and 18 ps at FF
+       before the mean. Two levels broke setup into the macros by 51 ps at SS and lifted
+       the mean 18 ps, so 1.3 keeps one.
+     - Sign-off's setup at SS, the worst-path report's worst setup at a macro input, and the
+       clock report's macro table
+   * - H5
+     - Sign-off's clocks check keeps every register on a port path within 5% of the period
+       or 30 ps of the mean at every corner, so a port window beyond that fails sign-off
+       unless it stands as a listed ``[[timing.offset]]``.
+     - medium
+     - Every port window stays inside 30 ps of the mean. 1.3 moves no port register (the
+       ways tried are in the run record), so no offset is listed.
+     - Sign-off's clocks check on 1.3

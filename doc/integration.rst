@@ -13,7 +13,8 @@ Each measured figure below names the run that gave it. Runs are listed in ``runs
 run that signed it off. Release 1.1 is a functional ECO on that layout (``eco-3``), and the
 section Release 1.1 below says what it changes for integration. Figures of 1.0 hold for
 1.1 where that section gives no other. Release 1.2 is a faster grade of 1.1 in the same
-slot, and its section says what changes.
+slot, and its section says what changes. Release 1.3 is a new clock tree and hold repair
+of 1.2 in the same slot, with fewer hold buffers.
 
 Release 1.1
 ===========
@@ -67,6 +68,41 @@ read path is still 8 cycles from DFI to host, 6.4 ns.
 
 The grade carries 720 spare cells in 40 islands, so that a later functional fix to it can be
 made in metal alone (see the specification, section Spare cells).
+
+Release 1.3
+===========
+
+Release 1.3 is 1.2's function, synthesis and placement with a new clock tree, scan order,
+hold repair and routing (``recovery-7``). It drops into 1.2's slot: the outline, the pins
+and the port budgets are 1.2's, the abstract check finds its LEF equal to
+1.2's, and sign-off's frozen check finds the DEF's pins and outline unchanged from 1.2's
+routed layout. The placement starts from 1.2's, but the new tree, its repair and the
+legalization after it move most cells by a few sites (sign-off's frozen check counts 60,111
+moved, 13,027 resized, 5,270 added and 9,921 removed against 1.2), so the GDS differs from
+1.2's in every layer.
+
+What an integrator changes between 1.2 and 1.3:
+
+* Nothing at the pins, and no budget in the SDC. The hand-off views are built by ``make
+  recovery-handoff`` into ``build/recovery/handoff/``, with the same files and names. Their
+  SDCs name 1.3's own register at the mean arrival as each budget's reference pin
+  (``u_request_queue.u_backlog.storage[59][22]`` for ``clk``), as every layout's do.
+* Nothing in the neighbours' clocking. 1.3's mean register arrival is 240.6 ps at SS and
+  152.5 ps at FF, 4.1 and 3.1 ps before 1.1's (section Clock latency reference), inside the
+  same 5 ps as 1.2's, which stood 4.6 and 2.9 ps after it. A chip balanced to 1.2 sees the
+  block's registers 8.7 ps (SS) and 6.0 ps (FF) earlier, which gives its hold into the
+  block that much more and takes it from its setup.
+
+The block now offers at least 10 ps of hold at FF at every input port group, in its own
+worst-path report with the hand-off SPEF, where 1.2 offered 5.2 ps at the DFI and ring
+inputs. A top that times the block flat reads hold inside the block a few picoseconds worse
+than the block alone, and the port paths first, so this margin is there for that.
+
+Each SRAM clock is taken one tree level early, about 25 ps at SS before the mean, which
+removes most hold buffers at the macro inputs. That offset and those buffers rest on the
+kit's placeholder macro models: 50 ps of hold on every input and 218 ps of clock-to-output,
+typical only and timed with a 10% derate. A real macro's figures move both, and the macro
+class of the clock report must be measured again with its models.
 
 Pins
 ====

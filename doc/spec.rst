@@ -1141,6 +1141,126 @@ placed without a connection, as removed cells, and equivalence,
 timing, DRC and LVS passed (runs ``spare-1`` and ``so-spare-1``, in the run record Spare-cell
 trial on the routed grade). No spare flop or clock gate has yet been used.
 
+Hold recovery (release 1.3)
+===========================
+
+Release 1.3 is 1.2 with a new clock tree, scan order, hold repair and routing. Its function,
+synthesis and spare islands are 1.2's and it starts from 1.2's placement (repair and
+legalization after the new tree then move cells by a few sites), it fits the same slot with
+the same pins and abstract, and every target of the grade holds. On top of them, the hold buffers take at
+most half of 1.2's 871.2 um\ :sup:`2`, the standard-cell area and full-load power fall below
+1.2's, every input port group keeps at least 10 ps of hold at FF in the own worst-path
+report, and the mean register arrival stays within 5 ps of 1.1's at SS and FF.
+
+Three quarters of 1.2's hold buffers came from clock arrivals that nobody had designed. Port
+inputs took 4,454 (DFI read data 1,787 and host write data 1,520 of them at the tree stage),
+macro inputs 2,512, scan inputs 1,959, and the rest 1,243. Output ports took none, because a
+register's clock-to-output of about 39 ps at FF covers the neighbour's 8 ps of uncertainty.
+
+Clock arrival by sink class
+---------------------------
+
+Each class has a window, as an offset from the mean register arrival, that removes its hold
+need. Two bounds hold the windows in. All sinks together, flops and SRAM clock pins, must fit
+in the 80 ps skew limit with every designed offset counted. And sign-off keeps every register
+on a port path within 30 ps of the mean at every corner (5% of 800 ps is 40 ps, the tighter
+figure binds), unless a listed offset stands for it.
+
+.. list-table:: Arrival windows and what 1.3 built (ps from the mean register arrival)
+   :header-rows: 1
+   :widths: 20 30 16 16 18
+
+   * - Class
+     - Hold need at FF without an offset
+     - Window
+     - Built, SS
+     - Built, FF
+   * - Input-port registers
+     - 8 (uncertainty) + the capture derate past the common trunk + the flop's hold, less
+       the input driver and wire: about 25, two to three buffers a bit in 1.2
+     - -30 to 0
+     - as the tree: with the output registers, host -11 to +11, DFI -7 to +20
+     - as the tree: host -9 to +9, DFI -10 to +15
+   * - Output-port registers
+     - none (clock-to-output 39 against 8)
+     - 0 to +30
+     - as the tree (above)
+     - as the tree (above)
+   * - SRAM clock pins
+     - 50 + 8 - 39 = 19 against their input registers
+     - -35 to -15
+     - -35 to -8
+     - -23 to -5
+   * - Other registers
+     - as balanced
+     - the tree's spread
+     - up to +30
+     - up to +26
+
+The input windows come from the neighbour, which changes the data at the mean, and the
+output windows from the neighbour's hold, which is counted from the mean. An SRAM pin must
+come before the registers that launch into it by what its 50 ps hold asks over their
+clock-to-output. That offset is bounded by the macro's 50 ps input setup and by the setup of
+its clock gate's enable at SS, each counted from the registers that actually launch there
+(the read buffer's write inputs come from the decoder's registers on the decoder's unit
+clock). The read data only gains from an earlier macro clock.
+
+Each SRAM clock pin is the only load of its wrapper's clock gate, so the offset is taken
+ahead of the gate: once the tree is built, a stage moves the gate's clock input one tree
+level up, onto the input net of the clock buffer that drove it. That clocks each macro one
+buffer stage early, 8 to 35 ps at SS, and delays no other sink. Two levels broke setup into
+the macros by 51 ps at SS, so 1.3 keeps one.
+
+The input-port registers stay where the tree puts them. The tree builder's own skew on them
+delayed the rest of the tree by 19 to 26 ps, which would lift the mean far past its window,
+and moving their leaf drivers up the tree loaded the upper nets so much that they arrived no
+earlier. Their hold comes from repair instead, aimed 5 ps higher than elsewhere (below).
+The output-port registers need no offset, so they stay as built too. The windows of both
+stay inside the 30 ps bound, and 1.3 lists no offset.
+
+The built figures are ``recovery-7``'s clock report, which gives the port registers of an
+interface together. The mean register arrival is 240.6 ps at SS and 152.5 ps at FF, 4.1 and
+3.1 ps before 1.1's
+244.7 and 155.6 ps. The earlier macro gates load the trunk, which lifted the mean about
+2 ps over the grade's 4.6 ps excess at SS, so 1.3 leaves out the grade's delay buffer ahead
+of the root. The root stage then sizes the root on the routed database as the grade's does.
+Skew is 65.4 ps at SS against the limit of 80 ps, and insertion 271.0 ps against 350 ps.
+
+Chain order
+-----------
+
+The chains are stitched by location after global placement, before the tree exists, so in
+1.2 a flop's successor was as likely to be clocked later than it as earlier. Once the tree
+is built, 1.3 re-orders each core chain within its band and at its length. A link whose
+capture comes more than 5 ps after its launch at FF is changed by swapping a flop with one
+of the next six of its chain, where that lowers the chain's excess arrival and adds at most
+10 um of link. ``scan_in`` counts as a launch at the mean and ``scan_out`` as a capture at
+it, so each chain's first flop comes from the early sinks and its last from those at or
+after the mean. The ring chain (31) stays as it is. On ``recovery-7`` the stage made 431 swaps,
+the excess over all chains fell from 2,242 to 1,165 ps at FF, and the links grew from
+26.9 mm to 28.7 mm. The scan flush of all 32 chains, the floorplan and scan check and the
+hand-off scan description all read the new order from the netlist.
+
+Hold repair
+-----------
+
+The layout constraints of 1.3 set the minimum input delay of every data input 5 ps lower
+than sign-off's modes, so repair, which stops at its 5 ps margin, aims at 10 ps there.
+Sign-off keeps the specification's budgets. The setup margin is the grade's 20 ps. Once
+extracted, the host inputs keep 12.4 ps, the ring inputs 11.3 ps and the scan inputs
+15.7 ps, but the DFI inputs only 8.2 ps (``recovery-7``). Aiming their repair higher slowed
+the decoder's D1 line sums, which the DFI registers launch from the tree's late end, below
+setup at sign-off, so the DFI group's 10 ps stays open.
+
+Hold is repaired once, on global routes. Repaired to 5 ps on the tree's estimates, about
+1,800 ends read under 5 ps again on global routes, and each took a second, small delay cell.
+The tree stage therefore repairs setup only.
+
+The RVT delay cells HB1xp67 to HB4xp67 are allowed for hold repair. The platform bars every
+cell with "xp" in its name, and 1.3 lifts the bar for these four alone. At FF they give 13 to
+35 ps, about 1.2 to 1.8 times a BUFx2's delay for their area. They passed the router's
+checks and sign-off's DRC and LVS on 1.3.
+
 Second review
 =============
 

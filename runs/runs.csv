@@ -46,3 +46,24 @@ signoff-12,2026-12-22,4df0691,signoff,20.9,0.0,2.7,,0,13162,,,,"make signoff in 
 spare-1,2026-12-22,15ed5a5,gds,20.9,0.0,2.7,,0,13162,0,0,0,"Spare-cell trial on grade-8: the ring node island's two RVT inverters in series into u_ring_node.in_packet[43]'s QN net, ties released, 3 nets routed again, no cell added, moved or resized; function kept; DEF byte-identical on a second run; slack figures are so-spare-1's"
 so-spare-1,2026-12-22,15ed5a5,signoff,20.9,0.0,2.7,,0,13162,0,0,0,"signoff run --only logic,timing,layout,decks on spare-1 against the routed grade: SIGNOFF PARTIAL, 22 passed, none failed; frozen 5/5 (base layers, clock tree, pins, outline, logic unchanged), equiv, lvs, drc, slack pass; cells_removed reads 2 (the released ties, still placed); 28 minutes"
 so-spare-2,2026-12-22,15ed5a5,signoff,,,,,,,,,,"signoff run --only frozen on spare-1 against the routed grade, 4 jobs, 2 minutes: frozen 5/5, cells_removed 2 and nets_rerouted 6 as in so-spare-1; the check's final netlist writes spare_ring_node_0_tie_0 and tie_1 with no connection, so these are the 2 removed cells; the 6 nets are the 3 touched nets, the 2 removed tie nets and _016453_ (a pin access moved 0.07 um)"
+tree-0,2026-12-22,11d8673,cts,-45.3,-8244,,,,,,,,"The grade's tree stage from its placement, 4 threads: mean 254.1 ps at SS (estimate), skew 23.6 ps, 8,982 hold buffers (macro 2,490, port 3,700, scan 1,657, other 1,135; 764.9 um2); port class is input data alone"
+tree-1,2026-12-22,11d8673,cts,-85.0,-35131,,,,,,,,"Settings in the work tree: pin latencies built as skew by the tree builder (inputs -20, outputs +10, macros -25 ps): mean 278.3 ps (+24.2), registers with nothing asked up to 42 ps apart, 7,491 hold buffers; dropped"
+tree-2,2026-12-22,11d8673,cts,-55.7,-4657,,,,,,,,"Settings in the work tree: builder's skew on the input registers, -12 ps: inputs -10.9 ps from the mean, mean 272.9 ps (+18.8), skew 61.0 ps, 7,764 hold buffers; dropped"
+tree-3,2026-12-22,11d8673,cts,-53.0,-6726,,,,,,,,"Settings in the work tree: builder's skew on the input registers, -20 ps: inputs -18.4 ps, mean 280.5 ps (+26.4), skew 75.1 ps, 7,386 hold buffers; dropped"
+tree-4,2026-12-22,11d8673,cts,-82.5,-61362,,,,,,,,"Settings in the work tree: input leaf drivers one level up (33 on copies), outputs one buffer later, macro gates one level up: inputs -2.4 ps, mean 259.1 ps, skew 88.6 ps, 8,008 hold buffers (macro 1,306, port 3,696, scan 2,145, other 861); dropped"
+tree-5,2026-12-22,11d8673,cts,-55.6,-43296,,,,,,,,"Settings in the work tree: input leaf drivers two levels up: inputs +7.2 ps (-53.8 to +70.6), skew 172.6 ps; dropped"
+tree-6,2026-12-22,11d8673,cts,-51.0,-12248,,,,,,,,"Settings in the work tree: macro clock gates one level up alone: macros -25.0 ps (SS) and -17.9 ps (FF) from the mean, mean 256.4 ps, skew 63.4 ps, 8,086 hold buffers (macro 1,323, port 3,578, scan 1,787, other 1,398; 667.4 um2)"
+tree-7,2026-12-22,11d8673,cts,-48.2,-9644,,,,,,,,"Settings in the work tree: tree-6 with the RVT delay cells HB1xp67 to HB4xp67 free for hold repair: 4,796 hold buffers (macro 1,050, port 1,396, scan 1,611, other 739; 351.9 um2)"
+tree-8,2026-12-22,11d8673,cts,,,,,,,,,,"Settings in the work tree: first scan re-order; stopped on FLW-0103, scan_in ports left without a load by a fault of the stage, since mended"
+tree-9,2026-12-22,11d8673,cts,-41.8,-7588,,,,,,,,"Settings in the work tree: tree-7 with the scan re-order and 5 ps more hold on the inputs: 4,879 hold buffers (macro 1,043, port 1,564, scan 1,560, other 712; 362.3 um2)"
+recovery-1,2026-12-22,11d8673,gds,2.1,0.0,6.5,,0,12756.6,,,,"Settings in the work tree: tree-9 through routing with the grade's root delay buffer; flow report (layout constraints); 6,707 hold buffers, 468.8 um2 (1,828 added at global routing); mean 251.4 ps SS, 160.1 ps FF, 6.7 ps over 1.1's: missed"
+recovery-2,2026-12-22,11d8673,gds,-51.2,-1668,-0.1,,,12962.6,,,,"Settings in the work tree, 4 threads: macro gates two levels up, BUFx8 delay buffer: mean 262.9 ps SS, 171.1 ps FF; 457.8 um2 of hold buffers; setup into the macros broken; dropped"
+recovery-3,2026-12-22,11d8673,gds,1.7,0.0,6.0,,,13218.5,,,,"Settings in the work tree, 4 threads: scan links judged from 10 ps early, window 8, 15 um, BUFx8 delay buffer: 477.6 um2 of hold buffers, mean 250.9 ps SS; dropped"
+recovery-4,2026-12-22,11d8673,gds,11.8,0.0,5.2,,,12615.3,,,,"Settings in the work tree, 4 threads: no delay buffer ahead of the root, no hold repair at the tree stage: 4,570 hold buffers, 323.9 um2; mean 240.6 ps SS, 152.5 ps FF (root BUFx8); DEF sha256 44601de7"
+recovery-5,2026-12-22,11d8673,gds,-8.6,-32.5,6.3,,,13197.2,,,,"Settings in the work tree, 4 threads: no delay buffer, tree-stage hold margin 0 ps: 454.0 um2 of hold buffers; dropped"
+recovery-6,2026-12-22,11d8673,gds,7.7,0.0,6.7,,,12757.5,,,,"Settings in the work tree, 4 threads: no delay buffer, tree-stage hold margin 5 ps: 463.6 um2 of hold buffers; dropped"
+recovery-7,2026-12-22,26e7d36,gds,11.8,0.0,5.2,,0,12615.3,,,,"make recovery-final, 8 threads: recovery-4's settings, DEF byte-identical to recovery-4's (sha256 44601de7); the 1.3 layout; own report: input hold host +12.4, DFI +8.2, ring +11.3, scan +15.7 ps"
+recovery-8,2026-12-22,26e7d36,gds,-14.7,-71.8,3.6,,,12724.2,,,,"Settings in the work tree on 26e7d36: DFI inputs' minimum delay 9 ps lower in the layout constraints: DFI input hold +12.4 ps, 343.8 um2 of hold buffers; sign-off slack (so-recovery-8): setup -1.7 ps on the D1 line sums (d0_data to out_check_sum1), hold +2.0 ps; dropped"
+recovery-9,2026-12-22,26e7d36,gds,-22.5,-138.5,4.4,,,13066.6,,,,"Settings in the work tree on 26e7d36: DFI inputs 7 ps lower: DFI input hold +8.6 ps, 338.7 um2 of hold buffers; dropped"
+signoff-13,2026-12-22,26e7d36,signoff,21.0,0.0,5.2,,0,12615,,,,"signoff run signoff/gostyn_ecc_recovery.toml -j 8 on recovery-7: SIGNOFF FAIL, 29 passed, failed: record (no row yet); setup +21.0 ps SS, hold +5.2 ps FF, 131.65 mW, skew 39.1 ps, goals 9/9"
+signoff-14,2026-12-23,06fec25,signoff,21.0,0.0,5.2,,0,12615,,,,"signoff run signoff/gostyn_ecc_recovery.toml --record -j 8 on recovery-7: SIGNOFF PASS, 29 passed, 20 figures recorded; setup +21.0 ps SS, hold +5.2 ps FF, 131.65 mW, IR 2.23% VSS, skew 39.1 ps, port skew 21.5 ps, goals 9/9, frozen pins and outline; 29 minutes"

@@ -1,0 +1,366 @@
+Release 1.3 layout: hold recovery on the grade
+==============================================
+
+1.2 (``grade-8``) meets every target at 800 ps, but 10,168 of its 80,558 standard cells are
+hold buffers, 871.2 um\ :sup:`2`, 6.62% of the cell area. 1.3 keeps 1.2's synthesis, spare
+islands and placement and builds a new tree stage, scan order, hold repair and routing in
+``build/recovery`` (settings in ``flow/recovery/``). These runs decided its settings.
+
+Two kinds of run are recorded. A tree trial (``tree-0`` to ``tree-9``) runs the tree stage
+alone from the grade's placed database with 4 threads, and the clock report's classification
+is read on its placed DEF with placement estimates at SS. A whole run (``recovery-1`` to
+``recovery-7``) goes on through global and detailed routing and the root stage, and is read
+with its extraction. The trials and ``recovery-1`` to ``recovery-6`` ran with their settings
+in the work tree on commit ``11d8673``; ``recovery-7`` is ``make recovery-final`` with
+the settings of ``26e7d36``. Hold buffers are counted by where their chain ends, as in 1.2's
+clock report: macro inputs, ports, scan inputs and other logic.
+
+Where 1.2's hold buffers come from
+----------------------------------
+
+``tree-0`` reproduces the grade's tree stage (8,982 hold buffers there, the other 1,186 came
+at global routing). Walking each port-class buffer to its port shows that the port class is
+input data alone: ``dfi_rd_data`` 1,787 cells, ``host_req_wdata`` 1,520, ``host_req_wmeta``
+110, ``scan_in`` 97, ``host_req_addr`` 93, ``ring_in_data`` 52 and ``host_req_tag`` 24. No
+output port has one. The sink classes that the tree stage finds are 1,875 input-port
+registers, 1,282 output-port registers, 5 registers on both kinds of port path, and the 38
+SRAM clock pins. The grade's power check, extended to sum each class's instances
+(``make grade-hold-power``), gives what the hold buffers draw at TT in the workload's windows.
+
+.. list-table:: 1.2's hold buffers (``grade-8``, TT, full load 11,698 to 14,898 ns)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Area um\ :sup:`2`
+     - Full load mW
+   * - Macro inputs
+     - 2,512
+     - 212.1
+     - 0.610
+   * - Ports
+     - 4,454
+     - 396.9
+     - 1.774
+   * - Scan inputs
+     - 1,959
+     - 153.9
+     - 0.265
+   * - Other logic
+     - 1,243
+     - 108.3
+     - 0.469
+   * - Total
+     - 10,168
+     - 871.2
+     - 3.119 (7.16% of 43.554)
+
+So 1.3's full-load standard-cell power must be 41.994 mW or less (43.554 less half of
+3.119).
+
+Input-port registers early: three ways, none kept
+-------------------------------------------------
+
+The input registers sit at the mean or up to 10 ps after it, so their data, which may change
+at the mean, needs delay. Three ways of clocking them early were tried at the tree stage.
+
+``tree-1`` to ``tree-3`` gave them a pin latency before the tree and let the tree builder
+build it as skew. The builder met the asked offsets only by delaying the rest of the tree:
+the mean rose 19 to 26 ps, which with 1.2 already 4.6 ps over 1.1's mean is far past the
+5 ps window, and registers between which nothing was asked came up to 42 ps apart.
+
+``tree-4`` and ``tree-5`` moved each input leaf's driver one or two tree levels up. The leaf
+drivers of these registers are copies of their unit's clock gate with 15 loads or so, and
+on the upper nets they loaded the drivers so much that the registers arrived no earlier
+(one level: -2.4 ps against the mean, from +1.3, while the mean rose 5 ps) or spread over
+125 ps (two levels), and skew passed 80 ps.
+
+.. list-table:: Tree trials, SS estimates at the tree stage
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Mean ps
+     - Inputs ps from mean
+     - Skew ps
+     - Hold buffers
+     - Setup WNS / TNS at the stage
+   * - ``tree-0``
+     - the grade's tree stage
+     - 254.1
+     - +1.3
+     - 23.6
+     - 8,982
+     - -45.3 / -8,244
+   * - ``tree-1``
+     - builder's skew: inputs -20, outputs +10, macros -25
+     - 278.3
+     - (off by up to 15)
+     - 46.5
+     - 7,491
+     - -85.0 / -35,131
+   * - ``tree-2``
+     - builder's skew: inputs -12
+     - 272.9
+     - -10.9
+     - 61.0
+     - 7,764
+     - -55.7 / -4,657
+   * - ``tree-3``
+     - builder's skew: inputs -20
+     - 280.5
+     - -18.4
+     - 75.1
+     - 7,386
+     - -53.0 / -6,726
+   * - ``tree-4``
+     - input leaves, macro gates one level up, outputs one buffer later
+     - 259.1
+     - -2.4
+     - 88.6
+     - 8,008
+     - -82.5 / -61,362
+   * - ``tree-5``
+     - input leaves two levels up
+     - 263.2
+     - +7.2 (-53.8 to +70.6)
+     - 172.6
+     - (not read)
+     - -55.6 / -43,296
+   * - ``tree-6``
+     - macro gates one level up
+     - 256.4
+     - -0.8
+     - 63.4
+     - 8,086
+     - -51.0 / -12,248
+   * - ``tree-7``
+     - ``tree-6`` with the RVT delay cells free for hold
+     - 256.4
+     - -0.8
+     - 63.4
+     - 4,796
+     - -48.2 / -9,644
+   * - ``tree-9``
+     - ``tree-7`` with the scan order and 5 ps more hold on the inputs
+     - 256.4
+     - -0.8
+     - 63.4
+     - 4,879
+     - -41.8 / -7,588
+
+``tree-8`` stopped on a ``scan_in`` port that the re-order stage had left without a load,
+a fault of that stage which ``tree-9`` no longer has.
+
+The third way, a leaf of their own, is what ``tree-4`` did for the 33 input registers whose
+leaves also drive other registers: a copy of the leaf driver fed one level up. It gained as
+little as the moved leaves did, for the same reason. The input registers therefore stay where
+the tree puts them, their hold comes from repair aimed 5 ps higher, and these buffers count
+in the area target. The outputs' later buffer in ``tree-4`` removed no buffer, since no
+output path needed one, and was dropped.
+
+What moved the count
+--------------------
+
+.. list-table:: Hold buffers by class (cells / um\ :sup:`2`)
+   :header-rows: 1
+
+   * - Run
+     - Macro inputs
+     - Ports
+     - Scan inputs
+     - Other
+     - Total
+   * - ``tree-0``
+     - 2,490 / 210.3
+     - 3,700 / 325.2
+     - 1,657 / 130.0
+     - 1,135 / 99.5
+     - 8,982 / 764.9
+   * - ``tree-6``
+     - 1,323 / 106.1
+     - 3,578 / 303.2
+     - 1,787 / 140.6
+     - 1,398 / 117.5
+     - 8,086 / 667.4
+   * - ``tree-7``
+     - 1,050 / 67.0
+     - 1,396 / 129.6
+     - 1,611 / 100.8
+     - 739 / 54.5
+     - 4,796 / 351.9
+   * - ``tree-9``
+     - 1,043 / 66.5
+     - 1,564 / 143.9
+     - 1,560 / 95.7
+     - 712 / 56.2
+     - 4,879 / 362.3
+   * - ``recovery-1``
+     - 1,073 / 68.3
+     - 2,436 / 194.7
+     - 2,216 / 133.9
+     - 982 / 71.9
+     - 6,707 / 468.8
+   * - ``recovery-7``
+     - 743 / 44.5
+     - 1,788 / 154.4
+     - 1,714 / 105.3
+     - 325 / 19.7
+     - 4,570 / 323.9
+
+The macro gates one level up (``tree-6``) halve the macro class: each SRAM is clocked 8 to 35
+ps before the mean at SS. The RVT delay cells (``tree-7``) take most of the rest. The
+platform bars every cell with "xp" in its name, and these four give 1.2 to 1.8 times a
+BUFx2's delay at FF for their area, so hold repair needs fewer and smaller cells. The scan
+order cut the scan class by 5 um\ :sup:`2`, and the 5 ps on the inputs cost 14.
+
+``recovery-1`` took ``tree-9`` through routing. Its hold buffers grew by 1,828 at global
+routing, where about 1,800 ends that the tree stage had repaired to 5 ps on its estimates
+read under 5 ps again and each took a second, small cell (455 of its chains are an HB1
+behind an HB4).
+Its mean was 251.4 ps at SS, 6.7 ps over 1.1's, because the macro gates load the trunk.
+
+.. list-table:: Whole runs
+   :header-rows: 1
+
+   * - Run
+     - What changed from ``recovery-1``
+     - Mean SS / FF ps (1.1: 244.7 / 155.6)
+     - Hold buffers um\ :sup:`2`
+     - Cell area um\ :sup:`2`
+     - Flow setup / hold ps
+   * - ``recovery-1``
+     -
+     - 251.4 / 160.1
+     - 468.8
+     - 12,756.6
+     - +2.1 / +6.5
+   * - ``recovery-2``
+     - macro gates two levels up, stronger delay buffer
+     - 262.9 / 171.1
+     - 457.8
+     - 12,962.6
+     - -51.2 / -0.1
+   * - ``recovery-3``
+     - scan links judged from 10 ps early, wider swaps, stronger delay buffer
+     - 250.9 / 160.9
+     - 477.6
+     - 13,218.5
+     - +1.7 / +6.0
+   * - ``recovery-4``
+     - no delay buffer ahead of the root, no hold repair at the tree stage
+     - 240.6 / 152.5
+     - 323.9
+     - 12,615.3
+     - +11.8 / +5.2
+   * - ``recovery-5``
+     - no delay buffer, hold repaired to 0 ps at the tree stage
+     - 240.2 / 152.3
+     - 454.0
+     - 13,197.2
+     - -8.6 / +6.3
+   * - ``recovery-6``
+     - no delay buffer, hold repaired to 5 ps at the tree stage
+     - 240.4 / 152.4
+     - 463.6
+     - 12,757.5
+     - +7.7 / +6.7
+
+Two macro levels (``recovery-2``) broke setup into the macros and lifted the mean 18 ps. The
+scan links judged against a capture 10 ps early (``recovery-3``) bought more swaps and no
+buffers. A delay buffer of any size ahead of the root costs about 10 ps at SS, mostly its own
+delay, so without it the mean falls to 4.1 ps under 1.1's and the root stage keeps the
+smallest root. Repairing hold once, on global routes (``recovery-4``), saved 140 um\ :sup:`2`
+against repairing it at both stages (``recovery-6``). The flow lines are the layout's own
+report after its last stage, with the layout constraints, so their setup includes the
+``scan_en`` paths that sign-off holds by case analysis.
+
+``recovery-7`` is ``recovery-4``'s settings at 8 threads in the build folder, and its DEF is
+byte-identical to ``recovery-4``'s (sha256 ``44601de7…``).
+
+Input port hold
+---------------
+
+The layout constraints aim hold repair 5 ps higher at every data input, so that each input
+group keeps 10 ps at FF once extracted. On ``recovery-7`` the own worst-path report gives
+host +12.4 ps, ring +11.3 ps and scan +15.7 ps, but DFI only +8.2 ps
+(``dfi_rd_data[87]`` into ``u_dfi_ingress.d0_data[87]``). Two runs aimed the DFI group higher.
+
+.. list-table:: DFI inputs aimed higher (own report at FF; sign-off ``--only slack``)
+   :header-rows: 1
+
+   * - Run
+     - DFI minimum input delay in the layout constraints
+     - DFI input hold
+     - Hold buffers um\ :sup:`2`
+     - Setup at SS
+   * - ``recovery-7``
+     - -5 ps
+     - +8.2 ps
+     - 323.9
+     - +21.0 ps (sign-off)
+   * - ``recovery-8``
+     - -9 ps
+     - +12.4 ps
+     - 343.8
+     - -1.7 ps (sign-off, ``so-recovery-8``), hold +2.0 ps
+   * - ``recovery-9``
+     - -7 ps
+     - +8.6 ps
+     - 338.7
+     - -22.5 ps (flow)
+
+The extra delay cells sit among the DFI ingress registers, which launch the decoder's D1 line
+sums from the tree's late end (``d0_data[177]`` to ``out_check_sum1[3]`` in ``recovery-8``),
+and that class lost its last picoseconds of setup. So 1.3 keeps ``recovery-7``, and the
+DFI group's 10 ps is open (``input_hold`` in ``signoff/pending``). The grade had +5.2 ps
+there.
+
+1.3 against 1.2
+---------------
+
+.. list-table:: ``recovery-7`` (1.3) against ``grade-8`` (1.2)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Hold buffers
+     - 10,168, 871.2 um\ :sup:`2` (6.62%)
+     - 4,570, 323.9 um\ :sup:`2` (2.57%)
+   * - Their power at full load (TT)
+     - 3.119 mW
+     - 0.804 mW
+   * - Standard-cell area
+     - 13,162.0 um\ :sup:`2`
+     - 12,615.3 um\ :sup:`2`
+   * - Full-load and idle standard-cell power (TT)
+     - 43.554 mW, 1.510 mW (3.47%)
+     - 40.702 mW, 1.503 mW (3.69%)
+   * - Sign-off power on the workload
+     - 133.61 mW
+     - 131.65 mW
+   * - Skew and insertion at SS (own)
+     - 34.1 ps, 276.2 ps
+     - 65.4 ps, 271.0 ps
+   * - Mean register arrival SS / TT / FF
+     - 249.3 / 190.2 / 158.5 ps
+     - 240.6 / 183.3 / 152.5 ps
+   * - Setup at SS, hold at FF (sign-off)
+     - +20.9 ps, +2.7 ps
+     - +21.0 ps, +5.2 ps
+   * - SLVT share of cells
+     - 9.65%
+     - 11.27%
+
+The own worst-path report's endpoint histograms (func mode; setup at SS, hold at FF):
+
+.. code-block:: text
+
+   1.2 setup: < 0: 0, 0-10: 0, 10-20: 2, 20-50: 423, 50-100: 1783, 100-200: 7187, >= 200: 32303
+   1.3 setup: < 0: 0, 0-10: 0, 10-20: 1, 20-50: 111, 50-100: 1634, 100-200: 7368, >= 200: 32584
+   1.2 hold:  < 0: 0, 0-5: 0, 5-10: 265, 10-20: 7553, 20-50: 20125, 50-100: 8370, >= 100: 5354
+   1.3 hold:  < 0: 0, 0-5: 0, 5-10: 296, 10-20: 7778, 20-50: 19753, 50-100: 8646, >= 100: 5194
+
+Not checked: the delay cells' pin access beyond this layout (the router and sign-off's DRC
+and LVS passed on it), and the macro offset against real SRAM models.
