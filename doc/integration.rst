@@ -93,10 +93,12 @@ What an integrator changes between 1.2 and 1.3:
   block's registers 8.7 ps (SS) and 6.0 ps (FF) earlier, which gives its hold into the
   block that much more and takes it from its setup.
 
-The block now offers at least 10 ps of hold at FF at every input port group, in its own
-worst-path report with the hand-off SPEF, where 1.2 offered 5.2 ps at the DFI and ring
-inputs. A top that times the block flat reads hold inside the block a few picoseconds worse
-than the block alone, and the port paths first, so this margin is there for that.
+The block now offers more hold at FF at its inputs, in its own worst-path report with the
+hand-off SPEF: 12.4 ps at the host inputs, 11.3 ps at the ring inputs, 15.7 ps at the scan
+inputs and 8.2 ps at the DFI inputs, where 1.2 offered 11.8, 5.2, 8.8 and 5.2 ps. A top that
+times the block flat reads hold a few picoseconds worse than the block alone, and the port
+paths first, so this margin is there for that. The 10 ps aimed at is not reached at the DFI
+inputs (``recovery-7``), and a top should check those paths first.
 
 Each SRAM clock is taken one tree level early, about 25 ps at SS before the mean, which
 removes most hold buffers at the macro inputs. That offset and those buffers rest on the

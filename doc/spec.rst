@@ -1145,14 +1145,14 @@ Hold recovery (release 1.3)
 ===========================
 
 Release 1.3 is 1.2 with a new clock tree, scan order, hold repair and routing. Its function,
-synthesis and spare islands are 1.2's and it starts from 1.2's placement (repair and
-legalization after the new tree then move cells by a few sites), it fits the same slot with
-the same pins and abstract, and every target of the grade holds. On top of them, the hold buffers take at
-most half of 1.2's 871.2 um\ :sup:`2`, the standard-cell area and full-load power fall below
-1.2's, every input port group keeps at least 10 ps of hold at FF in the own worst-path
-report, and the mean register arrival stays within 5 ps of 1.1's at SS and FF.
+synthesis and spare islands are 1.2's, and it starts from 1.2's placement (repair and
+legalization after the new tree then move cells by a few sites). It fits the same slot with
+the same pins and abstract, and every target of the grade holds. On top of them, the hold
+buffers take at most half of 1.2's 871.2 um\ :sup:`2`, the standard-cell area and full-load
+power fall below 1.2's, every input port group keeps at least 10 ps of hold at FF in the own
+worst-path report, and the mean register arrival stays within 5 ps of 1.1's at SS and FF.
 
-Three quarters of 1.2's hold buffers came from clock arrivals that nobody had designed. Port
+In 1.2 nothing shaped the clock arrival by sink class, and the hold buffers followed. Port
 inputs took 4,454 (DFI read data 1,787 and host write data 1,520 of them at the tree stage),
 macro inputs 2,512, scan inputs 1,959, and the rest 1,243. Output ports took none, because a
 register's clock-to-output of about 39 ps at FF covers the neighbour's 8 ps of uncertainty.
@@ -1163,8 +1163,8 @@ Clock arrival by sink class
 Each class has a window, as an offset from the mean register arrival, that removes its hold
 need. Two bounds hold the windows in. All sinks together, flops and SRAM clock pins, must fit
 in the 80 ps skew limit with every designed offset counted. And sign-off keeps every register
-on a port path within 30 ps of the mean at every corner (5% of 800 ps is 40 ps, the tighter
-figure binds), unless a listed offset stands for it.
+on a port path near the mean at every corner, within 5% of the period or 30 ps (its check
+allows 40 ps at 800 ps), unless a listed offset stands for it. The windows keep to 30 ps.
 
 .. list-table:: Arrival windows and what 1.3 built (ps from the mean register arrival)
    :header-rows: 1
@@ -1220,8 +1220,7 @@ stay inside the 30 ps bound, and 1.3 lists no offset.
 
 The built figures are ``recovery-7``'s clock report, which gives the port registers of an
 interface together. The mean register arrival is 240.6 ps at SS and 152.5 ps at FF, 4.1 and
-3.1 ps before 1.1's
-244.7 and 155.6 ps. The earlier macro gates load the trunk, which lifted the mean about
+3.1 ps before 1.1's 244.7 and 155.6 ps. The earlier macro gates load the trunk, which lifted the mean about
 2 ps over the grade's 4.6 ps excess at SS, so 1.3 leaves out the grade's delay buffer ahead
 of the root. The root stage then sizes the root on the routed database as the grade's does.
 Skew is 65.4 ps at SS against the limit of 80 ps, and insertion 271.0 ps against 350 ps.
@@ -1236,10 +1235,12 @@ capture comes more than 5 ps after its launch at FF is changed by swapping a flo
 of the next six of its chain, where that lowers the chain's excess arrival and adds at most
 10 um of link. ``scan_in`` counts as a launch at the mean and ``scan_out`` as a capture at
 it, so each chain's first flop comes from the early sinks and its last from those at or
-after the mean. The ring chain (31) stays as it is. On ``recovery-7`` the stage made 431 swaps,
-the excess over all chains fell from 2,242 to 1,165 ps at FF, and the links grew from
-26.9 mm to 28.7 mm. The scan flush of all 32 chains, the floorplan and scan check and the
-hand-off scan description all read the new order from the netlist.
+after the mean. The ring chain (31) stays as it is. On ``recovery-7`` the stage made 431
+swaps, the excess over all chains fell from 2,242 to 1,165 ps at FF, and the links grew from
+26.9 mm to 28.7 mm. Each chain keeps its band, its length and its ports, so the chain table
+of the integration notes holds. The scan flush traces all 32 chains in the new order from
+1.3's netlist. The floorplan and scan check reads the placed database, which is the grade's,
+so it does not see the new order.
 
 Hold repair
 -----------
