@@ -284,7 +284,8 @@ Input port hold
 The layout constraints aim hold repair 5 ps higher at every data input, so that each input
 group keeps 10 ps at FF once extracted. On ``recovery-7`` the own worst-path report gives
 host +12.4 ps, ring +11.3 ps and scan +15.7 ps, but DFI only +8.2 ps
-(``dfi_rd_data[87]`` into ``u_dfi_ingress.d0_data[87]``). Two runs aimed the DFI group higher.
+(``dfi_rd_data[87]`` into ``u_dfi_ingress.d0_data[87]``). Three runs aimed the DFI group
+higher.
 
 .. list-table:: DFI inputs aimed higher (own report at FF; sign-off ``--only slack``)
    :header-rows: 1
@@ -309,12 +310,21 @@ host +12.4 ps, ring +11.3 ps and scan +15.7 ps, but DFI only +8.2 ps
      - +8.6 ps
      - 338.7
      - -22.5 ps (flow)
+   * - ``recovery-10``
+     - -9 ps, and the input-port leaves sized up
+     - +11.1 ps
+     - 342.4
+     - +18.1 ps (sign-off, ``so-recovery-10``), hold +3.8 ps
 
-The extra delay cells sit among the DFI ingress registers, which launch the decoder's D1 line
-sums from the tree's late end (``d0_data[177]`` to ``out_check_sum1[3]`` in ``recovery-8``),
-and that class lost its last picoseconds of setup. So 1.3 keeps ``recovery-7``, and the
-DFI group's 10 ps is open (``input_hold`` in ``signoff/pending``). The grade had +5.2 ps
-there.
+The DFI ingress registers launch the decoder's D1 line sums from the tree's late end
+(``d0_data[177]`` to ``out_check_sum1[3]`` in ``recovery-8``), and with the DFI repair aimed
+9 ps higher that class lost its last picoseconds of setup. ``recovery-10`` aims as high and
+also gives each of the 123 leaf drivers that clock only input-port registers the largest
+SLVT gate (ICGx5) or buffer (BUFx12f). At the tree stage that moved the input registers
+only 0.3 ps earlier on average, since the larger cells load the nets above them, and
+whether the sizing or the repair's other path made the D1 class meet is not separated. It
+met, with +18.1 ps at sign-off, and 1.3 takes ``recovery-10``'s settings. The grade had
++5.2 ps at the DFI inputs.
 
 1.3 against 1.2
 ---------------

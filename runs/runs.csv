@@ -67,3 +67,6 @@ recovery-8,2026-12-22,26e7d36,gds,-14.7,-71.8,3.6,,,12724.2,,,,"Settings in the 
 recovery-9,2026-12-22,26e7d36,gds,-22.5,-138.5,4.4,,,13066.6,,,,"Settings in the work tree on 26e7d36: DFI inputs 7 ps lower: DFI input hold +8.6 ps, 338.7 um2 of hold buffers; dropped"
 signoff-13,2026-12-22,26e7d36,signoff,21.0,0.0,5.2,,0,12615,,,,"signoff run signoff/gostyn_ecc_recovery.toml -j 8 on recovery-7: SIGNOFF FAIL, 29 passed, failed: record (no row yet); setup +21.0 ps SS, hold +5.2 ps FF, 131.65 mW, skew 39.1 ps, goals 9/9"
 signoff-14,2026-12-23,06fec25,signoff,21.0,0.0,5.2,,0,12615,,,,"signoff run signoff/gostyn_ecc_recovery.toml --record -j 8 on recovery-7: SIGNOFF PASS, 29 passed, 20 figures recorded; setup +21.0 ps SS, hold +5.2 ps FF, 131.65 mW, IR 2.23% VSS, skew 39.1 ps, port skew 21.5 ps, goals 9/9, frozen pins and outline; 29 minutes"
+so-recovery-8,2026-12-23,26e7d36,signoff,-1.7,-3.9,2.0,,,,,,,"signoff run --only slack,electrical on recovery-8 (a trial configuration naming its DEF and GDS): SIGNOFF FAIL, setup -1.692 ps at SS on d0_data[177] to out_check_sum1[3], 3 endpoints; hold +2.0 ps (dfi_egress.output_line[404] to dfi_ingress.d0_data[383])"
+recovery-10,2026-12-23,0b7da35,gds,14.2,0.0,4.7,,,12631.6,,,,"Settings in the work tree on 0b7da35, 4 threads: recovery-8's DFI inputs 9 ps lower, and the 123 leaf drivers that clock only input-port registers sized to ICGx5 or BUFx12f SLVT: DFI input hold +11.1 ps (host +14.4, ring +11.6), 4,799 hold buffers, 342.4 um2; mean within 3.0 ps of 1.1's"
+so-recovery-10,2026-12-23,0b7da35,signoff,18.1,0.0,3.8,,,,,,,"signoff run --only slack on recovery-10 (a trial configuration naming its DEF and GDS): SIGNOFF PARTIAL, slack passes, setup +18.1 ps at SS, hold +3.8 ps at FF"

@@ -5,7 +5,8 @@
 # so the gate's clock pin moves ARRIVAL_MACRO_LEVELS levels up the tree, ahead of the gate,
 # which clocks the macro about one buffer stage early. A level is only climbed through a
 # clock buffer, never through another gate, so the macro stays behind the same gates.
-# The other classes are reported as they stand.
+# The leaves of the input-port registers are sized up, and the other classes are reported
+# as they stand.
 
 source [file join [file dirname [info script]] sink_classes.tcl]
 
@@ -86,6 +87,38 @@ foreach pin [dict get $::sink_classes macros] {
     incr climbed
   }
   puts "Macro clock $pin: gate [$gate getName] climbed $climbed levels"
+}
+
+# Input-port leaves: where every load of a leaf net is an input-port register, the leaf's
+# driver takes ARRIVAL_INPUT_LEAF_CELLS (a clock gate's size, then a buffer's), which clocks
+# those registers a little earlier and speeds the paths that they launch.
+if { $::env(ARRIVAL_INPUT_LEAF_CELLS) != "" } {
+  lassign $::env(ARRIVAL_INPUT_LEAF_CELLS) gate_cell buffer_cell
+  set input_pins [dict create]
+  foreach pin [dict get $::sink_classes inputs] { dict set input_pins [get_full_name $pin] 1 }
+  set leaf_nets [dict create]
+  foreach pin [dict get $::sink_classes inputs] {
+    set net [[db_pin_of $pin] getNet]
+    if { $net != "NULL" } { dict set leaf_nets [$net getName] $net }
+  }
+  set sized 0
+  dict for { name net } $leaf_nets {
+    set driver [net_driver $net]
+    set all_inputs 1
+    foreach iterm [$net getITerms] {
+      if { $iterm == $driver } { continue }
+      set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if { ![dict exists $input_pins [string map {\\ {}} $load]] } { set all_inputs 0 }
+    }
+    if { !$all_inputs || $driver == "NULL" } { continue }
+    set inst [$driver getInst]
+    set cell [expr { [string match ICG* [[$inst getMaster] getName]] ? $gate_cell : $buffer_cell }]
+    if { [[$inst getMaster] getName] != $cell } {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      incr sized
+    }
+  }
+  puts "Input-port leaves: $sized drivers sized up"
 }
 
 estimate_parasitics -placement

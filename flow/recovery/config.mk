@@ -12,6 +12,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/recovery/flow.sdc
 # 2 ps over the grade's, already 4.6 ps over 1.1's at SS, so 1.3 leaves out the grade's
 # delay buffer ahead of the root. The root stage then sizes the root to 1.1's mean.
 export ARRIVAL_MACRO_LEVELS ?= 1
+# The leaves that clock only input-port registers take the largest SLVT gate or buffer.
+# Their registers launch the decoder's D1 line sums from the tree's late end, which lost
+# setup when the DFI inputs' hold repair was aimed higher (recovery-8).
+export ARRIVAL_INPUT_LEAF_CELLS ?= ICGx5_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_ROOT_DELAY_CELLS =
 export POST_CTS_TCL = $(RECOVERY_SETTINGS_DIR)/post_cts.tcl
 
