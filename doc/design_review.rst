@@ -336,9 +336,9 @@ the fix and the run or test that covers it; the runs are those of the run record
        lower than sign-off's modes, so repair aims at 10 ps there. Sign-off keeps the
        specification's budgets, and the buffers that this costs count in the area target.
      - 1.3's own check ``input_hold``, the own worst-path report's table of hold by input
-       port group at FF held to 10 ps. On ``recovery-7`` the DFI group keeps 8.2 ps and the
-       check is listed as open; aiming higher there broke setup of the D1 line sums
-       (``recovery-8``)
+       port group at FF held to 10 ps. Aimed 5 ps higher the DFI group kept 8.2 ps
+       (``recovery-7``), so its aim is 9 ps higher, and on ``recovery-10`` every group keeps
+       11.1 ps or more
    * - H2
      - Re-ordering a chain strictly by falling clock arrival puts its latest flop right
        behind ``scan_in`` and its earliest ahead of ``scan_out``, against both port windows,

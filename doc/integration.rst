@@ -73,12 +73,12 @@ Release 1.3
 ===========
 
 Release 1.3 is 1.2's function, synthesis and placement with a new clock tree, scan order,
-hold repair and routing (``recovery-7``). It drops into 1.2's slot: the outline, the pins
+hold repair and routing (``recovery-10``). It drops into 1.2's slot: the outline, the pins
 and the port budgets are 1.2's, the abstract check finds its LEF equal to
 1.2's, and sign-off's frozen check finds the DEF's pins and outline unchanged from 1.2's
 routed layout. The placement starts from 1.2's, but the new tree, its repair and the
-legalization after it move most cells by a few sites (sign-off's frozen check counts 60,111
-moved, 13,027 resized, 5,270 added and 9,921 removed against 1.2), so the GDS differs from
+legalization after it move most cells by a few sites (sign-off's frozen check counts 61,596
+moved, 15,330 resized, 3,805 added and 8,333 removed against 1.2), so the GDS differs from
 1.2's in every layer.
 
 What an integrator changes between 1.2 and 1.3:
@@ -87,20 +87,19 @@ What an integrator changes between 1.2 and 1.3:
   recovery-handoff`` into ``build/recovery/handoff/``, with the same files and names. Their
   SDCs name 1.3's own register at the mean arrival as each budget's reference pin
   (``u_request_queue.u_backlog.storage[59][22]`` for ``clk``), as every layout's do.
-* Nothing in the neighbours' clocking. 1.3's mean register arrival is 240.6 ps at SS and
-  152.5 ps at FF, 4.1 and 3.1 ps before 1.1's (section Clock latency reference), inside the
+* Nothing in the neighbours' clocking. 1.3's mean register arrival is 241.7 ps at SS and
+  153.4 ps at FF, 3.0 and 2.2 ps before 1.1's (section Clock latency reference), inside the
   same 5 ps as 1.2's, which stood 4.6 and 2.9 ps after it. A chip balanced to 1.2 sees the
-  block's registers 8.7 ps (SS) and 6.0 ps (FF) earlier, which gives its hold into the
+  block's registers 7.6 ps (SS) and 5.1 ps (FF) earlier, which gives its hold into the
   block that much more and takes it from its setup.
 
-The block now offers more hold at FF at its inputs, in its own worst-path report with the
-hand-off SPEF: 12.4 ps at the host inputs, 11.3 ps at the ring inputs, 15.7 ps at the scan
-inputs and 8.2 ps at the DFI inputs, where 1.2 offered 11.8, 5.2, 8.8 and 5.2 ps. A top that
-times the block flat reads hold a few picoseconds worse than the block alone, and the port
-paths first, so this margin is there for that. The 10 ps aimed at is not reached at the DFI
-inputs (``recovery-7``), and a top should check those paths first.
+The block now offers at least 10 ps of hold at FF at every input port group, in its own
+worst-path report with the hand-off SPEF: 14.4 ps at the host inputs, 11.1 ps at the DFI
+inputs, 11.6 ps at the ring inputs and 13.8 ps at the scan inputs, where 1.2 offered 11.8,
+5.2, 5.2 and 8.8 ps. A top that times the block flat reads hold a few picoseconds worse than
+the block alone, and the port paths first, so this margin is there for that.
 
-Each SRAM clock is taken one tree level early, about 25 ps at SS before the mean, which
+Each SRAM clock is taken one tree level early, 10 to 37 ps at SS before the mean, which
 removes most hold buffers at the macro inputs. That offset and those buffers rest on the
 kit's placeholder macro models: 50 ps of hold on every input and 218 ps of clock-to-output,
 typical only and timed with a 10% derate. A real macro's figures move both, and the macro

@@ -11,17 +11,18 @@ port budgets. From the grade's placed database it builds its own clock tree, wit
 clock gate one level up the tree, re-orders the scan chains on that tree, repairs hold once
 on global routes with the RVT delay cells allowed, and routes (``make recovery-final``, with
 the settings in ``flow/recovery/`` and the layout constraints in ``constraints/recovery/``).
-The hold buffers fall from 10,168 cells and 871.2 um\ :sup:`2` to 4,570 cells and
-323.9 um\ :sup:`2`. The runs that decided it are in ``runs/recovery.rst``, and what changes
+The hold buffers fall from 10,168 cells and 871.2 um\ :sup:`2` to 4,799 cells and
+342.4 um\ :sup:`2`. The runs that decided it are in ``runs/recovery.rst``, and what changes
 for an integrator is in the integration notes, section Release 1.3.
 
-Its layout is ``recovery-7``, built by ``make recovery-final`` from commit ``26e7d36``. The
-recording run ``signoff-14`` (``signoff run signoff/gostyn_ecc_recovery.toml --record``)
-ended SIGNOFF PASS with 29 passed: setup +21.0 ps at SS and hold +5.2 ps at FF at 800 ps,
-131.65 mW at TT, the pins and outline of 1.2, and the goals on period, throughput, cell area
-and power met (``runs/signoff_recovery.rst``). Every own check passes but one, which is
-open: the DFI inputs keep 8.2 ps of hold at FF in the own report, against the 10 ps that 1.3
-offers at the other input groups (``input_hold`` in ``signoff/pending``).
+Its layout is ``recovery-10``, built by ``make recovery-final`` from commit ``944fe10``. The
+recording run ``signoff-15`` (``signoff run signoff/gostyn_ecc_recovery.toml --record``)
+ended SIGNOFF PASS with 29 passed: setup +18.1 ps at SS and hold +3.8 ps at FF at 800 ps,
+131.62 mW at TT, the pins and outline of 1.2, static IR drop 2.23%, and the goals on period,
+throughput, cell area and power met (``runs/signoff_recovery.rst``). Every own check of 1.3
+passes, among them the hold-buffer area (342.4 um\ :sup:`2` against 435.6), the full-load
+power (40.667 mW against 41.994), the mean register arrival (3.0 ps before 1.1's at SS) and
+at least 10 ps of hold at FF from every input port group.
 
 The release run of 1.3 has not been made yet.
 

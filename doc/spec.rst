@@ -1179,8 +1179,8 @@ allows 40 ps at 800 ps), unless a listed offset stands for it. The windows keep 
      - 8 (uncertainty) + the capture derate past the common trunk + the flop's hold, less
        the input driver and wire: about 25, two to three buffers a bit in 1.2
      - -30 to 0
-     - as the tree: with the output registers, host -11 to +11, DFI -7 to +20
-     - as the tree: host -9 to +9, DFI -10 to +15
+     - as the tree: with the output registers, host -13 to +11, DFI -7 to +23
+     - as the tree: host -7 to +8, DFI -10 to +19
    * - Output-port registers
      - none (clock-to-output 39 against 8)
      - 0 to +30
@@ -1189,8 +1189,8 @@ allows 40 ps at 800 ps), unless a listed offset stands for it. The windows keep 
    * - SRAM clock pins
      - 50 + 8 - 39 = 19 against their input registers
      - -35 to -15
-     - -35 to -8
-     - -23 to -5
+     - -37 to -10
+     - -22 to -6
    * - Other registers
      - as balanced
      - the tree's spread
@@ -1208,22 +1208,25 @@ clock). The read data only gains from an earlier macro clock.
 Each SRAM clock pin is the only load of its wrapper's clock gate, so the offset is taken
 ahead of the gate: once the tree is built, a stage moves the gate's clock input one tree
 level up, onto the input net of the clock buffer that drove it. That clocks each macro one
-buffer stage early, 8 to 35 ps at SS, and delays no other sink. Two levels broke setup into
+buffer stage early, 10 to 37 ps at SS, and delays no other sink. Two levels broke setup into
 the macros by 51 ps at SS, so 1.3 keeps one.
 
-The input-port registers stay where the tree puts them. The tree builder's own skew on them
-delayed the rest of the tree by 19 to 26 ps, which would lift the mean far past its window,
-and moving their leaf drivers up the tree loaded the upper nets so much that they arrived no
-earlier. Their hold comes from repair instead, aimed 5 ps higher than elsewhere (below).
+The input-port registers stay about where the tree puts them. The tree builder's own skew on
+them delayed the rest of the tree by 19 to 26 ps, which would lift the mean far past its
+window, and moving their leaf drivers up the tree loaded the upper nets so much that they
+arrived no earlier. The leaves that clock only input-port registers take the largest SLVT
+gate or buffer, which moves them little (0.3 ps on average at the tree stage) but keeps the
+paths that they launch in setup. Their hold comes from repair instead, aimed higher than
+elsewhere (below).
 The output-port registers need no offset, so they stay as built too. The windows of both
 stay inside the 30 ps bound, and 1.3 lists no offset.
 
-The built figures are ``recovery-7``'s clock report, which gives the port registers of an
-interface together. The mean register arrival is 240.6 ps at SS and 152.5 ps at FF, 4.1 and
-3.1 ps before 1.1's 244.7 and 155.6 ps. The earlier macro gates load the trunk, which lifted the mean about
+The built figures are ``recovery-10``'s clock report, which gives the port registers of an
+interface together. The mean register arrival is 241.7 ps at SS and 153.4 ps at FF, 3.0 and
+2.2 ps before 1.1's 244.7 and 155.6 ps. The earlier macro gates load the trunk, which lifted the mean about
 2 ps over the grade's 4.6 ps excess at SS, so 1.3 leaves out the grade's delay buffer ahead
 of the root. The root stage then sizes the root on the routed database as the grade's does.
-Skew is 65.4 ps at SS against the limit of 80 ps, and insertion 271.0 ps against 350 ps.
+Skew is 66.7 ps at SS against the limit of 80 ps, and insertion 271.8 ps against 350 ps.
 
 Chain order
 -----------
@@ -1235,9 +1238,9 @@ capture comes more than 5 ps after its launch at FF is changed by swapping a flo
 of the next six of its chain, where that lowers the chain's excess arrival and adds at most
 10 um of link. ``scan_in`` counts as a launch at the mean and ``scan_out`` as a capture at
 it, so each chain's first flop comes from the early sinks and its last from those at or
-after the mean. The ring chain (31) stays as it is. On ``recovery-7`` the stage made 431
-swaps, the excess over all chains fell from 2,242 to 1,165 ps at FF, and the links grew from
-26.9 mm to 28.7 mm. Each chain keeps its band, its length and its ports, so the chain table
+after the mean. The ring chain (31) stays as it is. On ``recovery-10`` the stage made 423
+swaps, the excess over all chains fell from 2,253 to 1,183 ps at FF, and the links grew from
+26.9 mm to 28.6 mm. Each chain keeps its band, its length and its ports, so the chain table
 of the integration notes holds. The scan flush traces all 32 chains in the new order from
 1.3's netlist. The floorplan and scan check reads the placed database, which is the grade's,
 so it does not see the new order.
@@ -1245,13 +1248,14 @@ so it does not see the new order.
 Hold repair
 -----------
 
-The layout constraints of 1.3 set the minimum input delay of every data input 5 ps lower
-than sign-off's modes, so repair, which stops at its 5 ps margin, aims at 10 ps there.
-Sign-off keeps the specification's budgets. The setup margin is the grade's 20 ps. Once
-extracted, the host inputs keep 12.4 ps, the ring inputs 11.3 ps and the scan inputs
-15.7 ps, but the DFI inputs only 8.2 ps (``recovery-7``). Aiming their repair higher slowed
-the decoder's D1 line sums, which the DFI registers launch from the tree's late end, below
-setup at sign-off, so the DFI group's 10 ps stays open.
+The layout constraints of 1.3 set the minimum input delay of the host, ring and scan inputs
+5 ps lower than sign-off's modes, so repair, which stops at its 5 ps margin, aims at 10 ps
+there. Aimed so, the DFI inputs kept only 8.2 ps once extracted (``recovery-7``), so theirs
+is 9 ps lower. Sign-off keeps the specification's budgets. The setup margin is the grade's
+20 ps. Aimed that high without the larger input leaves, the DFI repair slowed the decoder's
+D1 line sums, which the DFI registers launch from the tree's late end, below setup at
+sign-off (``recovery-8``). On ``recovery-10`` the host inputs keep 14.4 ps at FF, the DFI
+inputs 11.1 ps, the ring inputs 11.6 ps and the scan inputs 13.8 ps.
 
 Hold is repaired once, on global routes. Repaired to 5 ps on the tree's estimates, about
 1,800 ends read under 5 ps again on global routes, and each took a second, small delay cell.

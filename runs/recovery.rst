@@ -207,6 +207,12 @@ What moved the count
      - 1,714 / 105.3
      - 325 / 19.7
      - 4,570 / 323.9
+   * - ``recovery-10``
+     - 768 / 47.2
+     - 1,959 / 167.7
+     - 1,712 / 105.2
+     - 360 / 22.2
+     - 4,799 / 342.4
 
 The macro gates one level up (``tree-6``) halve the macro class: each SRAM is clocked 8 to 35
 ps before the mean at SS. The RVT delay cells (``tree-7``) take most of the rest. The
@@ -276,7 +282,10 @@ report after its last stage, with the layout constraints, so their setup include
 ``scan_en`` paths that sign-off holds by case analysis.
 
 ``recovery-7`` is ``recovery-4``'s settings at 8 threads in the build folder, and its DEF is
-byte-identical to ``recovery-4``'s (sha256 ``44601de7…``).
+byte-identical to ``recovery-4``'s (sha256 ``44601de7…``). It missed one target, the DFI
+inputs' hold (next section), which ``recovery-10`` meets; ``make recovery-final`` on
+``944fe10`` rebuilt ``recovery-10`` with 8 threads byte for byte (sha256 ``11147892…``), and
+that is 1.3's layout.
 
 Input port hold
 ---------------
@@ -329,7 +338,7 @@ met, with +18.1 ps at sign-off, and 1.3 takes ``recovery-10``'s settings. The gr
 1.3 against 1.2
 ---------------
 
-.. list-table:: ``recovery-7`` (1.3) against ``grade-8`` (1.2)
+.. list-table:: ``recovery-10`` (1.3) against ``grade-8`` (1.2)
    :header-rows: 1
 
    * - Figure
@@ -337,40 +346,43 @@ met, with +18.1 ps at sign-off, and 1.3 takes ``recovery-10``'s settings. The gr
      - 1.3
    * - Hold buffers
      - 10,168, 871.2 um\ :sup:`2` (6.62%)
-     - 4,570, 323.9 um\ :sup:`2` (2.57%)
+     - 4,799, 342.4 um\ :sup:`2` (2.71%)
    * - Their power at full load (TT)
      - 3.119 mW
-     - 0.804 mW
+     - 0.863 mW
    * - Standard-cell area
      - 13,162.0 um\ :sup:`2`
-     - 12,615.3 um\ :sup:`2`
+     - 12,631.6 um\ :sup:`2`
    * - Full-load and idle standard-cell power (TT)
      - 43.554 mW, 1.510 mW (3.47%)
-     - 40.702 mW, 1.503 mW (3.69%)
+     - 40.667 mW, 1.490 mW (3.66%)
    * - Sign-off power on the workload
      - 133.61 mW
-     - 131.65 mW
+     - 131.62 mW
    * - Skew and insertion at SS (own)
      - 34.1 ps, 276.2 ps
-     - 65.4 ps, 271.0 ps
+     - 66.7 ps, 271.8 ps
    * - Mean register arrival SS / TT / FF
      - 249.3 / 190.2 / 158.5 ps
-     - 240.6 / 183.3 / 152.5 ps
+     - 241.7 / 184.3 / 153.4 ps
    * - Setup at SS, hold at FF (sign-off)
      - +20.9 ps, +2.7 ps
-     - +21.0 ps, +5.2 ps
+     - +18.1 ps, +3.8 ps
+   * - Hold from the input port groups at FF (own): host, DFI, ring, scan
+     - +11.8, +5.2, +5.2, +8.8 ps
+     - +14.4, +11.1, +11.6, +13.8 ps
    * - SLVT share of cells
      - 9.65%
-     - 11.27%
+     - 10.88%
 
 The own worst-path report's endpoint histograms (func mode; setup at SS, hold at FF):
 
 .. code-block:: text
 
    1.2 setup: < 0: 0, 0-10: 0, 10-20: 2, 20-50: 423, 50-100: 1783, 100-200: 7187, >= 200: 32303
-   1.3 setup: < 0: 0, 0-10: 0, 10-20: 1, 20-50: 111, 50-100: 1634, 100-200: 7368, >= 200: 32584
+   1.3 setup: < 0: 0, 0-10: 0, 10-20: 1, 20-50: 133, 50-100: 1623, 100-200: 7167, >= 200: 32774
    1.2 hold:  < 0: 0, 0-5: 0, 5-10: 265, 10-20: 7553, 20-50: 20125, 50-100: 8370, >= 100: 5354
-   1.3 hold:  < 0: 0, 0-5: 0, 5-10: 296, 10-20: 7778, 20-50: 19753, 50-100: 8646, >= 100: 5194
+   1.3 hold:  < 0: 0, 0-5: 0, 5-10: 291, 10-20: 7689, 20-50: 19775, 50-100: 8815, >= 100: 5097
 
 Not checked: the delay cells' pin access beyond this layout (the router and sign-off's DRC
 and LVS passed on it), and the macro offset against real SRAM models.

@@ -66,16 +66,16 @@ gostyn_ecc-recovery,bench_load_start_ns,11698
 gostyn_ecc-recovery,bench_read_gbps,80
 gostyn_ecc-recovery,bench_read_latency_cycles,8
 gostyn_ecc-recovery,bench_write_gbps,80
-gostyn_ecc-recovery,cell_area_um2,12615.3
+gostyn_ecc-recovery,cell_area_um2,12631.6
 gostyn_ecc-recovery,core_area_um2,27209.2
 gostyn_ecc-recovery,die_area_um2,27970.9
 gostyn_ecc-recovery,excepted_endpoints,252
 gostyn_ecc-recovery,exceptions,14
-gostyn_ecc-recovery,hold_slack_ns,0.0052
+gostyn_ecc-recovery,hold_slack_ns,0.003817
 gostyn_ecc-recovery,max_delays_ns,0.8
 gostyn_ecc-recovery,period_ns,0.8
-gostyn_ecc-recovery,power_mw,131.647
-gostyn_ecc-recovery,setup_slack_ns,0.021025
+gostyn_ecc-recovery,power_mw,131.618
+gostyn_ecc-recovery,setup_slack_ns,0.018123
 gostyn_ecc-recovery,synth_cells,57651
 gostyn_ecc-recovery,timed_endpoints,83376
-gostyn_ecc-recovery,wire_length_um,603088
+gostyn_ecc-recovery,wire_length_um,605349

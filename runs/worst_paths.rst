@@ -589,3 +589,63 @@ hold at once, since both lose to the late clock of those registers. The worst sh
 the reset's one-cycle bound, as in 1.0. The hold path is a DFI input into the same
 ``d0_data`` registers, whose late clock every input's hold must cover; sign-off's report on
 this layout (``so-slack-7``) gives +2.7 ps on that class.
+
+Release 1.3 (hold recovery of the grade)
+----------------------------------------
+
+``paths-6`` is ``make worst-paths`` on ``recovery-10`` with the grade's constraints at 800 ps,
+run as one of 1.3's own checks on ``944fe10`` (``build/recovery/paths/``), and ``input_hold``
+is the same report's hold sessions held to 10 ps at every input port group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst
+     - Path
+     - Endpoints timed
+   * - Setup, ``func``, SS
+     - +14.6 ps
+     - ``u_dfi_ingress.d0_data[182]`` to ``u_decoder.u_syndrome.out_check_sum1[4]``
+     - 41,698 of 41,739
+   * - Setup, ``shift``, SS
+     - +438.5 ps
+     - ``rst_n`` to ``u_core_reset.first_stage``, the 800 ps reset bound
+     - 41,678 of 44,743
+   * - Hold, ``func``, FF
+     - +6.6 ps
+     - scan links, ``u_write_buffer.g_slice[7].u_sram.read_data[4]`` to ``read_data[31]``
+       and two more at the same slack
+     - 41,667 of 41,739
+
+.. list-table:: Worst hold from each input port group at FF (limit 10 ps)
+   :header-rows: 1
+
+   * - Group
+     - 1.2 (``paths-5``)
+     - 1.3 (``paths-6``)
+     - 1.3's worst path
+   * - Host
+     - +11.8 ps
+     - +14.4 ps
+     - ``host_req_wdata[483]`` to ``u_host_ingress.skid_request[531]``
+   * - DFI
+     - +5.2 ps
+     - +11.1 ps
+     - ``dfi_rd_data[559]`` to ``u_dfi_ingress.d0_data[559]``
+   * - Ring
+     - +5.2 ps
+     - +11.6 ps
+     - ``ring_in_data[12]`` to ``u_ring_node.in_packet[12]``
+   * - Scan (``shift``)
+     - +8.8 ps
+     - +13.8 ps
+     - ``scan_in[17]`` to ``u_failure_history.pending_count[11][4][5]`` (SI)
+
+The setup path is still the decoder's D1 line sum. It has 16 cells and 653 ps of cell delay,
+18 ps of wire, and gives up 60 ps to the tree: its launch registers, the ``d0_data``
+registers, stay among the latest sinks, since none of the three ways of clocking them early
+held (``runs/recovery.rst``). The worst hold paths are now scan links at +6.6 ps, and no
+input port is among them. The macro inputs' worst setup is +236.6 ps at
+``u_read_buffer.g_slice[4].u_sram.u_array/waddr_in[4]``, with the macro clocks one stage
+early.

@@ -18,12 +18,12 @@ conversion engine's clock gate closes while the block idles. Release 1.2 is a gr
 800 ps (1.25 GHz) in the same slot: the same function, pins, outline and port budgets, a new
 layout from synthesis on, and 720 spare cells for metal-only fixes. Release 1.3 keeps 1.2's
 function, synthesis and placement and rebuilds the clock tree, scan order and hold repair:
-its hold buffers take 323.9 um2 in place of 871.2 um2, and it drops into 1.2's slot.
+its hold buffers take 342.4 um2 in place of 871.2 um2, and it drops into 1.2's slot.
 
 ![Placed and routed gostyn_ecc, release 1.3](doc/images/gostyn_ecc_recovery_layout.png)
 
 The picture is made by `make recovery-layout-picture` from the routed 1.3 layout
-`recovery-7`. The grade's `grade-8` is in
+`recovery-10`. The grade's `grade-8` is in
 [doc/images/gostyn_ecc_grade_layout.png](doc/images/gostyn_ecc_grade_layout.png)
 (`make grade-layout-picture`) and the 1.1 layout `eco-3` in
 [doc/images/gostyn_ecc_layout.png](doc/images/gostyn_ecc_layout.png) (`make eco-layout-picture`).
@@ -41,24 +41,23 @@ Release 1.2 is cut by the release run `release-4` from a clean clone of `89ce739
 ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)). One plain `make signoff`
 in a fresh clone of `4df0691` then signed off all three in turn: `signoff-10` (1.0),
 `signoff-11` (1.1) and `signoff-12` (1.2), with the same figures as in the table.
-Release 1.3 is layout `recovery-7`, built by `make recovery-final` from commit `26e7d36`,
-and signed off by its recording run `signoff-14`
-([runs/signoff_recovery.rst](runs/signoff_recovery.rst)); its own checks pass but for the
-DFI inputs' hold margin, which is listed as open.
+Release 1.3 is layout `recovery-10`, built by `make recovery-final` from commit `944fe10`,
+and signed off by its recording run `signoff-15` with every own check passing
+([runs/signoff_recovery.rst](runs/signoff_recovery.rst)).
 The runs and their records are in [runs/](runs/), the grade's in
 [runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst),
 and 1.3's in [runs/recovery.rst](runs/recovery.rst).
 
-| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`, released by `release-4`) | 1.3 (`signoff-14`) | Status |
+| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`, released by `release-4`) | 1.3 (`signoff-15`) | Status |
 |---|---|---|---|---|---|---|
-| Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps | setup +21.0 ps (SS), hold +5.2 ps (FF) at 800 ps | met |
-| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS); sign-off 36.8 ps | 65.4 ps (own, SS); sign-off 39.1 ps | met |
-| Insertion delay | 350 ps | 266.1 ps at SS | 266.1 ps at SS | 276.2 ps at SS | 271.0 ps at SS | met |
-| Mean register arrival (1.2: within 5 ps of 1.1's) | port budgets' reference | 244.7 / 186.8 / 155.6 ps (SS/TT/FF) | the same | 249.3 / 190.2 / 158.5 ps (+4.6 / +3.4 / +2.9) | 240.6 / 183.3 / 152.5 ps (-4.1 / -3.5 / -3.1) | met |
-| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | 6.33% (9,713 buffers) | 6.62% (10,168 buffers) | 2.57% (4,570 buffers) | met |
-| SLVT cells | 28% at most | 10.42% | 10.42% | 9.65% | 11.27% | met |
-| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | 3.77% (1.435 of 38.101 mW), ECO target 4.5% | 3.47% (1.510 of 43.554 mW, at 800 ps) | 3.69% (1.503 of 40.702 mW, at 800 ps) | met |
-| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | 2.26% (VSS), 1.18% (VDD); about 2.33% at 2.22 mW a macro (estimate) | IRDROP | met (macro power assumed) |
+| Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps | setup +18.1 ps (SS), hold +3.8 ps (FF) at 800 ps | met |
+| Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS); sign-off 36.8 ps | 66.7 ps (own, SS); sign-off 43.4 ps | met |
+| Insertion delay | 350 ps | 266.1 ps at SS | 266.1 ps at SS | 276.2 ps at SS | 271.8 ps at SS | met |
+| Mean register arrival (1.2: within 5 ps of 1.1's) | port budgets' reference | 244.7 / 186.8 / 155.6 ps (SS/TT/FF) | the same | 249.3 / 190.2 / 158.5 ps (+4.6 / +3.4 / +2.9) | 241.7 / 184.3 / 153.4 ps (-3.0 / -2.5 / -2.2) | met |
+| Hold buffers | under 10% of cell area | 6.33% (9,713 buffers) | 6.33% (9,713 buffers) | 6.62% (10,168 buffers) | 2.71% (4,799 buffers) | met |
+| SLVT cells | 28% at most | 10.42% | 10.42% | 9.65% | 10.88% | met |
+| Idle standard-cell power | 15% of full load | 5.90% (2.246 of 38.102 mW, TT) | 3.77% (1.435 of 38.101 mW), ECO target 4.5% | 3.47% (1.510 of 43.554 mW, at 800 ps) | 3.66% (1.490 of 40.667 mW, at 800 ps) | met |
+| Static IR drop per rail | 3% | 2.07% (VSS), 1.19% (VDD) | 2.07% (VSS), 1.19% (VDD) | 2.26% (VSS), 1.18% (VDD); about 2.33% at 2.22 mW a macro (estimate) | 2.23% (VSS), 1.38% (VDD); macro power as for 1.2 | met (macro power assumed) |
 | Slew, capacitance, fanout | Liberty and SDC limits | no miss | no miss | no miss | no miss | met |
 | Outline and pins | 27,971 um2 at most; 1.2: 1.1's | 236.52 x 118.26 um | unchanged (frozen) | pins and outline frozen against 1.1; abstract equal to 1.1's | pins and outline frozen against 1.2; abstract equal to 1.2's | met |
 | Write and read throughput | 72 GB/s each (1.2: 80) | 72.07 GB/s each | 72.07 GB/s each | 80.00 GB/s each | 80.00 GB/s each | met |
@@ -70,11 +69,11 @@ and 1.3's in [runs/recovery.rst](runs/recovery.rst).
 | Coverage | 90% of lines and branches | 99.2% and 98.9% | 99.2% and 98.9% | 99.2% and 98.9% | 99.2% and 98.9% | met |
 | Scan | every chain shifts | 32 chains flushed | 32 chains flushed | 32 chains flushed | 32 chains flushed | met |
 | Convert unit gate in idle (1.1's own target) | closed | open 1,241 of 1,241 idle cycles (listed miss) | closed, 0 of 1,241 | closed | closed | met in 1.1 and 1.2 |
-| Hold-buffer area (1.3's own target) | half of 1.2's, 435.6 um2 | | | 871.2 um2 (10,168 buffers) | 323.9 um2 (4,570 buffers) | met |
-| Standard-cell area (1.3's own target) | below 1.2's 13,162.0 um2 | 12,826.5 um2 | 12,826.8 um2 | 13,162.0 um2 | 12,615.3 um2 | met |
-| Full-load standard-cell power at TT (1.3's own target) | 1.2's less half of its hold buffers' 3.119 mW: 41.994 mW | 38.102 mW | 38.101 mW | 43.554 mW | 40.702 mW | met |
-| Sign-off power on the workload (1.3's own target) | below 1.2's 133.61 mW | 123.88 mW | 123.78 mW | 133.61 mW | 131.65 mW | met |
-| Hold at FF from each input port group, own report (1.3's own target) | 10 ps | | | host 11.8, DFI 5.2, ring 5.2, scan 8.8 ps | host 12.4, DFI 8.2, ring 11.3, scan 15.7 ps | DFI open |
+| Hold-buffer area (1.3's own target) | half of 1.2's, 435.6 um2 | | | 871.2 um2 (10,168 buffers) | 342.4 um2 (4,799 buffers) | met |
+| Standard-cell area (1.3's own target) | below 1.2's 13,162.0 um2 | 12,826.5 um2 | 12,826.8 um2 | 13,162.0 um2 | 12,631.6 um2 | met |
+| Full-load standard-cell power at TT (1.3's own target) | 1.2's less half of its hold buffers' 3.119 mW: 41.994 mW | 38.102 mW | 38.101 mW | 43.554 mW | 40.667 mW | met |
+| Sign-off power on the workload (1.3's own target) | below 1.2's 133.61 mW | 123.88 mW | 123.78 mW | 133.61 mW | 131.62 mW | met |
+| Hold at FF from each input port group, own report (1.3's own target) | 10 ps | | | host 11.8, DFI 5.2, ring 5.2, scan 8.8 ps | host 14.4, DFI 11.1, ring 11.6, scan 13.8 ps | met |
 
 The 1.0 and 1.1 figures of the own checks come from this tree's runs on the rebuilt layouts,
 and equal those of `signoff-4`. The ECO's frozen check finds the placement, clock tree, pins
@@ -112,16 +111,15 @@ bounds and every own check passing
 ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)). CI on a clean clone of
 `4df0691` passed in 14.6 minutes.
 
-Release 1.3 is **signed off by its recording run**, with one own target open. `signoff-14`,
-the recording run on `recovery-7`, ended SIGNOFF PASS (29 passed, the rest not applicable):
-setup +21.0 ps at SS and hold +5.2 ps at FF at 800 ps, 131.65 mW, 1.2's pins and outline kept
-(frozen check), and the goals on period, throughput, cell area and power met. Its own checks
-pass: the hold buffers take 323.9 um2 against the 435.6 um2 allowed (half of 1.2's), full-load
-standard-cell power is 40.702 mW against 41.994 mW, the mean register arrival is 4.1 ps (SS)
-and 3.1 ps (FF) before 1.1's, and skew is 65.4 ps with every designed offset in it. One is
-open: the DFI input group keeps 8.2 ps of hold at FF in the own report against the 10 ps
-asked (`input_hold`, listed in `signoff/pending`). The release run of 1.3 and a clean-checkout
-`make signoff` of all four releases have not been made yet.
+Release 1.3 is **signed off by its recording run**. `signoff-15`, the recording run on
+`recovery-10`, ended SIGNOFF PASS (29 passed, the rest not applicable): setup +18.1 ps at SS
+and hold +3.8 ps at FF at 800 ps, 131.62 mW, 1.2's pins and outline kept (frozen check), and
+the goals on period, throughput, cell area and power met. Every own check passes: the hold
+buffers take 342.4 um2 against the 435.6 um2 allowed (half of 1.2's), full-load
+standard-cell power is 40.667 mW against 41.994 mW, every input port group keeps at least
+11.1 ps of hold at FF, the mean register arrival is 3.0 ps (SS) and 2.2 ps (FF) before 1.1's,
+and skew is 66.7 ps with every designed offset in it. The release run of 1.3 and a clean-checkout `make signoff` of all four releases have
+not been made yet.
 
 1.3 takes the grade's placed database and builds in `build/recovery/` with its own settings
 (`flow/recovery/`), layout constraints (`constraints/recovery/`) and sign-off configuration
@@ -143,12 +141,13 @@ with pins and outline kept). It closed by layout alone: no RTL change, no added 
 
 Closed in this round:
 
-- Release 1.3 (`recovery-7`, `signoff-14`): each SRAM's clock gate one tree level early,
-  the scan chains re-ordered on the built tree, hold repaired once on global routes with the
-  RVT delay cells, and no delay buffer ahead of the root. Hold buffers fall from 10,168
-  (871.2 um2) to 4,570 (323.9 um2), full-load standard-cell power from 43.554 to 40.702 mW,
-  sign-off power from 133.61 to 131.65 mW, and the block's worst hold at FF rises from
-  +2.7 to +5.2 ps ([runs/recovery.rst](runs/recovery.rst)).
+- Release 1.3 (`recovery-10`, `signoff-15`): each SRAM's clock gate one tree level early,
+  the scan chains re-ordered on the built tree, the input-port leaves sized up, hold
+  repaired once on global routes with the RVT delay cells and aimed higher at the inputs,
+  and no delay buffer ahead of the root. Hold buffers fall from 10,168 (871.2 um2) to 4,799
+  (342.4 um2), full-load standard-cell power from 43.554 to 40.667 mW, sign-off power from
+  133.61 to 131.62 mW, the block's worst hold at FF rises from +2.7 to +3.8 ps and the
+  inputs' from +5.2 to at least +11.1 ps ([runs/recovery.rst](runs/recovery.rst)).
 - What 1.2's hold buffers draw, by class (3.119 mW at full load, `make grade-hold-power`),
   the hold-buffer table of 1.3 beside 1.2's (`hold_recovery`), the input port hold by
   group (`input_hold`) and an endpoint slack histogram in the worst-path report.
@@ -178,17 +177,18 @@ Known weaknesses, found by runs, probes or reasoning and not yet closed:
   port paths read up to 2.2 ps (SS) and 0.8 ps (FF) off the block's own SDC.
 - Sign-off's constraint audit (behind the clocks, sdc, constrained and exceptions checks)
   walks every port and takes about an hour of each whole run; the time-outs are tripled.
-- The mean register arrival sits near the edge of its 5 ps window on both sides: 4.6 ps over
-  1.1's at SS on the grade, with x16f the largest root size on offer, and 4.1 ps under it on
-  1.3, where the root is already the smallest size and the grade's delay buffer is gone.
-- The decoder's D1 line sums, the worst setup class of the grade and of 1.3, lose over 50 ps
-  to the tree because the DFI input registers that launch them are among the tree's latest
-  sinks. The same late clock is what the DFI inputs' hold must cover, and it is why 1.3's DFI
-  group keeps 8.2 ps of hold at FF, not 10: repair aimed higher there broke the D1 class's
-  setup at sign-off (`recovery-8`). Three ways of clocking the input registers early failed
-  ([runs/recovery.rst](runs/recovery.rst)).
+- The mean register arrival sits near the edge of its 5 ps window: 4.6 ps over 1.1's at SS
+  on the grade, with x16f the largest root size on offer, and 3.0 ps under it on 1.3, where
+  the root is already the smallest size and the grade's delay buffer is gone.
+- The decoder's D1 line sums, the worst setup class of the grade and of 1.3, lose about
+  60 ps to the tree because the DFI input registers that launch them are among the tree's
+  latest sinks. The same late clock is what the DFI inputs' hold must cover. Three ways of
+  clocking the input registers early failed, and the DFI inputs' 10 ps of hold needed the
+  repair aimed 9 ps higher there, which broke that class's setup once (`recovery-8`) and
+  passed with the input leaves sized up (`recovery-10`); which of the two made the
+  difference is not separated ([runs/recovery.rst](runs/recovery.rst)).
 - The block's hold margin at FF is small (+2.3 ps on 1.0, +2.4 ps on 1.1, +2.7 ps on the
-  grade, +5.2 ps on 1.3), and a top that times the block flat, with its own tree and
+  grade, +3.8 ps on 1.3), and a top that times the block flat, with its own tree and
   parasitics, can read hold inside a block a few picoseconds worse than the block's own
   sign-off does. No top has timed this block flat, so whether that margin covers the
   difference is not known.
