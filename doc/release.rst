@@ -24,7 +24,12 @@ passes, among them the hold-buffer area (342.4 um\ :sup:`2` against 435.6), the 
 power (40.667 mW against 41.994), the mean register arrival (3.0 ps before 1.1's at SS) and
 at least 10 ps of hold at FF from every input port group.
 
-The release run of 1.3 has not been made yet.
+Release 1.3 is cut by the release run ``release-5``: ``signoff run --release`` on
+``signoff/gostyn_ecc_recovery.toml``, on commit ``1d60ea2`` with the layout and views of
+``944fe10`` in the build folder, ended SIGNOFF PASS gostyn_ecc-recovery (30 passed; lock,
+frozen, goals and record passed, the record 22 of 22 within the figures of ``signoff-15``).
+Nothing is open in release 1.3's sign-off. It has not yet been signed off by a
+clean-checkout ``make signoff``.
 
 Release 1.2
 ===========

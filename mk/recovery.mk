@@ -184,7 +184,8 @@ recovery-layout-picture: $(RECOVERY_PICTURE)
 recovery-clock-report-doc: recovery-handoff
 	$(MAKE) --no-print-directory clock-report-doc $(RECOVERY_CHECK_SETTINGS) CLOCK_DOC=doc/clock_report_recovery.rst \
 	  OWN_SPEF_SS=$(RECOVERY_HANDOFF)/$(NAME).spef OWN_SPEF_TT=$(RECOVERY_HANDOFF)/$(NAME).spef \
-	  OWN_SPEF_FF=$(RECOVERY_HANDOFF)/$(NAME).spef CLOCK_DOC_POWER_LOG=$(RECOVERY_SIGNOFF_LOGS)/idle_power.log
+	  OWN_SPEF_FF=$(RECOVERY_HANDOFF)/$(NAME).spef CLOCK_DOC_POWER_LOG=$(RECOVERY_SIGNOFF_LOGS)/idle_power.log \
+	  CLOCK_DOC_ARGS=--macro-clocks-early
 
 # The check must fail when 1.3 is held against itself, since no layout has half its own
 # hold-buffer area.

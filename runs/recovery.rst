@@ -2,17 +2,20 @@ Release 1.3 layout: hold recovery on the grade
 ==============================================
 
 1.2 (``grade-8``) meets every target at 800 ps, but 10,168 of its 80,558 standard cells are
-hold buffers, 871.2 um\ :sup:`2`, 6.62% of the cell area. 1.3 keeps 1.2's synthesis, spare
-islands and placement and builds a new tree stage, scan order, hold repair and routing in
-``build/recovery`` (settings in ``flow/recovery/``). These runs decided its settings.
+hold buffers, 871.2 um\ :sup:`2`, 6.62% of the cell area. 1.3 keeps 1.2's synthesis and
+spare islands, starts from its placed database, and builds a new tree stage, scan order,
+hold repair and routing in ``build/recovery`` (settings in ``flow/recovery/``). These runs
+decided its settings. 1.3's layout is ``recovery-10``.
 
 Two kinds of run are recorded. A tree trial (``tree-0`` to ``tree-9``) runs the tree stage
 alone from the grade's placed database with 4 threads, and the clock report's classification
 is read on its placed DEF with placement estimates at SS. A whole run (``recovery-1`` to
-``recovery-7``) goes on through global and detailed routing and the root stage, and is read
-with its extraction. The trials and ``recovery-1`` to ``recovery-6`` ran with their settings
-in the work tree on commit ``11d8673``; ``recovery-7`` is ``make recovery-final`` with
-the settings of ``26e7d36``. Hold buffers are counted by where their chain ends, as in 1.2's
+``recovery-10``) goes on through global and detailed routing and the root stage, and is
+read with its extraction. The trials and ``recovery-1`` to ``recovery-6`` ran with their
+settings in the work tree on commit ``11d8673``, ``recovery-7`` is ``make recovery-final``
+with the settings of ``26e7d36``, and ``recovery-8`` to ``recovery-10`` ran with theirs in
+the work tree on ``26e7d36`` and ``0b7da35``. ``make recovery-final`` on ``944fe10`` built
+``recovery-10`` again with 8 threads, byte for byte. Hold buffers are counted by where their chain ends, as in 1.2's
 clock report: macro inputs, ports, scan inputs and other logic.
 
 Where 1.2's hold buffers come from

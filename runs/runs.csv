@@ -71,3 +71,4 @@ so-recovery-8,2026-12-23,26e7d36,signoff,-1.7,-3.9,2.0,,,,,,,"signoff run --only
 recovery-10,2026-12-23,0b7da35,gds,14.2,0.0,4.7,,,12631.6,,,,"Settings in the work tree on 0b7da35, 4 threads: recovery-8's DFI inputs 9 ps lower, and the 123 leaf drivers that clock only input-port registers sized to ICGx5 or BUFx12f SLVT: DFI input hold +11.1 ps (host +14.4, ring +11.6), 4,799 hold buffers, 342.4 um2; mean within 3.0 ps of 1.1's"
 so-recovery-10,2026-12-23,0b7da35,signoff,18.1,0.0,3.8,,,,,,,"signoff run --only slack on recovery-10 (a trial configuration naming its DEF and GDS): SIGNOFF PARTIAL, slack passes, setup +18.1 ps at SS, hold +3.8 ps at FF"
 signoff-15,2026-12-23,944fe10,signoff,18.1,0.0,3.8,,0,12632,,,,"signoff run signoff/gostyn_ecc_recovery.toml --record -j 8 on recovery-10: SIGNOFF PASS, 29 passed, 20 figures recorded (replacing signoff-14's); setup +18.1 ps SS, hold +3.8 ps FF, 131.62 mW, IR 2.23% VSS and 1.38% VDD, skew 43.4 ps, port skew 24.6 ps, goals 9/9; every own check passes; 31 minutes"
+release-5,2026-12-23,1d60ea2,signoff,18.1,0.0,3.8,,0,12632,,,,"signoff run signoff/gostyn_ecc_recovery.toml --release -j 8 on recovery-10 (views of 944fe10): SIGNOFF PASS gostyn_ecc-recovery, 30 passed, record 22 of 22 within signoff-15, nothing open; 30 minutes; release 1.3"

@@ -66,3 +66,22 @@ full load against 41.994 mW allowed, with the hold buffers drawing 0.863 mW in p
 10 ps. The scan flush of all 32 chains in the new order, the four-state check, the idle
 power (3.66%), the idle gate check, the probe bench, the worst paths in both modes and the
 abstract against 1.2's pass too.
+
+The release run
+---------------
+
+``release-5`` is ``signoff run signoff/gostyn_ecc_recovery.toml --release -j 8`` on commit
+``1d60ea2``, with the layout and views of ``944fe10`` in the build folder and nothing in
+``signoff/pending``. It took 30 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 144 s
+   PASS  slack        36 of 36 items passed, 183 s
+   PASS  clocks       16 of 16 items passed, 1792 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run: a clean-checkout ``make signoff`` with 1.3 in it. The one made for 1.0 to 1.2
+(``signoff-10`` to ``signoff-12``) predates 1.3.

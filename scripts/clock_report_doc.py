@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--slvt-limit", type=float, default=28.0)
     parser.add_argument("--idle-limit", type=float, default=15.0)
     parser.add_argument("--macro-pins", type=int, default=38)
+    parser.add_argument("--macro-clocks-early", action="store_true",
+                        help="the layout clocks each SRAM one tree level early on purpose")
     parser.add_argument("--allow-missing", action="store_true",
                         help="write the document with unmeasured figures marked, in place of failing")
     parser.add_argument("-o", "--output", required=True)
@@ -202,8 +204,9 @@ def main():
 
     # Macro clock pins
     out += ["Macro clock pins", "================", ""]
-    out += ["Each SRAM clock pin hangs on the register tree and is balanced with the registers of its own "
-            "wrapper. The table gives the insertion at every macro clock pin at the three corners, and beside "
+    placement = ("comes one tree level early on purpose, since its wrapper's clock gate takes the clock "
+                 "a level higher" if args.macro_clocks_early else "is balanced with the registers of its own wrapper")
+    out += [f"Each SRAM clock pin hangs on the register tree and {placement}. The table gives the insertion at every macro clock pin at the three corners, and beside "
             "it the spread and mean of the arrival at that wrapper's registers at SS. The read buffer's wrappers "
             "register no write data of their own, so their registers are the read side's. The difference is the "
             f"pin's arrival less the wrapper mean, at SS. Run {run}.", ""]

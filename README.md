@@ -42,13 +42,13 @@ Release 1.2 is cut by the release run `release-4` from a clean clone of `89ce739
 in a fresh clone of `4df0691` then signed off all three in turn: `signoff-10` (1.0),
 `signoff-11` (1.1) and `signoff-12` (1.2), with the same figures as in the table.
 Release 1.3 is layout `recovery-10`, built by `make recovery-final` from commit `944fe10`,
-and signed off by its recording run `signoff-15` with every own check passing
-([runs/signoff_recovery.rst](runs/signoff_recovery.rst)).
+signed off by its recording run `signoff-15` with every own check passing, and cut by the
+release run `release-5` ([runs/signoff_recovery.rst](runs/signoff_recovery.rst)).
 The runs and their records are in [runs/](runs/), the grade's in
 [runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst),
 and 1.3's in [runs/recovery.rst](runs/recovery.rst).
 
-| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`, released by `release-4`) | 1.3 (`signoff-15`) | Status |
+| Target | Limit | 1.0 (`signoff-7`) | 1.1 (`signoff-8`) | 1.2 grade (`signoff-9`, released by `release-4`) | 1.3 (`signoff-15`, released by `release-5`) | Status |
 |---|---|---|---|---|---|---|
 | Clock period at SS, 0.63 V, 100 C | 888 ps (1.2: 800 ps) | setup +21.9 ps (SS), hold +2.3 ps (FF) | setup +21.9 ps (SS), hold +2.4 ps (FF) | setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps | setup +18.1 ps (SS), hold +3.8 ps (FF) at 800 ps | met |
 | Skew over flops and SRAM clock pins | 80 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 31.6 ps (own, SS); sign-off 33.3 ps | 34.1 ps (own, SS); sign-off 36.8 ps | 66.7 ps (own, SS); sign-off 43.4 ps | met |
@@ -101,7 +101,7 @@ SIGNOFF PASS gostyn_ecc-grade, 30 passed, record 22 of 22 within `signoff-9`'s f
 own check of the three releases passed in that clone, among them the grade's mean register
 arrival within 5 ps of 1.1's (4.6 ps at SS, 2.9 ps at FF).
 
-All three releases are signed off by one clean-checkout `make signoff`. In a fresh clone of
+Releases 1.0 to 1.2 are signed off by one clean-checkout `make signoff`. In a fresh clone of
 `4df0691` beside the locked copies it rebuilt the three layouts (1.0's netlist and the ECO's
 and grade's DEFs byte-identical to the released ones), ran every own check of the three,
 then the three whole sign-off runs one at a time, and exited 0 after 2 hours 4 minutes:
@@ -118,8 +118,12 @@ the goals on period, throughput, cell area and power met. Every own check passes
 buffers take 342.4 um2 against the 435.6 um2 allowed (half of 1.2's), full-load
 standard-cell power is 40.667 mW against 41.994 mW, every input port group keeps at least
 11.1 ps of hold at FF, the mean register arrival is 3.0 ps (SS) and 2.2 ps (FF) before 1.1's,
-and skew is 66.7 ps with every designed offset in it. The release run of 1.3 and a clean-checkout `make signoff` of all four releases have
-not been made yet.
+and skew is 66.7 ps with every designed offset in it. Release 1.3 is **released** by the
+release run `release-5` (`signoff run --release` on commit `1d60ea2`, in this checkout):
+SIGNOFF PASS gostyn_ecc-recovery, 30 passed, record 22 of 22 within `signoff-15`'s figures,
+nothing open. A clean-checkout `make signoff` of all four releases has not been run yet; the
+last one (`signoff-10` to `signoff-12`) covered 1.0 to 1.2. CI on a clean clone of `1d60ea2`
+passed locally (19 passed, the one listed miss).
 
 1.3 takes the grade's placed database and builds in `build/recovery/` with its own settings
 (`flow/recovery/`), layout constraints (`constraints/recovery/`) and sign-off configuration
@@ -153,6 +157,10 @@ Closed in this round:
   group (`input_hold`) and an endpoint slack histogram in the worst-path report.
 - The spare trial's 2 removed cells are the two freed ties, as the frozen check's own
   netlists show (`so-spare-2`).
+
+Open in this round: a clean-checkout `make signoff` that signs off all four releases in one
+run. `make signoff` now builds and signs off 1.3 after the grade, but it has not been run
+end to end since 1.3 was added (about 2 hours 45 minutes are expected).
 
 Known weaknesses, found by runs, probes or reasoning and not yet closed:
 
