@@ -28,8 +28,11 @@ Release 1.3 is cut by the release run ``release-5``: ``signoff run --release`` o
 ``signoff/gostyn_ecc_recovery.toml``, on commit ``1d60ea2`` with the layout and views of
 ``944fe10`` in the build folder, ended SIGNOFF PASS gostyn_ecc-recovery (30 passed; lock,
 frozen, goals and record passed, the record 22 of 22 within the figures of ``signoff-15``).
-Nothing is open in release 1.3's sign-off. It has not yet been signed off by a
-clean-checkout ``make signoff``.
+Nothing is open in release 1.3's sign-off. A plain ``make signoff`` in a fresh clone of
+commit ``53e303f`` rebuilt the four layouts (1.3's DEF byte-identical to ``recovery-10``'s)
+and ended SIGNOFF PASS on 1.0 (``signoff-16``), 1.1 (``signoff-17``), 1.2 (``signoff-18``)
+and 1.3 (``signoff-19``) in one run, with every own check passing and the same figures
+(``runs/signoff_clean_checkout.rst``).
 
 Release 1.2
 ===========

@@ -72,3 +72,7 @@ recovery-10,2026-12-23,0b7da35,gds,14.2,0.0,4.7,,,12631.6,,,,"Settings in the wo
 so-recovery-10,2026-12-23,0b7da35,signoff,18.1,0.0,3.8,,,,,,,"signoff run --only slack on recovery-10 (a trial configuration naming its DEF and GDS): SIGNOFF PARTIAL, slack passes, setup +18.1 ps at SS, hold +3.8 ps at FF"
 signoff-15,2026-12-23,944fe10,signoff,18.1,0.0,3.8,,0,12632,,,,"signoff run signoff/gostyn_ecc_recovery.toml --record -j 8 on recovery-10: SIGNOFF PASS, 29 passed, 20 figures recorded (replacing signoff-14's); setup +18.1 ps SS, hold +3.8 ps FF, 131.62 mW, IR 2.23% VSS and 1.38% VDD, skew 43.4 ps, port skew 24.6 ps, goals 9/9; every own check passes; 31 minutes"
 release-5,2026-12-23,1d60ea2,signoff,18.1,0.0,3.8,,0,12632,,,,"signoff run signoff/gostyn_ecc_recovery.toml --release -j 8 on recovery-10 (views of 944fe10): SIGNOFF PASS gostyn_ecc-recovery, 30 passed, record 22 of 22 within signoff-15, nothing open; 30 minutes; release 1.3"
+signoff-16,2026-12-23,53e303f,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff in a fresh clone of 53e303f, 1.0 part (layout rebuilt, netlist sha256 8ad168a0, DEF 5d233038): SIGNOFF PASS gostyn_ecc, 29 passed, lock 3/3, record 22/22; power 123.88 mW; own checks pass; 38 minutes"
+signoff-17,2026-12-23,53e303f,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff in the same clone, ECO part (DEF c189dc10): SIGNOFF PASS gostyn_ecc-eco, 30 passed, lock 2/2, frozen 4/4, record 22/22; power 123.78 mW; own checks pass, idle 3.77%; 34 minutes"
+signoff-18,2026-12-23,53e303f,signoff,20.9,0.0,2.7,,0,13162,,,,"make signoff in the same clone, grade part (DEF 8251b9b6): SIGNOFF PASS gostyn_ecc-grade, 30 passed, lock 2/2, frozen 2/2, goals 7/7, record 22/22; power 133.61 mW; own checks pass; 37 minutes"
+signoff-19,2026-12-23,53e303f,signoff,18.1,0.0,3.8,,0,12632,,,,"make signoff in the same clone, 1.3 part (DEF 11147892, recovery-10): SIGNOFF PASS gostyn_ecc-recovery, 30 passed, lock 2/2, frozen 2/2, goals 9/9, record 22/22; power 131.62 mW; own checks pass (hold buffers 342.4 um2, inputs at FF 11.1 ps or more); 31 minutes; the make exited 0 after 3 h 12 min"

@@ -231,3 +231,129 @@ The summaries (``build/signoff_logs/summary.txt`` and those under ``build/eco/``
 ``build/grade/``) each end with their release's SIGNOFF PASS line. The three sign-off runs
 took 30 to 35 minutes each here, against 58 to 79 minutes for the earlier runs in this
 record and in the grade's.
+
+All four releases from one clean clone of ``53e303f``
+=====================================================
+
+``signoff-16`` to ``signoff-19`` are one plain ``make signoff`` (8 jobs a sign-off run) in a
+fresh clone of ``53e303f`` beside the locked copies, with an empty build folder, on a machine
+with nothing else running. The make ran every step in its own order: the four layouts and
+their views with the bench binaries beside them (25 minutes), the own checks of the four
+releases side by side (26 minutes), then the four whole sign-off runs one at a time, then the
+four summaries. It exited 0 after 3 hours 12 minutes (``/usr/bin/time -v``: 3:11:55 wall clock, peak resident set 13.5 GB in
+one process).
+
+The rebuilt layouts are those of the releases: 1.0's synthesized netlist has sha256
+``8ad168a0…`` and its DEF ``5d233038…``, and the DEFs of the ECO (``c189dc10…``), the grade
+(``8251b9b6…``) and 1.3 (``11147892…``, the DEF of ``recovery-10``) equal those of the
+releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Power
+     - Time
+   * - ``signoff-16``
+     - ``signoff/gostyn_ecc.toml``
+     - SIGNOFF PASS, 29 passed, lock 3 of 3
+     - +21.9 ps
+     - +2.3 ps
+     - 123.88 mW
+     - 38 min
+   * - ``signoff-17``
+     - ``signoff/gostyn_ecc_eco.toml``
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, frozen 4 of 4
+     - +21.9 ps
+     - +2.4 ps
+     - 123.78 mW
+     - 34 min
+   * - ``signoff-18``
+     - ``signoff/gostyn_ecc_grade.toml``
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, frozen 2 of 2, goals 7 of 7
+     - +20.9 ps
+     - +2.7 ps
+     - 133.61 mW
+     - 37 min
+   * - ``signoff-19``
+     - ``signoff/gostyn_ecc_recovery.toml``
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, frozen 2 of 2, goals 9 of 9
+     - +18.1 ps
+     - +3.8 ps
+     - 131.62 mW
+     - 31 min
+
+.. code-block:: text
+
+   SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-grade: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``signoff-19``'s report (``build/recovery/signoff_logs/signoff.log``), excerpt:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 198 s
+   PASS  slack        36 of 36 items passed, 200 s
+   PASS  clocks       16 of 16 items passed, 1861 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... cell_area_um2=12632 ... power_mw=131.62 period_ns=0.8 setup_slack_ns=0.018123 hold_slack_ns=0.003817 ...
+
+Each run's record check found its figures within bounds of ``runs/signoff.csv`` (22 of 22),
+and the figures equal those of ``signoff-10`` to ``signoff-12`` and ``signoff-15``. Every own
+check of the four passed, with the figures of the earlier runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - 1.0
+     - 1.1
+     - 1.2 grade
+     - 1.3
+   * - Scan flush, four-state
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Clock report at SS
+     - skew 31.6 ps, insertion 266.1 ps
+     - skew 31.6 ps, insertion 266.1 ps
+     - skew 34.1 ps, insertion 276.2 ps, mean within 5 ps of 1.1's
+     - skew 66.7 ps, insertion 271.8 ps, mean within 5 ps of 1.1's
+   * - Hold buffers, SLVT
+     - 6.33%, 10.42%
+     - 6.33%, 10.42%
+     - 6.62%, 9.65%
+     - 2.71%, 10.88%
+   * - Idle power
+     - 5.90% (limit 15%)
+     - 3.77% (ECO target 4.5%)
+     - 3.47% at 800 ps (limit 15%)
+     - 3.66% at 800 ps (limit 15%)
+   * - Idle gate check
+     - not part of 1.0's checks
+     - PASS
+     - PASS
+     - PASS
+   * - Probe bench, worst paths, abstract
+     - not part of 1.0's checks
+     - not part of 1.1's checks
+     - PASS
+     - PASS (worst hold +6.6 ps at FF in the own report)
+   * - Hold-buffer table against 1.2's, input hold by port group
+     - not part of 1.0's checks
+     - not part of 1.1's checks
+     - not part of 1.2's checks
+     - PASS (342.4 um2 against 435.6; 40.667 mW against 41.994; inputs at FF: host 14.4,
+       DFI 11.1, ring 11.6, scan 13.8 ps against 10 ps)
+
+The summaries (``build/signoff_logs/summary.txt`` and those under ``build/eco/``,
+``build/grade/`` and ``build/recovery/``) each end with their release's SIGNOFF PASS line.

@@ -83,5 +83,8 @@ The release run
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS gostyn_ecc-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Not run: a clean-checkout ``make signoff`` with 1.3 in it. The one made for 1.0 to 1.2
-(``signoff-10`` to ``signoff-12``) predates 1.3.
+A clean-checkout ``make signoff`` with 1.3 in it followed: in a fresh clone of ``53e303f``,
+``signoff-19`` on the rebuilt 1.3 layout (DEF byte-identical to ``recovery-10``'s) ended
+SIGNOFF PASS gostyn_ecc-recovery, 30 passed, record 22 of 22, with the figures of
+``signoff-15`` and every own check passing, after ``signoff-16`` to ``signoff-18`` had signed
+off 1.0 to 1.2 in the same make (``runs/signoff_clean_checkout.rst``).

@@ -43,7 +43,10 @@ in a fresh clone of `4df0691` then signed off all three in turn: `signoff-10` (1
 `signoff-11` (1.1) and `signoff-12` (1.2), with the same figures as in the table.
 Release 1.3 is layout `recovery-10`, built by `make recovery-final` from commit `944fe10`,
 signed off by its recording run `signoff-15` with every own check passing, and cut by the
-release run `release-5` ([runs/signoff_recovery.rst](runs/signoff_recovery.rst)).
+release run `release-5` ([runs/signoff_recovery.rst](runs/signoff_recovery.rst)). One plain
+`make signoff` in a fresh clone of `53e303f` then signed off all four in turn: `signoff-16`
+(1.0), `signoff-17` (1.1), `signoff-18` (1.2) and `signoff-19` (1.3), with the same figures
+as in the table ([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
 The runs and their records are in [runs/](runs/), the grade's in
 [runs/grade_layout.rst](runs/grade_layout.rst) and [runs/grade_bench.rst](runs/grade_bench.rst),
 and 1.3's in [runs/recovery.rst](runs/recovery.rst).
@@ -121,9 +124,18 @@ standard-cell power is 40.667 mW against 41.994 mW, every input port group keeps
 and skew is 66.7 ps with every designed offset in it. Release 1.3 is **released** by the
 release run `release-5` (`signoff run --release` on commit `1d60ea2`, in this checkout):
 SIGNOFF PASS gostyn_ecc-recovery, 30 passed, record 22 of 22 within `signoff-15`'s figures,
-nothing open. A clean-checkout `make signoff` of all four releases has not been run yet; the
-last one (`signoff-10` to `signoff-12`) covered 1.0 to 1.2. CI on a clean clone of `1d60ea2`
-passed locally (19 passed, the one listed miss).
+nothing open. CI on a clean clone of `1d60ea2` passed locally (19 passed, the one listed
+miss).
+
+All four releases are signed off by one clean-checkout `make signoff`. In a fresh clone of
+`53e303f` beside the locked copies, with an empty build folder and nothing else running, it
+rebuilt the four layouts (1.0's netlist and DEF and the DEFs of the ECO, the grade and 1.3
+byte-identical to the released ones), ran every own check of the four, then the four whole
+sign-off runs one at a time, and exited 0 after 3 hours 12 minutes: SIGNOFF PASS gostyn_ecc
+(`signoff-16`, 29 passed, lock 3 of 3), gostyn_ecc-eco (`signoff-17`, 30 passed),
+gostyn_ecc-grade (`signoff-18`, 30 passed) and gostyn_ecc-recovery (`signoff-19`, 30
+passed), each with its record 22 of 22 within bounds and every own check passing
+([runs/signoff_clean_checkout.rst](runs/signoff_clean_checkout.rst)).
 
 1.3 takes the grade's placed database and builds in `build/recovery/` with its own settings
 (`flow/recovery/`), layout constraints (`constraints/recovery/`) and sign-off configuration
@@ -157,10 +169,10 @@ Closed in this round:
   group (`input_hold`) and an endpoint slack histogram in the worst-path report.
 - The spare trial's 2 removed cells are the two freed ties, as the frozen check's own
   netlists show (`so-spare-2`).
+- A clean-checkout `make signoff` of all four releases in one run (`signoff-16` to
+  `signoff-19`, 3 hours 12 minutes, every own check passing).
 
-Open in this round: a clean-checkout `make signoff` that signs off all four releases in one
-run. `make signoff` now builds and signs off 1.3 after the grade, but it has not been run
-end to end since 1.3 was added (about 2 hours 45 minutes are expected).
+Open in this round: nothing. The weaknesses below stay listed.
 
 Known weaknesses, found by runs, probes or reasoning and not yet closed:
 
@@ -269,7 +281,7 @@ the clock reports of 1.1, of the grade and of 1.3, the design review and the rel
 | `make recovery-signoff-run`, `make recovery-signoff-checks` | 1.3's whole sign-off run, and its own checks (the grade's, the hold-buffer table with cell area and power against 1.2's, and hold by input port group) |
 | `make recovery-layout-picture`, `make recovery-clock-report-doc RUN=NAME` | 1.3's layout picture, and doc/clock_report_recovery.rst |
 | `make hold-power`, `make grade-hold-power`, `make input-hold` | Power of the hold buffers by class in the idle power check's windows; hold at FF from each input port group against 10 ps |
-| `make signoff` | Everything from a clean checkout: the layouts and views of 1.0 and the ECO, with the grade's and then 1.3's beside them (and the bench binaries), then the own checks of the four side by side, then the four sign-off runs one at a time with nothing beside them, then each release's summary of its own checks and its run; `GRADE_SIGNOFF_ARGS=--release` or `RECOVERY_SIGNOFF_ARGS=--release` makes the grade's or 1.3's run its release run; about 2 hours for the first three releases (`signoff-10` to `signoff-12`) |
+| `make signoff` | Everything from a clean checkout: the layouts and views of 1.0 and the ECO, with the grade's and then 1.3's beside them (and the bench binaries), then the own checks of the four side by side, then the four sign-off runs one at a time with nothing beside them, then each release's summary of its own checks and its run; `GRADE_SIGNOFF_ARGS=--release` or `RECOVERY_SIGNOFF_ARGS=--release` makes the grade's or 1.3's run its release run; about 3 hours 12 minutes for the four releases (`signoff-16` to `signoff-19`) |
 
 The project needs the installed sign-off command `signoff`; only its SIGNOFF PASS counts as
 signed off. The synthesis, layout, simulation and equivalence tools, their versions and
