@@ -2,6 +2,201 @@
 Gostyn-ECC releases
 ===================
 
+Gostyn-ECC is the x4 chipkill codec for one DDR5 channel, one flat level (``gostyn_ecc``) in
+ASAP7. Release 1.0 is the design at 888 ps, 1.1 is a functional ECO on its routed database,
+1.2 is a grade of 1.1 at 800 ps in the same slot, and 1.3 is a hold recovery of 1.2 that drops
+into 1.2's slot. Every release is signed off. One plain ``make signoff`` in a fresh clone of
+``53e303f`` rebuilt the four layouts and signed off all four in one run (``signoff-16`` to
+``signoff-19``, ``runs/signoff_clean_checkout.rst``).
+
+Targets and results by release
+==============================
+
+The figures of 1.0 and 1.1 come from their clean-checkout runs ``signoff-7`` and
+``signoff-8``, those of 1.2 from its recording run ``signoff-9`` and those of 1.3 from its
+recording run ``signoff-15``, each with the release's own checks ("own" in the table). The
+own checks of 1.0 and 1.1 were run in this tree on the rebuilt layouts, and their figures
+equal those of ``signoff-4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.0 (``signoff-7``)
+     - 1.1 (``signoff-8``)
+     - 1.2 (``signoff-9``, released by ``release-4``)
+     - 1.3 (``signoff-15``, released by ``release-5``)
+     - Status
+   * - Clock period at SS, 0.63 V, 100 C
+     - 888 ps (1.2 and 1.3: 800 ps)
+     - setup +21.9 ps (SS), hold +2.3 ps (FF)
+     - setup +21.9 ps (SS), hold +2.4 ps (FF)
+     - setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps
+     - setup +18.1 ps (SS), hold +3.8 ps (FF) at 800 ps
+     - met
+   * - Skew over flops and SRAM clock pins
+     - 80 ps
+     - 31.6 ps (own, SS), sign-off 33.3 ps
+     - 31.6 ps (own, SS), sign-off 33.3 ps
+     - 34.1 ps (own, SS), sign-off 36.8 ps
+     - 66.7 ps (own, SS), sign-off 43.4 ps
+     - met
+   * - Insertion delay
+     - 350 ps
+     - 266.1 ps at SS
+     - 266.1 ps at SS
+     - 276.2 ps at SS
+     - 271.8 ps at SS
+     - met
+   * - Mean register arrival (1.2 and 1.3: within 5 ps of 1.1's)
+     - port budgets' reference
+     - 244.7 / 186.8 / 155.6 ps (SS/TT/FF)
+     - the same
+     - 249.3 / 190.2 / 158.5 ps (+4.6 / +3.4 / +2.9)
+     - 241.7 / 184.3 / 153.4 ps (-3.0 / -2.5 / -2.2)
+     - met
+   * - Hold buffers
+     - under 10% of cell area
+     - 6.33% (9,713 buffers)
+     - 6.33% (9,713 buffers)
+     - 6.62% (10,168 buffers)
+     - 2.71% (4,799 buffers)
+     - met
+   * - SLVT cells
+     - 28% at most
+     - 10.42%
+     - 10.42%
+     - 9.65%
+     - 10.88%
+     - met
+   * - Idle standard-cell power
+     - 15% of full load
+     - 5.90% (2.246 of 38.102 mW, TT)
+     - 3.77% (1.435 of 38.101 mW), ECO target 4.5%
+     - 3.47% (1.510 of 43.554 mW, at 800 ps)
+     - 3.66% (1.490 of 40.667 mW, at 800 ps)
+     - met
+   * - Static IR drop per rail
+     - 3%
+     - 2.07% (VSS), 1.19% (VDD)
+     - 2.07% (VSS), 1.19% (VDD)
+     - 2.26% (VSS), 1.18% (VDD), about 2.33% at 2.22 mW a macro (estimate)
+     - 2.23% (VSS), 1.38% (VDD), macro power as for 1.2
+     - met (macro power assumed)
+   * - Slew, capacitance, fanout
+     - Liberty and SDC limits
+     - no miss
+     - no miss
+     - no miss
+     - no miss
+     - met
+   * - Outline and pins
+     - 27,971 um2 at most (1.2 and 1.3: the release before)
+     - 236.52 x 118.26 um
+     - unchanged (frozen)
+     - pins and outline frozen against 1.1, abstract equal to 1.1's
+     - pins and outline frozen against 1.2, abstract equal to 1.2's
+     - met
+   * - Write and read throughput
+     - 72 GB/s each (1.2 and 1.3: 80)
+     - 72.07 GB/s each
+     - 72.07 GB/s each
+     - 80.00 GB/s each
+     - 80.00 GB/s each
+     - met
+   * - DFI read data to host return
+     - 10 cycles
+     - 8 cycles
+     - 8 cycles
+     - 8 cycles
+     - 8 cycles
+     - met
+   * - Tracker match against every in-flight line
+     - one cycle
+     - one cycle, timed at 888 ps
+     - one cycle, timed at 888 ps
+     - one cycle, timed at 800 ps
+     - one cycle, timed at 800 ps
+     - met
+   * - Gate-level bench on both netlists
+     - every run passes
+     - 12 of 12 from every start
+     - 12 of 12 from every start
+     - 12 of 12 from every start
+     - 12 of 12 from every start
+     - met
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router and 0 DRC violations, LVS pass
+     - 0 router and 0 DRC violations, LVS pass
+     - 0 router and 0 DRC violations, LVS pass
+     - 0 router and 0 DRC violations, LVS pass
+     - met
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+     - met
+   * - Coverage
+     - 90% of lines and branches
+     - 99.2% and 98.9%
+     - 99.2% and 98.9%
+     - 99.2% and 98.9%
+     - 99.2% and 98.9%
+     - met
+   * - Scan
+     - every chain shifts
+     - 32 chains flushed
+     - 32 chains flushed
+     - 32 chains flushed
+     - 32 chains flushed
+     - met
+   * - Convert unit gate in idle (1.1's own target)
+     - closed
+     - open 1,241 of 1,241 idle cycles (listed miss)
+     - closed, 0 of 1,241
+     - closed
+     - closed
+     - met in 1.1, 1.2 and 1.3
+   * - Hold-buffer area (1.3's own target)
+     - half of 1.2's, 435.6 um2
+     -
+     -
+     - 871.2 um2 (10,168 buffers)
+     - 342.4 um2 (4,799 buffers)
+     - met
+   * - Standard-cell area (1.3's own target)
+     - below 1.2's 13,162.0 um2
+     - 12,826.5 um2
+     - 12,826.8 um2
+     - 13,162.0 um2
+     - 12,631.6 um2
+     - met
+   * - Full-load standard-cell power at TT (1.3's own target)
+     - 1.2's less half of its hold buffers' 3.119 mW: 41.994 mW
+     - 38.102 mW
+     - 38.101 mW
+     - 43.554 mW
+     - 40.667 mW
+     - met
+   * - Sign-off power on the workload (1.3's own target)
+     - below 1.2's 133.61 mW
+     - 123.88 mW
+     - 123.78 mW
+     - 133.61 mW
+     - 131.62 mW
+     - met
+   * - Hold at FF from each input port group, own report (1.3's own target)
+     - 10 ps
+     -
+     -
+     - host 11.8, DFI 5.2, ring 5.2, scan 8.8 ps
+     - host 14.4, DFI 11.1, ring 11.6, scan 13.8 ps
+     - met
+
 Release 1.3
 ===========
 
@@ -13,26 +208,114 @@ on global routes with the RVT delay cells allowed, and routes (``make recovery-f
 the settings in ``flow/recovery/`` and the layout constraints in ``constraints/recovery/``).
 The hold buffers fall from 10,168 cells and 871.2 um\ :sup:`2` to 4,799 cells and
 342.4 um\ :sup:`2`. The runs that decided it are in ``runs/recovery.rst``, and what changes
-for an integrator is in the integration notes, section Release 1.3.
+for an integrator is in the integration notes, section Release 1.3. It builds in
+``build/recovery/`` with its own sign-off configuration, ``signoff/gostyn_ecc_recovery.toml``,
+whose ``[frozen]`` start is 1.2's routed DEF with pins and outline kept. Nothing ahead of
+global placement changes, so CI's grade flow (synthesis, placement, floorplan check and early
+checks) covers 1.3's start as well.
 
-Its layout is ``recovery-10``, built by ``make recovery-final`` from commit ``944fe10``. The
+Its layout is ``recovery-10``, built by ``make recovery-final`` from commit ``944fe10``, and
+``make recovery-layout-picture`` draws it as ``doc/images/gostyn_ecc_recovery_layout.png``. The
 recording run ``signoff-15`` (``signoff run signoff/gostyn_ecc_recovery.toml --record``)
-ended SIGNOFF PASS with 29 passed: setup +18.1 ps at SS and hold +3.8 ps at FF at 800 ps,
-131.62 mW at TT, the pins and outline of 1.2, static IR drop 2.23%, and the goals on period,
-throughput, cell area and power met (``runs/signoff_recovery.rst``). Every own check of 1.3
-passes, among them the hold-buffer area (342.4 um\ :sup:`2` against 435.6), the full-load
-power (40.667 mW against 41.994), the mean register arrival (3.0 ps before 1.1's at SS) and
-at least 10 ps of hold at FF from every input port group.
+ended SIGNOFF PASS with 29 passed and the rest not applicable: setup +18.1 ps at SS and hold
++3.8 ps at FF at 800 ps, 131.62 mW at TT, the pins and outline of 1.2 kept (frozen check),
+static IR drop 2.23%, and the goals on period, throughput, cell area and power met
+(``runs/signoff_recovery.rst``). Every own check of 1.3 passes, among them the hold-buffer
+area (342.4 um\ :sup:`2` against 435.6, half of 1.2's), the full-load standard-cell power
+(40.667 mW against 41.994), the mean register arrival (3.0 ps at SS and 2.2 ps at FF before
+1.1's), skew of 66.7 ps with every designed offset in it, and at least 11.1 ps of hold at FF
+from every input port group against 10 ps.
 
 Release 1.3 is cut by the release run ``release-5``: ``signoff run --release`` on
-``signoff/gostyn_ecc_recovery.toml``, on commit ``1d60ea2`` with the layout and views of
-``944fe10`` in the build folder, ended SIGNOFF PASS gostyn_ecc-recovery (30 passed; lock,
-frozen, goals and record passed, the record 22 of 22 within the figures of ``signoff-15``).
+``signoff/gostyn_ecc_recovery.toml``, on commit ``1d60ea2`` in the working checkout with the
+layout and views of ``944fe10`` in the build folder, ended SIGNOFF PASS gostyn_ecc-recovery
+(30 passed; lock, frozen, goals and record passed, the record 22 of 22 within the figures of
+``signoff-15``).
 Nothing is open in release 1.3's sign-off. A plain ``make signoff`` in a fresh clone of
 commit ``53e303f`` rebuilt the four layouts (1.3's DEF byte-identical to ``recovery-10``'s)
 and ended SIGNOFF PASS on 1.0 (``signoff-16``), 1.1 (``signoff-17``), 1.2 (``signoff-18``)
-and 1.3 (``signoff-19``) in one run, with every own check passing and the same figures
-(``runs/signoff_clean_checkout.rst``).
+and 1.3 (``signoff-19``) in one run, with every own check passing and the same figures. It
+exited 0 after 3 hours 12 minutes (``runs/signoff_clean_checkout.rst``).
+
+Closed in release 1.3:
+
+- The hold recovery itself (``recovery-10``, ``signoff-15``): each SRAM's clock gate one tree
+  level early, the scan chains re-ordered on the built tree, the input-port leaves sized up,
+  hold repaired once on global routes with the RVT delay cells and aimed higher at the
+  inputs, and no delay buffer ahead of the root. Hold buffers fall from 10,168
+  (871.2 um\ :sup:`2`) to 4,799 (342.4 um\ :sup:`2`), full-load standard-cell power from 43.554
+  to 40.667 mW and sign-off power from 133.61 to 131.62 mW. The block's worst hold at FF rises
+  from +2.7 to +3.8 ps and the inputs' from +5.2 to at least +11.1 ps (``runs/recovery.rst``).
+- What 1.2's hold buffers draw, by class (3.119 mW at full load, ``make grade-hold-power``),
+  the hold-buffer table of 1.3 beside 1.2's (``hold_recovery``), the input port hold by
+  group (``input_hold``) and an endpoint slack histogram in the worst-path report.
+- The spare trial's 2 removed cells, which are the two freed ties, as the frozen check's own
+  netlists show (``so-spare-2``).
+- A clean-checkout ``make signoff`` of all four releases in one run (``signoff-16`` to
+  ``signoff-19``, 3 hours 12 minutes, every own check passing).
+
+Known weaknesses
+----------------
+
+These weaknesses were found by runs, probes or reasoning and are not closed. They hold for
+1.3, and most of them for the earlier releases too.
+
+- Mutants 19, 25 and 105 survive sign-off's mutant check, the same three on 1.0, 1.1, the
+  grade and 1.3. The probe bench's idle gate check catches 19 on all three copies, and
+  ``make mutant-proofs`` proves 25 and 105 equal to the design at every port. These stand
+  outside sign-off, because its bench may not reach inside the design.
+- The probe bench's runs (``test=parity``, ``test=mode_race``, ``test=ring_breach`` and the idle
+  gate check) reach inside the design and stand outside ``design.json``, so sign-off's bench,
+  coverage and gate-level checks do not run them. The testbench is held, so this stays.
+- The order-point model's cases E and F are in the ECO's bench only, since the released
+  testbench is held. They were seen to catch their faults in diagnostic runs of a copy of the
+  bench in the four-state simulator, not in the shipped test, where the conversion test's
+  streaming part already catches the fault of case E. Case E caught its fault at only 3 of
+  its 21 offsets with seed 1.
+- During a conversion the host scoreboard masks status bit 3, so a read decoded in the wrong
+  format shows only as wrong or uncorrectable data, not by its format bit. The testbench is
+  held, so this stays.
+- In reduced mode, poison plus a single device error decodes as correctable for 9 of 65,535
+  error classes a device, as the specification states.
+- The hand-off SDCs resolve the port budgets to one reference pin for all three corners, so
+  port paths read up to 2.2 ps (SS) and 0.8 ps (FF) off the block's own SDC.
+- Sign-off's constraint audit (behind the clocks, sdc, constrained and exceptions checks)
+  walks every port and takes about an hour of each whole run, and the time-outs are tripled.
+- The mean register arrival sits near the edge of its 5 ps window. It is 4.6 ps over 1.1's at
+  SS on the grade, with x16f the largest root size on offer, and 3.0 ps under it on 1.3, where
+  the root is already the smallest size and the grade's delay buffer is gone.
+- The decoder's D1 line sums, the worst setup class of the grade and of 1.3, lose about
+  60 ps to the tree because the DFI input registers that launch them are among the tree's
+  latest sinks. The same late clock is what the DFI inputs' hold must cover. Three ways of
+  clocking the input registers early failed, and the DFI inputs' 10 ps of hold needed the
+  repair aimed 9 ps higher there, which broke that class's setup once (``recovery-8``) and
+  passed with the input leaves sized up (``recovery-10``).
+- The 123 leaf drivers that clock only input-port registers, sized to SLVT ICGx5 and
+  BUFx12f in 1.3, are recoverable. They moved those registers 0.3 ps earlier at the tree
+  stage, while the D1 class's setup differs by 19.8 ps between ``so-recovery-8`` and
+  ``so-recovery-10``, so the repair's other path and not their clock made that class meet
+  (``runs/recovery.rst``, section What the input-leaf sizing bought).
+- The block's hold margin at FF is small (+2.3 ps on 1.0, +2.4 ps on 1.1, +2.7 ps on the
+  grade, +3.8 ps on 1.3), and a top that times the block flat, with its own tree and
+  parasitics, can read hold inside a block a few picoseconds worse than the block's own
+  sign-off does. No top has timed this block flat, so whether that margin covers the
+  difference is not known.
+- 1.3's macro clock offset and its remaining macro hold buffers rest on the kit's placeholder
+  SRAM models (50 ps hold, 218 ps clock-to-output, typical only). A real macro moves both.
+- 1.3 uses the RVT delay cells that the platform bars. They passed the router and sign-off's
+  DRC and LVS on this layout, which is the only evidence of their pin access here.
+- The mode race at 800 ps with the default step reaches the probe's offset -8 only at its
+  last round trip, so that side of the window has no margin.
+- No functional fix has yet gone through the spare cells. A trial that keeps the function
+  (``spare-1``, an island's two inverters put in series into one register's output net, in
+  metal alone) passed sign-off's frozen, equivalence, timing, DRC and LVS checks against the
+  routed grade (``so-spare-1``, ``runs/spare_trial.rst``), but no spare flop or clock gate has
+  been used, and its net lay 20 um from its island.
+- 1.0's stage signatures do not count ``flow/route.mk`` as a floorplan input, although the
+  floorplan's repair reads its margins. 1.0's margins have never changed, so its layout is
+  not affected, and the grade's signature counts the file.
+- The grade's figures of IR drop at a macro power scaled to 1.25 GHz are an estimate scaled
+  from sign-off's drop and power, not an analysis.
 
 Release 1.2
 ===========
@@ -42,23 +325,41 @@ Release 1.2 is a grade of release 1.1 at an 800 ps core clock (1.25 GHz) at SS. 
 outline, pins and port budgets in absolute time, and 1.1's mean register arrival within
 5 ps at SS and FF. The layout is new from synthesis on (``make grade-final``), with the
 constraints in ``constraints/grade/``, the settings in ``flow/grade/`` and 720 spare cells
-for metal-only fixes. The runs that decided it are in ``runs/grade_layout.rst`` and
-``runs/grade_bench.rst``.
+for metal-only fixes. It builds in ``build/grade/`` with its own sign-off configuration,
+``signoff/gostyn_ecc_grade.toml``, whose ``[frozen]`` start is 1.1's routed DEF with pins and
+outline kept. It closed by layout alone, with no RTL change and no added stage. The runs that
+decided it are in ``runs/grade_layout.rst`` and ``runs/grade_bench.rst``.
+
+Its layout is ``grade-8``, built by ``make grade-final`` from commit ``58dbcbc``, and a clean
+clone of that commit rebuilt its DEF and netlist byte for byte. ``make grade-layout-picture``
+draws it as ``doc/images/gostyn_ecc_grade_layout.png``. The recording run
+``signoff-9`` ended SIGNOFF PASS (29 passed, the rest not applicable) at 800 ps with every own
+check passing, 1.1's pins and outline kept (frozen check) and the period and throughput goals
+met (``runs/signoff_grade.rst``).
 
 Release 1.2 is cut by the release run ``release-4``: ``signoff run --release`` on
 ``signoff/gostyn_ecc_grade.toml``, made by ``make signoff GRADE_SIGNOFF_ARGS=--release`` in a
 clean clone of commit ``89ce739`` with the layouts rebuilt from committed files, ended
 SIGNOFF PASS gostyn_ecc-grade (30 passed; lock, frozen, goals and record passed, the record
-22 of 22 within the figures of the recording run ``signoff-9``). Its layout is ``grade-8``,
-built by ``make grade-final``. The figures: setup +20.9 ps at SS and hold +2.7 ps at FF at
-800 ps, 80.00 GB/s each way, the pins and outline of 1.1, static IR drop 2.26% (about 2.33%
-with the macro power scaled to 1.25 GHz, an estimate), 133.61 mW at TT. Every own check of
-the grade passed in the same clone (``runs/signoff_clean_checkout.rst``), and the record of
-the grade is ``runs/signoff_grade.rst``. Nothing is open in release 1.2's sign-off.
+22 of 22 within the figures of the recording run ``signoff-9``). The figures: setup
++20.9 ps at SS and hold +2.7 ps at FF at 800 ps, 80.00 GB/s each way, the pins and outline
+of 1.1, static IR drop 2.26% (about 2.33% with the macro power scaled to 1.25 GHz, an
+estimate), 133.61 mW at TT. Every own check of the three releases passed in the same clone,
+among them the grade's mean register arrival, 4.6 ps (SS) and 2.9 ps (FF) over 1.1's
+against a window of 5 ps (``runs/signoff_clean_checkout.rst``). Nothing is open in release
+1.2's sign-off.
 
 A later plain ``make signoff`` in a fresh clone of ``4df0691`` rebuilt the same three layouts
-and ended SIGNOFF PASS on 1.0 (``signoff-10``), 1.1 (``signoff-11``) and 1.2 (``signoff-12``)
-in one run, with every own check passing and the same figures.
+(1.0's netlist and the DEFs of the ECO and the grade byte-identical to the released ones) and
+ended SIGNOFF PASS on 1.0 (``signoff-10``), 1.1 (``signoff-11``) and 1.2 (``signoff-12``) in one
+run of 2 hours 4 minutes, with every own check passing and the same figures. The clean clone
+of ``53e303f`` signed 1.2 off again as ``signoff-18``.
+
+Closed with release 1.2: a clean-checkout ``make signoff`` of 1.0, 1.1 and the grade in one
+run (``signoff-10`` to ``signoff-12``), the first change through the grade's spare cells
+(``spare-1``), the grade's layout at 800 ps with its spare cells, its mean arrival held to
+1.1's and every own check of it, the held bench at 800 ps, mutant 19 caught on every copy by
+the idle gate check, and the worst-path report in mode ``shift``.
 
 Release 1.1
 ===========
@@ -74,8 +375,13 @@ The change is ``eco/rtl.patch`` on the frozen RTL, and ``make eco-gds`` applies 
 match register and the engine gate's OR, nine nets are routed again, and no start cell is
 moved, resized or removed. The 1.0 layout has no spare cells, so the change is not
 metal-only and needs new base layers. The RTL, scripts and database of 1.0 are unchanged
-and still built by ``make``, and the record of 1.0 is below. The ECO layout is ``eco-3``, and the
-record of its runs is ``runs/eco_match_load.rst``.
+and still built by ``make``, and the record of 1.0 is below. The ECO is made as a block owner
+makes one after tape-out freeze. The RTL change and a test change are patches in ``eco/``
+that make applies to a copy, and the ECO stage locks every start cell (integration notes,
+section Release 1.1).
+The ECO layout is ``eco-3``, drawn by ``make eco-layout-picture`` as
+``doc/images/gostyn_ecc_layout.png``, and the record of its runs is
+``runs/eco_match_load.rst``.
 
 Release 1.1 is layout ``eco-3``, made by the ECO stage of commit ``2e09ede`` and signed off
 on commit ``03a0c0c``. Its figures come from ``signoff-6``, the whole sign-off run of the ECO
@@ -84,6 +390,13 @@ SIGNOFF_ARGS=--record``, and from the ECO's own checks. The release run ``releas
 ``signoff run --release`` on the ECO configuration after the recording run, ended SIGNOFF PASS with
 the release bars applied and nothing open (30 passed, the record within bounds), so this is
 release 1.1.
+
+A clean-checkout ``make signoff`` of ``fbf642f`` signed off 1.0 but failed the ECO's run,
+because nothing on its sign-off path synthesized the patched copy that its configuration
+reads. The ECO's sign-off targets now depend on everything that configuration names. A clean
+checkout of ``287fbfa`` then signed 1.1 off again as ``signoff-8`` (29 passed), with figures
+equal to those of ``signoff-6``, and the clean clones of ``4df0691`` and ``53e303f`` as
+``signoff-11`` and ``signoff-17`` (``runs/signoff_clean_checkout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +466,8 @@ again).
 Closed in release 1.1: the conversion engine's clock gate open in idle, the four-state
 runs of ``test=convert``, ``test=poison`` and ``test=ring`` (the assertion
 ``one_slot_one_entry`` now compares slots only on a valid move), and the idle power
-check's annotation floor, now seen to fail on a SAIF whose instances match no cell.
+check's annotation floor, now seen to fail on a SAIF whose instances match no cell, and the
+Murphi models of conversion ordering with the match register under both load rules.
 
 Release 1.0
 ===========
@@ -163,6 +477,11 @@ signed it off again on the tree of release 1.1, with the 1.0 layout rebuilt byte
 from ``signoff-4``, the whole sign-off run that ``make signoff SIGNOFF_ARGS=--record`` made on a
 clean checkout of commit ``a5b105f``, and from the project's own checks in that run. Later
 commits change only documents, run records and CI.
+
+A clean checkout of ``287fbfa`` signed 1.0 off again as ``signoff-7`` (28 passed, the lock
+check not applicable without the locked copies beside the clone), with figures equal to
+those of ``signoff-5``. The clean clones of ``4df0691`` and ``53e303f`` signed it off as
+``signoff-10`` and ``signoff-16`` (29 passed, lock 3 of 3).
 
 Contents
 --------
@@ -251,8 +570,12 @@ the macros' placeholder figure with the specification's 2 mW a macro added.
 Closed and open
 ---------------
 
-Closed in this release: the ``scan_en`` tree's slew (layout constraints with ``scan_en``
-free), the idle power measurement, the RTL assertions from a random start, the write-buffer
+Closed in this release: the full RTL and its testbench, coverage and mutants over their
+bars, the reference model, placement and routing at 888 ps on the designed floorplan, the
+clock tree, the GDS, power and static IR drop, DRC and LVS, scan, equivalence, the hand-off
+views, the
+``scan_en`` tree's slew (layout constraints with ``scan_en`` free), the idle power
+measurement, the RTL assertions from a random start, the write-buffer
 parity path, the race of a ring mode write with the end-of-region table write, requests to
 a busy ring node, and the hand-off SDCs checked against the block's own in both modes.
 
@@ -263,10 +586,15 @@ open. No target is open in this release.
 Known weaknesses
 ----------------
 
-The README lists the weaknesses that runs, probes and reasoning found and that are not yet
-closed. In short: the conversion engine's clock gate stays open in idle (a listed miss of the
-probe bench's idle gate check); mutants 19, 25 and 105 survive sign-off's check and are
-answered outside it (a bench check and two proofs); the probe bench stands outside sign-off;
-one assertion compares an unknown value in four-state runs; poison plus one device error in
-reduced mode decodes as correctable for 9 of 65,535 error classes a device; and the hand-off
-SDCs use one reference pin for all corners.
+These were the weaknesses of release 1.0 that runs, probes and reasoning found. Those that
+still hold are listed under Release 1.3, Known weaknesses.
+
+- The conversion engine's clock gate stays open in idle, a listed miss of the probe bench's
+  idle gate check (closed in 1.1).
+- Mutants 19, 25 and 105 survive sign-off's check and are answered outside it, by a bench
+  check and two proofs.
+- The probe bench stands outside sign-off.
+- One assertion compares an unknown value in four-state runs (closed in 1.1).
+- Poison plus one device error in reduced mode decodes as correctable for 9 of 65,535 error
+  classes a device.
+- The hand-off SDCs use one reference pin for all corners.

@@ -333,10 +333,100 @@ The DFI ingress registers launch the decoder's D1 line sums from the tree's late
 9 ps higher that class lost its last picoseconds of setup. ``recovery-10`` aims as high and
 also gives each of the 123 leaf drivers that clock only input-port registers the largest
 SLVT gate (ICGx5) or buffer (BUFx12f). At the tree stage that moved the input registers
-only 0.3 ps earlier on average, since the larger cells load the nets above them, and
-whether the sizing or the repair's other path made the D1 class meet is not separated. It
-met, with +18.1 ps at sign-off, and 1.3 takes ``recovery-10``'s settings. The grade had
-+5.2 ps at the DFI inputs.
+only 0.3 ps earlier on average, since the larger cells load the nets above them. The D1
+class met, with +18.1 ps at sign-off, and 1.3 takes ``recovery-10``'s settings. The next
+section compares what the sizing bought on that class. The grade had +5.2 ps at the DFI
+inputs.
+
+What the input-leaf sizing bought
+---------------------------------
+
+``recovery-10`` is ``recovery-8`` with the 123 input-port leaves sized up, and the D1 class's
+worst setup at sign-off went from -1.7 ps (``so-recovery-8``) to +18.1 ps
+(``so-recovery-10``). The question was whether the sizing helped that class through its
+launch clock or whether the repair on global routes simply went down another path. No run
+was made to answer it. The flow repeats exactly, so a rerun of ``recovery-8`` would only give
+its -1.7 ps again, and the comparison reads the reports that remain.
+
+``so-recovery-8``'s full path report no longer exists. Its sign-off folder is gone, and
+``recovery-8``'s DEF, parasitics and flow logs are in none of the build folders on this
+machine. What remains is its worst path, slack and count of failing
+endpoints in ``runs/runs.csv`` and its flow figures in this record. The folder of
+``so-recovery-10`` is gone too, but its layout is the one that ``release-5`` and
+``signoff-19`` signed off (DEF ``11147892…``). Their setup reports at SS are identical and give
+the same +18.1 ps, so 1.3's figures below come from ``release-5``'s report
+(``build/signoff/gostyn_ecc-recovery/timing/func/SS/``, the path report and its endpoint
+table) and from the own worst-path report ``paths-6`` (``build/recovery/paths/``).
+
+.. list-table:: The D1 class at SS, ``recovery-8`` against ``recovery-10``
+   :header-rows: 1
+
+   * - Figure
+     - ``recovery-8``
+     - ``recovery-10``
+     - Read from
+   * - Worst D1 path at sign-off
+     - ``d0_data[177]`` to ``out_check_sum1[3]``, -1.7 ps, 3 endpoints failing, TNS -3.9 ps
+     - ``d0_data[182]`` to ``out_check_sum1[4]``, +18.1 ps
+     - ``so-recovery-8`` row of ``runs/runs.csv``; ``release-5`` path report
+   * - Worst slack at ``out_check_sum1[3]``
+     - -1.7 ps
+     - +24.6 ps, from ``d0_data[182]``
+     - the same; ``release-5`` endpoint table
+   * - Input registers at the tree stage
+     - reference
+     - 0.3 ps earlier on average
+     - this record, section Input port hold
+   * - Launch clock at ``d0_data``'s clock pin
+     - not kept
+     - 279.4 ps
+     - ``release-5`` path report
+   * - Capture clock at ``out_check_sum1``'s clock pin
+     - not kept
+     - 217.3 ps
+     - ``release-5`` path report
+   * - Data path, clock to output and 16 cells
+     - not kept
+     - 665.4 ps (58.3 ps of it clock to output)
+     - ``release-5`` path report
+   * - Cell and wire delay of the data path
+     - not kept
+     - 652.6 ps and 18.1 ps, 60.3 ps lost to the tree
+     - ``paths-6``
+   * - Flow setup WNS and TNS (layout constraints)
+     - -14.7 ps, -71.8 ps
+     - +14.2 ps, 0 ps
+     - ``runs/runs.csv``
+   * - Cell area, of which hold buffers
+     - 12,724.2 um\ :sup:`2`, 343.8 um\ :sup:`2`
+     - 12,631.6 um\ :sup:`2`, 342.4 um\ :sup:`2`
+     - ``runs/runs.csv``, this record
+
+As far as the records show, the launch clock moved 0.3 ps. That figure is the tree stage's
+average over all input registers, since no launch arrival of ``recovery-8``'s D1 path was
+kept. The routed layouts point the same way. ``recovery-8`` differs from ``recovery-7`` only
+in the DFI inputs' minimum delay, a hold constraint, so it should share ``recovery-7``'s tree
+(its own could not be read). The clock report of ``recovery-7`` (the 1.3 clock report at
+commit ``7a74738``) puts the latest DFI port register 20.3 ps after the mean of 240.6 ps at
+SS, and that of ``recovery-10`` puts it 22.5 ps after 241.8 ps, which is 3.4 ps later and not
+earlier. Both groups hold the DFI output registers as well as ``d0_data``. On 1.3 the D1 path
+still loses 60.3 ps to the tree, against 54.4 ps on 1.2 (``paths-6`` and ``paths-5``).
+
+The sizing's clock gain therefore does not account for the 19.8 ps between the two sign-off
+runs. Nearly all of the difference lies in the data path or in the capture clock, which the
+repair on global routes built differently on the two layouts. ``recovery-8`` ended with
+91.2 um\ :sup:`2` more cells outside the hold buffers than ``recovery-10`` (12,380.4 against
+12,289.2 um\ :sup:`2`) and with -14.7 ps in the flow's own report (which also times the
+``scan_en`` paths), and that fits a repair that took another path. Whether its D1 path
+lost the time in cell delays or in wires cannot be told.
+
+Not compared, because ``so-recovery-8``'s path report is gone: the launch and capture clock
+arrivals of ``recovery-8``'s D1 path, its clock-to-output and cell delays, its wire delays,
+its cell count and cell types, and its reconvergence credit. ``d0_data[177]`` to
+``out_check_sum1[3]`` on ``recovery-10`` was not compared either, since sign-off's endpoint
+table keeps only each endpoint's worst path, which there starts at ``d0_data[182]``. 1.3
+stays as released, and its 123 SLVT leaf drivers are listed as recoverable among the known
+weaknesses.
 
 1.3 against 1.2
 ---------------

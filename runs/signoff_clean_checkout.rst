@@ -80,7 +80,8 @@ patched copy's synthesis, and each sign-off run was followed by its own checks.
 Every own check passed on both: scan flush, four-state, clock report, cell shares and idle
 power (5.90% on 1.0, 3.77% on 1.1), and on 1.1 the idle gate check. ``make signoff`` exited 0
 after 5 hours 24 minutes on a machine shared with other runs. The record check of each run
-found its figures within 2% of ``runs/signoff.csv``.
+found its figures within 2% of ``runs/signoff.csv``, and the figures equal those of
+``signoff-5`` and ``signoff-6``.
 
 Release 1.2 from a clean clone of ``89ce739`` (``release-4``)
 =============================================================
@@ -124,6 +125,9 @@ The grade's summary (``build/grade/signoff_logs/summary.txt``):
    worst_paths    PASS
    abstract       PASS     (outline and signal pins equal 1.1's)
    signoff        SIGNOFF PASS gostyn_ecc-grade: 30 passed
+
+The grade's mean register arrival is 4.6 ps (SS) and 2.9 ps (FF) over 1.1's, within the 5 ps
+window.
 
 The own checks of 1.0 and 1.1 in the same clone all passed with the figures of ``signoff-7``
 and ``signoff-8`` (skew 31.6 ps, insertion 266.1 ps, mean 244.7 / 186.8 / 155.6 ps, hold
@@ -357,3 +361,10 @@ check of the four passed, with the figures of the earlier runs:
 
 The summaries (``build/signoff_logs/summary.txt`` and those under ``build/eco/``,
 ``build/grade/`` and ``build/recovery/``) each end with their release's SIGNOFF PASS line.
+
+CI on clean clones
+==================
+
+``bash .ci/run`` on a clean clone of ``4df0691`` passed in 14.6 minutes. On a clean clone of
+``1d60ea2``, the commit of 1.3's release run, it passed locally with 19 passed and the one
+listed miss (the idle gate check on 1.0).
