@@ -6,11 +6,11 @@ NAME := gostyn_ecc
 DESIGN_JSON ?= design.json
 
 .PHONY: all help
-all: handoff eco-handoff grade-handoff recovery-handoff
+all: handoff eco-handoff grade-handoff recovery-handoff history-hold-handoff
 
 help:
-	@echo "make lint | bench | model | vectors | synth | place | route | handoff | eco-handoff | grade-handoff | recovery-handoff | signoff | ci"
+	@echo "make lint | bench | model | vectors | synth | place | route | handoff | eco-handoff | grade-handoff | recovery-handoff | history-hold-handoff | signoff | ci"
 
 include $(sort $(wildcard tools/*.mk))
-# The ECO builds on every other stage, so its include comes last.
-include $(filter-out mk/eco.mk,$(sort $(wildcard mk/*.mk))) mk/eco.mk
+# The ECOs build on every other stage, so their includes come last.
+include $(filter-out mk/eco.mk mk/history_hold.mk,$(sort $(wildcard mk/*.mk))) mk/eco.mk mk/history_hold.mk

@@ -93,8 +93,18 @@ idle-gates: $(PROBE_BINARY)
 
 # Four-state run of the top after reset; the simulator command comes from the tools fragment
 FOURSTATE_RESET_NS ?= 40
+# A patched copy brings its own four-state bench.
+FOURSTATE_BENCH ?= tb/fourstate_tb.sv
 
 fourstate:
 	$(PYTHON) scripts/fourstate.py --build $(BENCH_DIR)/fourstate --sim '$(FOURSTATE_SIM)' \
-	  --reset-ns $(FOURSTATE_RESET_NS) --files $(BENCH_RTL) $(BENCH_MODELS) tb/fourstate_tb.sv
+	  --reset-ns $(FOURSTATE_RESET_NS) --files $(BENCH_RTL) $(BENCH_MODELS) $(FOURSTATE_BENCH)
 
+# The same check on a gate netlist, with zero-delay cell models from Liberty
+.PHONY: fourstate-netlist
+FOURSTATE_NETLIST ?= $(OWN_NETLIST)
+
+fourstate-netlist:
+	$(PYTHON) scripts/fourstate.py --build $(BENCH_DIR)/fourstate_netlist --sim '$(FOURSTATE_SIM)' \
+	  --reset-ns $(FOURSTATE_RESET_NS) --netlist $(FOURSTATE_NETLIST) --liberty $(call own_cell_libs,SS) \
+	  --files $(BENCH_MODELS) $(FOURSTATE_BENCH)

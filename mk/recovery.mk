@@ -152,6 +152,9 @@ recovery-signoff: $(RECOVERY_SIGNOFF_INPUTS)
 # Hold recovery against 1.2: hold buffers by class, cell area and full-load power, each
 # layout measured here by the same classification and in the same workload windows
 HOLD_RECOVERY_DIR = $(OWN_DIR)/hold_recovery
+# 1.3 by default; a later release on 1.3's database is measured against 1.2 in the same way.
+HOLD_RECOVERY_CANDIDATE_FINAL ?= $(RECOVERY_FINAL)
+HOLD_RECOVERY_CANDIDATE_HANDOFF ?= $(RECOVERY_HANDOFF)
 hold_recovery_side = $(MAKE) --no-print-directory hold-power HOLD_POWER_BUILD=$(HOLD_RECOVERY_DIR)/$(1) \
   OWN_DEF=$(2)/$(NAME).def OWN_NETLIST=$(2)/$(NAME).v OWN_SPEF_SS=$(3)/$(NAME).spef OWN_SPEF_TT=$(3)/$(NAME).spef \
   OWN_SPEF_FF=$(3)/$(NAME).spef > $(HOLD_RECOVERY_DIR)/$(1).log 2>&1 || true; \
@@ -162,7 +165,7 @@ hold-recovery:
 	@rm -rf $(HOLD_RECOVERY_DIR)
 	@mkdir -p $(HOLD_RECOVERY_DIR)
 	@$(call hold_recovery_side,reference,$(GRADE_FINAL),$(GRADE_HANDOFF))
-	@$(call hold_recovery_side,candidate,$(RECOVERY_FINAL),$(RECOVERY_HANDOFF))
+	@$(call hold_recovery_side,candidate,$(HOLD_RECOVERY_CANDIDATE_FINAL),$(HOLD_RECOVERY_CANDIDATE_HANDOFF))
 	$(PYTHON) scripts/hold_recovery.py \
 	  --reference-details $(HOLD_RECOVERY_DIR)/reference/clock_tt.details \
 	  --reference-power $(HOLD_RECOVERY_DIR)/reference.log \

@@ -98,16 +98,21 @@ bumps-check: $(FLOW_FINAL)/$(NAME).gds
 	  || { head -20 $(SIGNOFF_LOGS)/bumps.diff; echo "signoff/bumps.toml differs from the routed DEF's bumps"; exit 1; }
 
 # Whole sign-off run
-# A whole run takes about 36 GB, so it refuses to start beside another whole run.
+# A whole run takes about 36 GB at 8 jobs, so it refuses to start beside another whole run,
+# unless SIGNOFF_BESIDE=1 says that the caller has shared the machine between two of them.
 # Runs with --only or --early are smaller and do not hold it back.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/$(NAME).toml
+SIGNOFF_BESIDE ?=
+# make signoff SIGNOFF_LANES=2 runs the five sign-off runs two at a time, at this many jobs each.
+SIGNOFF_LANES ?= 1
+SIGNOFF_LANE_JOBS ?= 4
 
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/signoff.log
-	@if pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early'; then \
+	@if [ -z "$(SIGNOFF_BESIDE)" ] && pgrep -af 'signoff[ ]run' | grep -v -e '--only' -e '--early'; then \
 	  echo "Another whole sign-off run is going, so this one is not started"; exit 1; fi
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -1 $(SIGNOFF_LOGS)/signoff.log; exit $$status
@@ -173,42 +178,58 @@ signoff-checks: $(HANDOFF_SPEF)
 	@$(MAKE) --no-print-directory signoff-own
 	@$(MAKE) --no-print-directory signoff-summary
 
-# Everything from a clean checkout: releases 1.0 and 1.1 and the 1.25 GHz grade
-# The three layouts and their views are built first: 1.0 and then 1.1 on it, and the grade
-# (a layout of its own from synthesis on) beside them, each at its fixed thread count. The own checks of
-# the three follow side by side (each set one check at a time, a few GB each), with no
-# sign-off run beside them. A whole sign-off run takes about 36 GB of the machine's 47, so the
-# three runs then follow one at a time with nothing else beside them, and the summaries
-# judge each release's own checks and its run. Each goes on whatever the one before gave.
-# The bench binaries need only the sources, so they build beside the layouts.
+# Everything from a clean checkout: releases 1.0 to 1.4
+# The layouts and their views are built first: 1.0 and then 1.1 on it, and the grade (a
+# layout of its own from synthesis on) with 1.3 and 1.4 on it beside them, each at its fixed
+# thread count. The own checks of the five follow, three sets side by side (each set one check
+# at a time, a few GB each), with no sign-off run beside them. A whole sign-off run takes
+# about 36 GB of the machine's 47, so the five runs then follow one at a time with nothing
+# else beside them, and the summaries judge each release's own checks and its run. Each goes
+# on whatever the one before gave. The bench binaries need only the sources, so they build
+# beside the layouts.
 signoff:
-	$(MAKE) --no-print-directory eco-source grade-source
+	$(MAKE) --no-print-directory eco-source grade-source history-hold-source
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory -j 3 signoff-benches > $(BUILD)/signoff_benches.log 2>&1 & benches=$$!; \
 	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check recovery-handoff \
-	  > $(BUILD)/signoff_grade_layout.log 2>&1 & grade=$$!; \
+	  history-hold-handoff history-hold-synth > $(BUILD)/signoff_grade_layout.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory handoff bumps-check \
 	  && $(MAKE) --no-print-directory eco-handoff eco-synth; \
 	status=$$?; \
-	wait $$grade || { status=1; tail -30 $(BUILD)/signoff_grade_layout.log; echo "The layout or views of 1.2 or 1.3 failed: $(BUILD)/signoff_grade_layout.log"; }; \
+	wait $$grade || { status=1; tail -30 $(BUILD)/signoff_grade_layout.log; echo "The layout or views of 1.2, 1.3 or 1.4 failed: $(BUILD)/signoff_grade_layout.log"; }; \
 	wait $$benches || echo "Some bench binaries were not built: $(BUILD)/signoff_benches.log"; \
 	exit $$status
 	-$(MAKE) --no-print-directory -j 3 signoff-own-all
+ifeq ($(SIGNOFF_LANES),2)
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) & first=$$!; \
+	sleep 60; \
+	$(MAKE) --no-print-directory eco-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); \
+	$(MAKE) --no-print-directory recovery-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); \
+	wait $$first; \
+	$(MAKE) --no-print-directory grade-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) & second=$$!; \
+	sleep 60; \
+	$(MAKE) --no-print-directory history-hold-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); \
+	wait $$second; true
+else
 	-$(MAKE) --no-print-directory signoff-run
 	-$(MAKE) --no-print-directory eco-signoff-run
 	-$(MAKE) --no-print-directory grade-signoff-run
 	-$(MAKE) --no-print-directory recovery-signoff-run
+	-$(MAKE) --no-print-directory history-hold-signoff-run
+endif
 	status=0; \
 	$(MAKE) --no-print-directory signoff-summary || status=1; \
 	$(MAKE) --no-print-directory eco-signoff-summary || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-summary || status=1; \
 	$(MAKE) --no-print-directory recovery-signoff-summary || status=1; \
+	$(MAKE) --no-print-directory history-hold-signoff-summary || status=1; \
 	exit $$status
 
-# The own checks of the four releases side by side, on layouts and views already built
+# The own checks of the five releases side by side, on layouts and views already built
 .PHONY: signoff-own signoff-summary signoff-own-all signoff-own-base signoff-own-binaries signoff-benches
-signoff-own-all: signoff-own-base eco-signoff-own grade-signoff-own recovery-signoff-own
-signoff-benches: signoff-own-binaries eco-signoff-binaries grade-signoff-binaries recovery-signoff-binaries
+signoff-own-all: signoff-own-base eco-signoff-own grade-signoff-own recovery-signoff-own history-hold-signoff-own
+signoff-benches: signoff-own-binaries eco-signoff-binaries grade-signoff-binaries recovery-signoff-binaries \
+  history-hold-signoff-binaries
 
 signoff-own-base:
 	@mkdir -p $(SIGNOFF_LOGS)

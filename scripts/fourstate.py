@@ -6,12 +6,36 @@ The simulator command comes from the make fragment, with {files} and {top} in it
 """
 import argparse
 import pathlib
+import re
 import shlex
 import subprocess
 import sys
 
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import cell_models  # noqa: E402
+
 TOP = "fourstate_tb"
 TIME_LIMIT_S = 900
+
+
+def write_cell_models(netlist_path, liberty, sources, path):
+    """Zero-delay models of the netlist's cells from Liberty, the macros' models aside."""
+    netlist = cell_models.read_netlist(netlist_path)
+    used = {instance.cell for instance in netlist.instances}
+    cells = cell_models.read_liberty(liberty, used)
+    modelled = set()
+    for source in sources:
+        modelled |= set(re.findall(r"^\s*module\s+(\w+)", pathlib.Path(source).read_text(), re.M))
+    models = []
+    for name in sorted(used - modelled):
+        if name in cells:
+            models.append(cell_models.write_cell_model(cells[name]))
+        elif not any(instance.pins for instance in netlist.instances if instance.cell == name):
+            models.append(cell_models.write_empty_model(name))
+        else:
+            raise ValueError(f"cell {name} has no Liberty view and no model")
+    path.write_text("\n".join(models))
+    return str(path)
 
 
 def main():
@@ -20,6 +44,8 @@ def main():
     parser.add_argument("--build", default="build/bench/fourstate", help="scratch folder")
     parser.add_argument("--reset-ns", type=float, default=40.0, help="length of the reset pulse (0: none)")
     parser.add_argument("--files", nargs="+", required=True, help="sources in compile order")
+    parser.add_argument("--netlist", help="gate netlist of the top, run instead of the RTL in --files")
+    parser.add_argument("--liberty", nargs="*", default=[], help="Liberty files for every cell of the netlist")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
@@ -28,8 +54,15 @@ def main():
     if missing:
         print(f"fourstate: FAIL, missing sources: {' '.join(missing)}")
         return 1
+    files = list(args.files)
+    if args.netlist:
+        try:
+            files = [write_cell_models(args.netlist, args.liberty, args.files, build / "cells.v"), args.netlist] + files
+        except (OSError, ValueError) as error:
+            print(f"fourstate: FAIL, no cell models for {args.netlist}: {error}")
+            return 1
     file_list = build / "files.f"
-    file_list.write_text("\n".join(args.files) + "\n")
+    file_list.write_text("\n".join(files) + "\n")
 
     command = shlex.split(args.sim.format(files=file_list, top=TOP)) + [f"+reset_ns={args.reset_ns}"]
     log = build / f"reset_{args.reset_ns:g}ns.log"
