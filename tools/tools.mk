@@ -60,6 +60,8 @@ EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 # Repair in the flow may use any of the three Vt flavours.
 EQ_LIBS := $(call ss_libs,L R SL) $(MACRO_LIBS)
 EQ_CLOCKS := clk ring_clk
+# More for one job, such as a longer search budget (--wall SECONDS)
+EQ_JOB_ARGS ?=
 eq_job = $(PYTHON) tools/eqcheck_job.py --top $(NAME) --netlist $(1) --out $(2) --files $(RTL_FILES) \
   --libs $(EQ_LIBS) --clocks $(EQ_CLOCKS) --constant scan_en=0 --reset rst_n=0 --reset ring_rst_n=0 \
   --hints $(SYNTH_DIR)/hints $(3)
@@ -84,7 +86,7 @@ equivalence:
 	NETLIST_LEFS="$(PLACED_LEFS)" NETLIST_DEF=$(PLACED_DEF) NETLIST_OUT=$(PLACED_NETLIST) \
 	  NETLIST_SKIP_CELLS="$(PLACED_SKIP_CELLS)" laypnr -exit tools/def_netlist.tcl > $(PLACED_NETLIST).log 2>&1 \
 	  || { tail -20 $(PLACED_NETLIST).log; exit 1; }
-	$(call eq_job,$(PLACED_NETLIST),$(EQUIVALENCE_DIR)/placed,--remove-port scan_out)
+	$(call eq_job,$(PLACED_NETLIST),$(EQUIVALENCE_DIR)/placed,--remove-port scan_out $(EQ_JOB_ARGS))
 	$(call eq_run,$(EQUIVALENCE_DIR)/placed)
 
 # Constraints and taps on the placed design
