@@ -105,7 +105,10 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/$(NAME).toml
 SIGNOFF_BESIDE ?=
-# make signoff SIGNOFF_LANES=2 runs the five sign-off runs two at a time, at this many jobs each.
+# make signoff SIGNOFF_LANES=2 runs the five sign-off runs two at a time, at this many jobs
+# each: 1.0 and then 1.2 beside 1.1, 1.3 and 1.4. One run at 8 jobs peaked at 20 GB. The runs
+# then take the layouts and views as the first part built them, because two makes that bring
+# the same stage signature up to date at once would race on it.
 SIGNOFF_LANES ?= 1
 SIGNOFF_LANE_JOBS ?= 4
 
@@ -201,15 +204,14 @@ signoff:
 	exit $$status
 	-$(MAKE) --no-print-directory -j 3 signoff-own-all
 ifeq ($(SIGNOFF_LANES),2)
-	-$(MAKE) --no-print-directory signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) & first=$$!; \
+	lane="SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS)"; \
+	( $(MAKE) --no-print-directory signoff-run $$lane; \
+	  $(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" $$lane ) & first=$$!; \
 	sleep 60; \
-	$(MAKE) --no-print-directory eco-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); \
-	$(MAKE) --no-print-directory recovery-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); \
-	wait $$first; \
-	$(MAKE) --no-print-directory grade-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) & second=$$!; \
-	sleep 60; \
-	$(MAKE) --no-print-directory history-hold-signoff-run SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS); \
-	wait $$second; true
+	$(MAKE) --no-print-directory signoff-run $(ECO_CHECK_SETTINGS) $$lane; \
+	$(MAKE) --no-print-directory signoff-run $(RECOVERY_CHECK_SETTINGS) SIGNOFF_ARGS="$(RECOVERY_SIGNOFF_ARGS)" $$lane; \
+	$(MAKE) --no-print-directory signoff-run $(HOLD_CHECK_SETTINGS) SIGNOFF_ARGS="$(HOLD_SIGNOFF_ARGS)" $$lane; \
+	wait $$first; true
 else
 	-$(MAKE) --no-print-directory signoff-run
 	-$(MAKE) --no-print-directory eco-signoff-run

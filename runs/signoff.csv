@@ -59,6 +59,26 @@ gostyn_ecc-grade,setup_slack_ns,0.020926
 gostyn_ecc-grade,synth_cells,57651
 gostyn_ecc-grade,timed_endpoints,83376
 gostyn_ecc-grade,wire_length_um,604189
+gostyn_ecc-history-hold,bench_idle_end_ns,6679
+gostyn_ecc-history-hold,bench_idle_start_ns,5690
+gostyn_ecc-history-hold,bench_load_end_ns,14898
+gostyn_ecc-history-hold,bench_load_start_ns,11698
+gostyn_ecc-history-hold,bench_read_gbps,80
+gostyn_ecc-history-hold,bench_read_latency_cycles,8
+gostyn_ecc-history-hold,bench_write_gbps,80
+gostyn_ecc-history-hold,cell_area_um2,12631.6
+gostyn_ecc-history-hold,core_area_um2,27209.2
+gostyn_ecc-history-hold,die_area_um2,27970.9
+gostyn_ecc-history-hold,excepted_endpoints,252
+gostyn_ecc-history-hold,exceptions,14
+gostyn_ecc-history-hold,hold_slack_ns,0.004623
+gostyn_ecc-history-hold,max_delays_ns,0.8
+gostyn_ecc-history-hold,period_ns,0.8
+gostyn_ecc-history-hold,power_mw,131.619
+gostyn_ecc-history-hold,setup_slack_ns,0.018123
+gostyn_ecc-history-hold,synth_cells,57618
+gostyn_ecc-history-hold,timed_endpoints,83378
+gostyn_ecc-history-hold,wire_length_um,605563
 gostyn_ecc-recovery,bench_idle_end_ns,6679
 gostyn_ecc-recovery,bench_idle_start_ns,5690
 gostyn_ecc-recovery,bench_load_end_ns,14898
