@@ -380,3 +380,58 @@ the fix and the run or test that covers it; the runs are those of the run record
      - Every port window stays inside 30 ps of the mean. 1.3 moves no port register (the
        ways tried are in the run record), so no offset is listed.
      - Sign-off's clocks check on 1.3
+
+Review of the history hold
+==========================
+
+The plan for release 1.4, the control bit CONTROL[1] ``history_hold`` made in metal alone on
+1.3's routed database through the spare cells, was reviewed against the requirements and the
+block as built before it was filed. Four faults were fixed in it. Each row gives the failing
+case, the fix and the run or test that covers it; the runs are those of the run record
+Release 1.4 layout: history hold through the spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - An island's spare flop is clocked by its own unit's clock. A failure-history island's
+       is ``history_clock``, whose gate opens only for history work, so a write of the bit
+       with the block idle would be acknowledged and lost.
+     - high
+     - The register is the spare flop of a registers' island, ``spare_csr_block_1``, which
+       the tree clocks from the same ``register_clock`` leaf as CONTROL.host_enable. That
+       gate opens for every ring access and for a core reset.
+     - The patched bench's idle case (the bit set and cleared with no traffic and no history
+       access), on the RTL and on 1.4's routed netlist in sign-off's gate runs
+   * - E2
+     - A copy built from 1.0's RTL and bench with 1.4's patches alone lacks the grade's bench
+       patch, so its mode race steps at 111 ring cycles, which is a whole number of core
+       cycles only at 888 ps.
+     - medium
+     - 1.4's patches apply after ``eco/`` and ``grade/``, so the copy is 1.3's
+       (``build/grade/source``) plus the bit. 1.3's bench runs unchanged on 1.4's RTL from a
+       second copy without 1.4's bench patch.
+     - ``make history-hold-bench-held`` and the probe runs of the own check grade_probe,
+       with the race at 112 ring cycles
+   * - E3
+     - The four-state reset check never reads CONTROL, and with clean read data an unknown
+       bit gates nothing, so a bit that reset leaves unknown passes it.
+     - medium
+     - 1.4's bench patch makes the check read CONTROL after reset and require bit 1 known and
+       0, on the RTL and on 1.4's routed netlist.
+     - The own check fourstate of 1.4, which fails on a copy whose bit has no reset
+   * - E4
+     - The review of 1.3 left open whether the 123 SLVT input-leaf cells helped the D1 line
+       sums through their clock. A new leaf-sizing run to find out would repeat
+       ``recovery-8``, which is 1.3's settings without the sizing.
+     - low
+     - Nothing new is run. The D1 path's launch clock arrival and data-path cell delays of
+       ``so-recovery-8`` and ``so-recovery-10`` are compared from their reports.
+     - The run record Release 1.3 layout: hold recovery on the grade, section on the input
+       leaves

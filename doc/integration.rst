@@ -14,7 +14,8 @@ run that signed it off. Release 1.1 is a functional ECO on that layout (``eco-3`
 section Release 1.1 below says what it changes for integration. Figures of 1.0 hold for
 1.1 where that section gives no other. Release 1.2 is a faster grade of 1.1 in the same
 slot, and its section says what changes. Release 1.3 is a new clock tree and hold repair
-of 1.2 in the same slot, with fewer hold buffers.
+of 1.2 in the same slot, with fewer hold buffers. Release 1.4 adds a firmware control bit
+to 1.3 in metal alone.
 
 Release 1.1
 ===========
@@ -68,6 +69,34 @@ read path is still 8 cycles from DFI to host, 6.4 ns.
 
 The grade carries 720 spare cells in 40 islands, so that a later functional fix to it can be
 made in metal alone (see the specification, section Spare cells).
+
+Release 1.4
+===========
+
+Release 1.4 is 1.3 with one more control bit, CONTROL[1] ``history_hold``, made in metal
+alone on 1.3's routed database through the spare cells (``history-3``). Firmware sets the
+bit around a memory test that makes corrected errors on purpose, so that those errors reach
+no history word and mark no device (interface document, section Failure history). Releases
+1.0 to 1.3 read the bit as 0 and ignore writes to it, so firmware that never sets it sees
+1.3's behaviour. The same change gives the DFI input ``dfi_rd_data[572]`` one spare buffer,
+so that the block's worst hold at FF stays at 1.3's or better.
+
+Sign-off's frozen check against 1.3's routed DEF finds the base layers unchanged (the same
+cells in the same places, fill too), and the pins and outline unchanged. It counts no cell
+added, moved or resized. The cells it counts as removed are the tie cells of the spare
+inputs that were used, which stay placed with no connection. The masks that change are the
+routing layers M2 to M7 and their vias, on the nets listed in the run record Release 1.4
+layout: history hold through the spare cells.
+
+What an integrator changes between 1.3 and 1.4:
+
+* Nothing at the pins, and no budget in the SDC. The hand-off views are built by ``make
+  history-hold-handoff`` into ``build/history_hold/handoff/``, with the same files and names,
+  and the abstract check finds the LEF equal to 1.3's.
+* Nothing in the neighbours' clocking. The clock tree is 1.3's, and the clock report of 1.4
+  differs from 1.3's by 0.1 ps at most.
+* Firmware that uses the bit writes CONTROL with host_enable and region_shift at their
+  current values, since a write sets all three fields.
 
 Release 1.3
 ===========

@@ -553,6 +553,14 @@ register is reset by a core reset, and a ring reset changes none of them.
    * -
      -
      - RW
+     - [1]
+     - history_hold
+     - 0
+     - From 1.4 on. While 1, corrected lines are not counted in the failure history.
+       Releases 1.0 to 1.3 read 0 and ignore writes.
+   * -
+     -
+     - RW
      - [12:8]
      - region_shift
      - 20
@@ -814,6 +822,19 @@ after it.
 
 The history word of a device is read like a region's mode, through HISTORY_SELECT and
 the valid bit of HISTORY_COUNT. Words of devices 10 to 15 exist but never count.
+
+From 1.4 on, firmware can hold the history with CONTROL[1] (``history_hold``), for example
+around a memory test that makes corrected errors on purpose. While the bit is 1, corrected
+lines are still counted in COUNT_CORRECTED and corrected on the way to the host, but they
+add nothing to any history word, so no device is marked by them. Events counted before
+the bit was set still reach the memory, and reads, clears and marks work as before. A
+write of CONTROL and a corrected line meet on the history's counts in a fixed order: a
+line that the decoder presents in the cycle in which the write executes, or earlier, is
+judged by the old value, and a line presented after it by the new one. Once the write's
+response has come back, every corrected line whose read data arrives after that is
+judged by the new value. A core reset clears the bit and a ring reset does not. A write
+of CONTROL sets all three fields, so firmware that sets the bit writes host_enable and
+region_shift again with their current values.
 
 Conversion
 ----------

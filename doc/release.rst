@@ -197,6 +197,70 @@ equal those of ``signoff-4``.
      - host 14.4, DFI 11.1, ring 11.6, scan 13.8 ps
      - met
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 with one firmware control bit, CONTROL[1] ``history_hold``, made
+in metal alone on 1.3's routed database (specification, section History hold). While the bit
+is 1, corrected lines reach COUNT_CORRECTED and the host as before, but add nothing to the
+failure history, so a memory test that makes corrected errors on purpose marks no device.
+The RTL and bench changes are patches in ``history_hold/``, applied to a copy after ``eco/``
+and ``grade/``, so the copy is 1.3's with the bit, and 1.3's bench runs unchanged on it. The
+layout stage ``flow/history_hold/eco.tcl`` connects seven spare cells on 1.3's routed and
+filled database and routes only the nets it touched (``make history-hold-final``, in
+``build/history_hold/``). No cell is added, removed, resized or moved. It drops into 1.3's
+slot with the same outline, pins, abstract, port budgets and SDCs, and what changes for an
+integrator is in the integration notes, section Release 1.4. Its sign-off configuration is
+``signoff/gostyn_ecc_history_hold.toml``, whose ``[frozen]`` start is 1.3's routed DEF with
+base layers, pins and outline kept.
+
+Its layout is ``history-3``, built by ``make history-hold-final`` on the work tree that was
+then committed as ``377eede`` (``runs/history_hold.rst``), and ``make
+history-hold-layout-picture`` draws it as ``doc/images/gostyn_ecc_history_hold_layout.png``.
+The recording run ``signoff-20`` (``signoff run signoff/gostyn_ecc_history_hold.toml
+--record -j 8`` on the same work tree and layout) ended SIGNOFF PASS with 29 passed and the rest not
+applicable: setup +18.1 ps at SS and hold +4.6 ps at FF at 800 ps, 131.62 mW at TT, the
+frozen check's base layers, pins and outline unchanged with 0 cells added, moved or resized
+and 16 removed (the freed ties), bench, coverage, mutants and the gate-level runs on both
+netlists passing, and the goals on period and throughput met. It took 32 minutes and peaked
+at 20.2 GB in its process tree.
+
+Closed in release 1.4:
+
+- CONTROL[1] ``history_hold`` in metal alone through the spare cells, the first functional
+  fix that uses them, with its register on a ``register_clock`` leaf, its reset and hold term,
+  its read-back and the history's event gate (``history-3``, ``signoff-20``).
+- The block's worst hold at FF at 1.3's or better (+4.6 ps against +3.8 ps), which needed one
+  more spare buffer on the input ``dfi_rd_data[572]`` once sign-off's port reference had moved
+  (``runs/history_hold.rst``, section Hold at FF).
+- The four-state check made able to see the bit, on the RTL and on the routed netlist, each
+  shown to fail on a copy whose bit has no reset.
+- What the 1.3 input-leaf sizing bought, compared from the reports that remain
+  (``runs/recovery.rst``, section What the input-leaf sizing bought).
+
+Known weaknesses of 1.4
+-----------------------
+
+1.3's weaknesses below hold for 1.4, except that a functional fix has now gone through the
+spare cells and that the block's hold at FF is +4.6 ps. These come with 1.4:
+
+- The project's own equivalence job (``make history-hold-equivalence``) does not decide 1.4:
+  it ended INCONCLUSIVE with the hints of either synthesis, while the same job proves 1.3 in a
+  minute. Sign-off's equivalence with the patched copy's synthesis passes, and the netlists of
+  1.3 and 1.4 differ in exactly the connections that the stage made.
+- The bench cannot see from the ports the exact edge at which the bit changes. It proves one
+  clean cut between lines that arrive 8 cycles before the write is sent and lines that arrive
+  after its response, and a load one cycle early or late shows only through the stale
+  request after a core reset.
+- Held lines are tested in strong regions alone. Held lines in reduced regions, engine reads
+  while held, a held line on a saturated word and a held line that meets a HISTORY_COUNT
+  clear are not tested.
+- That counts were still pending when the bit was set is inferred from the drain rate (one
+  word every 4 cycles over 80 words), not seen.
+- Sign-off reads the block's hold at FF against a port reference that a 0.01 ps move of the
+  mean arrival can switch to another register, which moved 1.3's worst port path by 0.4 ps.
+  A later metal fix can move it again.
+
 Release 1.3
 ===========
 

@@ -1139,7 +1139,8 @@ neighbouring net). Sign-off's frozen check against the routed grade found the ba
 clock tree, pins, outline and logic unchanged, and counted the two freed ties, which stay
 placed without a connection, as removed cells, and equivalence,
 timing, DRC and LVS passed (runs ``spare-1`` and ``so-spare-1``, in the run record Spare-cell
-trial on the routed grade). No spare flop or clock gate has yet been used.
+trial on the routed grade). Release 1.4 is the first functional fix through them, and uses one spare flop and six spare
+gates (section History hold). No spare clock gate has yet been used.
 
 Hold recovery (release 1.3)
 ===========================
@@ -1252,9 +1253,11 @@ The layout constraints of 1.3 set the minimum input delay of the host, ring and 
 5 ps lower than sign-off's modes, so repair, which stops at its 5 ps margin, aims at 10 ps
 there. Aimed so, the DFI inputs kept only 8.2 ps once extracted (``recovery-7``), so theirs
 is 9 ps lower. Sign-off keeps the specification's budgets. The setup margin is the grade's
-20 ps. Aimed that high without the larger input leaves, the DFI repair slowed the decoder's
-D1 line sums, which the DFI registers launch from the tree's late end, below setup at
-sign-off (``recovery-8``). On ``recovery-10`` the host inputs keep 14.4 ps at FF, the DFI
+20 ps. Aimed that high without the larger input leaves, the decoder's D1 line sums, which
+the DFI registers launch from the tree's late end, missed setup at sign-off
+(``recovery-8``), and with them they met it (``recovery-10``). The leaves moved those
+registers only 0.3 ps earlier, which does not account for the difference (run record Release
+1.3 layout: hold recovery on the grade, section What the input-leaf sizing bought). On ``recovery-10`` the host inputs keep 14.4 ps at FF, the DFI
 inputs 11.1 ps, the ring inputs 11.6 ps and the scan inputs 13.8 ps.
 
 Hold is repaired once, on global routes. Repaired to 5 ps on the tree's estimates, about
@@ -1265,6 +1268,98 @@ The RVT delay cells HB1xp67 to HB4xp67 are allowed for hold repair. The platform
 cell with "xp" in its name, and 1.3 lifts the bar for these four alone. At FF they give 13 to
 35 ps, about 1.2 to 1.8 times a BUFx2's delay for their area. They passed the router's
 checks and sign-off's DRC and LVS on 1.3.
+
+History hold (release 1.4)
+==========================
+
+Firmware runs a memory test at boot and during margining with DRAM settings that give
+corrected errors on purpose. Those lines must not reach the failure history, or healthy
+devices get marked and their ranks forced to strong mode. Release 1.4 adds one control bit
+for this, CONTROL[1] ``history_hold``, and is otherwise 1.3. It is made in metal alone on
+1.3's routed database, through the spare cells (section Spare cells), so it fits 1.3's slot
+with the same pins, abstract, port budgets and constraints. Seven spare cells of four
+islands are used, and 713 of the 720 stay for later fixes.
+
+Behaviour
+---------
+
+While ``history_hold`` is 1, a corrected line adds to no pending count, so no device is
+newly marked by it. COUNT_CORRECTED still counts every corrected line, and the data path,
+the decode, the status returned to the host and every other register behave as in 1.3.
+Counts that are already pending when the bit is set still drain to the macro, and history
+reads, HISTORY_COUNT clears, MARK_THRESHOLD and FORCED_RANKS work as before. A ring read of
+HISTORY_COUNT adds the pending count as before, and a held line adds nothing to it. The bit
+is read-write, a core reset clears it and a ring reset leaves it as it is. Releases 1.0 to
+1.3 read it as 0 and ignore writes to it.
+
+A CONTROL write executes in one core cycle, the EXECUTE state of the register block, and
+the bit takes its new value at the clock edge that ends that cycle. That is the same edge
+that raises the block's acknowledge to the ring node. A corrected line is judged by the
+bit's value in the cycle in which the decoder presents it, which is also the cycle in which
+COUNT_CORRECTED counts it. So a line presented in the write's execute cycle or earlier is
+judged by the old value and a line presented in any later cycle by the new one. The write
+and a corrected line in flight meet on the pending counts, and this order is fixed. The
+write's response reaches the ring master only after the acknowledge has crossed into the
+ring domain and back, many core cycles later than the decoder's pipeline is deep. Once
+firmware has the response, every corrected line whose read data arrives on the DFI after
+that is judged by the new value. Lines whose data arrived before the response may fall
+either way, depending on the exact cycle.
+
+Gate point
+----------
+
+The bit is applied where the history decodes corrected events into its 160 counts
+(``event_counted`` in the RTL), which also feeds the ring read's added count and the
+drain's work flag. The unit clock gate's ``pending`` term keeps the raw event, so a held
+line still opens ``u_history_gate`` for its cycle and counts nowhere. That gate is a root
+cluster gate whose clock arrives about 190 ps early, so its enable path has the least room
+for a gate and a detour, and leaving it alone keeps 1.3's timing there. In the routed
+netlist the decode is one AO32 output with 17 loads, and an AND2 of the failure history's
+spare island ``spare_failure_history_2``, 7 um away, now stands between the AO32 and those
+loads, with the register's QN on its other input.
+
+Register and clocking
+---------------------
+
+The register is the spare SDFHx1 of the registers' island ``spare_csr_block_1``. The tree
+clocks it from the same ``register_clock`` leaf as CONTROL.host_enable, and
+``u_register_gate`` opens for every ring access, for a core reset and for the reset tail
+(``wake``), so the flop is clocked in every cycle in which a CONTROL write executes and in
+every reset cycle. A spare flop of a failure-history island was not a choice, because
+``history_clock`` opens only for history work and a write of the bit with the block idle
+would be acknowledged and lost.
+
+The flop has no reset and only QN. CONTROL itself sits on no enable gate of its own: the
+flops of host_enable and region_shift take their hold term and synchronous reset from logic
+on the unit clock. The new bit does the same with two spare gates of the island, an OAI22
+that gives the write's value or the held one, and an AND2 with the released core reset::
+
+   next = core_released & (write_control ? request_data[1] : history_hold)
+
+The island's clock gate could give the enable instead, with the flop's clock moved onto its
+output. That would change the clock tree, put a gate delay between the leaf and the flop,
+and need its own enable path at the leaf. The hold term leaves the tree and its clock report
+as they are, and the new flop's own loop is the shortest new path at FF. A core reset sets
+the next value to 0 in every reset cycle, so the bit is 0 and known at the end of reset. The
+flop keeps its place and its link in scan chain 23, and its QN now also feeds the new gates.
+
+For reads, the inverter and the AO32 of the other registers' island, ``spare_csr_block_0``,
+OR a read of CONTROL with the bit into ``csr_rsp_data[1]``'s next value beside the AO332
+that gives its other terms. Routed through ``spare_csr_block_1``'s AO32, 20 um further from
+that AO332, the detour cost the path 146 ps and setup failed (run record Release 1.4 layout:
+history hold through the spare cells, section What failed on the way).
+
+Hold at FF
+----------
+
+No hold buffer can be added in metal, so the new paths meet hold with their wiring and
+spare gates alone. The shortest is the flop's own loop, which keeps about 72 ps at FF. The
+block's worst hold at FF must stay at 1.3's +3.8 ps or better. Sign-off counts the port
+budgets from a register at the mean clock arrival, and with the new loads the mean moved by
+0.01 ps at SS and a register clocked 0.4 ps earlier at FF took that place, so the input
+``dfi_rd_data[572]``, 1.3's worst hold path, read +3.4 ps. That path's wire passes the DFI
+ingress island, whose spare buffer now drives the path's flop after the input buffer. The
+block's worst hold at FF is then +4.6 ps, on a path between registers.
 
 Second review
 =============

@@ -76,3 +76,9 @@ signoff-16,2026-12-23,53e303f,signoff,21.9,0.0,2.3,,0,12826,,,,"make signoff in 
 signoff-17,2026-12-23,53e303f,signoff,21.9,0.0,2.4,,0,12827,4,0,0,"make signoff in the same clone, ECO part (DEF c189dc10): SIGNOFF PASS gostyn_ecc-eco, 30 passed, lock 2/2, frozen 4/4, record 22/22; power 123.78 mW; own checks pass, idle 3.77%; 34 minutes"
 signoff-18,2026-12-23,53e303f,signoff,20.9,0.0,2.7,,0,13162,,,,"make signoff in the same clone, grade part (DEF 8251b9b6): SIGNOFF PASS gostyn_ecc-grade, 30 passed, lock 2/2, frozen 2/2, goals 7/7, record 22/22; power 133.61 mW; own checks pass; 37 minutes"
 signoff-19,2026-12-23,53e303f,signoff,18.1,0.0,3.8,,0,12632,,,,"make signoff in the same clone, 1.3 part (DEF 11147892, recovery-10): SIGNOFF PASS gostyn_ecc-recovery, 30 passed, lock 2/2, frozen 2/2, goals 9/9, record 22/22; power 131.62 mW; own checks pass (hold buffers 342.4 um2, inputs at FF 11.1 ps or more); 31 minutes; the make exited 0 after 3 h 12 min"
+history-1,2026-12-23,821cdb7,gds,-28.5,,,,0,12631.6,0,0,0,"1.4 stage on recovery-10: CONTROL.history_hold through spare_csr_block_1 (flop, OAI22, AND2, inverter, AO32) and spare_failure_history_2's AND2; 15 ties freed, 14 nets routed again; the read-back through spare_csr_block_1's AO32 missed setup by 28.5 ps at SS (own timing with the hand-off SPEF; -43.4 ps in the flow's final report); DEF dd71fedf"
+history-2,2026-12-23,821cdb7,gds,14.2,0.0,,,0,12631.6,0,0,0,"history-1 with the read-back's inverter and AO32 from spare_csr_block_0, beside the AO332 that drives csr_rsp_data[1]: the read-back keeps +53.2 ps, every touched path over 20 ps at SS and 71 ps of hold at FF; every own check passes; DEF 256f0487"
+so-history-1,2026-12-23,821cdb7,signoff,18.1,0.0,3.4,,0,12632,0,15,0,"signoff run --only logic,timing,layout,decks on history-2: SIGNOFF PARTIAL, 22 passed, none failed; frozen 3/3 (base layers, pins, outline), equiv, rtl, lvs, drc pass; hold at FF +3.4 ps on dfi_rd_data[572], 0.4 ps under 1.3's because sign-off's port reference moved to a register 0.4 ps earlier at FF; 33 minutes at 6 jobs"
+history-3,2026-12-23,821cdb7,gds,14.2,0.0,,,0,12631.6,0,0,0,"history-2 with spare_dfi_ingress_0's buffer between input3209 and u_dfi_ingress.d0_data[572]: 16 ties freed, 16 nets routed again and 8 more moved by the router; layout of release 1.4 (DEF 62eae953, netlist d40ee326); stage as committed in 377eede"
+so-history-2,2026-12-23,821cdb7,signoff,18.1,0.0,4.6,,0,12632,0,16,0,"signoff run --only slack,frozen on history-3: SIGNOFF PARTIAL, 2 passed; setup +18.1 ps SS, hold +4.6 ps FF (worst now region_shift[4] to the mode table's read_enable_q, 1.3's second worst); 0 cells added, moved or resized, 16 removed, 40 nets rerouted"
+signoff-20,2026-12-23,377eede,signoff,18.1,0.0,4.6,,0,12632,0,16,0,"signoff run signoff/gostyn_ecc_history_hold.toml --record -j 8 on history-3: SIGNOFF PASS gostyn_ecc-history-hold, 29 passed, 20 figures recorded; setup +18.1 ps SS, hold +4.6 ps FF, 131.62 mW, frozen 3/3, goals 7/7, bench 16/16, gatesim 24/24, mutants and coverage pass; 32 minutes, peak 20.2 GB in its process tree"

@@ -649,3 +649,63 @@ held (``runs/recovery.rst``). The worst hold paths are now scan links at +6.6 ps
 input port is among them. The macro inputs' worst setup is +236.6 ps at
 ``u_read_buffer.g_slice[4].u_sram.u_array/waddr_in[4]``, with the macro clocks one stage
 early.
+
+Release 1.4 (history hold in metal)
+-----------------------------------
+
+``paths-7`` is ``make worst-paths`` on ``history-3`` with the grade's constraints at 800 ps,
+run as one of 1.4's own checks (``build/history_hold/paths/``). The change moves no path of
+1.3's worst, and the new logic's own paths are in the run record Release 1.4 layout: history
+hold through the spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst
+     - Path
+     - Endpoints timed
+   * - Setup, ``func``, SS
+     - +14.6 ps
+     - ``u_dfi_ingress.d0_data[182]`` to ``u_decoder.u_syndrome.out_check_sum1[4]``, as in 1.3
+     - 41,699 of 41,740
+   * - Setup, ``shift``, SS
+     - +439.3 ps
+     - ``rst_n`` to ``u_core_reset.first_stage``, the 800 ps reset bound
+     - 41,679 of 44,744
+   * - Hold, ``func``, FF
+     - +6.6 ps
+     - scan links, ``u_write_buffer.g_slice[7].u_sram.read_data[4]`` to ``read_data[31]``
+       and ``u_request_queue.u_places.storage[3][28]`` to ``storage[4][28]``, as in 1.3
+     - 41,668 of 41,740
+
+.. list-table:: Worst hold from each input port group at FF, the project's own reading
+   :header-rows: 1
+
+   * - Group
+     - 1.3 (``paths-6``)
+     - 1.4 (``paths-7``)
+     - 1.4's worst path
+   * - Host
+     - +14.4 ps
+     - +15.1 ps
+     - ``host_req_wdata[483]`` to ``u_host_ingress.skid_request[531]``
+   * - DFI
+     - +11.1 ps
+     - +11.8 ps
+     - ``dfi_rd_data[559]`` to ``u_dfi_ingress.d0_data[559]``
+   * - Ring
+     - +11.6 ps
+     - +11.6 ps
+     - ``ring_in_data[12]`` to ``u_ring_node.in_packet[12]``
+   * - Scan (``shift``)
+     - +13.8 ps
+     - +14.5 ps
+     - ``scan_in[17]`` to ``u_failure_history.pending_count[11][4][5]`` (SI)
+
+The core port groups read 0.7 ps more than on 1.3. These sessions count the budgets from
+the mean arrival at the registers as the project's SDC resolves it, and that reference moved
+with the new loads, which is the same effect that cost sign-off 0.4 ps on
+``dfi_rd_data[572]`` before ``history-3`` gave that path a spare buffer. The endpoint counts
+grow by one, the new register. Sign-off's figures for the same layout are setup +18.1 ps and
+hold +4.6 ps (``signoff-20``), where 1.3 had +18.1 ps and +3.8 ps.
