@@ -91,10 +91,16 @@ layout: history hold through the spare cells.
 What an integrator changes between 1.3 and 1.4:
 
 * Nothing at the pins, and no budget in the SDC. The hand-off views are built by ``make
-  history-hold-handoff`` into ``build/history_hold/handoff/``, with the same files and names,
-  and the abstract check finds the LEF equal to 1.3's.
-* Nothing in the neighbours' clocking. The clock tree is 1.3's, and the clock report of 1.4
-  differs from 1.3's by 0.1 ps at most.
+  history-hold-handoff`` into ``build/history_hold/handoff/``, with the same files and names.
+  The LEF is byte-identical to 1.3's, and the hand-off SDCs equal 1.3's line for line but for
+  the date in their header.
+* The timing views are written again from 1.4's extraction. The arcs of ``dfi_rd_data[572]``
+  now carry the spare buffer that the change put on that input, so its setup requirement
+  grows and its hold requirement falls by that buffer's delay, and the port still meets its
+  budget. The router moved one clock leaf net near that buffer (``clknet_leaf_21_clk``), which
+  moves the arrival at the two clock gates it feeds by 0.2 ps at most at SS.
+* Nothing in the neighbours' clocking. The clock tree's cells and sinks are 1.3's, and the
+  mean register arrival and skew are 1.3's to 0.1 ps (section Clock latency reference).
 * Firmware that uses the bit writes CONTROL with host_enable and region_shift at their
   current values, since a write sets all three fields.
 

@@ -5,16 +5,18 @@ Gostyn-ECC releases
 Gostyn-ECC is the x4 chipkill codec for one DDR5 channel, one flat level (``gostyn_ecc``) in
 ASAP7. Release 1.0 is the design at 888 ps, 1.1 is a functional ECO on its routed database,
 1.2 is a grade of 1.1 at 800 ps in the same slot, and 1.3 is a hold recovery of 1.2 that drops
-into 1.2's slot. Every release is signed off. One plain ``make signoff`` in a fresh clone of
-``53e303f`` rebuilt the four layouts and signed off all four in one run (``signoff-16`` to
-``signoff-19``, ``runs/signoff_clean_checkout.rst``).
+into 1.2's slot, and 1.4 adds a firmware control bit to 1.3 in metal alone. Every release is
+signed off. One ``make signoff`` in a fresh clone of ``90e933c`` rebuilt the five layouts and
+signed off all five in one run (``signoff-21`` to ``signoff-24`` and ``release-6``,
+``runs/signoff_clean_checkout.rst``).
 
 Targets and results by release
 ==============================
 
 The figures of 1.0 and 1.1 come from their clean-checkout runs ``signoff-7`` and
 ``signoff-8``, those of 1.2 from its recording run ``signoff-9`` and those of 1.3 from its
-recording run ``signoff-15``, each with the release's own checks ("own" in the table). The
+recording run ``signoff-15`` and those of 1.4 from its recording run ``signoff-20``, each
+with the release's own checks ("own" in the table). The
 own checks of 1.0 and 1.1 were run in this tree on the rebuilt layouts, and their figures
 equal those of ``signoff-4``.
 
@@ -27,13 +29,15 @@ equal those of ``signoff-4``.
      - 1.1 (``signoff-8``)
      - 1.2 (``signoff-9``, released by ``release-4``)
      - 1.3 (``signoff-15``, released by ``release-5``)
+     - 1.4 (``signoff-20``, released by ``release-6``)
      - Status
    * - Clock period at SS, 0.63 V, 100 C
-     - 888 ps (1.2 and 1.3: 800 ps)
+     - 888 ps (1.2 to 1.4: 800 ps)
      - setup +21.9 ps (SS), hold +2.3 ps (FF)
      - setup +21.9 ps (SS), hold +2.4 ps (FF)
      - setup +20.9 ps (SS), hold +2.7 ps (FF) at 800 ps
      - setup +18.1 ps (SS), hold +3.8 ps (FF) at 800 ps
+     - setup +18.1 ps (SS), hold +4.6 ps (FF) at 800 ps
      - met
    * - Skew over flops and SRAM clock pins
      - 80 ps
@@ -41,12 +45,14 @@ equal those of ``signoff-4``.
      - 31.6 ps (own, SS), sign-off 33.3 ps
      - 34.1 ps (own, SS), sign-off 36.8 ps
      - 66.7 ps (own, SS), sign-off 43.4 ps
+     - 66.7 ps (own, SS), sign-off 43.3 ps
      - met
    * - Insertion delay
      - 350 ps
      - 266.1 ps at SS
      - 266.1 ps at SS
      - 276.2 ps at SS
+     - 271.8 ps at SS
      - 271.8 ps at SS
      - met
    * - Mean register arrival (1.2 and 1.3: within 5 ps of 1.1's)
@@ -55,12 +61,14 @@ equal those of ``signoff-4``.
      - the same
      - 249.3 / 190.2 / 158.5 ps (+4.6 / +3.4 / +2.9)
      - 241.7 / 184.3 / 153.4 ps (-3.0 / -2.5 / -2.2)
+     - 241.7 / 184.3 / 153.4 ps (-3.0 / -2.5 / -2.2)
      - met
    * - Hold buffers
      - under 10% of cell area
      - 6.33% (9,713 buffers)
      - 6.33% (9,713 buffers)
      - 6.62% (10,168 buffers)
+     - 2.71% (4,799 buffers)
      - 2.71% (4,799 buffers)
      - met
    * - SLVT cells
@@ -69,6 +77,7 @@ equal those of ``signoff-4``.
      - 10.42%
      - 9.65%
      - 10.88%
+     - 10.88%
      - met
    * - Idle standard-cell power
      - 15% of full load
@@ -76,6 +85,7 @@ equal those of ``signoff-4``.
      - 3.77% (1.435 of 38.101 mW), ECO target 4.5%
      - 3.47% (1.510 of 43.554 mW, at 800 ps)
      - 3.66% (1.490 of 40.667 mW, at 800 ps)
+     - 3.66% (1.490 of 40.669 mW)
      - met
    * - Static IR drop per rail
      - 3%
@@ -83,9 +93,11 @@ equal those of ``signoff-4``.
      - 2.07% (VSS), 1.19% (VDD)
      - 2.26% (VSS), 1.18% (VDD), about 2.33% at 2.22 mW a macro (estimate)
      - 2.23% (VSS), 1.38% (VDD), macro power as for 1.2
+     - 2.23% (VSS), 1.38% (VDD), macro power as for 1.2
      - met (macro power assumed)
    * - Slew, capacitance, fanout
      - Liberty and SDC limits
+     - no miss
      - no miss
      - no miss
      - no miss
@@ -97,6 +109,7 @@ equal those of ``signoff-4``.
      - unchanged (frozen)
      - pins and outline frozen against 1.1, abstract equal to 1.1's
      - pins and outline frozen against 1.2, abstract equal to 1.2's
+     - frozen against 1.3 (base layers too), LEF byte-identical
      - met
    * - Write and read throughput
      - 72 GB/s each (1.2 and 1.3: 80)
@@ -104,9 +117,11 @@ equal those of ``signoff-4``.
      - 72.07 GB/s each
      - 80.00 GB/s each
      - 80.00 GB/s each
+     - 80.00 GB/s each
      - met
    * - DFI read data to host return
      - 10 cycles
+     - 8 cycles
      - 8 cycles
      - 8 cycles
      - 8 cycles
@@ -118,9 +133,11 @@ equal those of ``signoff-4``.
      - one cycle, timed at 888 ps
      - one cycle, timed at 800 ps
      - one cycle, timed at 800 ps
+     - one cycle, timed at 800 ps
      - met
    * - Gate-level bench on both netlists
      - every run passes
+     - 12 of 12 from every start
      - 12 of 12 from every start
      - 12 of 12 from every start
      - 12 of 12 from every start
@@ -132,9 +149,11 @@ equal those of ``signoff-4``.
      - 0 router and 0 DRC violations, LVS pass
      - 0 router and 0 DRC violations, LVS pass
      - 0 router and 0 DRC violations, LVS pass
+     - 0 router and 0 DRC violations, LVS pass
      - met
    * - Mutants
      - 26 of 30, 14 of 20
+     - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
      - 28 of 30, 19 of 20
@@ -146,9 +165,11 @@ equal those of ``signoff-4``.
      - 99.2% and 98.9%
      - 99.2% and 98.9%
      - 99.2% and 98.9%
+     - 99.2% and 98.9%
      - met
    * - Scan
      - every chain shifts
+     - 32 chains flushed
      - 32 chains flushed
      - 32 chains flushed
      - 32 chains flushed
@@ -160,12 +181,14 @@ equal those of ``signoff-4``.
      - closed, 0 of 1,241
      - closed
      - closed
+     - closed
      - met in 1.1, 1.2 and 1.3
    * - Hold-buffer area (1.3's own target)
      - half of 1.2's, 435.6 um2
      -
      -
      - 871.2 um2 (10,168 buffers)
+     - 342.4 um2 (4,799 buffers)
      - 342.4 um2 (4,799 buffers)
      - met
    * - Standard-cell area (1.3's own target)
@@ -174,6 +197,7 @@ equal those of ``signoff-4``.
      - 12,826.8 um2
      - 13,162.0 um2
      - 12,631.6 um2
+     - 12,631.6 um2
      - met
    * - Full-load standard-cell power at TT (1.3's own target)
      - 1.2's less half of its hold buffers' 3.119 mW: 41.994 mW
@@ -181,12 +205,14 @@ equal those of ``signoff-4``.
      - 38.101 mW
      - 43.554 mW
      - 40.667 mW
+     - 40.669 mW
      - met
    * - Sign-off power on the workload (1.3's own target)
      - below 1.2's 133.61 mW
      - 123.88 mW
      - 123.78 mW
      - 133.61 mW
+     - 131.62 mW
      - 131.62 mW
      - met
    * - Hold at FF from each input port group, own report (1.3's own target)
@@ -195,6 +221,7 @@ equal those of ``signoff-4``.
      -
      - host 11.8, DFI 5.2, ring 5.2, scan 8.8 ps
      - host 14.4, DFI 11.1, ring 11.6, scan 13.8 ps
+     - host 15.1, DFI 11.8, ring 11.6, scan 14.5 ps
      - met
 
 Release 1.4
@@ -225,6 +252,17 @@ and 16 removed (the freed ties), bench, coverage, mutants and the gate-level run
 netlists passing, and the goals on period and throughput met. It took 32 minutes and peaked
 at 20.2 GB in its process tree.
 
+Release 1.4 is cut by the release run ``release-6``: ``signoff run --release`` on
+``signoff/gostyn_ecc_history_hold.toml`` as the last part of one ``make signoff
+SIGNOFF_LANES=2 SIGNOFF_LANE_JOBS=6 HOLD_SIGNOFF_ARGS=--release`` in a fresh clone of
+``90e933c``. It ended SIGNOFF PASS gostyn_ecc-history-hold with 30 passed (lock, frozen, goals
+and record passed, the record 22 of 22 within the figures of ``signoff-20``). Nothing is open
+in release 1.4's sign-off. The same make rebuilt all five layouts byte for byte (1.4's DEF
+equal to ``history-3``'s), passed every own check of the five, and ended SIGNOFF PASS on 1.0
+(``signoff-21``), 1.1 (``signoff-22``), 1.2 (``signoff-23``) and 1.3 (``signoff-24``) as well,
+running the sign-off runs two at a time. It exited 0 after 2 hours 40 minutes
+(``runs/signoff_clean_checkout.rst``).
+
 Closed in release 1.4:
 
 - CONTROL[1] ``history_hold`` in metal alone through the spare cells, the first functional
@@ -237,6 +275,8 @@ Closed in release 1.4:
   shown to fail on a copy whose bit has no reset.
 - What the 1.3 input-leaf sizing bought, compared from the reports that remain
   (``runs/recovery.rst``, section What the input-leaf sizing bought).
+- A clean-checkout ``make signoff`` of all five releases in one run, two sign-off runs at a
+  time (2 hours 40 minutes, every own check passing, peak 32.9 GB over the two lanes).
 
 Known weaknesses of 1.4
 -----------------------
@@ -245,8 +285,8 @@ Known weaknesses of 1.4
 spare cells and that the block's hold at FF is +4.6 ps. These come with 1.4:
 
 - The project's own equivalence job (``make history-hold-equivalence``) does not decide 1.4:
-  it ended INCONCLUSIVE with the hints of either synthesis, while the same job proves 1.3 in a
-  minute. Sign-off's equivalence with the patched copy's synthesis passes, and the netlists of
+  it ended INCONCLUSIVE with the hints of either synthesis and with three times the search
+  budget (3,636 s), while the same job proves 1.3 in a minute. Sign-off's equivalence with the patched copy's synthesis passes, and the netlists of
   1.3 and 1.4 differ in exactly the connections that the stage made.
 - The bench cannot see from the ports the exact edge at which the bit changes. It proves one
   clean cut between lines that arrive 8 cycles before the write is sent and lines that arrive

@@ -182,8 +182,11 @@ copy. The project's own job (``make history-hold-equivalence``, RTL against the 
 netlist) did not decide: with the hints of the patched copy's synthesis it ended
 INCONCLUSIVE after 1,347 s on ``history-2``, with 23,381 registers found without a partner and
 its suspects in the mode table's RAM port, which the change does not touch, and with the
-grade's hints it ended the same way after 1,279 s. The same job proves 1.3 (``make
-recovery-equivalence``) in about a minute. The netlists of 1.3 and 1.4 differ in exactly the
+grade's hints it ended the same way after 1,279 s. On ``history-3``, with the patched copy's
+hints and three times the budget (``EQ_JOB_ARGS="--wall 5400"``), the search used up its
+share after 3,636 s, again without a relation. The same job proves 1.3 (``make
+recovery-equivalence``) in about a minute, so what stops it on 1.4 is not known. The item
+stays open. The netlists of 1.3 and 1.4 differ in exactly the
 connections that the stage made (26 instances, compared pin by pin).
 
 What failed on the way

@@ -82,3 +82,8 @@ so-history-1,2026-12-23,821cdb7,signoff,18.1,0.0,3.4,,0,12632,0,15,0,"signoff ru
 history-3,2026-12-23,821cdb7,gds,14.2,0.0,,,0,12631.6,0,0,0,"history-2 with spare_dfi_ingress_0's buffer between input3209 and u_dfi_ingress.d0_data[572]: 16 ties freed, 16 nets routed again and 8 more moved by the router; layout of release 1.4 (DEF 62eae953, netlist d40ee326); stage as committed in 377eede"
 so-history-2,2026-12-23,821cdb7,signoff,18.1,0.0,4.6,,0,12632,0,16,0,"signoff run --only slack,frozen on history-3: SIGNOFF PARTIAL, 2 passed; setup +18.1 ps SS, hold +4.6 ps FF (worst now region_shift[4] to the mode table's read_enable_q, 1.3's second worst); 0 cells added, moved or resized, 16 removed, 40 nets rerouted"
 signoff-20,2026-12-23,377eede,signoff,18.1,0.0,4.6,,0,12632,0,16,0,"signoff run signoff/gostyn_ecc_history_hold.toml --record -j 8 on history-3: SIGNOFF PASS gostyn_ecc-history-hold, 29 passed, 20 figures recorded; setup +18.1 ps SS, hold +4.6 ps FF, 131.62 mW, frozen 3/3, goals 7/7, bench 16/16, gatesim 24/24, mutants and coverage pass; 32 minutes, peak 20.2 GB in its process tree"
+signoff-21,2026-12-23,90e933c,signoff,21.9,0.0,2.3,,0,,,,,"make signoff SIGNOFF_LANES=2 SIGNOFF_LANE_JOBS=6 HOLD_SIGNOFF_ARGS=--release in a fresh clone, 1.0 part (netlist 8ad168a0, DEF 5d233038): SIGNOFF PASS gostyn_ecc, 29 passed, lock 3/3, record 22/22; 123.88 mW; own checks pass; 31 minutes at 6 jobs beside the ECO's run"
+signoff-22,2026-12-23,90e933c,signoff,21.9,0.0,2.4,,0,,,,,"Same make, 1.1 part (DEF c189dc10): SIGNOFF PASS gostyn_ecc-eco, 30 passed, frozen 4/4, record 22/22; 123.78 mW; own checks pass; 31 minutes"
+signoff-23,2026-12-23,90e933c,signoff,20.9,0.0,2.7,,0,,,,,"Same make, 1.2 part (DEF 8251b9b6): SIGNOFF PASS gostyn_ecc-grade, 30 passed, frozen 2/2, goals 7/7, record 22/22; 133.61 mW; own checks pass; 27 minutes"
+signoff-24,2026-12-23,90e933c,signoff,18.1,0.0,3.8,,0,12632,,,,"Same make, 1.3 part (DEF 11147892): SIGNOFF PASS gostyn_ecc-recovery, 30 passed, frozen 2/2, goals 9/9, record 22/22; 131.62 mW; own checks pass; 32 minutes"
+release-6,2026-12-23,90e933c,signoff,18.1,0.0,4.6,,0,12632,0,16,0,"Same make, 1.4 part with --release (DEF 62eae953, history-3): SIGNOFF PASS gostyn_ecc-history-hold, 30 passed, lock 2/2, frozen 3/3, goals 7/7, record 22/22 within signoff-20, nothing open; 131.62 mW; own checks pass; 28 minutes; release 1.4; the make exited 0 after 2 h 40 min"

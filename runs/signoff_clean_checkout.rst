@@ -362,9 +362,99 @@ check of the four passed, with the figures of the earlier runs:
 The summaries (``build/signoff_logs/summary.txt`` and those under ``build/eco/``,
 ``build/grade/`` and ``build/recovery/``) each end with their release's SIGNOFF PASS line.
 
+All five releases from one clean clone of ``90e933c``
+=====================================================
+
+``signoff-21`` to ``signoff-24`` and ``release-6`` are one ``make signoff SIGNOFF_LANES=2
+SIGNOFF_LANE_JOBS=6 HOLD_SIGNOFF_ARGS=--release`` in a fresh clone of ``90e933c`` beside the
+locked copies, with an empty build folder. It started at 09:15:30. The five layouts and their
+views, with the bench binaries beside them, took about 35 minutes, and the own checks of the
+five releases side by side took about 33 more. The sign-off runs then went two at a time at
+6 jobs each: 1.0 and then 1.2 beside 1.1, 1.3 and 1.4. The clone's make ran beside a local CI
+run for its first 25 minutes and beside the project's own equivalence job and short timing
+sessions in another tree, so its times are not those of an idle machine. The two lanes
+together peaked at 32.9 GB resident (sampled every 20 s over the make's process tree).
+
+The rebuilt layouts are those of the releases: 1.0's synthesized netlist ``8ad168a0…`` and
+DEF ``5d233038…``, the ECO's DEF ``c189dc10…``, the grade's ``8251b9b6…``, 1.3's ``11147892…``
+and 1.4's ``62eae953…`` (the DEF of ``history-3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Setup (SS)
+     - Hold (FF)
+     - Power
+     - Time
+   * - ``signoff-21``
+     - ``signoff/gostyn_ecc.toml``
+     - SIGNOFF PASS, 29 passed, lock 3 of 3, record 22 of 22
+     - +21.9 ps
+     - +2.3 ps
+     - 123.88 mW
+     - 31 min
+   * - ``signoff-22``
+     - ``signoff/gostyn_ecc_eco.toml``
+     - SIGNOFF PASS, 30 passed, frozen 4 of 4, record 22 of 22
+     - +21.9 ps
+     - +2.4 ps
+     - 123.78 mW
+     - 31 min
+   * - ``signoff-23``
+     - ``signoff/gostyn_ecc_grade.toml``
+     - SIGNOFF PASS, 30 passed, frozen 2 of 2, goals 7 of 7, record 22 of 22
+     - +20.9 ps
+     - +2.7 ps
+     - 133.61 mW
+     - 27 min
+   * - ``signoff-24``
+     - ``signoff/gostyn_ecc_recovery.toml``
+     - SIGNOFF PASS, 30 passed, frozen 2 of 2, goals 9 of 9, record 22 of 22
+     - +18.1 ps
+     - +3.8 ps
+     - 131.62 mW
+     - 32 min
+   * - ``release-6``
+     - ``signoff/gostyn_ecc_history_hold.toml --release``
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, frozen 3 of 3, goals 7 of 7, record 22 of 22
+     - +18.1 ps
+     - +4.6 ps
+     - 131.62 mW
+     - 28 min
+
+.. code-block:: text
+
+   SIGNOFF PASS gostyn_ecc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-grade: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-recovery: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gostyn_ecc-history-hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The make exited 0 after 2 hours 40 minutes (``/usr/bin/time -v``: 2:40:04 wall clock, peak
+resident set 11.8 GB in one process), against 3 hours 12 minutes for four releases one run at
+a time. ``release-6`` is 1.4's release run: it ran with ``--release`` and found its figures
+within the record of ``signoff-20``, with nothing open. Each summary ends with its release's
+SIGNOFF PASS line and every own check passing.
+
+Every own check of the five releases passed (``build/*/signoff_logs/own_results.txt`` in the
+clone). 1.4's figures equal those of its run on the working tree: skew 66.7 ps and insertion
+271.8 ps at SS, mean register arrival 241.7, 184.3 and 153.4 ps at SS, TT and FF, hold buffers
+342.4 um\ :sup:`2` (2.71%), SLVT 10.88%, idle power 3.66% (1.490 of 40.669 mW), input hold at
+FF of 15.1 ps (host), 11.8 ps (DFI), 11.6 ps (ring) and 14.5 ps (scan), and the four-state
+check passing on the RTL and on the routed netlist.
+
 CI on clean clones
 ==================
 
 ``bash .ci/run`` on a clean clone of ``4df0691`` passed in 14.6 minutes. On a clean clone of
 ``1d60ea2``, the commit of 1.3's release run, it passed locally with 19 passed and the one
 listed miss (the idle gate check on 1.0).
+
+On a clean clone of ``90e933c``, with no HOME set, ``bash .ci/run`` passed with 23 passed, 0
+failed and the one listed miss, in about 22 minutes while the clean-checkout make of the same
+commit built its layouts beside it. CI now adds 1.4's bench through sign-off
+(``--only lock,design,bench``), its four-state check, and 1.3's bench on 1.4's RTL (the last
+took 689 s there, most of it the simulator's build).
