@@ -189,6 +189,21 @@ recovery-equivalence``) in about a minute, so what stops it on 1.4 is not known.
 stays open. The netlists of 1.3 and 1.4 differ in exactly the
 connections that the stage made (26 instances, compared pin by pin).
 
+Four-state check
+----------------
+
+1.4's bench patch makes the four-state check read CONTROL over the ring right after reset
+and fail unless bit 1 comes back known and 0. It passes on the patched RTL (``make
+history-hold-fourstate``) and on the routed netlist with cell models from Liberty (own check
+``fourstate_netlist``). ``make history-hold-fourstate-selftest`` cuts the flop's D off its
+reset term in a copy of the netlist, and the check then fails as it must::
+
+   fourstate: FAIL (reset 40 ns, exit 0): FOURSTATE CONTROL read after reset answered 40010000140X, history_hold x
+   self-test: fourstate_netlist failed a netlist whose bit has no reset
+
+On the RTL the same failure came from a copy whose bit has no reset, while 1.3's four-state
+bench passed that copy.
+
 What failed on the way
 ----------------------
 
