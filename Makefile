@@ -12,5 +12,4 @@ help:
 	@echo "make lint | bench | model | vectors | synth | place | route | handoff | eco-handoff | grade-handoff | recovery-handoff | history-hold-handoff | signoff | ci"
 
 include $(sort $(wildcard tools/*.mk))
-# The ECOs build on every other stage, so their includes come last.
-include $(filter-out mk/eco.mk mk/history_hold.mk,$(sort $(wildcard mk/*.mk))) mk/eco.mk mk/history_hold.mk
+include $(filter-out mk/eco.mk mk/history_hold.mk,$(sort $(wildcard mk/*.mk)))

@@ -6,7 +6,7 @@
 
 GRADE_DIR := $(BUILD)/grade
 GRADE_SOURCE := $(GRADE_DIR)/source
-GRADE_PATCHES := $(sort $(wildcard eco/*.patch)) $(sort $(wildcard grade/*.patch))
+GRADE_PATCHES :=
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_FLOW := $(CURDIR)/$(GRADE_DIR)/flow
 GRADE_RESULTS := $(GRADE_FLOW)/results/asap7/$(NAME)/base

@@ -27,6 +27,7 @@ module csr_block
   output logic [7:0] share_min,
   output logic [7:0] share_max,
   output logic [15:0] mark_threshold,
+  output logic history_hold,
 
   output logic convert_start,
   output logic [REGION_BITS-1:0] convert_start_region,
@@ -200,7 +201,7 @@ module csr_block
     read_value = '0;
     case (request_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CONTROL: read_value = {19'b0, region_shift, 7'b0, host_enable};
+      ADDR_CONTROL: read_value = {19'b0, region_shift, 6'b0, history_hold, host_enable};
       ADDR_STATUS: read_value = {25'b0, start_refused, mode_write_refused, convert_busy,
           host_open, quiet_done, history_sweep_done, table_sweep_done};
       ADDR_CONVERT: read_value = {convert_busy, start_refused, 17'b0, convert_target, convert_region};
@@ -263,6 +264,17 @@ module csr_block
         default: begin
         end
       endcase
+    end
+  end
+
+  // CONTROL.history_hold
+  // Kept apart from the plain registers: it is clocked by the unit clock in every cycle, so it
+  // holds its value by its own term, and a core reset clears it as it clears them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      history_hold <= 1'b0;
+    end else if (state == EXECUTE && request_write && request_addr == ADDR_CONTROL) begin
+      history_hold <= request_data[1];
     end
   end
 

@@ -19,6 +19,8 @@ module failure_history
   input  logic event_subchannel,
   input  logic [2:0] event_rank,
   input  logic [3:0] event_device,
+  // CONTROL.history_hold: while it is 1, corrected lines add to no pending count
+  input  logic hold,
 
   input  logic hist_req_valid,
   input  logic hist_req_write,
@@ -150,7 +152,8 @@ module failure_history
 
   // event entry
   assign event_entry = {event_subchannel, event_rank};
-  assign event_counted = event_valid && event_device < 4'(DEVICES);
+  // A held event is still work for the unit gate (pending below), but it counts nowhere.
+  assign event_counted = event_valid && !hold && event_device < 4'(DEVICES);
 
   // pick step 1: largest of devices 0 to 3, 4 to 7, and 8 and 9 in each entry
   always_comb begin

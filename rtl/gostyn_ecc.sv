@@ -69,6 +69,7 @@ module gostyn_ecc
   logic return_clock;
   logic history_clock;
   logic register_clock;
+  logic history_hold;
 
   logic host_pending;
   logic table_pending;
@@ -803,6 +804,7 @@ module gostyn_ecc
     .event_subchannel(decoded_side[8]),
     .event_rank(decoded_side[11:9]),
     .event_device(decoded_status[7:4]),
+    .hold(history_hold),
     .hist_req_valid(history_req_valid),
     .hist_req_write(history_req_write),
     .hist_req_addr(history_req_addr),
@@ -833,6 +835,7 @@ module gostyn_ecc
     .share_min(share_min),
     .share_max(share_max),
     .mark_threshold(mark_threshold),
+    .history_hold(history_hold),
     .convert_start(convert_start),
     .convert_start_region(convert_start_region),
     .convert_start_target(convert_start_target),

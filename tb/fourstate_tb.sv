@@ -128,9 +128,40 @@ module fourstate_tb;
     end
   end
 
-  // firmware opens the port, then one write and one read
+  // the first ring response after reset
+  logic response_seen = 1'b0;
+  logic [47:0] response = '0;
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid === 1'b1 && !response_seen) begin
+      response_seen <= 1'b1;
+      response <= ring_out_data;
+    end
+  end
+
+  // CONTROL after reset, history_hold known and 0
+  logic control_checked = 1'b0;
+
   initial begin
     wait (ring_cycle == 12);
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {3'd0, 5'd0, 8'h01, 32'h0};
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    wait (response_seen || ring_cycle >= 60);
+    if (!response_seen) begin
+      $display("FOURSTATE no response to the CONTROL read");
+    end else if (response[47:32] !== {3'd2, 5'd0, 8'h01} || response[1] !== 1'b0) begin
+      $display("FOURSTATE CONTROL read after reset answered %h, history_hold %b", response, response[1]);
+    end else begin
+      control_checked = 1'b1;
+    end
+  end
+
+  // firmware opens the port, then one write and one read
+  initial begin
+    wait (ring_cycle == 40);
     @(posedge ring_clk);
     ring_in_valid <= 1'b1;
     ring_in_data <= {3'd1, 5'd0, 8'h01, 32'h0000_1401};
@@ -149,7 +180,7 @@ module fourstate_tb;
     host_req_valid <= 1'b0;
 
     wait (cycle >= RUN_CYCLES);
-    if (failures == 0 && host_req_ready === 1'b1) begin
+    if (failures == 0 && host_req_ready === 1'b1 && control_checked) begin
       $display("FOURSTATE PASS");
     end else begin
       if (host_req_ready !== 1'b1) $display("FOURSTATE host port never opened");

@@ -334,7 +334,7 @@ module gostyn_ecc_tb;
   endtask
 
   task automatic set_control(logic host_enable, int shift);
-    reg_write(REG_CONTROL, {19'b0, 5'(shift), 7'b0, host_enable});
+    reg_write(REG_CONTROL, {19'b0, 5'(shift), 6'b0, u_host.history_hold, host_enable});
     u_host.region_shift = shift;
   endtask
 
@@ -1107,8 +1107,43 @@ module gostyn_ecc_tb;
     end
   end
 
+  // first DFI read of the watched region, which is the engine's while the host leaves the region alone
+  longint first_read_cycle = -1;
+
+  always @(posedge clk) begin
+    if (dfi_req_valid && dfi_req_ready && !dfi_req_write && first_read_cycle < 0 &&
+        u_host.region_of(dfi_req_addr) == watched_region)
+      first_read_cycle = cycle;
+  end
+
+  // Converts a two-line region to reduced, sending host requests delay cycles after the start is
+  // sent (none for a negative delay), and returns the cycles from the start to the first DFI read.
+  task automatic convert_against_requests(logic [11:0] region, logic [31:0] lines [$], int delay, logic reads_only,
+                                          output longint lag, input string what);
+    longint began;
+    watched_region = region;
+    first_read_cycle = -1;
+    began = cycle;
+    fork
+      start_convert(region, 1'b1);
+      if (delay >= 0) begin
+        wait_cycles(delay);
+        if (reads_only) begin
+          for (int k = 0; k < 40; k++) u_host.read(lines[0]);
+        end else begin
+          u_host.write(lines[0], random_line(), random_meta());
+          u_host.read(lines[1]);
+        end
+      end
+    join
+    wait_convert(20000, what);
+    lag = first_read_cycle - began;
+  endtask
+
   task automatic convert_model_cases();
     logic [31:0] lines [$];
+    longint lag;
+    longint ignored;
 
     // A: the engine has read a line and the host writes it before the write-back
     lines.delete();
@@ -1162,6 +1197,40 @@ module gostyn_ecc_tb;
       wait_idle(4000, "case D writes");
       queue_reads(lines);
       wait_idle(2000, "case D read-back");
+    end
+
+    // E: a host write of the line at the pointer and a read of the next line, then an idle cycle,
+    // moved one cycle at a time over the engine's first read
+    lines.delete();
+    region_lines(lines, 7, 48, 1);
+    queue_writes(lines);
+    wait_idle(2000, "writes before case E");
+    convert_against_requests(region_number(7, 48), lines, -1, 1'b0, lag, "case E, timing");
+    wait_idle(2000, "case E, timing");
+    if (lag < 20) fail($sformatf("case E: the engine's first read came %0d cycles after the start", lag));
+    for (int offset = -16; offset <= 4; offset++) begin
+      lines.delete();
+      region_lines(lines, 7, 65 + offset, 1);
+      queue_writes(lines);
+      wait_idle(2000, "writes before case E");
+      convert_against_requests(region_number(7, 65 + offset), lines, lag + offset, 1'b0, ignored,
+                               $sformatf("case E, pair %0d cycles from the engine's first read", offset));
+      wait_idle(4000, "case E requests");
+      queue_reads(lines);
+      wait_idle(2000, "case E read-back");
+    end
+
+    // F: host reads of the line at the pointer back to back while the engine reads it
+    for (int offset = -12; offset <= 0; offset += 4) begin
+      lines.delete();
+      region_lines(lines, 7, 92 + offset, 1);
+      queue_writes(lines);
+      wait_idle(2000, "writes before case F");
+      convert_against_requests(region_number(7, 92 + offset), lines, lag + offset, 1'b1, ignored,
+                               $sformatf("case F, reads from %0d cycles before the engine's first read", -offset));
+      wait_idle(4000, "case F reads");
+      queue_reads(lines);
+      wait_idle(2000, "case F read-back");
     end
     reg_write(REG_ENGINE_SHARE, 32'h0000_0208);
   endtask
@@ -1400,6 +1469,428 @@ module gostyn_ecc_tb;
     expect_history(device_word(1, 5, 6), odd_reads, 1'b0, 1'b1, "device 6, odd lines");
     expect_register(REG_FORCED_RANKS, 32'hffff, 32'h2004, "FORCED_RANKS with both ranks marked");
     clear_faults();
+
+    history_hold_cases();
+  endtask
+
+  // history_hold cases
+  // Corrected lines as they reach the DFI port, each with its history word. The returned line is
+  // decoded as strong, so these cases use strong regions alone.
+  logic [31:0] slot_address [64];
+  logic watch_arrivals = 1'b0;
+  longint arrival_cycles [$];
+  logic [7:0] arrival_words [$];
+
+  always @(posedge clk) begin
+    if (dfi_req_valid === 1'b1 && dfi_req_ready && !dfi_req_write) slot_address[dfi_req_tag] <= dfi_req_addr;
+    if (watch_arrivals && dfi_rd_valid) begin
+      decoded_t decoded;
+      decoded = decode(dfi_rd_data, 1'b0);
+      if (decoded.status[0]) begin
+        arrival_cycles.push_back(cycle);
+        arrival_words.push_back({slot_address[dfi_rd_tag][0], slot_address[dfi_rd_tag][31:29], decoded.status[7:4]});
+      end
+    end
+  end
+
+  function automatic void watch_arrivals_start();
+    arrival_cycles.delete();
+    arrival_words.delete();
+    watch_arrivals = 1'b1;
+  endfunction
+
+  // corrected arrivals of one word from cycle first to cycle last
+  function automatic int arrivals_between(logic [7:0] word, longint first, longint last);
+    int count;
+    count = 0;
+    foreach (arrival_cycles[k])
+      if (arrival_words[k] == word && arrival_cycles[k] >= first && arrival_cycles[k] <= last) count++;
+    return count;
+  endfunction
+
+  // A line that reached the DFI port this many cycles before the CONTROL write left the ring
+  // master has been through the decoder (the whole read path is 8 cycles), so the old value of
+  // the bit judges it.
+  localparam int DECODE_MARGIN = 8;
+
+  longint control_sent_cycle = 0;
+  longint control_answered_cycle = 0;
+
+  function automatic logic [31:0] control_value(int shift, logic hold, logic host_enable);
+    return {19'b0, 5'(shift), 6'b0, hold, host_enable};
+  endfunction
+
+  // CONTROL write, with the scoreboard's history_hold following it
+  task automatic write_control(logic [31:0] value, string what);
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    logic changing;
+    changing = value[1] !== u_host.history_hold;
+    if (changing) u_host.history_hold_begin();
+    control_sent_cycle = cycle;
+    u_ring.transact({3'd1, 5'd0, REG_CONTROL, value}, response, got, delay);
+    control_answered_cycle = cycle;
+    if (changing) u_host.history_hold_end(value[1]);
+    if (!got || response !== {3'd3, 5'd0, REG_CONTROL, 32'h0} || delay != 9)
+      fail($sformatf("%s: CONTROL write of %h answered %h after %0d ring cycles (got %b)", what, value, response,
+                     delay, got));
+  endtask
+
+  task automatic expect_control(logic [31:0] value, string what);
+    expect_register(REG_CONTROL, 32'hffff_ffff, value, what);
+  endtask
+
+  // the history word as the scoreboard sees it: every held read left out, unsure ones either way
+  function automatic void check_model_count(logic [7:0] word, logic [15:0] count, string what);
+    if (count < u_host.history_tally[word] || count > u_host.history_tally[word] + u_host.history_unsure[word])
+      fail($sformatf("%s: history word %h reads %0d, the scoreboard has %0d counted and %0d unsure", what, word,
+                     count, u_host.history_tally[word], u_host.history_unsure[word]));
+  endfunction
+
+  // lines of one rank and subchannel in one region at the current region_shift
+  function automatic void hold_lines(ref logic [31:0] addresses [$], input int rank, input logic subchannel,
+                                     input int index, input int count);
+    for (int k = 0; k < count; k++) addresses.push_back(line_address(rank, index, 2 * k + subchannel, u_host.region_shift));
+  endfunction
+
+  task automatic wait_engine_idle(string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      tries++;
+    end while (data[4] && tries < 200);
+    if (data[4]) fail($sformatf("%s: conversion still busy", what));
+  endtask
+
+  // read-back of CONTROL with host_enable, history_hold and region_shift together
+  task automatic control_readback_case();
+    int shift;
+    logic [31:0] written [13] = '{32'h0000_0400, 32'h0000_0502, 32'hffff_e0fe, 32'h0000_15fc, 32'h0000_1f02,
+                                  32'h0000_0000, 32'h0000_1402, 32'h0000_0102, 32'h0000_0403, 32'h0000_0401,
+                                  32'h0000_0402, 32'h0000_0400, 32'h0000_0401};
+    logic [31:0] expected [13] = '{32'h0000_0400, 32'h0000_0502, 32'h0000_0102, 32'h0000_1400, 32'h0000_1402,
+                                   32'h0000_0100, 32'h0000_1402, 32'h0000_0102, 32'h0000_0403, 32'h0000_0401,
+                                   32'h0000_0402, 32'h0000_0400, 32'h0000_0401};
+    shift = u_host.region_shift;
+    if (shift != 4) fail($sformatf("bench error: CONTROL read-back expects region_shift 4, not %0d", shift));
+    wait_idle(4000, "before the CONTROL read-back");
+
+    // region_shift changes only with the port closed, and the last write opens it at 4 again
+    foreach (written[k]) begin
+      write_control(written[k], $sformatf("CONTROL read-back, write %0d", k));
+      expect_control(expected[k], $sformatf("CONTROL after writing %h", written[k]));
+    end
+    wait_host_ready(200, "port after the CONTROL read-back");
+  endtask
+
+  // history_hold set and cleared under a stream of corrected reads on two devices
+  task automatic hold_mid_traffic_case();
+    logic [31:0] pool [$];
+    logic [7:0] words [2];
+    logic [31:0] data;
+    logic [15:0] base [2];
+    logic [15:0] held_first [2];
+    logic [15:0] held_second [2];
+    logic [31:0] corrected_held_first;
+    logic [31:0] corrected_held_second;
+    longint corrected_before;
+    longint set_sent;
+    longint set_answered;
+    longint clear_sent;
+    longint clear_answered;
+    int shift;
+
+    shift = u_host.region_shift;
+    words[0] = device_word(0, 1, 4);
+    words[1] = device_word(1, 1, 9);
+    hold_lines(pool, 1, 1'b0, 100, 8);
+    hold_lines(pool, 1, 1'b1, 100, 8);
+    hold_lines(pool, 3, 1'b0, 100, 8);
+    queue_writes(pool);
+    wait_idle(4000, "writes before the held stream");
+    foreach (words[k]) begin
+      read_history(words[k], data);
+      base[k] = data[15:0];
+    end
+    reg_read(REG_COUNT_CORRECTED, data);
+    corrected_before = data;
+
+    // set after 300 cycles of the stream, cleared about a thousand cycles later
+    add_fault(0, 1, 1'b0, 0, device_mask(4, random_device_bits()), '0, '0);
+    add_fault(1, 1, 1'b1, 0, device_mask(9, random_device_bits()), '0, '0);
+    watch_arrivals_start();
+    for (int k = 0; k < 2400; k++) u_host.read(pool[k % pool.size()]);
+    wait_cycles(300);
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold set under traffic");
+    set_sent = control_sent_cycle;
+    set_answered = control_answered_cycle;
+
+    reg_read(REG_COUNT_CORRECTED, corrected_held_first);
+    foreach (words[k]) begin
+      read_history(words[k], data);
+      held_first[k] = data[15:0];
+    end
+    wait_cycles(400);
+    foreach (words[k]) begin
+      read_history(words[k], data);
+      held_second[k] = data[15:0];
+    end
+    reg_read(REG_COUNT_CORRECTED, corrected_held_second);
+
+    write_control(control_value(shift, 1'b0, 1'b1), "history_hold cleared under traffic");
+    clear_sent = control_sent_cycle;
+    clear_answered = control_answered_cycle;
+    if (u_host.queue.size() < 400) fail("bench error: the held stream ran short of the clear");
+    wait_idle(8000, "held stream");
+    watch_arrivals = 1'b0;
+    clear_faults();
+    wait_cycles(1100);
+
+    // counted before the set and after the clear, nothing between, COUNT_CORRECTED throughout
+    if (corrected_held_second <= corrected_held_first)
+      fail($sformatf("COUNT_CORRECTED stood at %0d while history_hold was set", corrected_held_first));
+    expect_counter(REG_COUNT_CORRECTED, corrected_before + arrival_cycles.size(), "COUNT_CORRECTED after the held stream");
+    foreach (words[k]) begin
+      int low;
+      int high;
+      string where;
+      where = $sformatf("history word %h under traffic", words[k]);
+      low = arrivals_between(words[k], 0, set_sent - DECODE_MARGIN);
+      high = arrivals_between(words[k], 0, set_answered);
+      if (held_second[k] != held_first[k])
+        fail($sformatf("%s: count grew from %0d to %0d while history_hold was set", where, held_first[k],
+                       held_second[k]));
+      if (held_first[k] - base[k] < low || held_first[k] - base[k] > high)
+        fail($sformatf("%s: %0d counted before the set, expected %0d to %0d", where, held_first[k] - base[k], low,
+                       high));
+      low = arrivals_between(words[k], clear_answered + 1, cycle);
+      high = arrivals_between(words[k], clear_sent - DECODE_MARGIN + 1, cycle);
+      if (low < 200) fail($sformatf("bench error: %s: only %0d lines after the clear", where, low));
+      read_history(words[k], data);
+      if (data[15:0] - held_first[k] < low || data[15:0] - held_first[k] > high)
+        fail($sformatf("%s: %0d counted after the clear, expected %0d to %0d", where, data[15:0] - held_first[k], low,
+                       high));
+      check_model_count(words[k], data[15:0], where);
+    end
+  endtask
+
+  // One pass of the boundary case: one corrected line on each word, clean lines between them, and
+  // history_hold written to value once BOUNDARY_LEAD of them have reached the DFI port. Then every
+  // word is read after the drain. In arrival order the lines judged by the old value must come
+  // first, every line from DECODE_MARGIN cycles before the send among them, and none after the
+  // write's response. MARK_THRESHOLD is 1, so a word is marked once its count reaches the memory.
+  localparam int BOUNDARY_LEAD = 30;
+
+  task automatic hold_boundary_pass(logic [31:0] lines [$], logic [7:0] words [$], logic [31:0] clean [$],
+                                    logic value, logic [15:0] forced_before, ref logic [15:0] counts [$],
+                                    input string what);
+    int position [logic [7:0]];
+    logic [31:0] data;
+    logic [15:0] forced_expected;
+    longint corrected_before;
+    longint sent;
+    longint answered;
+    int last_old;
+    int first_new;
+    int waited;
+
+    foreach (words[k]) position[words[k]] = k;
+    reg_read(REG_COUNT_CORRECTED, data);
+    corrected_before = data;
+
+    watch_arrivals_start();
+    foreach (lines[k]) begin
+      u_host.read(lines[k]);
+      u_host.read(clean[k % clean.size()]);
+    end
+    waited = 0;
+    while (arrival_cycles.size() < BOUNDARY_LEAD && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    write_control(control_value(u_host.region_shift, value, 1'b1), what);
+    sent = control_sent_cycle;
+    answered = control_answered_cycle;
+    wait_idle(4000, what);
+    watch_arrivals = 1'b0;
+    if (arrival_cycles.size() != lines.size())
+      fail($sformatf("bench error: %s: %0d corrected arrivals for %0d lines", what, arrival_cycles.size(), lines.size()));
+    else if (arrival_cycles[$] <= answered)
+      fail($sformatf("bench error: %s: the stream ended before the write's response", what));
+    expect_counter(REG_COUNT_CORRECTED, corrected_before + lines.size(), $sformatf("COUNT_CORRECTED, %s", what));
+    wait_cycles(1100);
+
+    // every word once, in arrival order
+    last_old = -1;
+    first_new = -1;
+    forced_expected = forced_before;
+    foreach (arrival_words[k]) begin
+      logic [7:0] word;
+      int index;
+      int added;
+      logic old_value;
+      string where;
+      word = arrival_words[k];
+      where = $sformatf("%s: word %h, arrived %0d cycles after the write was sent (answered after %0d)", what, word,
+                        arrival_cycles[k] - sent, answered - sent);
+      if (!position.exists(word)) begin
+        fail($sformatf("bench error: %s: corrected arrival on word %h", what, word));
+        continue;
+      end
+      index = position[word];
+      read_history(word, data);
+      added = int'(data[15:0]) - int'(counts[index]);
+      old_value = value ? added == 1 : added == 0;
+      if (added != 0 && added != 1) fail($sformatf("%s: count went from %0d to %0d", where, counts[index], data[15:0]));
+      if (data[17:16] !== {data[15:0] != 0, 1'b0})
+        fail($sformatf("%s: count %0d with overflow %b and marked %b at MARK_THRESHOLD 1", where, data[15:0], data[16],
+                       data[17]));
+      if (arrival_cycles[k] <= sent - DECODE_MARGIN && !old_value) fail($sformatf("%s: judged by the new value", where));
+      if (arrival_cycles[k] > answered && old_value) fail($sformatf("%s: judged by the old value", where));
+      if (old_value) last_old = k;
+      else if (first_new < 0) first_new = k;
+      counts[index] = data[15:0];
+      check_model_count(word, data[15:0], where);
+      if (data[15:0] != 0) forced_expected[word[7:4]] = 1'b1;
+    end
+    if (first_new >= 0 && last_old > first_new)
+      fail($sformatf("%s: line %0d judged by the old value after line %0d was judged by the new one", what, last_old,
+                     first_new));
+    if (last_old < 0 || first_new < 0)
+      fail($sformatf("bench error: %s: every line judged by one value", what));
+    else
+      $display("%s: lines arriving up to %0d cycles after the send judged by the old value, from %0d by the new; response after %0d",
+               what, arrival_cycles[last_old] - sent, arrival_cycles[first_new] - sent, answered - sent);
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, {16'b0, forced_expected}, $sformatf("FORCED_RANKS, %s", what));
+  endtask
+
+  // history_hold written in a stream of lines on 80 devices, so that the counted lines show where
+  // it took effect; the counts pending at the set must still reach the memory and mark their words
+  task automatic hold_boundary_case();
+    logic [31:0] lines [$];
+    logic [7:0] words [$];
+    logic [31:0] clean [$];
+    logic [15:0] counts [$];
+    logic [31:0] data;
+    int ranks [4] = '{0, 3, 4, 6};
+
+    foreach (ranks[r])
+      for (int subchannel = 0; subchannel < 2; subchannel++)
+        for (int device = 0; device < 10; device++) begin
+          lines.push_back(line_address(ranks[r], 120 + device, subchannel, u_host.region_shift));
+          words.push_back(device_word(subchannel[0], ranks[r], device));
+          counts.push_back(16'(u_host.history_tally[words[$]]));
+        end
+    hold_lines(clean, 7, 1'b0, 120, 8);
+    queue_writes(lines);
+    queue_writes(clean);
+    wait_idle(4000, "writes before the boundary case");
+    foreach (lines[k]) inject(lines[k], device_mask(words[k][3:0], random_device_bits()));
+    reg_read(REG_FORCED_RANKS, data);
+    reg_write(REG_MARK_THRESHOLD, 32'd1);
+
+    hold_boundary_pass(lines, words, clean, 1'b1, data[15:0], counts, "history_hold set in a stream");
+    hold_boundary_pass(lines, words, clean, 1'b0, data[15:0], counts, "history_hold cleared in a stream");
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_0100);
+  endtask
+
+  // a device driven past MARK_THRESHOLD while held is not marked, and is once the bit is cleared
+  task automatic hold_threshold_case();
+    logic [31:0] lines [$];
+    logic [31:0] data;
+    logic [15:0] forced_before;
+    logic [7:0] word;
+    longint corrected_before;
+    int base;
+    int shift;
+
+    shift = u_host.region_shift;
+    word = device_word(1, 7, 2);
+    hold_lines(lines, 7, 1'b1, 140, 8);
+    queue_writes(lines);
+    wait_idle(4000, "writes before the threshold case");
+    reg_read(REG_FORCED_RANKS, data);
+    forced_before = data[15:0];
+    reg_read(REG_COUNT_CORRECTED, data);
+    corrected_before = data;
+    base = u_host.history_tally[word];
+    reg_write(REG_MARK_THRESHOLD, 32'd24);
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold set before the threshold case");
+    add_fault(0, 7, 1'b1, 0, device_mask(2, random_device_bits()), '0, '0);
+
+    read_stream(lines, 40, "40 held corrected reads");
+    wait_cycles(1100);
+    expect_history(word, base, 1'b0, 1'b0, "40 corrected reads past MARK_THRESHOLD 24, held");
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, {16'b0, forced_before}, "FORCED_RANKS after 40 held reads");
+
+    write_control(control_value(shift, 1'b0, 1'b1), "history_hold cleared in the threshold case");
+    read_stream(lines, 40, "40 corrected reads");
+    wait_cycles(1100);
+    if (u_host.history_tally[word] != base + 40)
+      fail($sformatf("bench error: the scoreboard counted %0d of 40 reads", u_host.history_tally[word] - base));
+    expect_history(word, base + 40, 1'b0, 1'b1, "40 corrected reads past MARK_THRESHOLD 24");
+    forced_before[8 + 7] = 1'b1;
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, {16'b0, forced_before}, "FORCED_RANKS after 40 counted reads");
+    expect_counter(REG_COUNT_CORRECTED, corrected_before + 80, "COUNT_CORRECTED after the threshold case");
+    clear_faults();
+
+    // a clear while held takes the count and the mark as before
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold set for a clear");
+    reg_write(REG_HISTORY_SELECT, {24'b0, word});
+    reg_write(REG_HISTORY_COUNT, 32'h0);
+    u_host.history_tally[word] = 0;
+    expect_history(word, 0, 1'b0, 1'b0, "word cleared while held");
+    forced_before[8 + 7] = 1'b0;
+    expect_register(REG_FORCED_RANKS, 32'hffff_ffff, {16'b0, forced_before}, "FORCED_RANKS after a clear while held");
+    write_control(control_value(shift, 1'b0, 1'b1), "history_hold cleared after a clear");
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_0100);
+  endtask
+
+  // the bit set and cleared with the block idle, the history's clock gate closed
+  task automatic hold_idle_case();
+    logic [31:0] lines [$];
+    logic [7:0] word;
+    int base;
+    int shift;
+
+    shift = u_host.region_shift;
+    word = device_word(0, 7, 8);
+    hold_lines(lines, 7, 1'b0, 150, 8);
+    queue_writes(lines);
+    wait_idle(4000, "writes before the idle case");
+    base = u_host.history_tally[word];
+    add_fault(0, 7, 1'b0, 0, device_mask(8, random_device_bits()), '0, '0);
+
+    wait_cycles(1100);
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold set with the block idle");
+    wait_cycles(200);
+    expect_control(control_value(shift, 1'b1, 1'b1), "CONTROL after an idle set");
+    read_stream(lines, 20, "20 corrected reads after an idle set");
+    wait_cycles(1100);
+    expect_history(word, base, 1'b0, 1'b0, "20 corrected reads after an idle set");
+
+    wait_cycles(300);
+    write_control(control_value(shift, 1'b0, 1'b1), "history_hold cleared with the block idle");
+    wait_cycles(200);
+    expect_control(control_value(shift, 1'b0, 1'b1), "CONTROL after an idle clear");
+    read_stream(lines, 20, "20 corrected reads after an idle clear");
+    wait_cycles(1100);
+    expect_history(word, base + 20, 1'b0, 1'b0, "20 corrected reads after an idle clear");
+    clear_faults();
+  endtask
+
+  // every history_hold case at the current region_shift (4), port open
+  task automatic history_hold_cases();
+    wait_idle(4000, "before the history_hold cases");
+    wait_engine_idle("before the history_hold cases");
+    control_readback_case();
+    hold_mid_traffic_case();
+    hold_boundary_case();
+    hold_threshold_case();
+    hold_idle_case();
   endtask
 
   // backpressure run
@@ -1689,8 +2180,10 @@ module gostyn_ecc_tb;
   // number of ring cycles after the CONVERT write. The adapter's round trip grows by one core
   // cycle a step, which moves the engine's end-of-region table write one cycle a step across
   // the ring's table write. Each step starts on a multiple of 111 ring cycles, exactly 625
-  // core cycles at 888 ps, so that the two clocks meet at the same phase every step.
-  localparam int RACE_ALIGN_RING_CYCLES = 111;
+  // core cycles at 888 ps, so that the two clocks meet at the same phase every step. At another
+  // core period +race_align_ring_cycles sets a step that is a whole number of core cycles, such
+  // as 112 ring cycles (700 core cycles) at 800 ps.
+  int race_align_ring_cycles = 111;
   localparam int RACE_WRITE_RING_CYCLES = 12;
   localparam int RACE_FIRST_LATENCY = 19;
   localparam int RACE_STEPS = 41;
@@ -1716,7 +2209,7 @@ module gostyn_ecc_tb;
     u_dfi.latency = latency;
 
     // the CONVERT write on the aligned phase
-    do @(negedge ring_clk); while (u_ring.ring_cycle % RACE_ALIGN_RING_CYCLES != 0);
+    do @(negedge ring_clk); while (u_ring.ring_cycle % race_align_ring_cycles != 0);
     u_host.convert_begin(region, target);
     u_ring.clear_received();
     u_ring.send({3'd1, 5'd0, REG_CONVERT, {1'b1, 18'b0, target, region}});
@@ -1766,6 +2259,8 @@ module gostyn_ecc_tb;
     int last_taken;
     int first_refused;
 
+    if ($value$plusargs("race_align_ring_cycles=%d", race_align_ring_cycles))
+      $display("mode race: steps aligned to %0d ring cycles", race_align_ring_cycles);
     start_up(1);
     clear_counters();
     region = region_number(2, 41);
@@ -2037,6 +2532,62 @@ module gostyn_ecc_tb;
     wait_idle(8000, "traffic after the second reset");
     queue_reads(pool);
     wait_idle(4000, "read-back after the second reset");
+
+    core_reset_hold_case();
+  endtask
+
+  // core reset in mid-traffic with history_hold set: the bit reads 0 from the first access on,
+  // and the device counts again
+  task automatic core_reset_hold_case();
+    logic [31:0] lines [$];
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    logic [7:0] word;
+    longint corrected_at_reset;
+    int shift;
+
+    shift = u_host.region_shift;
+    word = device_word(0, 4, 6);
+    hold_lines(lines, 4, 1'b0, 3, 8);
+    hold_lines(lines, 4, 1'b1, 3, 8);
+    queue_writes(lines);
+    wait_idle(4000, "writes before the held core reset");
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold set before a core reset");
+    expect_control(control_value(shift, 1'b1, 1'b1), "CONTROL before the held core reset");
+    add_fault(0, 4, 1'b0, 0, device_mask(6, random_device_bits()), '0, '0);
+
+    // every read still at the adapter returns during the reset, so none is dropped after it
+    u_dfi.latency = 20;
+    for (int k = 0; k < 1000; k++) u_host.read(lines[k % lines.size()]);
+    wait_cycles(200);
+
+    // The last access before the reset writes the bit, so that a write enable that outlives its
+    // access shows up after the reset.
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold written again before the core reset");
+    core_reset_begin();
+    corrected_at_reset = u_host.responses_corrected;
+    #40;
+    rst_n = 1'b1;
+    u_ring.transact({3'd0, 5'd0, REG_CONTROL, 32'h0}, response, got, delay);
+    if (!got || response !== {3'd2, 5'd0, REG_CONTROL, 32'h0000_1400})
+      fail($sformatf("first ring access after a core reset with history_hold set: CONTROL read answered %h (got %b), expected %h",
+                     response, got, {3'd2, 5'd0, REG_CONTROL, 32'h0000_1400}));
+    set_control(1'b1, 20);
+    wait_host_ready(4 * QUIET_CYCLES, "port after the held core reset");
+    expect_control(32'h0000_1401, "CONTROL after the held core reset");
+    wait_idle(4000, "the request left on the port");
+
+    for (int k = 0; k < 30; k++) u_host.read(lines[k % 8]);
+    wait_idle(4000, "corrected reads after the held core reset");
+    wait_cycles(1100);
+    if (u_host.history_tally[word] < 30)
+      fail($sformatf("bench error: the scoreboard counted %0d of 30 reads", u_host.history_tally[word]));
+    expect_history(word, u_host.history_tally[word], 1'b0, 1'b0, "corrected reads after the held core reset");
+    expect_counter(REG_COUNT_CORRECTED, u_host.responses_corrected - corrected_at_reset,
+                   "COUNT_CORRECTED after the held core reset");
+    clear_faults();
+    u_dfi.latency = 12;
   endtask
 
   // core reset swept across a ring write
@@ -2177,6 +2728,76 @@ module gostyn_ecc_tb;
     wait_host_ready(4000, "port after the short core reset");
     random_traffic(pool, 500, 50);
     wait_idle(4000, "traffic after the short core reset");
+
+    ring_reset_hold_case();
+  endtask
+
+  // ring reset in mid-traffic with history_hold set: the bit stays, and so does the hold
+  task automatic ring_reset_hold_case();
+    logic [31:0] lines [$];
+    logic [47:0] response;
+    logic got;
+    longint delay;
+    logic [31:0] data;
+    logic [7:0] word;
+    longint corrected_before;
+    longint responses_before;
+    int base;
+    int shift;
+
+    shift = u_host.region_shift;
+    word = device_word(1, 3, 0);
+    hold_lines(lines, 3, 1'b1, 3, 8);
+    hold_lines(lines, 3, 1'b0, 3, 8);
+    queue_writes(lines);
+    wait_idle(4000, "writes before the held ring reset");
+    base = u_host.history_tally[word];
+    expect_history(word, base, 1'b0, 1'b0, "history before the held ring reset");
+    reg_read(REG_COUNT_CORRECTED, data);
+    corrected_before = data;
+    responses_before = u_host.responses_corrected;
+    write_control(control_value(shift, 1'b1, 1'b1), "history_hold set before a ring reset");
+    add_fault(0, 3, 1'b1, 0, device_mask(0, random_device_bits()), '0, '0);
+
+    u_dfi.latency = 20;
+    for (int k = 0; k < 1200; k++) u_host.read(lines[k % lines.size()]);
+    wait_cycles(300);
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b0;
+    #40;
+    ring_rst_n = 1'b1;
+    wait_ring_cycles(2);
+    u_ring.transact({3'd0, 5'd0, REG_CONTROL, 32'h0}, response, got, delay);
+    if (!got || response !== {3'd2, 5'd0, REG_CONTROL, control_value(shift, 1'b1, 1'b1)})
+      fail($sformatf("first ring access after a ring reset with history_hold set: CONTROL read answered %h (got %b)",
+                     response, got));
+    if (u_host.queue.size() == 0) fail("bench error: the traffic ended before the ring reset did");
+    wait_idle(8000, "traffic through the held ring reset");
+    wait_cycles(1100);
+    expect_history(word, base, 1'b0, 1'b0, "corrected reads through the held ring reset");
+    expect_counter(REG_COUNT_CORRECTED, corrected_before + u_host.responses_corrected - responses_before,
+                   "COUNT_CORRECTED through the held ring reset");
+
+    write_control(control_value(shift, 1'b0, 1'b1), "history_hold cleared after a ring reset");
+    for (int k = 0; k < 30; k++) u_host.read(lines[k % 8]);
+    wait_idle(4000, "corrected reads after the ring reset");
+    wait_cycles(1100);
+    if (u_host.history_tally[word] != base + 30)
+      fail($sformatf("bench error: the scoreboard counted %0d of 30 reads", u_host.history_tally[word] - base));
+    expect_history(word, base + 30, 1'b0, 1'b0, "corrected reads after clearing history_hold");
+    clear_faults();
+    u_dfi.latency = 12;
+  endtask
+
+  // history_hold run: every history_hold case alone
+  task automatic run_history_hold();
+    start_up(4);
+    clear_counters();
+    u_dfi.latency = 12;
+    history_hold_cases();
+    core_reset_hold_case();
+    ring_reset_hold_case();
   endtask
 
   // run selection
@@ -2204,6 +2825,7 @@ module gostyn_ecc_tb;
       "ring_reset": run_ring_reset();
       "ring_breach": run_ring_breach();
       "mode_race": run_mode_race();
+      "history_hold": run_history_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -94,6 +94,14 @@ module host_agent
   // corrected host reads by history word {subchannel, rank, device}
   int history_tally [256];
 
+  // CONTROL.history_hold as last written, and the corrected reads that it may or may not have held
+  // A read taken before the write's response, and answered once the write had been sent, may
+  // have reached the decoder on either side of the write, so it goes to history_unsure.
+  logic history_hold = 1'b0;
+  logic history_hold_settled = 1'b1;
+  longint history_hold_since = 0;
+  int history_unsure [256];
+
   initial begin
     host_req_valid = 1'b0;
     host_req_write = 1'b0;
@@ -105,6 +113,7 @@ module host_agent
     current = '{default: '0};
     for (int k = 0; k < 256; k++) outstanding[k] = '{default: '0};
     for (int k = 0; k < 256; k++) history_tally[k] = 0;
+    for (int k = 0; k < 256; k++) history_unsure[k] = 0;
   end
 
   function automatic void fail(string message);
@@ -209,6 +218,17 @@ module host_agent
     lines[addr] = state;
   endfunction
 
+  // a CONTROL write that changes history_hold, from its send to its response
+  function automatic void history_hold_begin();
+    history_hold_settled = 1'b0;
+  endfunction
+
+  function automatic void history_hold_end(logic value);
+    history_hold = value;
+    history_hold_settled = 1'b1;
+    history_hold_since = cycle;
+  endfunction
+
   function automatic void forget_line(logic [31:0] addr);
     line_state_t state;
     state = line_of(addr);
@@ -245,6 +265,10 @@ module host_agent
       tags_free--;
     end
     for (int k = 0; k < 256; k++) history_tally[k] = 0;
+    for (int k = 0; k < 256; k++) history_unsure[k] = 0;
+    history_hold = 1'b0;
+    history_hold_settled = 1'b1;
+    history_hold_since = cycle;
     region_mode.delete();
     region_shift = 20;
     converting = 1'b0;
@@ -400,7 +424,12 @@ module host_agent
     end
     outstanding[host_rsp_tag].active = 1'b0;
     tags_free++;
-    if (host_rsp_status[0]) history_tally[{expected.addr[0], expected.addr[31:29], host_rsp_status[7:4]}]++;
+    if (host_rsp_status[0]) begin
+      logic [7:0] word;
+      word = {expected.addr[0], expected.addr[31:29], host_rsp_status[7:4]};
+      if (!history_hold_settled || expected.accepted < history_hold_since) history_unsure[word]++;
+      else if (!history_hold) history_tally[word]++;
+    end
     where = $sformatf("read of %h (tag %0d, accepted cycle %0d)", expected.addr, host_rsp_tag, expected.accepted);
     if (!expected.check_data) return;
     if ((host_rsp_status & expected.status_mask) !== (expected.status & expected.status_mask))
