@@ -200,7 +200,9 @@ module convert_engine
       if (scan_word == 8'hFF) begin
         scan_needed <= 1'b0;
       end
-    end else if (phase == SCAN_READ && table_rsp_valid && !scan_found) begin
+    end else if (phase == SCAN_READ && table_rsp_valid && !scan_found
+                 && scan_word == table_req_region[11:4]) begin
+      // A scan that began again while this read was out keeps its word.
       scan_word <= scan_word + 1'b1;
       if (scan_word == 8'hFF) begin
         scan_needed <= 1'b0;
@@ -275,7 +277,9 @@ module convert_engine
       region <= start_waiting_region;
       target <= start_waiting_target;
     end else if (scan_start) begin
-      region <= {scan_word, scan_field};
+      // The word is that of the read just answered, which a newly forced rank may have
+      // moved the scan away from.
+      region <= {table_req_region[11:4], scan_field};
       target <= 1'b0;
     end else if (phase == START_READ && table_rsp_valid) begin
       source <= table_rsp_word[2*region[3:0] +: 2] == MODE_REDUCED;
@@ -304,7 +308,7 @@ module convert_engine
       table_req_region <= start_waiting_region;
     end else if (scan_start) begin
       table_req_write <= 1'b0;
-      table_req_region <= {scan_word, scan_field};
+      table_req_region <= {table_req_region[11:4], scan_field};
     end else if (phase == IDLE) begin
       table_req_write <= 1'b0;
       table_req_region <= {scan_word, 4'b0};
@@ -394,10 +398,25 @@ module convert_engine
     .count(writeback_count)
   );
 
-  // offer to the order point, write-backs first
-  assign offer_writeback = writeback_valid;
-  assign offer_valid = writeback_valid
-      || (phase == RUN && !pointer_done && tracker_available);
+  // offer to the order point
+  // While a tracker entry is free, reads and write-backs take turns, so that an entry
+  // freed by a write-back is taken again at the next place rather than after the whole
+  // batch has been written back. With no entry free, a waiting write-back goes first.
+  logic read_possible;
+  logic last_taken_read;
+
+  assign read_possible = phase == RUN && !pointer_done && tracker_available;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_taken_read <= 1'b0;
+    end else if (offer_taken) begin
+      last_taken_read <= !offer_writeback;
+    end
+  end
+
+  assign offer_writeback = writeback_valid && (!read_possible || last_taken_read);
+  assign offer_valid = writeback_valid || read_possible;
   assign offer_addr = base | ADDR_BITS'(pointer);
   assign offer_index = writeback_head.index;
   assign offer_poison = writeback_head.poison;

@@ -156,8 +156,13 @@ module csr_block
             state <= EXECUTE;
           end
         end
+        // An access whose request level falls before its acknowledge was cut by a ring
+        // reset: it ends here unacknowledged, so that the node's next request is not
+        // answered with it.
         EXECUTE: begin
-          if (start_needed && !host_open) begin
+          if (!csr_req_valid) begin
+            state <= IDLE;
+          end else if (start_needed && !host_open) begin
             state <= ACKNOWLEDGE;
             csr_ack <= 1'b1;
           end else if (start_needed || mode_write_needed || select_needed || clear_needed) begin
@@ -168,7 +173,9 @@ module csr_block
           end
         end
         WAIT_UNIT: begin
-          if (unit_done) begin
+          if (!csr_req_valid) begin
+            state <= IDLE;
+          end else if (unit_done) begin
             state <= ACKNOWLEDGE;
             csr_ack <= 1'b1;
           end

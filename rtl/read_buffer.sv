@@ -280,7 +280,7 @@ module read_buffer
   // macro slices
   for (genvar k = 0; k < SLICES; k++) begin : g_slice
     sram_2p_64x64 #(
-      .REGISTER_WRITE(1'b0)
+      .FORWARD_WRITE(1'b1)
     ) u_sram (
       .clk(clk),
       .rst(rst),

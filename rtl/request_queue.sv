@@ -273,7 +273,10 @@ module request_queue
     end else if (engine_gap != 8'hFF) begin
       engine_gap_next = engine_gap + 1'b1;
     end
-    if (engine_take || !engine_possible) begin
+    // The wait counts every cycle in which the engine has a request, whether or not the
+    // queue and the slots have room for it, so a host that keeps them full cannot hold the
+    // count under share_min.
+    if (engine_take || !engine_valid) begin
       engine_wait_next = '0;
     end else if (engine_wait != 8'hFF) begin
       engine_wait_next = engine_wait + 1'b1;

@@ -2,12 +2,15 @@
 //
 // Address, data and enables are registered beside the array, and read data is
 // registered again on its way out, so a read asked in cycle n is at read_data in
-// cycle n+3 and a write asked in cycle n lands at the edge that ends cycle n+1, or
-// cycle n when REGISTER_WRITE is off. The read side stands still while read_advance is
-// low, which lets a stalled pipeline run through the array. Each port has its own gated
-// clock, and writes are held off in scan.
+// cycle n+3 and a write asked in cycle n lands at the edge that ends cycle n+1. The
+// read side stands still while read_advance is low, which lets a stalled pipeline run
+// through the array. Each port has its own gated clock, and writes are held off in scan.
+//
+// With FORWARD_WRITE, a read that meets the write of the same address at one array edge
+// returns the data being written, taken from the write registers, so a line may be read
+// in the cycle in which its write is asked, with the same read timing.
 module sram_2p_64x64 #(
-  parameter bit REGISTER_WRITE = 1'b1
+  parameter bit FORWARD_WRITE = 1'b0
 ) (
   input  logic clk,
   input  logic rst,
@@ -38,28 +41,19 @@ module sram_2p_64x64 #(
   logic array_read;
 
   // write registers
-  // The read buffer drives the write side straight from the decoder's output registers,
-  // which are placed beside the array. The write then lands one edge earlier, which the
-  // read return needs to reach the host port in cycle 8.
-  if (REGISTER_WRITE) begin : g_write_registers
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        write_enable_q <= 1'b0;
-      end else begin
-        write_enable_q <= write_enable;
-      end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable_q <= 1'b0;
+    end else begin
+      write_enable_q <= write_enable;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (write_enable) begin
-        write_address_q <= write_address;
-        write_data_q <= write_data;
-      end
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      write_address_q <= write_address;
+      write_data_q <= write_data;
     end
-  end else begin : g_write_direct
-    assign write_enable_q = write_enable;
-    assign write_address_q = write_address;
-    assign write_data_q = write_data;
   end
 
   // read registers
@@ -111,9 +105,36 @@ module sram_2p_64x64 #(
   );
 
   // read data register
-  always_ff @(posedge clk) begin
-    if (read_advance && read_pending) begin
-      read_data <= array_data;
+  if (FORWARD_WRITE) begin : g_forward
+    // The hit is taken at the array edge of the read, and held with the written data
+    // until the read data register loads.
+    logic forward_hit;
+    logic [63:0] forward_data;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        forward_hit <= 1'b0;
+      end else if (array_read) begin
+        forward_hit <= array_write && write_address_q == read_address_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (array_read && array_write && write_address_q == read_address_q) begin
+        forward_data <= write_data_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (read_advance && read_pending) begin
+        read_data <= forward_hit ? forward_data : array_data;
+      end
+    end
+  end else begin : g_array
+    always_ff @(posedge clk) begin
+      if (read_advance && read_pending) begin
+        read_data <= array_data;
+      end
     end
   end
 
