@@ -371,18 +371,20 @@ running, and either reset can be applied alone. At power-up both are applied tog
 
    * - Reset
      - Domain
-     - While asserted, and for two cycles of its clock after release
+     - Effect, until two cycles of its clock after release
    * - ``rst_n``
      - ``clk``
-     - The host and DFI ports are closed (``host_req_ready``, ``host_rsp_valid`` and
-       ``dfi_req_valid`` low), DFI read data is discarded, reads in flight are lost
-       without a response, every region returns to strong and the history is cleared.
-       The ring node answers requests with error responses.
+     - From the fourth ``clk`` edge after ``rst_n`` falls, the host and DFI ports are
+       closed (``host_req_ready``, ``host_rsp_valid`` and ``dfi_req_valid`` low), DFI
+       read data is discarded, reads in flight are lost without a response, every region
+       returns to strong and the history is cleared. At the first three edges the ports
+       can still make transfers, and what they bring in is lost. The ring node answers
+       requests with error responses.
    * - ``ring_rst_n``
      - ``ring_clk``
-     - ``ring_out_valid`` is low and packets arriving at the node are lost. Core traffic
-       runs on and no register changes. An access open at the time gets no response and
-       must be reissued.
+     - While ``ring_rst_n`` is low, ``ring_out_valid`` is low and packets arriving at the
+       node are lost. Core traffic runs on and no register changes. An access open at the
+       time gets no response and must be reissued.
 
 The transaction queue must treat every read outstanding at a core reset as lost. A pulse
 on ``rst_n`` shorter than 20 ns can leave the ring node waiting for a handshake that never
@@ -397,22 +399,25 @@ read-quiet time and firmware's ``host_enable`` are all done. A start-up looks li
 #. Release both resets, with both clocks running.
 #. Read ID (0x00) until it answers 0x47454343 with a read response. Error responses mean
    the core is still in reset.
-#. Read STATUS (0x02) until bits [0] and [1] are set. The sweeps take about 256 core
-   cycles.
+#. Read STATUS (0x02) until bits [0] and [1] are set. The sweeps end 256 core cycles
+   after the reset ends.
 #. Write MARK_THRESHOLD (0x0C) and ENGINE_SHARE (0x06) if the defaults (256, and M = 8,
    N = 2) do not suit.
-#. If memory contents were kept across the reset, give back every reduced region. For
-   each, write its number to REGION_SELECT (0x08), write 1 to REGION_MODE (0x09), and
-   check that STATUS[5] is clear.
+#. If memory contents were kept across the reset, give back every reduced region, and as
+   reduced any region whose conversion the reset cut. For each, write its number to
+   REGION_SELECT (0x08), write 1 to REGION_MODE (0x09), and check that STATUS[5] is
+   clear.
 #. Write CONTROL (0x01) with host_enable = 1 and the region size, for example 0x00001401
    for host_enable with region_shift 20.
 #. Read STATUS until bit [3] is set. The port opens no earlier than 1,024 cycles after the
    reset, and later if the adapter is still returning reads from before it.
 
 A conversion is started through CONVERT (0x04) and followed through STATUS[4] and
-CONVERT_POINTER (0x05). Region modes must not be set by REGION_MODE for regions that hold
-data in another format, and region_shift must not change while the port is open or a
-conversion runs.
+CONVERT_POINTER (0x05). A conversion that a core reset cut is started again to its target
+once the port is open (interface document, section Core reset alone). Region modes must
+not be set by REGION_MODE for regions that hold data in another format, except for the
+cut region given back as reduced, and region_shift must not change while the port is
+open or a conversion runs.
 
 DFI adapter requirements
 ========================
@@ -443,8 +448,9 @@ number of nodes in front of it. The master must keep at most one request outstan
 the whole ring, so that a response never meets another packet, and must reissue an access
 whose response was lost to a ring reset. An error response (kind 4) means the access did
 not take effect, or a core reset undid it, and the master simply retries it. A response to
-a register access takes about nine ``ring_clk`` cycles from the request, and the node is
-ready for the next request by the time its response leaves.
+a register access takes nine ``ring_clk`` cycles from the request, and longer for the
+writes that wait for a unit (interface document, section Packets). The node is ready for
+the next request by the time its response leaves.
 
 Test
 ====

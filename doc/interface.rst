@@ -272,24 +272,27 @@ is low. The port takes at most one request a cycle, read or write.
 
 Writes are posted and get no response. Every read gets exactly one response, carrying
 the request's tag unchanged. The block does not look at the tag, so the host may reuse
-tags as it likes, but responses can come back in any order.
+tags as it likes, but responses need not come back in request order (see Read latency).
 
 Requests to one line take effect in the order they were taken at the port. A read
 taken after a write to the same line returns the written data, and a read taken before
 it returns the old data. Two writes to one line leave the later one.
 
-``host_req_ready`` is low during a core reset and stays low until the host port opens
-(see Resets). It also falls when the write buffer has no free entry or the order point
-cannot take more work. Because ready is registered, a request presented in the cycle
-after ready was high is still taken, into a one-line skid.
+``host_req_ready`` is low from the fourth ``clk`` edge after ``rst_n`` falls until the
+host port opens (see Resets). It also falls when firmware clears CONTROL.host_enable,
+when the write buffer has no free entry or when the order point cannot take more work.
+Because ready is registered, a request presented in the cycle after ready was high is
+still taken, into a one-line skid.
 
 Address range
 -------------
 
 A region is 2\ :sup:`s` lines, where s is ``CONTROL.region_shift`` (20 after reset,
-1 to 20). A request is out of range when any address bit from s+9 up to 28 is set.
-With s = 20 no bit qualifies, so every address is in range. With s = 4, bits [28:13]
-must be zero, so lines 0x0000 and 0x2000 can never alias into the same region.
+1 to 20). A line's region is {addr[31:29], addr[s+8:s]}, so region bits [11:9] are its
+rank, and table word k holds regions 16k to 16k+15. A request is out of range when any
+address bit from s+9 up to 28 is set. With s = 20 no bit qualifies, so every address is
+in range. With s = 4, bits [28:13] must be zero, so lines 0x0000 and 0x2000 can never
+alias into the same region.
 
 An out-of-range read is answered with status 0x04, zero data and zero metadata, and it
 makes no DFI access. It is counted in ``COUNT_ADDRESS_ERRORS``. An out-of-range write is
@@ -354,7 +357,9 @@ Read latency
 
 Read data presented on ``dfi_rd_*`` in cycle 0 is presented on ``host_rsp_*`` in cycle 8
 when the return path is free. This is the block's share of the ten-cycle limit from DFI
-read data to host return. Reads that land together leave in arrival order, one a cycle.
+read data to host return. Responses leave in the order their read data arrived on the
+DFI, one a cycle. An address-error response takes its place when its request passes the
+order point.
 
 .. list-table:: A read through the block, adapter round trip R cycles
    :header-rows: 1
@@ -506,11 +511,11 @@ one request on the ring is outside this interface. A request that reaches the no
 its open access has been answered gets an error response, and a packet for another node
 that meets a response is passed on first, with the response one cycle later.
 
-For a register that the core holds, the response is presented on ``ring_out`` nine
-``ring_clk`` cycles after the request was presented on ``ring_in`` (a passed packet
-takes two). An access that reaches the mode table, the failure history or the engine
-also waits for that unit, so a STATUS read that follows it sees its result. During the
-sweeps after a core reset this can take up to 256 core cycles more.
+Writes of REGION_SELECT, REGION_MODE and HISTORY_COUNT, and of CONVERT with [31] set,
+wait for their unit, and every other access is answered on ``ring_out`` nine ``ring_clk``
+cycles after the request was presented on ``ring_in`` (a passed packet takes two). A
+STATUS read that follows a write that waited sees its result. During the sweeps after a
+core reset the wait can be up to 256 core cycles longer.
 
 For example, to write 0x00001401 to CONTROL (address 0x01) in the third node from the
 master, the master sends 0x2201_0000_1401 (kind 1, hop 2). The first node sends on
@@ -549,7 +554,8 @@ register is reset by a core reset, and a ring reset changes none of them.
      - [0]
      - host_enable
      - 0
-     - Firmware's permission to open the host port
+     - Firmware's permission to open the host port. Writing 0 closes the host port
+       again after the requests already taken, and writing 1 reopens it.
    * -
      -
      - RW
@@ -586,7 +592,8 @@ register is reset by a core reset, and a ring reset changes none of them.
      - [2]
      - quiet_done
      - 0
-     - 1,024 cycles have passed without ``dfi_rd_valid``
+     - Set once 1,024 cycles have passed without ``dfi_rd_valid`` after a core reset,
+       and kept until the next one
    * -
      -
      - RO
@@ -677,7 +684,8 @@ register is reset by a core reset, and a ring reset changes none of them.
      - [1:0]
      - mode
      - 0
-     - Read: mode of the selected region. Write [0]: new mode, 0 strong, 1 reduced.
+     - Read: mode of the selected region. Write [0]: new mode, 0 strong, 1 reduced. A
+       write leaves [31] as it is and, if taken, the field shows the new mode.
    * -
      -
      - RO
@@ -698,8 +706,9 @@ register is reset by a core reset, and a ring reset changes none of them.
      - [15:0]
      - count
      - 0
-     - Corrected lines on the selected device, saturating at 0xFFFF. A write of any
-       value clears the word.
+     - Corrected lines on the selected device, saturating at 0xFFFF, as the history
+       read the word after the last HISTORY_SELECT write or clear, with the events then
+       pending added. A write of any value clears the word.
    * -
      -
      - RO
@@ -806,11 +815,15 @@ Failure history
 
 Every corrected line adds one to the word of its device, whether a host or an engine
 read found it. Events pass through sixteen coalescing entries, one per subchannel and
-rank, before they reach the memory, and none is ever dropped. A read of HISTORY_COUNT
-returns the stored count plus the events still pending for that device, so the count
-and the overflow flag include every event counted before the response. The mark, and
-FORCED_RANKS with it, change only when the pending events reach the memory, which is
-within 1,000 core cycles after the last corrected line.
+rank, before they reach the memory, and none is ever dropped. HISTORY_COUNT shows the
+word as the history read it after the last HISTORY_SELECT write (or HISTORY_COUNT clear),
+with the events then pending added, so it includes every event counted before that read.
+The value holds until the next select or clear. Firmware writes HISTORY_SELECT again for
+a newer count. For example, if HISTORY_COUNT reads 0x80000000 after a HISTORY_SELECT,
+five corrected lines on that device leave it at 0x80000000, and a new HISTORY_SELECT
+shows 0x80000005. The mark, and FORCED_RANKS with it, change only when the pending
+events reach the memory, which is within 1,000 core cycles after the last corrected
+line.
 
 A device is marked when its count, as written to the memory, reaches MARK_THRESHOLD. A
 marked device forces its subchannel and rank (FORCED_RANKS). The engine then converts
@@ -871,18 +884,23 @@ waits for an acknowledge that never comes, and only a ring reset frees the node.
 Core reset alone
 ----------------
 
-While ``rst_n`` is low, and for the synchronizer's two cycles after it rises:
+The reset reaches the registers through the two-flop synchronizer. From the fourth rising
+edge of ``clk`` after ``rst_n`` falls until two cycles after it rises:
 
 * ``host_req_ready``, ``host_rsp_valid`` and ``dfi_req_valid`` are low;
 * DFI read data is discarded;
 * every register returns to its reset value, and the control queue, the tracker, the
   slots and the write buffer are emptied;
-* reads in flight are lost and get no response;
-* the ring node answers requests to this node with error responses.
+* reads in flight are lost and get no response.
+
+At the first three edges the ports can still make transfers, and what they bring into the
+block is lost with the rest of the traffic in flight. The ring node answers requests to
+this node with error responses during the reset (see Packets).
 
 After the reset, the block sweeps every region to strong and clears every history word
-(256 words each, in parallel). The host port opens, with STATUS[3] set and
-``host_req_ready`` high, only when all of the following hold:
+(256 words each, in parallel). The sweeps end 256 core cycles after the reset ends. The
+host port opens, with STATUS[3] set and ``host_req_ready`` high, only when all of the
+following hold:
 
 * both sweeps are done (STATUS[0] and STATUS[1]);
 * 1,024 cycles have passed with no ``dfi_rd_valid``, counted from the end of the reset
@@ -896,7 +914,11 @@ request of any kind, engine requests included, before the sweeps and the quiet t
 done. The ring works as soon as the core is out of reset.
 
 Region modes are not kept across a core reset. Firmware that keeps memory contents must
-write back the mode of every reduced region before it sets host_enable.
+write back the mode of every reduced region before it sets host_enable. A region whose
+conversion a core reset cut holds lines of both formats. Firmware gives it back as
+reduced, since a strong line is also a valid reduced line, and starts the conversion to
+its target again once the host port is open. Lines that were strong then carry their
+check symbols as metadata.
 
 Ring reset alone
 ----------------
@@ -934,7 +956,8 @@ Where requests meet
      - They take effect in the order they were taken at the port. A read taken after
        the write returns the written data, and one taken before returns the old data.
    * - Two host reads of one line
-     - Both return the same data. Their responses may come back in either order.
+     - Both return the same data. Their responses leave in the order in which the
+       adapter returns their read data.
    * - Host read of a line that the engine has read but not yet written back
      - Decoded in the source format, since the DRAM still holds the source line. Data
        is the line's current content.

@@ -646,9 +646,10 @@ cycles from pick to drain add 3, so no pending count passes 56, under the 63 tha
 hold. The assertion ``pending_count_overflow`` checks this in simulation.
 
 Counts in the macro saturate at 0xFFFF and set a sticky overflow flag. A device whose
-count reaches MARK_THRESHOLD is marked when its count is written, and forces its rank. A
-ring read of HISTORY_COUNT adds the count still pending for that device to the stored
-one, so firmware never misses an event that has been counted but not yet drained.
+count reaches MARK_THRESHOLD is marked when its count is written, and forces its rank. The
+history read that a HISTORY_SELECT write or a HISTORY_COUNT clear starts adds the count
+still pending for that device to the stored one, so HISTORY_COUNT includes every event
+counted before that read, drained or not.
 
 Scan and test
 =============
@@ -1287,10 +1288,10 @@ While ``history_hold`` is 1, a corrected line adds to no pending count, so no de
 newly marked by it. COUNT_CORRECTED still counts every corrected line, and the data path,
 the decode, the status returned to the host and every other register behave as in 1.3.
 Counts that are already pending when the bit is set still drain to the macro, and history
-reads, HISTORY_COUNT clears, MARK_THRESHOLD and FORCED_RANKS work as before. A ring read of
-HISTORY_COUNT adds the pending count as before, and a held line adds nothing to it. The bit
-is read-write, a core reset clears it and a ring reset leaves it as it is. Releases 1.0 to
-1.3 read it as 0 and ignore writes to it.
+reads, HISTORY_COUNT clears, MARK_THRESHOLD and FORCED_RANKS work as before. The history
+read after a HISTORY_SELECT write or clear adds the pending count as before, and a held
+line adds nothing to it. The bit is read-write, a core reset clears it and a ring reset
+leaves it as it is. Releases 1.0 to 1.3 read it as 0 and ignore writes to it.
 
 A CONTROL write executes in one core cycle, the EXECUTE state of the register block, and
 the bit takes its new value at the clock edge that ends that cycle. That is the same edge
