@@ -929,7 +929,9 @@ the next ring cycle is taken. Core traffic runs on, and no register changes.
 
 An access that was open in the handshake is either done in the core or not started, and
 gets no response, so the master must reissue it. Until the core has dropped its
-acknowledge for that access, the node answers requests with an error response.
+acknowledge for that access, the node answers requests with an error response. An access
+that was still waiting for a unit ends in the core without an acknowledge, and the next
+request gets the response of its own access.
 
 Scan
 ====

@@ -83,7 +83,9 @@ enables beside the array and registers the read data beside it as well. Its macr
 is gated by an ICG whose test enable is ``scan_en``, and its write enable is forced low
 while ``scan_en`` is high. A request in cycle n is in the wrapper registers after edge n+1,
 reaches the macro at edge n+2 and has its read data registered at edge n+3. The write
-mask is tied to all ones. The kit's regfile model has the wrong ports and its RAM model
+mask is tied to all ones. In the read buffer a line may be read in the cycle in which its
+write is asked. The read and the write then meet at one macro edge, so its wrappers
+forward the write registers' data to that read, and the return stays at eight cycles. The kit's regfile model has the wrong ports and its RAM model
 ORs writes together, so we model both macros ourselves (reads return the old data when a
 read and a write meet on one address, and the output holds when not reading).
 
@@ -397,13 +399,19 @@ read could leave during the quiet time and take a slot that stale read data from
 the reset can still reach.
 
 While a region converts, the engine gets at least one order-point place in every M cycles
-in which it has a request waiting, and at most one in every N (ENGINE_SHARE). Without a
+in which it has a request waiting, and at most one in every N (ENGINE_SHARE). The M cycles
+count whether or not the control queue and the read slots have room at the time, and the
+engine's request wins the first cycle in which they have. Without a
 share, a host reading every cycle against an adapter that is ready 71% of the time would
 stop the pointer for ever, while equal turns would drop the host to 0.24 lines a cycle. A
 converted line costs two DFI transfers, a read and a write. With the reset values (M = 8,
 N = 2) and an idle host, the share lets the engine take every second place, which is a
 line in four cycles (0.25 lines a cycle). Under full host load it still converts a line
 every 16 cycles.
+
+The engine offers a read and a waiting write-back in turn while a tracker entry is free,
+and a write-back alone once the tracker is full, so an entry freed by a write-back is taken
+again at the next place.
 
 The tracker sets the other limit. A line holds its tracker entry for the read round trip,
 about 13 cycles inside the block, the move and the write-back's place, roughly 70 cycles
@@ -419,6 +427,13 @@ then converts every reduced region of that rank to strong, one region at a time,
 same share. Requests to make a region of that rank reduced, by CONVERT or REGION_MODE, are
 refused. A region belongs to a forced rank when either subchannel of its rank is forced,
 because a region holds both subchannels' lines.
+
+To find them the engine walks the mode table one word a cycle, whenever a rank becomes
+forced and after every conversion, and reads only the words of forced ranks. A word that
+holds a reduced region starts that region's conversion, and the region number is formed
+from the word that the read asked for. A rank forced while such a read is out starts the
+walk again from word 0 once the read has been answered, so a found region always belongs
+to the word it was found in.
 
 A conversion to reduced may already be running in the rank when the device is marked.
 We let it finish and then convert the region back, rather than stopping it, because
@@ -523,11 +538,11 @@ order-point order.
        registered T0 and T1 against alpha\ :sup:`p` E0 and alpha\ :sup:`p` E1, with no
        division
    * - D3
-     - Correct, into the read-buffer wrapper registers
+     - Correct, into the decoder's output registers
    * - D4
-     - Read-buffer macro write, return logic loads the read address
+     - Read-buffer wrapper write registers, return logic loads the read address
    * - D5
-     - Read-buffer macro read
+     - Read-buffer macro write and read, the write forwarded to a read of its slot
    * - D6
      - Wrapper output register
    * - D7
@@ -597,6 +612,9 @@ so a reset of either domain alone leaves it clean:
   done and that no core reset undid it during the access.
 * After a ring reset the ring side waits to see the acknowledge low before it starts
   again. An access in flight may have been done in the core, but it gets no response.
+  The core ends an access whose request level falls before it has been acknowledged,
+  one that waits for a unit included, without an acknowledge, so that the next request
+  is never answered with it.
 
 This needs the ring side to see a core reset at all. A core reset shorter than one
 ``ring_clk`` period can fall between two ring edges, and then the ring side would wait for

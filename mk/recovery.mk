@@ -1,9 +1,8 @@
-# Release 1.3: hold recovery on the 1.25 GHz grade
+# Release 1.5: the back end, from the placed database of the 800 ps front end
 #
-# 1.3 keeps the grade's function, synthesis, spare islands and placement. From the grade's
-# placed database it builds its own clock tree (clock arrival by sink class), scan order,
-# repair and routing, in a folder of its own, and then sizes the root on the routed database
-# as the grade does.
+# From the front end's placement (mk/grade.mk) the back end builds the clock tree with
+# arrival by sink class, the scan order, repair and routing, in a folder of its own, and
+# then sizes the root on the routed database against 1.1's mean register arrival.
 
 RECOVERY_DIR := $(BUILD)/recovery
 RECOVERY_FLOW := $(CURDIR)/$(RECOVERY_DIR)/flow
@@ -29,11 +28,11 @@ RECOVERY_ROOT_INPUTS := flow/grade/root_eco.tcl flow/layer_rc.tcl flow/final_che
 
 ifeq ($(RECOVERY_VIEWS),)
 # Each stage's signature follows the content of its inputs and of the stage before; the
-# tree stage's follows the grade's placement signature.
+# tree stage's follows the front end's placement signature.
 $(RECOVERY_DIR)/%.sig: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(SIGNATURE_INPUTS) > $@.new && echo '$(RECOVERY_SETTINGS) $(CTS_TOOL_ARGS) $(GRADE_ROOT_SETTINGS)' >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of 1.3's $* stage changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of the back end's $* stage changed"; fi
 
 $(RECOVERY_DIR)/cts.sig: SIGNATURE_INPUTS = $(RECOVERY_CTS_INPUTS) $(GRADE_FLOW)/place.sig
 $(RECOVERY_DIR)/cts.sig: grade-place
@@ -41,7 +40,7 @@ $(RECOVERY_DIR)/grt.sig: SIGNATURE_INPUTS = $(RECOVERY_GRT_INPUTS) $(RECOVERY_DI
 $(RECOVERY_DIR)/route.sig: SIGNATURE_INPUTS = $(RECOVERY_DIR)/grt.sig
 $(RECOVERY_DIR)/root.sig: SIGNATURE_INPUTS = $(RECOVERY_ROOT_INPUTS) $(RECOVERY_DIR)/route.sig
 
-# Clock tree, arrival by sink class, scan order and repair, from the grade's placement
+# Clock tree, arrival by sink class, scan order and repair, from the front end's placement
 $(RECOVERY_RESULTS)/4_cts.odb: $(RECOVERY_DIR)/cts.sig
 	rm -rf $(RECOVERY_FLOW)
 	mkdir -p $(RECOVERY_RESULTS)
@@ -61,7 +60,7 @@ $(RECOVERY_RESULTS)/6_1_fill.odb: $(RECOVERY_RESULTS)/5_1_grt.odb $(RECOVERY_DIR
 	$(RECOVERY_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(RECOVERY_ORFS) do-6_1_fill do-6_1_fill.sdc
 
-# Root size on the routed database, as the grade's, against 1.1's mean register arrival
+# Root size on the routed database against 1.1's mean register arrival
 RECOVERY_ROOT_ORFS = $(RECOVERY_ORFS) FLOW_VARIANT=root $(GRADE_ROOT_SETTINGS)
 
 $(RECOVERY_ROOT_RESULTS)/5_route.odb: $(RECOVERY_RESULTS)/6_1_fill.odb $(RECOVERY_DIR)/root.sig
@@ -91,7 +90,7 @@ recovery-route: $(GRADE_DESIGN) $(RECOVERY_RESULTS)/6_1_fill.odb
 recovery-root: $(GRADE_DESIGN) $(RECOVERY_ROOT_RESULTS)/5_route.odb
 recovery-final: $(GRADE_DESIGN) $(RECOVERY_FINAL)/$(NAME).gds
 
-# Equivalence of the routed netlist with the grade's RTL, in a folder of its own
+# Equivalence of the routed netlist with the RTL, in a folder of its own
 .PHONY: recovery-equivalence
 recovery-equivalence: recovery-final
 	$(MAKE) --no-print-directory equivalence $(GRADE_SETTINGS) PLACED_DEF=$(RECOVERY_FINAL)/$(NAME).def \
@@ -106,10 +105,10 @@ RECOVERY_VIEW_SETTINGS := $(GRADE_SETTINGS) RECOVERY_VIEWS=1 GRADE_VIEWS=1 FLOW_
 RECOVERY_CHECK_SETTINGS := $(RECOVERY_VIEW_SETTINGS) OWN_DEF=$(RECOVERY_FINAL)/$(NAME).def \
   OWN_NETLIST=$(RECOVERY_FINAL)/$(NAME).v OWN_SDC=constraints/grade/func.sdc OWN_DIR=$(RECOVERY_DIR)/ownchecks \
   OWN_WORKLOAD_LOG=$(GRADE_DIR)/bench/logs/test_workload.log SIGNOFF_LOGS=$(RECOVERY_SIGNOFF_LOGS) \
-  SIGNOFF_CONFIG=signoff/$(NAME)_recovery.toml PATHS_DEF=$(RECOVERY_FINAL)/$(NAME).def \
+  SIGNOFF_CONFIG=signoff/$(NAME)_1_5.toml PATHS_DEF=$(RECOVERY_FINAL)/$(NAME).def \
   PATHS_SPEF=$(RECOVERY_HANDOFF)/$(NAME).spef PATHS_SDC_DIR=constraints/grade PATHS_OUT=$(RECOVERY_DIR)/paths \
-  $(GRADE_MEAN_REFERENCE) ABSTRACT_REFERENCE=$(GRADE_HANDOFF)/$(NAME).lef
-RECOVERY_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate clock_report cell_shares idle_power idle_gates grade_probe worst_paths abstract hold_recovery input_hold"
+  $(GRADE_MEAN_REFERENCE) ABSTRACT_REFERENCE=$(BUILD)/reference_1_4/$(NAME).lef
+RECOVERY_OWN_CHECKS := OWN_CHECKS="scan_flush fourstate fourstate_netlist clock_report cell_shares idle_power idle_gates grade_probe worst_paths abstract input_hold"
 
 .PHONY: recovery-handoff recovery-signoff-run recovery-signoff-checks recovery-signoff recovery-signoff-own \
   recovery-signoff-summary recovery-signoff-binaries recovery-layout-picture recovery-clock-report-doc
@@ -121,10 +120,15 @@ $(RECOVERY_HANDOFF)/built: $(RECOVERY_FINAL)/$(NAME).gds
 
 recovery-handoff: $(GRADE_DESIGN) $(RECOVERY_HANDOFF)/built
 
-# Everything that 1.3's sign-off configuration reads: the grade's design description and
-# synthesis, 1.3's layout, and 1.2's routed DEF and views as the frozen start and the
-# abstract's reference.
-RECOVERY_SIGNOFF_INPUTS := recovery-handoff grade-synth grade-final grade-handoff
+# The bumps of the sign-off settings against the routed grid
+.PHONY: recovery-bumps-check
+recovery-bumps-check: recovery-final
+	$(MAKE) --no-print-directory bumps-check $(RECOVERY_CHECK_SETTINGS)
+
+# Everything that the release's sign-off configuration reads: the front end's design
+# description and synthesis, the layout with its views, and 1.4's layout and abstract as
+# the frozen start and the abstract's reference.
+RECOVERY_SIGNOFF_INPUTS := recovery-handoff grade-synth reference
 
 RECOVERY_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 recovery-signoff-run: $(RECOVERY_SIGNOFF_INPUTS)
@@ -149,32 +153,7 @@ recovery-signoff: $(RECOVERY_SIGNOFF_INPUTS)
 	-$(MAKE) --no-print-directory recovery-signoff-run
 	$(MAKE) --no-print-directory recovery-signoff-checks
 
-# Hold recovery against 1.2: hold buffers by class, cell area and full-load power, each
-# layout measured here by the same classification and in the same workload windows
-HOLD_RECOVERY_DIR = $(OWN_DIR)/hold_recovery
-# 1.3 by default; a later release on 1.3's database is measured against 1.2 in the same way.
-HOLD_RECOVERY_CANDIDATE_FINAL ?= $(RECOVERY_FINAL)
-HOLD_RECOVERY_CANDIDATE_HANDOFF ?= $(RECOVERY_HANDOFF)
-hold_recovery_side = $(MAKE) --no-print-directory hold-power HOLD_POWER_BUILD=$(HOLD_RECOVERY_DIR)/$(1) \
-  OWN_DEF=$(2)/$(NAME).def OWN_NETLIST=$(2)/$(NAME).v OWN_SPEF_SS=$(3)/$(NAME).spef OWN_SPEF_TT=$(3)/$(NAME).spef \
-  OWN_SPEF_FF=$(3)/$(NAME).spef > $(HOLD_RECOVERY_DIR)/$(1).log 2>&1 || true; \
-  $(PYTHON) scripts/cell_shares.py --def $(2)/$(NAME).def --lef $(OWN_LEFS) > $(HOLD_RECOVERY_DIR)/$(1)_shares.txt || true
-
-.PHONY: hold-recovery
-hold-recovery:
-	@rm -rf $(HOLD_RECOVERY_DIR)
-	@mkdir -p $(HOLD_RECOVERY_DIR)
-	@$(call hold_recovery_side,reference,$(GRADE_FINAL),$(GRADE_HANDOFF))
-	@$(call hold_recovery_side,candidate,$(HOLD_RECOVERY_CANDIDATE_FINAL),$(HOLD_RECOVERY_CANDIDATE_HANDOFF))
-	$(PYTHON) scripts/hold_recovery.py \
-	  --reference-details $(HOLD_RECOVERY_DIR)/reference/clock_tt.details \
-	  --reference-power $(HOLD_RECOVERY_DIR)/reference.log \
-	  --reference-shares $(HOLD_RECOVERY_DIR)/reference_shares.txt \
-	  --candidate-details $(HOLD_RECOVERY_DIR)/candidate/clock_tt.details \
-	  --candidate-power $(HOLD_RECOVERY_DIR)/candidate.log \
-	  --candidate-shares $(HOLD_RECOVERY_DIR)/candidate_shares.txt $(HOLD_RECOVERY_ARGS)
-
-# Picture of 1.3's layout
+# Picture of the layout
 RECOVERY_PICTURE := $(RECOVERY_DIR)/layout.png
 
 $(RECOVERY_PICTURE): $(RECOVERY_FINAL)/$(NAME).gds flow/picture.tcl
@@ -183,22 +162,9 @@ $(RECOVERY_PICTURE): $(RECOVERY_FINAL)/$(NAME).gds flow/picture.tcl
 
 recovery-layout-picture: $(RECOVERY_PICTURE)
 
-# Clock report document of 1.3
+# Clock report document
 recovery-clock-report-doc: recovery-handoff
-	$(MAKE) --no-print-directory clock-report-doc $(RECOVERY_CHECK_SETTINGS) CLOCK_DOC=doc/clock_report_recovery.rst \
+	$(MAKE) --no-print-directory clock-report-doc $(RECOVERY_CHECK_SETTINGS) CLOCK_DOC=doc/clock_report.rst \
 	  OWN_SPEF_SS=$(RECOVERY_HANDOFF)/$(NAME).spef OWN_SPEF_TT=$(RECOVERY_HANDOFF)/$(NAME).spef \
 	  OWN_SPEF_FF=$(RECOVERY_HANDOFF)/$(NAME).spef CLOCK_DOC_POWER_LOG=$(RECOVERY_SIGNOFF_LOGS)/idle_power.log \
 	  CLOCK_DOC_ARGS=--macro-clocks-early
-
-# The check must fail when 1.3 is held against itself, since no layout has half its own
-# hold-buffer area.
-.PHONY: hold-recovery-selftest
-hold-recovery-selftest:
-	@if $(PYTHON) scripts/hold_recovery.py \
-	  --reference-details $(HOLD_RECOVERY_DIR)/candidate/clock_tt.details \
-	  --reference-power $(HOLD_RECOVERY_DIR)/candidate.log --reference-shares $(HOLD_RECOVERY_DIR)/candidate_shares.txt \
-	  --candidate-details $(HOLD_RECOVERY_DIR)/candidate/clock_tt.details \
-	  --candidate-power $(HOLD_RECOVERY_DIR)/candidate.log --candidate-shares $(HOLD_RECOVERY_DIR)/candidate_shares.txt \
-	  > $(HOLD_RECOVERY_DIR)/selftest.log 2>&1; \
-	then echo "self-test: hold-recovery passed 1.3 against itself"; exit 1; \
-	else grep '^HOLD RECOVERY' $(HOLD_RECOVERY_DIR)/selftest.log; echo "self-test: hold-recovery failed 1.3 against itself"; fi

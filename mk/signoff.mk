@@ -105,13 +105,6 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG ?= signoff/$(NAME).toml
 SIGNOFF_BESIDE ?=
-# make signoff SIGNOFF_LANES=2 runs the five sign-off runs two at a time, at this many jobs
-# each: 1.0 and then 1.2 beside 1.1, 1.3 and 1.4. One run at 8 jobs peaked at 20 GB. The runs
-# then take the layouts and views as the first part built them, because two makes that bring
-# the same stage signature up to date at once would race on it.
-SIGNOFF_LANES ?= 1
-SIGNOFF_LANE_JOBS ?= 4
-
 signoff-run:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/signoff.log
@@ -181,57 +174,24 @@ signoff-checks: $(HANDOFF_SPEF)
 	@$(MAKE) --no-print-directory signoff-own
 	@$(MAKE) --no-print-directory signoff-summary
 
-# Everything from a clean checkout: releases 1.0 to 1.4
-# The layouts and their views are built first: 1.0 and then 1.1 on it, and the grade (a
-# layout of its own from synthesis on) with 1.3 and 1.4 on it beside them, each at its fixed
-# thread count. The own checks of the five follow, three sets side by side (each set one check
-# at a time, a few GB each), with no sign-off run beside them. A whole sign-off run takes
-# about 36 GB of the machine's 47, so the five runs then follow one at a time with nothing
-# else beside them, and the summaries judge each release's own checks and its run. Each goes
-# on whatever the one before gave. The bench binaries need only the sources, so they build
-# beside the layouts.
+# Everything from a clean checkout
+# The layout and its views are built first, with the bench binaries beside them, since
+# those need only the sources. The own checks follow, one at a time, and then the whole
+# sign-off run with nothing beside it, since it takes about 36 GB of the machine's 47. The
+# summary judges the own checks and the run.
 signoff:
-	$(MAKE) --no-print-directory eco-source grade-source history-hold-source
+	$(MAKE) --no-print-directory grade-source
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory -j 3 signoff-benches > $(BUILD)/signoff_benches.log 2>&1 & benches=$$!; \
-	$(MAKE) --no-print-directory grade-handoff grade-synth grade-bumps-check recovery-handoff \
-	  history-hold-handoff history-hold-synth > $(BUILD)/signoff_grade_layout.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory handoff bumps-check \
-	  && $(MAKE) --no-print-directory eco-handoff eco-synth; \
+	$(MAKE) --no-print-directory recovery-signoff-binaries > $(BUILD)/signoff_benches.log 2>&1 & benches=$$!; \
+	$(MAKE) --no-print-directory recovery-handoff grade-synth recovery-bumps-check reference; \
 	status=$$?; \
-	wait $$grade || { status=1; tail -30 $(BUILD)/signoff_grade_layout.log; echo "The layout or views of 1.2, 1.3 or 1.4 failed: $(BUILD)/signoff_grade_layout.log"; }; \
 	wait $$benches || echo "Some bench binaries were not built: $(BUILD)/signoff_benches.log"; \
 	exit $$status
-	-$(MAKE) --no-print-directory -j 3 signoff-own-all
-ifeq ($(SIGNOFF_LANES),2)
-	lane="SIGNOFF_BESIDE=1 SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS)"; \
-	( $(MAKE) --no-print-directory signoff-run $$lane; \
-	  $(MAKE) --no-print-directory signoff-run $(GRADE_CHECK_SETTINGS) SIGNOFF_ARGS="$(GRADE_SIGNOFF_ARGS)" $$lane ) & first=$$!; \
-	sleep 60; \
-	$(MAKE) --no-print-directory signoff-run $(ECO_CHECK_SETTINGS) $$lane; \
-	$(MAKE) --no-print-directory signoff-run $(RECOVERY_CHECK_SETTINGS) SIGNOFF_ARGS="$(RECOVERY_SIGNOFF_ARGS)" $$lane; \
-	$(MAKE) --no-print-directory signoff-run $(HOLD_CHECK_SETTINGS) SIGNOFF_ARGS="$(HOLD_SIGNOFF_ARGS)" $$lane; \
-	wait $$first; true
-else
-	-$(MAKE) --no-print-directory signoff-run
-	-$(MAKE) --no-print-directory eco-signoff-run
-	-$(MAKE) --no-print-directory grade-signoff-run
+	-$(MAKE) --no-print-directory recovery-signoff-own
 	-$(MAKE) --no-print-directory recovery-signoff-run
-	-$(MAKE) --no-print-directory history-hold-signoff-run
-endif
-	status=0; \
-	$(MAKE) --no-print-directory signoff-summary || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-summary || status=1; \
-	$(MAKE) --no-print-directory grade-signoff-summary || status=1; \
-	$(MAKE) --no-print-directory recovery-signoff-summary || status=1; \
-	$(MAKE) --no-print-directory history-hold-signoff-summary || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory recovery-signoff-summary
 
-# The own checks of the five releases side by side, on layouts and views already built
-.PHONY: signoff-own signoff-summary signoff-own-all signoff-own-base signoff-own-binaries signoff-benches
-signoff-own-all: signoff-own-base eco-signoff-own grade-signoff-own recovery-signoff-own history-hold-signoff-own
-signoff-benches: signoff-own-binaries eco-signoff-binaries grade-signoff-binaries recovery-signoff-binaries \
-  history-hold-signoff-binaries
+.PHONY: signoff-own signoff-summary signoff-own-base signoff-own-binaries
 
 signoff-own-base:
 	@mkdir -p $(SIGNOFF_LOGS)
