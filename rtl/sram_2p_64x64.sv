@@ -115,12 +115,12 @@ module sram_2p_64x64 #(
       if (rst) begin
         forward_hit <= 1'b0;
       end else if (array_read) begin
-        forward_hit <= array_write && write_address_q == read_address_q;
+        forward_hit <= write_enable_q && write_address_q == read_address_q;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (array_read && array_write && write_address_q == read_address_q) begin
+      if (array_read && write_enable_q && write_address_q == read_address_q) begin
         forward_data <= write_data_q;
       end
     end
