@@ -435,3 +435,63 @@ Release 1.4 layout: history hold through the spare cells.
        ``so-recovery-8`` and ``so-recovery-10`` are compared from their reports.
      - The run record Release 1.3 layout: hold recovery on the grade, section on the input
        leaves
+
+Faults found from the ports after 1.4
+=====================================
+
+Releases 1.0 and 1.4 were simulated from their ports against the interface and the
+specification. Four faults in the RTL that every release shared, each reached with input
+that the interface allows, and one eased physical requirement were mended in release 1.5.
+Each fault has a testbench run that fails on the RTL before the mend and passes after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - A rank newly forced while the forced-rank walk has a table read out resets the walk
+       to word 0, and the region is then formed from word 0 and the field found in the
+       word that was read, so a reduced region of rank 0 is converted to strong and its
+       lines lose their metadata.
+     - high
+     - The region is formed from the word of the read that was answered, and a walk started
+       again meanwhile keeps its word.
+     - ``test=forced_scan``
+   * - F2
+     - The wait towards the share's M cycles was cleared in every cycle in which the control
+       queue or the read slots had no room. A host reading every cycle against an adapter
+       with back-pressure kept it under M, and the conversion stopped for as long as the
+       host read.
+     - high
+     - The wait counts every cycle in which the engine has a request.
+     - ``test=share_backpressure``
+   * - F3
+     - A ring reset during an access that waits for a unit leaves the core in that access.
+       When the unit answers, the core's acknowledge answers the node's next request, which
+       is then never done, while its response says it was.
+     - medium
+     - The core ends an access whose request level falls before its acknowledge, without an
+       acknowledge.
+     - ``test=ring_cut_wait``
+   * - F4
+     - A waiting write-back always went ahead of a read, so a tracker entry freed by a
+       write-back was not used again until the whole batch had been written back, and an
+       idle-host conversion ran at 0.158 lines a cycle at a 51-cycle round trip.
+     - medium
+     - While a tracker entry is free, reads and write-backs take turns.
+     - ``test=convert_rate``
+   * - F5
+     - The read buffer's nine macros took write enable, address and data straight from the
+       decoder's output registers, one enable and one slot register for all nine, against
+       the requirement that every macro's inputs are registered beside it.
+     - medium
+     - Each wrapper registers its write side again. A read asked in the cycle of its line's
+       write meets the write at one macro edge and takes the write registers' data, so the
+       return stays at eight cycles and the slots' hold time is unchanged.
+     - The workload run (read latency 8, one read a cycle at a 51-cycle round trip) and
+       ``make mutant-proofs`` (status_reach)

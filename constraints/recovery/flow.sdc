@@ -4,7 +4,8 @@
 # for a top that times the block flat. The minimum input delays are therefore lower here
 # than in sign-off's modes, which keep the specification's budgets. Aimed 9 ps higher, one
 # DFI input kept -0.8 ps at sign-off's FF corner once extracted (mend-3), so the DFI
-# inputs aim 13 ps higher.
+# inputs aim 13 ps higher. Aimed 5 ps higher, the ring inputs kept 10.0 ps, just under
+# the 10 ps (mend-4), so theirs aim 8 ps higher.
 # CONSTRAINTS_DIR is the grade's (flow/grade/config.mk).
 
 source [file join $::env(CONSTRAINTS_DIR) flow.sdc]
@@ -12,5 +13,5 @@ source [file join $::env(CONSTRAINTS_DIR) flow.sdc]
 set_input_delay {*}$core_reference -min -5 $host_inputs
 set_input_delay {*}$core_reference -min -13 $dfi_inputs
 set_input_delay {*}$core_reference -min -5 $core_scan_inputs
-set_input_delay {*}$ring_reference -min -5 $ring_inputs
+set_input_delay {*}$ring_reference -min -8 $ring_inputs
 set_input_delay {*}$ring_reference -min -5 $ring_scan_inputs
