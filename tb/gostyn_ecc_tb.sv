@@ -189,22 +189,34 @@ module gostyn_ecc_tb;
   // The probe bench makes its closing checks on this event.
   event run_ending;
 
+  // A run that sets this ends a failure with a non-zero exit status as well. The older runs
+  // leave it clear and end every run with status 0.
+  logic fail_with_status = 1'b0;
+
+  task automatic end_failed();
+    if (fail_with_status) $fatal(1, "%s failed", test_name);
+    $finish;
+  endtask
+
   task automatic finish_run();
     -> run_ending;
     repeat (20) @(posedge clk);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+      end_failed();
     end
-    $finish;
   endtask
 
   // stop early once a run has clearly failed
+  int error_stop = 40;
+
   always @(posedge clk) begin
-    if (total_errors() > 40) begin
+    if (total_errors() > error_stop) begin
       $display("BENCH FAIL %s: stopped after %0d errors", test_name, total_errors());
-      $finish;
+      end_failed();
     end
   end
 
@@ -2800,6 +2812,547 @@ module gostyn_ecc_tb;
     ring_reset_hold_case();
   endtask
 
+  // DFI requests to one region, which only the engine touches while it is timed
+  logic timing_on = 1'b0;
+  logic [11:0] timed_region = '0;
+  longint timed_reads [$];
+  longint timed_writes [$];
+
+  always @(posedge clk) begin
+    if (timing_on && dfi_req_valid && dfi_req_ready && u_host.region_of(dfi_req_addr) == timed_region) begin
+      if (dfi_req_write) timed_writes.push_back(cycle);
+      else timed_reads.push_back(cycle);
+    end
+  end
+
+  // DFI writes per region, for the engine's forced conversions
+  logic counting_writes = 1'b0;
+  int region_writes [logic [11:0]];
+
+  always @(posedge clk) begin
+    if (counting_writes && dfi_req_valid && dfi_req_ready && dfi_req_write) begin
+      logic [11:0] region;
+      region = u_host.region_of(dfi_req_addr);
+      region_writes[region] = region_writes.exists(region) ? region_writes[region] + 1 : 1;
+    end
+  end
+
+  function automatic void count_writes_start();
+    region_writes.delete();
+    counting_writes = 1'b1;
+  endfunction
+
+  function automatic void time_region(logic [11:0] region);
+    timed_reads.delete();
+    timed_writes.delete();
+    timed_region = region;
+    timing_on = 1'b1;
+  endfunction
+
+  // a mode given back without the read-back, for cases that set many regions
+  task automatic give_back_mode(logic [11:0] region, logic reduced);
+    logic [31:0] status;
+    reg_write(REG_REGION_SELECT, {20'b0, region});
+    reg_write(REG_REGION_MODE, {31'b0, reduced});
+    reg_read(REG_STATUS, status);
+    if (status[5]) fail($sformatf("mode write of region %h refused", region));
+    else u_host.set_region_mode(region, reduced);
+  endtask
+
+  // forced scan run
+  // Rank 0's first table word holds sixteen reduced regions, and line 0 of each carries its
+  // own metadata. A device marked in another rank must make the engine convert that rank's
+  // reduced regions and nothing else (interface, section Failure history), wherever its walk
+  // of the table stands when the mark lands.
+  localparam int SCAN_SHIFT = 1;
+  localparam int SCAN_DEVICE = 5;
+  localparam meta_t SCAN_META = 48'h0000_c0ff_ee00;
+  localparam int SCAN_INDICES [4] = '{448, 465, 486, 511};
+
+  host_line_t scan_rank0_data [16];
+  int scan_broken_cases = 0;
+
+  function automatic logic [31:0] scan_error_line(int rank);
+    return line_address(rank, 1, 0, SCAN_SHIFT);
+  endfunction
+
+  task automatic scan_rank0_line(int index);
+    scan_rank0_data[index] = random_line();
+    u_host.write(line_address(0, index, 0, SCAN_SHIFT), scan_rank0_data[index], SCAN_META + 48'(index));
+  endtask
+
+  // the reduced regions of a rank given back, their lines written
+  task automatic scan_reduced_regions(int rank, ref logic [31:0] lines [$]);
+    foreach (SCAN_INDICES[k]) begin
+      give_back_mode(region_number(rank, SCAN_INDICES[k]), 1'b1);
+      region_lines(lines, rank, SCAN_INDICES[k], SCAN_SHIFT);
+    end
+    queue_writes(lines);
+    wait_idle(2000, $sformatf("writes of rank %0d's reduced regions", rank));
+    foreach (SCAN_INDICES[k]) u_host.region_unsettled(region_number(rank, SCAN_INDICES[k]));
+  endtask
+
+  // one host read queued delay cycles after the count-th DFI write of the timed region
+  task automatic read_after_writebacks(logic [31:0] addr, int count, int delay, string what);
+    longint due;
+    int waited;
+    waited = 0;
+    while (timed_writes.size() < count && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (timed_writes.size() < count) begin
+      fail($sformatf("%s: %0d of %0d write-backs seen", what, timed_writes.size(), count));
+      return;
+    end
+    due = timed_writes[count - 1] + delay;
+    if (cycle > due) fail($sformatf("bench error: %s: the write-back was seen too late", what));
+    while (cycle < due) @(posedge clk);
+    @(negedge clk);
+    u_host.read(addr);
+  endtask
+
+  // every reduced region of the forced ranks written back and then strong, the engine idle
+  task automatic scan_wait_strong(int ranks [$], string what);
+    logic [1:0] mode;
+    logic [11:0] region;
+    int left;
+    longint began;
+    began = cycle;
+    do begin
+      @(posedge clk);
+      left = 0;
+      foreach (ranks[r])
+        foreach (SCAN_INDICES[k]) begin
+          region = region_number(ranks[r], SCAN_INDICES[k]);
+          if (!region_writes.exists(region) || region_writes[region] < (1 << SCAN_SHIFT)) left++;
+        end
+    end while (left > 0 && cycle - began < 20000);
+    if (left > 0) fail($sformatf("%s: %0d reduced regions of the forced ranks not written back after %0d cycles", what,
+                                 left, cycle - began));
+    counting_writes = 1'b0;
+
+    // the walk after the last conversion ends well within 400 cycles
+    wait_cycles(400);
+    wait_engine_idle(what);
+    foreach (ranks[r])
+      foreach (SCAN_INDICES[k]) begin
+        region = region_number(ranks[r], SCAN_INDICES[k]);
+        read_region_mode(region, mode);
+        if (mode !== 2'b00) fail($sformatf("%s: region %h of a forced rank reads mode %b", what, region, mode));
+        u_host.settle_region(region, 1'b0);
+      end
+    u_host.clear_unsettled();
+  endtask
+
+  // rank 0 untouched, every region reduced and line 0 of each with its metadata
+  // A broken region is given back and its line written again, so that the next case starts clean.
+  task automatic scan_rank0_check(string what);
+    logic [1:0] mode;
+    int broken [$];
+    for (int index = 0; index < 16; index++) begin
+      read_region_mode(region_number(0, index), mode);
+      if (mode !== 2'b01) begin
+        fail($sformatf("%s: rank 0 region %0d reads mode %b", what, index, mode));
+        broken.push_back(index);
+      end
+    end
+    for (int index = 0; index < 16; index++)
+      u_host.read_expect(line_address(0, index, 0, SCAN_SHIFT), scan_rank0_data[index], SCAN_META + 48'(index), 8'h08,
+                         8'hff);
+    wait_idle(2000, what);
+    if (broken.size() > 0) begin
+      scan_broken_cases++;
+      foreach (broken[k]) begin
+        give_back_mode(region_number(0, broken[k]), 1'b1);
+        scan_rank0_line(broken[k]);
+      end
+      wait_idle(2000, what);
+    end
+  endtask
+
+  // marks cleared, so that no rank stays forced
+  task automatic scan_clear_marks(int ranks [$], string what);
+    foreach (ranks[r]) begin
+      reg_write(REG_HISTORY_SELECT, {24'b0, device_word(1'b0, ranks[r], SCAN_DEVICE)});
+      reg_write(REG_HISTORY_COUNT, 32'h0);
+    end
+    expect_register(REG_FORCED_RANKS, 32'hffff, 32'h0, $sformatf("%s: FORCED_RANKS after the clears", what));
+  endtask
+
+  task automatic scan_expect_forced(int ranks [$], string what);
+    logic [31:0] forced;
+    forced = '0;
+    foreach (ranks[r]) forced[ranks[r]] = 1'b1;
+    expect_register(REG_FORCED_RANKS, 32'hffff, forced, $sformatf("%s: FORCED_RANKS", what));
+  endtask
+
+  // a ring conversion of a strong region to strong, and the marking read delay cycles after its last write-back
+  task automatic forced_scan_case(int rank, int delay);
+    logic [31:0] lines [$];
+    logic [11:0] converted;
+    logic [31:0] data;
+    int ranks [$];
+    string where;
+
+    where = $sformatf("rank %0d marked by a read %0d cycles after the conversion's last write-back", rank, delay);
+    ranks.push_back(rank);
+    scan_reduced_regions(rank, lines);
+
+    converted = region_number(rank, 0);
+    count_writes_start();
+    time_region(converted);
+    u_host.convert_begin(converted, 1'b0);
+    fork
+      reg_write(REG_CONVERT, {1'b1, 18'b0, 1'b0, converted});
+      read_after_writebacks(scan_error_line(rank), 1 << SCAN_SHIFT, delay, where);
+    join
+    reg_read(REG_CONVERT, data);
+    if (data[30]) fail($sformatf("%s: ring conversion refused", where));
+    wait_idle(2000, where);
+    timing_on = 1'b0;
+
+    scan_wait_strong(ranks, where);
+    u_host.convert_end();
+    scan_expect_forced(ranks, where);
+    scan_rank0_check(where);
+    queue_reads(lines);
+    wait_idle(2000, where);
+    scan_clear_marks(ranks, where);
+  endtask
+
+  // a second rank marked delay cycles after the engine's first write-back in the first forced rank
+  task automatic forced_scan_second_case(int first, int second, int delay);
+    logic [31:0] lines [$];
+    int ranks [$];
+    string where;
+
+    where = $sformatf("rank %0d marked %0d cycles after rank %0d's first forced write-back", second, delay, first);
+    ranks.push_back(first);
+    ranks.push_back(second);
+    scan_reduced_regions(first, lines);
+    scan_reduced_regions(second, lines);
+
+    count_writes_start();
+    time_region(region_number(first, SCAN_INDICES[0]));
+    u_host.read(scan_error_line(first));
+    read_after_writebacks(scan_error_line(second), 1 << SCAN_SHIFT, delay, where);
+    wait_idle(2000, where);
+    timing_on = 1'b0;
+
+    scan_wait_strong(ranks, where);
+    scan_expect_forced(ranks, where);
+    scan_rank0_check(where);
+    queue_reads(lines);
+    wait_idle(2000, where);
+    scan_clear_marks(ranks, where);
+  endtask
+
+  task automatic run_forced_scan();
+    logic [31:0] lines [$];
+    int ranks [2] = '{4, 5};
+    int cases;
+
+    fail_with_status = 1'b1;
+
+    // The sweeps take about 660,000 cycles and a broken case costs about four failures, so the
+    // watchdog and the early stop are raised for the run to count every broken case.
+    watchdog_at_least(900000);
+    error_stop = 120;
+    start_up(SCAN_SHIFT);
+    clear_counters();
+    u_dfi.latency = 12;
+    reg_write(REG_MARK_THRESHOLD, 32'd1);
+
+    // rank 0's regions and a line with a device 5 error in region 1 of each tested rank
+    for (int index = 0; index < 16; index++) begin
+      give_back_mode(region_number(0, index), 1'b1);
+      scan_rank0_line(index);
+    end
+    for (int rank = 3; rank < 8; rank++) lines.push_back(scan_error_line(rank));
+    queue_writes(lines);
+    wait_idle(2000, "rank 0 and error lines");
+    foreach (lines[k]) inject(lines[k], device_mask(SCAN_DEVICE, random_device_bits()));
+
+    // After a conversion the engine walks the table a word a cycle from 4 cycles after the last
+    // write-back, and at a 12-cycle round trip a read's mark reaches it 39 cycles after the read
+    // is queued, so a read d cycles after the write-back marks at word d + 35. Rank r's top four
+    // words, 32 r + 28 to 32 r + 31, are met from d = 32 r - 7, and each rank's sweep runs 20
+    // cycles either side of that.
+    cases = 0;
+    foreach (ranks[r]) begin
+      int broken_before;
+      broken_before = scan_broken_cases;
+      for (int delay = 32 * ranks[r] - 27; delay <= 32 * ranks[r] + 13; delay++) begin
+        forced_scan_case(ranks[r], delay);
+        cases++;
+      end
+      $display("FIGURE forced_scan_rank%0d_broken %0d", ranks[r], scan_broken_cases - broken_before);
+    end
+
+    // A second rank forced while the engine scans the first. The scan after rank 6's first region
+    // reads the word of its second reduced region about 430 cycles after that region's last
+    // write-back, where the mark of a read queued 391 cycles after it lands. The read is swept
+    // over that point in steps of 3 cycles, shorter than one table read of the scan.
+    begin
+      int broken_before;
+      broken_before = scan_broken_cases;
+      for (int delay = 371; delay <= 413; delay += 3) begin
+        forced_scan_second_case(6, 7, delay);
+        cases++;
+      end
+      $display("FIGURE forced_scan_second_rank_broken %0d", scan_broken_cases - broken_before);
+    end
+
+    $display("FIGURE forced_scan_cases %0d", cases);
+    reg_write(REG_MARK_THRESHOLD, 32'h0000_0100);
+  endtask
+
+  // share run
+  // dfi_req_ready patterns, one bit a cycle from bit 0
+  localparam int SHARE_LINES = 16;
+  localparam int SHARE_LATENCY = 20;
+  localparam int SHARE_WAIT = 6000;
+
+  task automatic share_case(int index, logic [31:0] pattern, int length, string name);
+    logic [31:0] lines [$];
+    logic [31:0] host_lines [$];
+    logic [31:0] share;
+    logic [11:0] region;
+    longint sent;
+    longint responses_before;
+    longint elapsed;
+    int ready_count;
+    int drain;
+    int bound;
+    string where;
+
+    where = $sformatf("conversion with dfi_req_ready %s", name);
+    region = region_number(2, index);
+    region_lines(lines, 2, index, 4);
+    region_lines(host_lines, 2, index + 1, 4);
+    queue_writes(lines);
+    queue_writes(host_lines);
+    wait_idle(2000, $sformatf("writes before the %s", where));
+    reg_read(REG_ENGINE_SHARE, share);
+
+    // Bound from the specification, Conversion: two places a line at one in M cycles, plus the round trip
+    // That round trip is the adapter's, 13 cycles inside the block (Flow control and credits) and a
+    // full control queue draining at the ready rate twice, ahead of the last read and of its write-back.
+    ready_count = $countones(pattern & ((32'h1 << length) - 1));
+    drain = (64 * length + ready_count - 1) / ready_count;
+    bound = 2 * SHARE_LINES * share[7:0] + 2 * drain + SHARE_LATENCY + 13;
+
+    u_dfi.ready_pattern = pattern;
+    u_dfi.ready_pattern_length = length;
+    for (int k = 0; k < 3 * SHARE_WAIT; k++) u_host.read(host_lines[k % host_lines.size()]);
+    wait_cycles(300);
+
+    time_region(region);
+    u_host.convert_begin(region, 1'b1);
+    sent = cycle;
+    responses_before = u_host.responses;
+    reg_write(REG_CONVERT, {1'b1, 18'b0, 1'b1, region});
+    while (timed_writes.size() < SHARE_LINES && cycle - sent < SHARE_WAIT) @(posedge clk);
+    timing_on = 1'b0;
+
+    if (timed_reads.size() == 0) begin
+      elapsed = cycle - sent;
+      fail($sformatf("%s: no engine request reached the adapter in %0d cycles", where, elapsed));
+    end else if (timed_writes.size() < SHARE_LINES) begin
+      elapsed = cycle - timed_reads[0];
+      fail($sformatf("%s: %0d of %0d lines written back %0d cycles after the first engine read", where,
+                     timed_writes.size(), SHARE_LINES, elapsed));
+    end else begin
+      elapsed = timed_writes[$] - timed_reads[0];
+      if (elapsed > bound)
+        fail($sformatf("%s: %0d cycles from the first engine read to the last write-back, bound %0d", where, elapsed,
+                       bound));
+    end
+    if (u_host.queue.size() == 0) fail($sformatf("%s: the host reads ran out before the conversion ended", where));
+    $display("FIGURE share_cycles_%s %0d", name, elapsed);
+    $display("FIGURE share_bound_%s %0d", name, bound);
+    $display("FIGURE share_host_rate_%s %0.3f", name, real'(u_host.responses - responses_before) / real'(cycle - sent));
+
+    // the host stream stopped, the conversion finished, every line read back
+    u_host.queue.delete();
+    wait_idle(8000, where);
+    wait_convert(20000, where);
+    expect_register(REG_CONVERT_POINTER, 32'h001f_ffff, SHARE_LINES, $sformatf("CONVERT_POINTER after the %s", where));
+    u_dfi.ready_pattern_length = 0;
+    queue_reads(lines);
+    queue_reads(host_lines);
+    wait_idle(2000, $sformatf("read-back after the %s", where));
+  endtask
+
+  task automatic run_share_backpressure();
+    fail_with_status = 1'b1;
+    start_up(4);
+    clear_counters();
+    u_dfi.latency = SHARE_LATENCY;
+    expect_register(REG_ENGINE_SHARE, 32'hffff, 32'h0208, "ENGINE_SHARE at reset");
+
+    share_case(10, 32'b1011011, 7, "5in7");
+    share_case(20, 32'b01, 2, "1in2");
+    share_case(30, 32'b0111, 4, "3in4");
+
+    expect_counter(REG_COUNT_CORRECTED, 0, "COUNT_CORRECTED");
+    expect_counter(REG_COUNT_UNCORRECTABLE, 0, "COUNT_UNCORRECTABLE");
+  endtask
+
+  // ring cut run
+  // A ring reset cuts a HISTORY_COUNT clear that waits for the history sweep after a core reset.
+  // The request after the ring reset must get an error response or its own answer, never the
+  // acknowledge of the cut access (interface, sections Ring reset alone and Packets).
+  localparam logic [31:0] CUT_THRESHOLD = 32'h0000_beef;
+
+  int cut_error_responses = 0;
+  int cut_wrong_answers = 0;
+  longint cut_longest_answer = 0;
+
+  task automatic ring_cut_case(int offset, logic read_id);
+    logic [47:0] request;
+    logic [47:0] answer;
+    logic [47:0] response;
+    logic [31:0] data;
+    logic got;
+    logic served;
+    longint delay;
+    int tries;
+    string where;
+
+    where = $sformatf("%s after a ring reset %0d core cycles after a core reset", read_id ? "ID read" : "MARK_THRESHOLD write",
+                      offset);
+    request = read_id ? {3'd0, 5'd0, REG_ID, 32'h0} : {3'd1, 5'd0, REG_MARK_THRESHOLD, CUT_THRESHOLD};
+    answer = read_id ? {3'd2, 5'd0, REG_ID, ID_VALUE} : {3'd3, 5'd0, REG_MARK_THRESHOLD, 32'h0};
+
+    // The 1 ns step off the ring edge and the 13 ps after the core edge keep every edge of the
+    // two resets away from the other clock's edges.
+    @(posedge ring_clk);
+    #1;
+    core_reset_pulse(20.0);
+    fork
+      u_ring.send({3'd1, 5'd0, REG_HISTORY_COUNT, 32'h0});
+      begin
+        repeat (offset) @(posedge clk);
+        #0.013;
+        ring_rst_n = 1'b0;
+        u_ring.clear_received();
+        #20;
+        ring_rst_n = 1'b1;
+      end
+    join
+    wait_ring_cycles(2);
+
+    // error responses until the cut access is over, then its own answer
+    served = 1'b0;
+    tries = 0;
+    do begin
+      if (u_ring.received.size() != 0)
+        fail($sformatf("%s: packet %h with no request outstanding", where, u_ring.received[0]));
+      u_ring.clear_received();
+      u_ring.send(request);
+      u_ring.receive(response, got, delay);
+      tries++;
+      if (!got) begin
+        fail($sformatf("%s: no response to try %0d", where, tries));
+      end else if (response === {3'd4, 5'd0, request[39:32], 32'h0}) begin
+        cut_error_responses++;
+        wait_ring_cycles(4);
+      end else if (response === answer) begin
+        served = 1'b1;
+        if (delay > cut_longest_answer) cut_longest_answer = delay;
+      end else begin
+        cut_wrong_answers++;
+        fail($sformatf("%s: try %0d answered %h, expected %h or an error response", where, tries, response, answer));
+      end
+    end while (got && !served && tries < 40);
+    if (got && !served) fail($sformatf("%s: still refused after %0d tries", where, tries));
+
+    // no late answer to the cut access, and a write response means the write was done
+    wait_ring_cycles(80);
+    if (u_ring.received.size() != 0)
+      fail($sformatf("%s: packet %h after the request was answered", where, u_ring.received[0]));
+    if (!read_id && served) begin
+      reg_read(REG_MARK_THRESHOLD, data);
+      if (data !== CUT_THRESHOLD) begin
+        cut_wrong_answers++;
+        fail($sformatf("%s: write answered with a write response, but MARK_THRESHOLD reads %h", where, data));
+      end
+    end
+  endtask
+
+  task automatic run_ring_cut_wait();
+    int cases;
+    fail_with_status = 1'b1;
+    start_up(20);
+    cases = 0;
+    for (int variant = 0; variant < 2; variant++)
+      for (int offset = 25; offset <= 40; offset++) begin
+        ring_cut_case(offset, variant[0]);
+        cases++;
+      end
+    $display("FIGURE ring_cut_cases %0d", cases);
+    $display("FIGURE ring_cut_error_responses %0d", cut_error_responses);
+    $display("FIGURE ring_cut_wrong_answers %0d", cut_wrong_answers);
+    $display("FIGURE ring_cut_longest_answer_ring_cycles %0d", cut_longest_answer);
+  endtask
+
+  // convert rate run
+  // The rate is taken over the middle write-backs of a 256-line region, away from the first
+  // round trip and the tail.
+  localparam int RATE_SHIFT = 8;
+  localparam int RATE_SKIP = 32;
+  localparam int RATE_SPAN = 192;
+
+  task automatic rate_case(int index, int latency, output real rate);
+    logic [31:0] lines [$];
+    logic [11:0] region;
+    string where;
+
+    where = $sformatf("idle-host conversion at a %0d-cycle round trip", latency);
+    region = region_number(1, index);
+    region_lines(lines, 1, index, RATE_SHIFT);
+    queue_writes(lines);
+    wait_idle(4000, $sformatf("writes before the %s", where));
+    u_dfi.latency = latency;
+
+    time_region(region);
+    start_convert(region, 1'b1);
+    wait_convert(20000, where);
+    timing_on = 1'b0;
+    rate = 0.0;
+    if (timed_reads.size() != lines.size() || timed_writes.size() != lines.size())
+      fail($sformatf("%s: %0d engine reads and %0d write-backs for %0d lines", where, timed_reads.size(),
+                     timed_writes.size(), lines.size()));
+    else
+      rate = real'(RATE_SPAN) / real'(timed_writes[RATE_SKIP + RATE_SPAN] - timed_writes[RATE_SKIP]);
+    $display("FIGURE convert_rate_%0d %0.4f", latency, rate);
+
+    queue_reads(lines);
+    wait_idle(4000, $sformatf("read-back after the %s", where));
+  endtask
+
+  task automatic run_convert_rate();
+    real rate;
+    fail_with_status = 1'b1;
+    start_up(RATE_SHIFT);
+    clear_counters();
+    expect_register(REG_ENGINE_SHARE, 32'hffff, 32'h0208, "ENGINE_SHARE at reset");
+
+    // specification, Conversion: the tracker's 0.23 lines a cycle at a 51-cycle round trip, less about 8%
+    rate_case(0, 51, rate);
+    if (rate < 0.21) fail($sformatf("conversion rate %0.4f lines a cycle at a 51-cycle round trip, expected 0.21 at least", rate));
+
+    // specification, Conversion: the share's 0.25 lines a cycle below about 45 cycles, less about 4%
+    rate_case(1, 20, rate);
+    if (rate < 0.24) fail($sformatf("conversion rate %0.4f lines a cycle at a 20-cycle round trip, expected 0.24 at least", rate));
+
+    rate_case(2, 30, rate);
+    rate_case(3, 10, rate);
+    expect_counter(REG_COUNT_UNCORRECTABLE, 0, "COUNT_UNCORRECTABLE");
+  endtask
+
   // run selection
   initial begin
     int watchdog_cycles;
@@ -2826,19 +3379,28 @@ module gostyn_ecc_tb;
       "ring_breach": run_ring_breach();
       "mode_race": run_mode_race();
       "history_hold": run_history_hold();
+      "forced_scan": run_forced_scan();
+      "share_backpressure": run_share_backpressure();
+      "ring_cut_wait": run_ring_cut_wait();
+      "convert_rate": run_convert_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
-  // watchdog
+  // watchdog, which a long run may raise unless the plusarg sets it
+  longint watchdog_limit = 400000;
+  logic watchdog_given = 1'b0;
+
+  function automatic void watchdog_at_least(longint limit_cycles);
+    if (!watchdog_given && watchdog_limit < limit_cycles) watchdog_limit = limit_cycles;
+  endfunction
+
   initial begin
-    longint limit_cycles;
-    limit_cycles = 400000;
-    void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
-    wait (cycle >= limit_cycles);
+    watchdog_given = $value$plusargs("watchdog_cycles=%d", watchdog_limit);
+    wait (cycle >= watchdog_limit);
     $display("BENCH FAIL %s: watchdog at cycle %0d", test_name, cycle);
-    $finish;
+    end_failed();
   end
 
 endmodule
