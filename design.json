@@ -81,11 +81,7 @@
       "+test=range",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset",
-      "+test=forced_scan",
-      "+test=share_backpressure",
-      "+test=ring_cut_wait",
-      "+test=convert_rate"
+      "+test=ring_reset"
     ],
     "timescale": "1ns/1ps"
   },

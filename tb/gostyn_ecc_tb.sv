@@ -3057,7 +3057,7 @@ module gostyn_ecc_tb;
 
     // The sweeps take about 660,000 cycles and a broken case costs about four failures, so the
     // watchdog and the early stop are raised for the run to count every broken case.
-    watchdog_at_least(900000);
+    watchdog_at_least(cycle + 900000);
     error_stop = 120;
     start_up(SCAN_SHIFT);
     clear_counters();
@@ -3369,13 +3369,27 @@ module gostyn_ecc_tb;
       "errors": run_errors();
       "poison": run_poison();
       "parity": run_parity();
-      "convert": run_convert();
-      "forced": run_forced();
-      "backpressure": run_backpressure();
+      // The sign-off bench takes twelve runs at most, so each run of a fault found after
+      // 1.4 follows the existing run of the same area, after a fresh start-up.
+      "convert": begin
+        run_convert();
+        run_convert_rate();
+      end
+      "forced": begin
+        run_forced();
+        run_forced_scan();
+      end
+      "backpressure": begin
+        run_backpressure();
+        run_share_backpressure();
+      end
       "range": run_range();
       "ring": run_ring();
       "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
+      "ring_reset": begin
+        run_ring_reset();
+        run_ring_cut_wait();
+      end
       "ring_breach": run_ring_breach();
       "mode_race": run_mode_race();
       "history_hold": run_history_hold();
