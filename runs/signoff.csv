@@ -19,6 +19,47 @@ gostyn_ecc,setup_slack_ns,0.021941
 gostyn_ecc,synth_cells,57183
 gostyn_ecc,timed_endpoints,83156
 gostyn_ecc,wire_length_um,598409
+gostyn_ecc-1.5,bench_convert_rate_10,0.25
+gostyn_ecc-1.5,bench_convert_rate_20,0.25
+gostyn_ecc-1.5,bench_convert_rate_30,0.25
+gostyn_ecc-1.5,bench_convert_rate_51,0.2254
+gostyn_ecc-1.5,bench_forced_scan_cases,97
+gostyn_ecc-1.5,bench_forced_scan_rank4_broken,0
+gostyn_ecc-1.5,bench_forced_scan_rank5_broken,0
+gostyn_ecc-1.5,bench_forced_scan_second_rank_broken,0
+gostyn_ecc-1.5,bench_idle_end_ns,6679
+gostyn_ecc-1.5,bench_idle_start_ns,5690
+gostyn_ecc-1.5,bench_load_end_ns,14898
+gostyn_ecc-1.5,bench_load_start_ns,11698
+gostyn_ecc-1.5,bench_read_gbps,80
+gostyn_ecc-1.5,bench_read_latency_cycles,8
+gostyn_ecc-1.5,bench_ring_cut_cases,32
+gostyn_ecc-1.5,bench_ring_cut_error_responses,0
+gostyn_ecc-1.5,bench_ring_cut_longest_answer_ring_cycles,9
+gostyn_ecc-1.5,bench_ring_cut_wrong_answers,0
+gostyn_ecc-1.5,bench_share_bound_1in2,545
+gostyn_ecc-1.5,bench_share_bound_3in4,461
+gostyn_ecc-1.5,bench_share_bound_5in7,469
+gostyn_ecc-1.5,bench_share_cycles_1in2,284
+gostyn_ecc-1.5,bench_share_cycles_3in4,255
+gostyn_ecc-1.5,bench_share_cycles_5in7,251
+gostyn_ecc-1.5,bench_share_host_rate_1in2,0.431
+gostyn_ecc-1.5,bench_share_host_rate_3in4,0.664
+gostyn_ecc-1.5,bench_share_host_rate_5in7,0.632
+gostyn_ecc-1.5,bench_write_gbps,80
+gostyn_ecc-1.5,cell_area_um2,13754.3
+gostyn_ecc-1.5,core_area_um2,27209.2
+gostyn_ecc-1.5,die_area_um2,27970.9
+gostyn_ecc-1.5,excepted_endpoints,252
+gostyn_ecc-1.5,exceptions,14
+gostyn_ecc-1.5,hold_slack_ns,0.006308
+gostyn_ecc-1.5,max_delays_ns,0.8
+gostyn_ecc-1.5,period_ns,0.8
+gostyn_ecc-1.5,power_mw,134.317
+gostyn_ecc-1.5,setup_slack_ns,0.024122
+gostyn_ecc-1.5,synth_cells,61188
+gostyn_ecc-1.5,timed_endpoints,88318
+gostyn_ecc-1.5,wire_length_um,604253
 gostyn_ecc-eco,bench_idle_end_ns,7414
 gostyn_ecc-eco,bench_idle_start_ns,6312
 gostyn_ecc-eco,bench_load_end_ns,16537

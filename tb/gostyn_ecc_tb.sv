@@ -3305,7 +3305,7 @@ module gostyn_ecc_tb;
   localparam int RATE_SKIP = 32;
   localparam int RATE_SPAN = 192;
 
-  task automatic rate_case(int index, int latency, output real rate);
+  task automatic rate_case(int index, int latency, output real rate, output int in_flight);
     logic [31:0] lines [$];
     logic [11:0] region;
     string where;
@@ -3329,27 +3329,43 @@ module gostyn_ecc_tb;
       rate = real'(RATE_SPAN) / real'(timed_writes[RATE_SKIP + RATE_SPAN] - timed_writes[RATE_SKIP]);
     $display("FIGURE convert_rate_%0d %0.4f", latency, rate);
 
+    // lines read and not yet written back, at each write-back that leaves before the last read
+    in_flight = 0;
+    foreach (timed_writes[k]) begin
+      int reads_before;
+      reads_before = 0;
+      foreach (timed_reads[j]) if (timed_reads[j] < timed_writes[k]) reads_before++;
+      if (reads_before < timed_reads.size() && reads_before - k > in_flight) in_flight = reads_before - k;
+    end
+    $display("FIGURE convert_in_flight_%0d %0d", latency, in_flight);
+
     queue_reads(lines);
     wait_idle(4000, $sformatf("read-back after the %s", where));
   endtask
 
   task automatic run_convert_rate();
     real rate;
+    int in_flight;
     fail_with_status = 1'b1;
     start_up(RATE_SHIFT);
     clear_counters();
     expect_register(REG_ENGINE_SHARE, 32'hffff, 32'h0208, "ENGINE_SHARE at reset");
 
     // specification, Conversion: the tracker's 0.23 lines a cycle at a 51-cycle round trip, less about 8%
-    rate_case(0, 51, rate);
+    rate_case(0, 51, rate, in_flight);
     if (rate < 0.21) fail($sformatf("conversion rate %0.4f lines a cycle at a 51-cycle round trip, expected 0.21 at least", rate));
 
     // specification, Conversion: the share's 0.25 lines a cycle below about 45 cycles, less about 4%
-    rate_case(1, 20, rate);
+    rate_case(1, 20, rate, in_flight);
     if (rate < 0.24) fail($sformatf("conversion rate %0.4f lines a cycle at a 20-cycle round trip, expected 0.24 at least", rate));
 
-    rate_case(2, 30, rate);
-    rate_case(3, 10, rate);
+    rate_case(2, 30, rate, in_flight);
+
+    // specification, Conversion: a waiting write-back takes its turn while a tracker entry is
+    // free, so at a 10-cycle round trip the first lines go back before all 16 entries are taken
+    rate_case(3, 10, rate, in_flight);
+    if (in_flight >= 16)
+      fail($sformatf("%0d lines in flight at a write-back at a 10-cycle round trip, expected fewer than 16", in_flight));
     expect_counter(REG_COUNT_UNCORRECTABLE, 0, "COUNT_UNCORRECTABLE");
   endtask
 
