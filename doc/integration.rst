@@ -15,7 +15,33 @@ section Release 1.1 below says what it changes for integration. Figures of 1.0 h
 1.1 where that section gives no other. Release 1.2 is a faster grade of 1.1 in the same
 slot, and its section says what changes. Release 1.3 is a new clock tree and hold repair
 of 1.2 in the same slot, with fewer hold buffers. Release 1.4 adds a firmware control bit
-to 1.3 in metal alone.
+to 1.3 in metal alone. Release 1.5 is a new layout of 1.4's function with four faults
+mended, in the same slot, and its section comes first.
+
+Release 1.5
+===========
+
+Release 1.5 is a new layout (``mend-5``) of the RTL in ``rtl/``: 1.4's function with four
+faults mended (design review, rows F1 to F4) and the read buffer's macros registered beside
+them again (F5). It is built from synthesis with the grade's front end and 1.3's back end
+settings, so its cells, clock tree and routing are new. It drops into the slot of 1.2 to
+1.4. Sign-off's frozen check against 1.4's routed DEF finds the pins and outline unchanged,
+and the abstract check finds the LEF's outline and every signal pin equal to 1.4's.
+
+What an integrator changes between 1.4 and 1.5:
+
+* Nothing at the pins, and no budget in the SDC. The hand-off views are built by ``make
+  recovery-handoff`` into ``build/recovery/handoff/``, with the same files and names, from
+  the new layout. Re-time the top with them, since every arc is new.
+* The mean register arrival is within 5 ps of 1.1's, as for 1.2 to 1.4 (241.7 / 184.1 / 153.2 ps at SS, TT and FF in ``signoff-26``, against 1.1's 244.7 / 186.8 / 155.6 ps), so the
+  neighbours' port registers keep their clocking.
+* Read data presented at the DFI port still reaches the host port in 8 cycles, and 64
+  slots still carry one read a cycle at a 51-cycle adapter round trip.
+* Firmware sees the mended behaviour: a forced rank's engine converts only that rank's
+  reduced regions; a conversion keeps its share under a full host read load with DFI
+  back-pressure; after a ring reset during an access that waits for a unit, the next
+  request gets its own response; and an idle-host conversion runs at about 0.23 lines a
+  cycle at a 51-cycle round trip.
 
 Release 1.1
 ===========

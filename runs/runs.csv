@@ -87,3 +87,14 @@ signoff-22,2026-12-23,90e933c,signoff,21.9,0.0,2.4,,0,,,,,"Same make, 1.1 part (
 signoff-23,2026-12-23,90e933c,signoff,20.9,0.0,2.7,,0,,,,,"Same make, 1.2 part (DEF 8251b9b6): SIGNOFF PASS gostyn_ecc-grade, 30 passed, frozen 2/2, goals 7/7, record 22/22; 133.61 mW; own checks pass; 27 minutes"
 signoff-24,2026-12-23,90e933c,signoff,18.1,0.0,3.8,,0,12632,,,,"Same make, 1.3 part (DEF 11147892): SIGNOFF PASS gostyn_ecc-recovery, 30 passed, frozen 2/2, goals 9/9, record 22/22; 131.62 mW; own checks pass; 32 minutes"
 release-6,2026-12-23,90e933c,signoff,18.1,0.0,4.6,,0,12632,0,16,0,"Same make, 1.4 part with --release (DEF 62eae953, history-3): SIGNOFF PASS gostyn_ecc-history-hold, 30 passed, lock 2/2, frozen 3/3, goals 7/7, record 22/22 within signoff-20, nothing open; 131.62 mW; own checks pass; 28 minutes; release 1.4; the make exited 0 after 2 h 40 min"
+mend-1,2026-12-23,3b18fba,gds,25.4,0.0,,,,,,,,"Work tree on 3b18fba with the four RTL mends and the read buffer as in 1.4: the release flow end to end (synthesis 57,334 cells, estimate -126 ps) in about five minutes; flow report setup +25.4 ps; superseded by the wrapper registers"
+mend-2,2026-12-23,5a36673,floorplan,,,,,,,,,,"Wrapper registers with the forward hit on the gated array write: the floorplan repair buffered scan_en through inverters and the scan swap stopped (FLW-0132, clock gate SE not on scan_en)"
+mend-3,2026-12-23,5a36673,gds,-12.9,-12.9,,,0,,,,,"Forward hit on the registered write enable (61,208 cells, 19,567 registers): flow report -12.9 ps on scan_en into a unit gate SE, a path that no sign-off mode times; sign-off slack (so-mend-3) setup +15.8 ps, hold -0.8 ps on dfi_rd_data[168] at FF"
+mend-4,2026-12-23,3123d55,gds,16.4,0.0,,,0,,,,,"DFI inputs aimed 13 ps above the budget for hold: sign-off slack (so-mend-4) setup +26.1 ps, hold +4.7 ps, frozen 2/2 against 1.4; own input hold host 14.9, DFI 19.8, ring 10.0 ps (under 10)"
+mend-5,2026-12-23,7d293d1,gds,15.8,0.0,,,0,13754.3,,,,"Ring inputs aimed 8 ps: sign-off slack (so-mend-5) setup +24.1 ps, hold +6.3 ps; own input hold host 20.1, DFI 23.8, ring 12.7 ps; skew 71.7 ps, insertion 275.2 ps, mean 242.5 ps (SS); hold buffers 3.54%, SLVT 14.46%; DEF be436df0; the layout of 1.5"
+so-mend-3,2026-12-23,5a36673,signoff,15.8,,-0.8,,,,,,,"signoff run --only slack,electrical on mend-3: hold/func/FF -0.76 ps on dfi_rd_data[168] (1 of 42,799 endpoints), electrical pass"
+so-mend-4,2026-12-23,3123d55,signoff,26.1,,4.7,,,,,,,"signoff run --only slack,electrical,frozen on mend-4 (frozen first failed on a start DEF of pins alone: it needs cells, so the start became 1.4's whole routed DEF rebuilt by make reference)"
+so-mend-5,2026-12-23,7d293d1,signoff,24.1,,6.3,,,,,,,"signoff run --only slack,electrical on mend-5: both pass"
+signoff-25,2026-12-23,3bab7c4,signoff,24.1,0.0,6.3,,0,13754,,,,"Recording run on mend-5: SIGNOFF PASS gostyn_ecc-1.5, 29 passed; frozen 2/2 against 1.4; 134.32 mW; mutants 28/30 and 19/20 with a new survivor 92 (last_taken_read stuck at 0), which the next bench catches"
+signoff-26,2026-12-24,f967915,signoff,24.1,0.0,6.3,,0,13754,,,,"Recording run on mend-5 with the in-flight check in the convert run: SIGNOFF PASS gostyn_ecc-1.5, 29 passed; mutants 28/30 and 20/20 (survivors 19, 25); coverage 99.19/98.91%; about 40 minutes at 8 jobs"
+equiv-mend-5,2026-12-23,7d293d1,equivalence,,,,,,,,,,"make recovery-equivalence: the project's own equivalence job proves mend-5's routed netlist equal to the RTL (EQUIVALENT, exit 0)"

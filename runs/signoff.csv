@@ -19,6 +19,10 @@ gostyn_ecc,setup_slack_ns,0.021941
 gostyn_ecc,synth_cells,57183
 gostyn_ecc,timed_endpoints,83156
 gostyn_ecc,wire_length_um,598409
+gostyn_ecc-1.5,bench_convert_in_flight_10,14
+gostyn_ecc-1.5,bench_convert_in_flight_20,16
+gostyn_ecc-1.5,bench_convert_in_flight_30,16
+gostyn_ecc-1.5,bench_convert_in_flight_51,16
 gostyn_ecc-1.5,bench_convert_rate_10,0.25
 gostyn_ecc-1.5,bench_convert_rate_20,0.25
 gostyn_ecc-1.5,bench_convert_rate_30,0.25
