@@ -4,14 +4,133 @@ Gostyn-ECC releases
 
 Gostyn-ECC is the x4 chipkill codec for one DDR5 channel, one flat level (``gostyn_ecc``) in
 ASAP7. Release 1.0 is the design at 888 ps, 1.1 is a functional ECO on its routed database,
-1.2 is a grade of 1.1 at 800 ps in the same slot, and 1.3 is a hold recovery of 1.2 that drops
-into 1.2's slot, and 1.4 adds a firmware control bit to 1.3 in metal alone. Every release is
-signed off. One ``make signoff`` in a fresh clone of ``90e933c`` rebuilt the five layouts and
-signed off all five in one run (``signoff-21`` to ``signoff-24`` and ``release-6``,
-``runs/signoff_clean_checkout.rst``).
+1.2 is a grade of 1.1 at 800 ps in the same slot, 1.3 is a hold recovery of 1.2 that drops
+into 1.2's slot, and 1.4 adds a firmware control bit to 1.3 in metal alone. Release 1.5 is
+a new layout of 1.4's function with four RTL faults mended and the read buffer's macro write
+registers restored, in the same slot. Releases 1.0 to 1.4 were built and signed off from
+commit ``89f0d7e``, where one ``make signoff`` in a fresh clone of ``90e933c`` had rebuilt
+the five layouts and signed off all five (``signoff-21`` to ``signoff-24`` and
+``release-6``, ``runs/signoff_clean_checkout.rst``). The build of this tree makes 1.5 only.
 
-Targets and results by release
-==============================
+Release 1.5
+===========
+
+Release 1.5 is built from ``rtl/``, which holds 1.4's function (the patches of 1.1 and 1.4
+folded in) with four faults mended (design review, rows F1 to F4): a forced rank's engine
+no longer converts a region of rank 0, the engine's share holds under a full host read load
+with DFI back-pressure, a ring reset during an access that waits for a unit no longer hands
+that access's acknowledge to the next request, and an idle-host conversion reaches the
+specification's rate. The read buffer's nine macros are registered beside them again (F5),
+with a forward path that keeps the return at eight cycles. Each fault has a testbench case
+that fails on the RTL before the mend and passes after it (``runs/release_1_5.rst``).
+
+1.5 is a new layout from synthesis (``mend-5``): the grade's front end (``mk/grade.mk``,
+synthesis, floorplan, spare islands and placement at 800 ps) and 1.3's back end
+(``mk/recovery.mk``, tree with arrival by sink class, scan order, repair, routing and root
+size), built by ``make recovery-final`` on the work tree committed as ``7d293d1``. Its
+sign-off configuration is ``signoff/gostyn_ecc_1_5.toml``, whose ``[frozen]`` start is 1.4's
+routed DEF, rebuilt from ``89f0d7e`` by ``make reference`` and checked against 1.4's released
+SHA-256, with pins and outline kept. The integration notes, section Release 1.5, say what
+changes for an integrator.
+
+The recording run ``signoff-25`` (``signoff run signoff/gostyn_ecc_1_5.toml --record -j 6``
+on ``mend-5`` and the bench of ``3bab7c4``) ended SIGNOFF PASS with 29 passed, but its mutant
+check left a new survivor, 92, which the convert run now catches (``runs/release_1_5.rst``).
+The recording run ``signoff-26`` (the same with ``-j 8``, on the bench of ``f967915``) ended
+SIGNOFF PASS gostyn_ecc-1.5 with 29 passed and antenna, rebuilt, levels, faults and record
+not applicable: setup +24.1 ps at SS and hold +6.3 ps at FF at 800 ps, 134.32 mW at TT on
+the workload, frozen pins and outline unchanged against 1.4, bench, coverage (99.2% of
+lines, 98.9% of branches), mutants (28 of 30, 20 of 20) and the gate-level runs on both
+netlists passing, and the goals on period and throughput met. The own checks are in ``runs/release_1_5.rst``. No release run
+and no clean-checkout ``make signoff`` of 1.5 has been made yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.5 (``mend-5``)
+     - Status
+   * - Clock period at SS
+     - 800 ps
+     - setup +24.1 ps (SS), hold +6.3 ps (FF)
+     - met
+   * - Skew, insertion
+     - 80 ps, 350 ps
+     - 71.7 ps and 275.2 ps (own, SS)
+     - met
+   * - Mean register arrival
+     - within 5 ps of 1.1's
+     - 241.7 / 184.1 / 153.2 ps (SS/TT/FF)
+     - met
+   * - Hold buffers, SLVT cells
+     - under 10% of area, 28% at most
+     - 3.54% (7,212 buffers), 14.46%
+     - met
+   * - Idle standard-cell power
+     - 15% of full load
+     - 3.61% (1.600 of 44.312 mW)
+     - met
+   * - Static IR drop
+     - 3% a rail
+     - 2.27% (VSS), 1.18% (VDD)
+     - met
+   * - Outline and pins
+     - 1.4's
+     - frozen 2 of 2, abstract equal (own)
+     - met
+   * - Throughput, read return
+     - 80 GB/s each, 10 cycles
+     - 80.00 GB/s each, 8 cycles
+     - met
+   * - Macro inputs and read data registered beside each macro
+     - physical requirement 3
+     - every macro, the read buffer's again
+     - met
+   * - Conversion rate, idle host
+     - about 0.23 at 51 cycles, 0.25 below 45
+     - 0.2254 at 51, 0.2500 at 30, 20 and 10
+     - met
+   * - Mutants, coverage
+     - 26 of 30 and 14 of 20, 90%
+     - 28 of 30, 20 of 20; 99.2% and 98.9%
+     - met
+   * - Input hold at FF by port group (own)
+     - 10 ps
+     - host 20.1, DFI 23.8, ring 12.7, scan 18.0 ps
+     - met
+   * - Equivalence of the routed netlist (own)
+     - proved
+     - EQUIVALENT
+     - met
+
+Known weaknesses
+----------------
+
+- Sign-off's bench takes twelve runs at most, so each of the four tests of the faults mended in 1.5 runs at the end of the existing run of its area (``convert``, ``forced``, ``backpressure``, ``ring_reset``); a failure there shows as that run's failure.
+- The conversion-rate test's floors (0.21 lines a cycle at a 51-cycle round trip, 0.24 at 20) lie 8% and 4% under the specification's figures, so a smaller loss of rate passes it.
+- Mutants 19 and 25 survive sign-off's mutant check and are answered outside it (idle gate check, ``make mutant-proofs``).
+- The probe bench reaches inside the design, so sign-off's bench, coverage and gate-level checks do not run it.
+- The order-point model's cases E and F caught their faults only in diagnostic runs.
+- During a conversion the host scoreboard masks status bit 3, so a wrongly decoded format shows only as bad data.
+- In reduced mode, poison plus a single device error decodes as correctable for 9 of 65,535 error classes a device.
+- The bench sees CONTROL.history_hold only from the ports: not the exact edge, not held lines in reduced regions, on a saturated word or against a HISTORY_COUNT clear.
+- The hand-off SDCs use one reference pin for all corners (up to 2.2 ps off at SS).
+- The hold margin at FF is small (+6.3 ps at sign-off), and no top has timed the block flat.
+- Sign-off's port reference can switch to another register of the same mean arrival, which moves the worst port path by a few tenths of a ps.
+- The skew over flops and SRAM clock pins is 71.7 ps (own, SS) of the 80 ps limit; the read buffer's forward registers, behind their own clock gates, are the latest sinks.
+- The macro clock offset and macro hold buffers rest on the kit's placeholder SRAM models, and the IR drop at a macro power scaled to 1.25 GHz is an estimate.
+- Hold repair uses RVT delay cells that the platform bars, whose pin access only this layout's checks show.
+- The mode race at 800 ps with the default step reaches the probe's offset -8 only at its last round trip.
+- The input-port leaf drivers are sized to SLVT ICGx5 and BUFx12f as in 1.3, which 1.3's review found recoverable.
+- The forced-rank case sweeps the mark's delay around the windows that this RTL's timing gives (d of 121 to 124 cycles for rank 4 and 153 to 156 for rank 5 at a 12-cycle round trip), with ranks 4 to 7, subchannel 0 and a few fields only. A design with other timing could meet the fault outside the swept range.
+- The share case's bound is about twice what 1.5 takes, it times the engine at the DFI port, and it checks neither the at-most-one-in-N side nor the host's rate.
+- The ring cut case never needs the error-and-retry path on 1.5, does not check that the cut HISTORY_COUNT clear took effect, and tries only a MARK_THRESHOLD write and an ID read.
+- The rate case measures the middle 192 of 256 write-backs of a conversion to reduced only, and its 30- and 10-cycle rates have no floor.
+
+
+Targets and results of 1.0 to 1.4
+=================================
 
 The figures of 1.0 and 1.1 come from their clean-checkout runs ``signoff-7`` and
 ``signoff-8``, those of 1.2 from its recording run ``signoff-9`` and those of 1.3 from its

@@ -1,0 +1,182 @@
+Release 1.5 layout: four RTL faults mended and the read buffer's write registers restored
+==========================================================================================
+
+Releases 1.0 and 1.4 were simulated from their ports against the interface and the
+specification, and four faults were found in the RTL that every release shared (design
+review, rows F1 to F4). The read buffer also drove its nine macros' write side straight
+from the decoder's output registers, against the requirement that every macro's inputs are
+registered beside it (F5). Because the change reaches far beyond the spare cells, 1.5 is a
+new layout from synthesis, with the 800 ps front end (synthesis, floorplan, spare islands,
+placement) and 1.3's back end (tree with arrival by sink class, scan order, repair,
+routing, root size). 1.4's RTL and bench patches were first folded into ``rtl/`` and
+``tb/`` (``3b18fba``), so the RTL before the mends is 1.4's.
+
+The faults and their tests
+--------------------------
+
+Each test was written from the interface and the specification by an engineer who did not
+write the RTL. The runs below are Verilator at 0.800 ns, with each test run alone
+(``+test=NAME``). In the design description each follows the existing run of its area,
+since sign-off's bench takes twelve runs at most; those four runs were also run in the
+simulator at 0.800 ns on both RTLs, and each fails on the RTL before the mends at its new
+part and passes after them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Test, before the mend
+     - After
+   * - F1, a forced rank's walk converts a region of rank 0
+     - A newly forced rank reset the walk's word to 0 while a table read of another word was
+       out, and the region was formed from word 0
+     - The region is formed from the word that the read asked for, and a walk restarted
+       meanwhile keeps its word
+     - ``forced_scan`` (follows ``forced``): FAIL, 4, 4 and 3 broken cases of 97
+     - pass, 0 broken
+   * - F2, the share stops the engine under a full read load with back-pressure
+     - The wait towards M was cleared whenever the queue or the slots had no room
+     - The wait counts every cycle with an engine request
+     - ``share_backpressure`` (follows ``backpressure``): FAIL, no engine request in 6,000
+       cycles at ready 5 in 7, 1 in 2 and 3 in 4
+     - pass, the 16 lines in 249, 284 and 245 cycles against bounds of 469, 545 and 461
+   * - F3, a ring reset during a waiting access hands its acknowledge to the next request
+     - The register block stayed in the cut access and acknowledged the next request with it
+     - An access whose request level falls before its acknowledge ends unacknowledged
+     - ``ring_cut_wait`` (follows ``ring_reset``): FAIL, 32 wrong answers of 32
+     - pass, 0 wrong, every answer within 9 ring cycles
+   * - F4, conversion rate below the specification's
+     - Write-backs always went ahead of reads, so freed entries waited for the whole batch
+     - Reads and write-backs take turns while an entry is free
+     - ``convert_rate`` (follows ``convert``): FAIL, 0.1584 lines a cycle at a 51-cycle round
+       trip, 0.2286 at 20
+     - pass, 0.2254 at 51, 0.2500 at 20, 30 and 10
+
+F5 has no failing run, since nothing functional was wrong. A first try registered the
+write side with the wrapper's own registers fed from the decoder's output: the write then
+lands a cycle later, a decoded line can be read only from the next cycle, and the workload
+run measured a read latency of 9 cycles and 0.9843 lines a cycle at a 51-cycle round trip,
+against its floor of 0.999. The wrappers therefore forward the write registers' data to a
+read that meets the write at one macro edge. The return stays at 8 cycles and the slots'
+hold time as it was, and the workload run measures one line a cycle at 51 cycles again.
+``formal/status_reach.ys`` follows the status bit through slice 8's new write register and
+fails on the RTL before the mend.
+
+Layout runs
+-----------
+
+``mend-1`` to ``mend-5`` are ``make recovery-final`` on the work tree, 8 threads. The
+whole flow, synthesis to GDS, takes about five minutes on this machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - ``mend-1``
+     - the four mends, read buffer as in 1.4
+     - flow report +25.4 ps; dropped for the wrapper registers
+   * - ``mend-2``
+     - wrapper registers, forward hit on the gated array write
+     - the floorplan's repair buffered ``scan_en`` through inverters for the ten new loads,
+       and the scan swap stopped (FLW-0132, a clock gate's SE not on ``scan_en``)
+   * - ``mend-3``
+     - forward hit on the registered write enable
+     - sign-off slack (``so-mend-3``): setup +15.8 ps, hold -0.8 ps on ``dfi_rd_data[168]``
+       at FF
+   * - ``mend-4``
+     - DFI inputs aimed 13 ps above the budget for hold (was 9)
+     - sign-off slack setup +26.1 ps, hold +4.7 ps, frozen 2 of 2; own input hold ring
+       10.0 ps, just under its 10 ps
+   * - ``mend-5``
+     - ring inputs aimed 8 ps (was 5)
+     - sign-off slack setup +24.1 ps, hold +6.3 ps; own input hold host 20.1, DFI 23.8, ring
+       12.7 ps. The layout of 1.5 (DEF ``be436df0…``)
+
+``mend-3``'s flow report read -12.9 ps on ``scan_en`` into a unit clock gate's SE pin, whose
+port budget counted from one of the new forward registers at 267 ps. No sign-off mode times
+that path (``scan_en`` is held in func, and shift runs at 10 ns). Its DFI hold miss was
+the tree's: the port reference at FF was 139.8 ps, and the input register's leaf 170.9 ps.
+
+.. code-block:: text
+
+   so-mend-3  fail hold/func/FF: -0.000761 ns, dfi_rd_data[168] to u_dfi_ingress.d0_data[168]$_DFFE_PP_/D; 1 of 42799 endpoints miss
+   so-mend-5  figures: period_ns=0.8 setup_slack_ns=0.024122 hold_slack_ns=0.006308
+
+Reference of the drop-in checks
+-------------------------------
+
+``make reference`` rebuilt 1.4 from ``89f0d7e`` in ``build/reference_1_4``. Its DEF came out
+as the released one (SHA-256 ``62eae953…``, netlist ``d40ee326…``), and sign-off's frozen
+check of ``mend-5`` against it passed pins and outline.
+
+Sign-off
+--------
+
+``signoff-25`` was ``make recovery-signoff-run RECOVERY_SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=6`` on ``mend-5`` and the bench of ``3bab7c4``. It ended SIGNOFF PASS with 29
+passed. Its mutant check met its bars (28 of 30, 19 of 20) but left a new survivor:
+
+.. code-block:: text
+
+   note: survivor 92 (control): convert_engine.sv:414: u_convert_engine.offer_writeback stuck at 1
+         in '!offer_writeback', in the logic of u_convert_engine.last_taken_read
+
+With ``last_taken_read`` held at 0 the engine offers reads first whenever a tracker entry is
+free. The rate stays the same (0.2254 at 51, 0.25 at 20, 30 and 10 in the simulator), but
+the first write-backs wait until all 16 entries are taken, where the specification gives a
+waiting write-back its turn. The convert run now counts the lines in flight at each
+write-back and requires fewer than 16 at a 10-cycle round trip: 14 on the RTL, 16 on the
+mutant, which fails the run.
+
+``signoff-26`` is the same with ``SIGNOFF_JOBS=8`` on the bench of ``f967915``, and the
+recording run of 1.5. It took about 40 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 19 (all): gostyn_ecc.sv:318: 'encoder_stage_busy <= stored_valid;' stuck at 1
+           note: survivor 25 (all): bit 5 of a constant inverted in 'memwr_v2', u_failure_history.high_count_q
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS gostyn_ecc-1.5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (``signoff-20``)
+     - 1.5 (``signoff-26``)
+   * - Setup at SS, hold at FF
+     - +18.1 ps, +4.6 ps
+     - +24.1 ps, +6.3 ps
+   * - Synthesized cells, standard-cell area
+     - 57,638 (1.4's RTL here), 12,631.6 um2
+     - 61,188, 13,754 um2
+   * - Power on the workload at TT
+     - 131.62 mW
+     - 134.32 mW
+   * - Mutants, coverage
+     - 28 of 30 and 19 of 20, 99.17% and 98.88%
+     - 28 of 30 and 20 of 20, 99.19% and 98.91%
+   * - Static IR drop
+     - 2.23% (VSS), 1.38% (VDD)
+     - 2.27% (VSS), 1.18% (VDD)
+
+The area and power grow with the 1,216 registers of the read buffer's write and forward
+registers. The project's own equivalence job (``make recovery-equivalence``) proves the
+routed netlist of ``mend-5`` equal to the RTL.
+
+The own checks ran on ``mend-5`` one by one: clock report (skew 71.7 ps, insertion 275.2
+ps, mean 242.5 ps at SS), cell shares (hold buffers 3.54%, SLVT 14.46%), input hold at FF
+(host 20.1, DFI 23.8, ring 12.7, scan 18.0 ps), worst paths, abstract (outline and 2,676
+signal pins equal to 1.4's LEF), scan flush, four-state on the RTL and the routed netlist,
+and the probe runs with the idle gate check, all PASS. The idle-power check passed as well: 3.61% (1.600 of 44.312 mW at TT).
+
+Not done: no release run (``--release``) and no clean-checkout ``make signoff`` of 1.5, so
+no second whole run has been compared with ``signoff-26``'s record.
+
