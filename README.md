@@ -57,20 +57,24 @@ project's own checks ("own").
 
 ## Status
 
-Release 1.5 is signed off. Its recording run `signoff-26` (`make recovery-signoff-run
-RECOVERY_SIGNOFF_ARGS=--record`, `signoff run signoff/gostyn_ecc_1_5.toml --record -j 8`) on
-layout `mend-5` and the tree of `f967915` ended SIGNOFF PASS gostyn_ecc-1.5 with 29 passed
-and antenna, rebuilt, levels, faults and record not applicable, in about 40 minutes. The frozen
-check found 1.4's pins and outline unchanged. The own checks passed on `mend-5`: clock report, cell shares, input hold, worst paths,
-abstract against 1.4's, scan flush, the four-state check on the RTL and on the routed
-netlist, the probe runs (parity, mode race at 112 ring cycles, ring breach) with the idle
-gate check (every unit gate closed over the workload's idle window), and the project's own
-equivalence job. The idle-power check passed as well: 3.61% (1.600 of 44.312 mW at TT).
+Release 1.5 is not yet signed off as the requirements define it: that takes one
+`make signoff` from a clean checkout ending SIGNOFF PASS with every own check passing, and
+that sequence has not yet run end to end on 1.5. What has run: the recording run
+`signoff-26` (`make recovery-signoff-run RECOVERY_SIGNOFF_ARGS=--record`,
+`signoff run signoff/gostyn_ecc_1_5.toml --record -j 8`) on layout `mend-5` and the tree of
+`f967915` ended SIGNOFF PASS gostyn_ecc-1.5 with 29 passed and antenna, rebuilt, levels,
+faults and record not applicable, in about 40 minutes. The frozen check found 1.4's pins and
+outline unchanged. The own checks passed on `mend-5` when run one at a time, not through
+`make recovery-signoff-own`: clock report, cell shares, input hold, worst paths, abstract
+against 1.4's, scan flush, the four-state check on the RTL and on the routed netlist, the
+probe runs (parity, mode race at 112 ring cycles, ring breach) with the idle gate check
+(every unit gate closed over the workload's idle window), idle power (3.61%, 1.600 of
+44.312 mW at TT) and the project's own equivalence job.
 
-Open: no release run (`--release`) and no clean-checkout `make signoff` of 1.5 has been made
-yet, so the record check has not yet compared a second run with `signoff-26`'s figures.
-Sign-off's mutant check leaves survivors 19 and 25, as in earlier releases, which the idle
-gate check and `make mutant-proofs` answer.
+Open: the clean-checkout `make signoff` of 1.5; no release run (`--release`) has been made;
+`doc/clock_report.rst` is not yet the clock report of 1.5's layout (1.5's clock figures are
+in the table above). Sign-off's mutant check leaves survivors 19 and 25, as in earlier
+releases, which the idle gate check and `make mutant-proofs` answer.
 
 Releases 1.0 to 1.4 were built and signed off from commit `89f0d7e`, where their patches
 (`eco/`, `grade/`, `history_hold/`) and their ECO and metal-only stages (`mk/eco.mk`,
