@@ -207,8 +207,9 @@ def main():
     placement = ("comes one tree level early on purpose, since its wrapper's clock gate takes the clock "
                  "a level higher" if args.macro_clocks_early else "is balanced with the registers of its own wrapper")
     out += [f"Each SRAM clock pin hangs on the register tree and {placement}. The table gives the insertion at every macro clock pin at the three corners, and beside "
-            "it the spread and mean of the arrival at that wrapper's registers at SS. The read buffer's wrappers "
-            "register no write data of their own, so their registers are the read side's. The difference is the "
+            "it the spread and mean of the arrival at that wrapper's registers at SS. A wrapper's registers are the "
+            "flops of its own module, its input registers and its read-data register; the forward registers of the "
+            "read buffer's wrappers sit one level down and are not among them. The difference is the "
             f"pin's arrival less the wrapper mean, at SS. Run {run}.", ""]
     rows = []
     by_corner = {corner: {(row[0], row[1]): row for row in details[corner]["macro"]} for corner in CORNERS}
