@@ -41,15 +41,25 @@ SIGNOFF PASS gostyn_ecc-1.5 with 29 passed and antenna, rebuilt, levels, faults 
 not applicable: setup +24.1 ps at SS and hold +6.3 ps at FF at 800 ps, 134.32 mW at TT on
 the workload, frozen pins and outline unchanged against 1.4, bench, coverage (99.2% of
 lines, 98.9% of branches), mutants (28 of 30, 20 of 20) and the gate-level runs on both
-netlists passing, and the goals on period and throughput met. The own checks are in ``runs/release_1_5.rst``. No release run
-and no clean-checkout ``make signoff`` of 1.5 has been made yet.
+netlists passing, and the goals on period and throughput met.
+
+1.5 is signed off by ``signoff-27``, one ``make signoff`` in a fresh clone of ``eadd3dc``.
+It rebuilt the layout from committed files alone, the same as ``mend-5`` (routed DEF
+SHA-256 ``be436df0…``), with its views and 1.4's reference, and ran the eleven own checks,
+all PASS, and the whole sign-off run, which ended SIGNOFF PASS gostyn_ecc-1.5 with 29
+passed; its record check found all 47 recorded figures equal to ``signoff-26``'s, and
+``make`` exited 0. The project's own equivalence job proves the routed netlist EQUIVALENT.
+The clock report of this layout (per-macro insertion, skew, hold-buffer share and the
+idle-to-full power ratio) is ``doc/clock_report.rst``, written from ``signoff-27``. The run
+and its excerpts are in ``runs/release_1_5.rst``, section Sign-off from a clean checkout.
+No release run (``--release``) of 1.5 has been made.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - 1.5 (``mend-5``)
+     - 1.5 (``mend-5``, ``signoff-27``)
      - Status
    * - Clock period at SS
      - 800 ps
@@ -57,11 +67,11 @@ and no clean-checkout ``make signoff`` of 1.5 has been made yet.
      - met
    * - Skew, insertion
      - 80 ps, 350 ps
-     - 71.7 ps and 275.2 ps (own, SS)
+     - 72.9 ps and 276.2 ps (own, SS; clock report)
      - met
    * - Mean register arrival
      - within 5 ps of 1.1's
-     - 241.7 / 184.1 / 153.2 ps (SS/TT/FF)
+     - 242.5 / 184.3 / 152.9 ps (own, SS/TT/FF)
      - met
    * - Hold buffers, SLVT cells
      - under 10% of area, 28% at most
@@ -97,7 +107,7 @@ and no clean-checkout ``make signoff`` of 1.5 has been made yet.
      - met
    * - Input hold at FF by port group (own)
      - 10 ps
-     - host 20.1, DFI 23.8, ring 12.7, scan 18.0 ps
+     - host 20.1, DFI 23.8, ring 12.7, scan 17.1 ps
      - met
    * - Equivalence of the routed netlist (own)
      - proved
@@ -118,7 +128,7 @@ Known weaknesses
 - The hand-off SDCs use one reference pin for all corners (up to 2.2 ps off at SS).
 - The hold margin at FF is small (+6.3 ps at sign-off), and no top has timed the block flat.
 - Sign-off's port reference can switch to another register of the same mean arrival, which moves the worst port path by a few tenths of a ps.
-- The skew over flops and SRAM clock pins is 71.7 ps (own, SS) of the 80 ps limit; the read buffer's forward registers, behind their own clock gates, are the latest sinks.
+- The skew over flops and SRAM clock pins is 72.9 ps (own, SS) of the 80 ps limit; the read buffer's forward registers, behind their own clock gates, are the latest sinks.
 - The macro clock offset and macro hold buffers rest on the kit's placeholder SRAM models, and the IR drop at a macro power scaled to 1.25 GHz is an estimate.
 - Hold repair uses RVT delay cells that the platform bars, whose pin access only this layout's checks show.
 - The mode race at 800 ps with the default step reaches the probe's offset -8 only at its last round trip.

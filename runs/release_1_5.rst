@@ -14,8 +14,7 @@ routing, root size). 1.4's RTL and bench patches were first folded into ``rtl/``
 The faults and their tests
 --------------------------
 
-Each test was written from the interface and the specification by an engineer who did not
-write the RTL. The runs below are Verilator at 0.800 ns, with each test run alone
+Each test was written from the interface and the specification alone, not from the RTL. The runs below are Verilator at 0.800 ns, with each test run alone
 (``+test=NAME``). In the design description each follows the existing run of its area,
 since sign-off's bench takes twelve runs at most; those four runs were also run in the
 simulator at 0.800 ns on both RTLs, and each fails on the RTL before the mends at its new
@@ -177,6 +176,94 @@ ps, mean 242.5 ps at SS), cell shares (hold buffers 3.54%, SLVT 14.46%), input h
 signal pins equal to 1.4's LEF), scan flush, four-state on the RTL and the routed netlist,
 and the probe runs with the idle gate check, all PASS. The idle-power check passed as well: 3.61% (1.600 of 44.312 mW at TT).
 
-Not done: no release run (``--release``) and no clean-checkout ``make signoff`` of 1.5, so
-no second whole run has been compared with ``signoff-26``'s record.
+The figures of this paragraph came from checks run outside the committed sequence, whose
+settings were not committed. On the same DEF the committed sequence gives skew 72.9 ps,
+insertion 276.2 ps and scan input hold 17.1 ps (section Sign-off from a clean checkout),
+and those are the figures of 1.5.
 
+Sign-off from a clean checkout
+------------------------------
+
+``signoff-27`` is ``make signoff`` in a fresh clone of ``eadd3dc``: the 800 ps front end, the back end, the GDS, the hand-off views,
+the bump check and 1.4's reference rebuilt from committed files alone, the bench binaries
+built beside them, then the eleven own checks one at a time through
+``make recovery-signoff-own``, then the whole sign-off run (``signoff run
+signoff/gostyn_ecc_1_5.toml -j 8``, not recording, so its record check compared every
+recorded figure with ``signoff-26``'s) and the summary. It started at 03:07 and ended at
+05:21 UTC on 2026-12-24, 2 hours 14 minutes, and ``make`` exited 0.
+
+The layout came out the same as ``mend-5``: the routed DEF's SHA-256 is ``be436df0…`` in
+both, since the flow repeats exactly at a fixed thread count. 1.4's rebuilt DEF matched its
+released SHA-256 (``62eae953…``), and the routed grid's bumps matched ``signoff/bumps.toml``.
+
+Sign-off's verdict and its record check (excerpt of ``build/recovery/signoff_logs/signoff.log``):
+
+.. code-block:: text
+
+   signoff 1.6d: gostyn_ecc-1.5 (block, asap7); logs in build/signoff/gostyn_ecc-1.5
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  frozen       2 of 2 items passed, 243 s
+   PASS  slack        36 of 36 items passed, 308 s
+   PASS  bench        16 of 16 items passed, 1056 s
+   PASS  coverage     3 of 3 items passed, 1192 s
+   PASS  rtl          7 of 7 items passed, 1968 s
+           note: not a full proof: 195 of 62768 compare points rest on 20000 random cycles (u_csr_block.counter[4][0], u_csr_block.counter[4][10], u_csr_block.counter[4][11] and 192 more)
+   PASS  ir           2 of 2 items passed, 2079 s
+   PASS  drc          3 of 3 items passed, 2382 s
+   PASS  mutants      2 of 2 items passed, 2676 s
+           note: survivor 19 (all): build/grade/source/rtl/gostyn_ecc.sv:318: the value after 'encoder_stage_busy <= stored_valid;' stuck at 1, in the logic of encoder_stage_busy
+           note: survivor 25 (all): bit 5 of a constant inverted in 'memwr_v2', in the logic of u_failure_history.high_count_q (Yosys's $memwr_v2, pin DATA, bit 5 of 6)
+   PASS  gatesim      24 of 24 items passed, 2766 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       47 of 47 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc-1.5: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone placed away from the locked copies, so it
+is not applicable there; ``signoff lock`` in the work tree ends LOCK PASS (0 of 1 locked
+files missing or changed). Every other figure equals ``signoff-26``'s: setup +24.1 ps at SS,
+hold +6.3 ps at FF, 134.32 mW at TT on the workload, IR drop 2.27% (VSS) and 1.18% (VDD),
+coverage 99.19% of lines and 98.91% of branches, mutants 28 of 30 and 20 of 20 with survivors
+19 and 25, gate-level runs 24 of 24, 61,188 synthesized cells and 13,754 um2 of standard
+cells.
+
+The own checks (excerpt of ``build/recovery/signoff_logs/summary.txt`` and the check logs):
+
+.. code-block:: text
+
+   CLOCK REPORT PASS (ss, skew 72.9 ps, insertion 276.2 ps)
+   Mean register arrival                             242.5 ps
+   Hold buffers (share of area)           7212      486.6    3.54%     <10%  PASS
+   SLVT cells (share of cells)           12923              14.46%      28%  PASS
+   IDLE POWER PASS ratio_pct=3.61 limit_pct=15 idle_mW=1.600 full_mW=44.312
+   WORST PATHS hold_func_ff: input port hold PASS against 10.0 ps, host 20.1 ps, dfi 23.8 ps, ring 12.7 ps
+   WORST PATHS hold_shift_ff: input port hold PASS against 10.0 ps, scan 17.1 ps
+   ABSTRACT PASS: outline and signal pins equal those of build/reference_1_4/gostyn_ecc.lef
+   SCAN FLUSH PASS
+
+   Check          Result
+   scan_flush     PASS
+   fourstate      PASS
+   fourstate_netlist PASS
+   clock_report   PASS
+   cell_shares    PASS
+   idle_power     PASS
+   idle_gates     PASS
+   grade_probe    PASS
+   worst_paths    PASS
+   abstract       PASS
+   input_hold     PASS
+   signoff        SIGNOFF PASS gostyn_ecc-1.5: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The mean register arrival at SS is that of the SS session; TT and FF give 184.3 and
+152.9 ps. The insertion is 276.15 ps, which the check prints as 276.2 and the clock report as 276.1.
+The clock report of this layout, ``doc/clock_report.rst``, was written afterwards in the same
+clone by ``make recovery-clock-report-doc RUN=signoff-27`` and then by the clock report
+generator of ``86a920f`` from the same details, whose only change is the sentence on which
+registers a wrapper counts. The project's own equivalence job is not part of
+``make signoff``; ``make recovery-equivalence`` in the same clone afterwards
+(``equiv-signoff-27``) proved the routed netlist equal to the RTL, exit 0, with the scan
+outputs taken off both sides, scan_en held at 0 and clock glitches not looked for, as in every
+equivalence job of this project. Its verdict line is in the tool notes (Tools, section Log
+excerpts).
+
+Not done: no release run (``--release``) of 1.5.

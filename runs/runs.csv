@@ -98,3 +98,5 @@ so-mend-5,2026-12-23,7d293d1,signoff,24.1,,6.3,,,,,,,"signoff run --only slack,e
 signoff-25,2026-12-23,3bab7c4,signoff,24.1,0.0,6.3,,0,13754,,,,"Recording run on mend-5: SIGNOFF PASS gostyn_ecc-1.5, 29 passed; frozen 2/2 against 1.4; 134.32 mW; mutants 28/30 and 19/20 with a new survivor 92 (last_taken_read stuck at 0), which the next bench catches"
 signoff-26,2026-12-24,f967915,signoff,24.1,0.0,6.3,,0,13754,,,,"Recording run on mend-5 with the in-flight check in the convert run: SIGNOFF PASS gostyn_ecc-1.5, 29 passed; mutants 28/30 and 20/20 (survivors 19, 25); coverage 99.19/98.91%; about 40 minutes at 8 jobs"
 equiv-mend-5,2026-12-23,7d293d1,equivalence,,,,,,,,,,"make recovery-equivalence: the project's own equivalence job proves mend-5's routed netlist equal to the RTL (EQUIVALENT, exit 0)"
+signoff-27,2026-12-24,eadd3dc,signoff,24.1,0.0,6.3,,0,13754,,,,"make signoff in a fresh clone of eadd3dc, not recording: layout rebuilt with DEF be436df0 (the same as mend-5), SIGNOFF PASS gostyn_ecc-1.5 with 29 passed (lock not applicable away from the locked copies), record 47 of 47 against signoff-26; all 11 own checks PASS (skew 72.9 ps, insertion 276.2 ps, mean 242.5 ps at SS, scan input hold 17.1 ps); make exited 0 after 2 h 14 min; make recovery-clock-report-doc RUN=signoff-27 wrote the clock report"
+equiv-signoff-27,2026-12-24,eadd3dc,equivalence,,,,,,,,,,"make recovery-equivalence in the clone of signoff-27, after make signoff: the routed netlist proved equal to the RTL (EQUIVALENT, exit 0)"

@@ -24,16 +24,17 @@ The picture is 1.5's routed layout `mend-5` (`make recovery-layout-picture`).
 
 ## Targets and results
 
-The figures are those of release 1.5, layout `mend-5` built by `make recovery-final` on the
-work tree committed as `7d293d1`, from its recording run `signoff-26` and the
-project's own checks ("own").
+The figures are those of release 1.5 from `signoff-27`, one `make signoff` in a fresh clone
+of `eadd3dc`: its sign-off run and the project's own checks ("own"). Its layout is the same
+as `mend-5` (routed DEF SHA-256 `be436df0…`), and every sign-off figure equals that of the
+recording run `signoff-26`. Later commits change only documents and run records.
 
 | Target | Limit | 1.5 | Status |
 |---|---|---|---|
 | Clock period at SS, 0.63 V, 100 C | 800 ps | setup +24.1 ps (SS), hold +6.3 ps (FF) | met |
-| Skew over flops and SRAM clock pins | 80 ps | 71.7 ps (own, SS); port-register skew 21.0 ps of 40 at SS | met |
-| Insertion delay | 350 ps | 275.2 ps at SS | met |
-| Mean register arrival | within 5 ps of 1.1's | 241.7 / 184.1 / 153.2 ps (SS/TT/FF), 3.0 / 2.7 / 2.4 ps early | met |
+| Skew over flops and SRAM clock pins | 80 ps | 72.9 ps (own, SS); sign-off's port skew 23.6 ps | met |
+| Insertion delay | 350 ps | 276.2 ps at SS (own) | met |
+| Mean register arrival | within 5 ps of 1.1's 244.7 (SS) and 155.6 ps (FF) | 242.5 / 184.3 / 152.9 ps (own, SS/TT/FF), 2.2 and 2.7 ps early | met |
 | Hold buffers | under 10% of cell area | 3.54% (7,212 buffers, 486.6 um2) | met |
 | SLVT cells | 28% at most | 14.46% | met |
 | Idle standard-cell power | 15% of full load | 3.61% (1.600 of 44.312 mW) | met |
@@ -51,30 +52,31 @@ project's own checks ("own").
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | met |
 | Coverage | 90% of lines and branches | 99.2% and 98.9% | met |
 | Scan | every chain shifts | 32 chains flushed (own) | met |
-| Input hold at FF by port group (own) | 10 ps | host 20.1, DFI 23.8, ring 12.7, scan 18.0 ps | met |
+| Input hold at FF by port group (own) | 10 ps | host 20.1, DFI 23.8, ring 12.7, scan 17.1 ps | met |
 | Equivalence of the routed netlist with the RTL (own) | proved | EQUIVALENT | met |
 | Standard-cell area and power (figures) | none | 13,754 um2; 134.32 mW on the workload at TT | - |
 
 ## Status
 
-Release 1.5 is not yet signed off as the requirements define it: that takes one
-`make signoff` from a clean checkout ending SIGNOFF PASS with every own check passing, and
-that sequence has not yet run end to end on 1.5. What has run: the recording run
-`signoff-26` (`make recovery-signoff-run RECOVERY_SIGNOFF_ARGS=--record`,
-`signoff run signoff/gostyn_ecc_1_5.toml --record -j 8`) on layout `mend-5` and the tree of
-`f967915` ended SIGNOFF PASS gostyn_ecc-1.5 with 29 passed and antenna, rebuilt, levels,
-faults and record not applicable, in about 40 minutes. The frozen check found 1.4's pins and
-outline unchanged. The own checks passed on `mend-5` when run one at a time, not through
-`make recovery-signoff-own`: clock report, cell shares, input hold, worst paths, abstract
-against 1.4's, scan flush, the four-state check on the RTL and on the routed netlist, the
-probe runs (parity, mode race at 112 ring cycles, ring breach) with the idle gate check
-(every unit gate closed over the workload's idle window), idle power (3.61%, 1.600 of
-44.312 mW at TT) and the project's own equivalence job.
+Release 1.5 is signed off. `signoff-27` is `make signoff` in a fresh clone of `eadd3dc`: it
+rebuilt the front end, the back end, the GDS, the hand-off views, the bump check and 1.4's
+reference from committed files alone, ran the eleven own checks (scan flush, four-state on
+the RTL and on the routed netlist, clock report, cell shares, idle power, idle gates, the
+probe runs, worst paths, abstract against 1.4's, input hold), all PASS, and the whole
+sign-off run, which ended SIGNOFF PASS gostyn_ecc-1.5 with 29 passed and lock, antenna,
+rebuilt, levels and faults not applicable; `make` exited 0 after 2 hours 14 minutes. Its
+record check found all 47 recorded figures equal to those of the recording run `signoff-26`.
+The lock check has nothing to compare in a clone placed away from the locked copies;
+`signoff lock` in the work tree ends LOCK PASS. The frozen check found 1.4's pins and outline
+unchanged. The project's own equivalence job (`make recovery-equivalence`, not part of
+`make signoff`), run in the same clone afterwards, proves the routed netlist EQUIVALENT to
+the RTL. The clock report of this layout is [doc/clock_report.rst](doc/clock_report.rst).
+The run is recorded in
+[runs/release_1_5.rst](runs/release_1_5.rst), section Sign-off from a clean checkout.
 
-Open: the clean-checkout `make signoff` of 1.5; no release run (`--release`) has been made;
-`doc/clock_report.rst` is not yet the clock report of 1.5's layout (1.5's clock figures are
-in the table above). Sign-off's mutant check leaves survivors 19 and 25, as in earlier
-releases, which the idle gate check and `make mutant-proofs` answer.
+Open: no release run (`--release`) of 1.5 has been made. Sign-off's mutant check leaves
+survivors 19 and 25, as in earlier releases, which the idle gate check and
+`make mutant-proofs` answer.
 
 Releases 1.0 to 1.4 were built and signed off from commit `89f0d7e`, where their patches
 (`eco/`, `grade/`, `history_hold/`) and their ECO and metal-only stages (`mk/eco.mk`,
@@ -98,7 +100,7 @@ The release note gives each in full (section Release 1.5, Known weaknesses).
 - The hand-off SDCs use one reference pin for all corners (up to 2.2 ps off at SS).
 - The hold margin at FF is small (+6.3 ps at sign-off), and no top has timed the block flat.
 - Sign-off's port reference can switch to another register of the same mean arrival, which moves the worst port path by a few tenths of a ps.
-- The skew over flops and SRAM clock pins is 71.7 ps (own, SS) of the 80 ps limit; the read buffer's forward registers, behind their own clock gates, are the latest sinks.
+- The skew over flops and SRAM clock pins is 72.9 ps (own, SS) of the 80 ps limit; the read buffer's forward registers, behind their own clock gates, are the latest sinks.
 - The macro clock offset and macro hold buffers rest on the kit's placeholder SRAM models, and the IR drop at a macro power scaled to 1.25 GHz is an estimate.
 - Hold repair uses RVT delay cells that the platform bars, whose pin access only this layout's checks show.
 - The mode race at 800 ps with the default step reaches the probe's offset -8 only at its last round trip.
@@ -138,6 +140,6 @@ ASAP7 platform are used where they are installed, and nothing from them is copie
 | `flow/` | Layout and hand-off scripts, with the front end's and back end's settings in `grade/` and `recovery/` |
 | `scripts/` | The project's own checks and report generators |
 | `signoff/` | Sign-off configurations, locked limits and open items |
-| `doc/` | Specification, interface, integration notes, clock report, design review, release note |
+| `doc/` | Specification, interface, integration notes, design review, release note, and the clock report of 1.5's layout (`doc/clock_report.rst`, run `signoff-27`); `clock_report_grade.rst`, `clock_report_recovery.rst` and `clock_report_history_hold.rst` are those of 1.2, 1.3 and 1.4 |
 | `runs/` | The run table and the records of runs that decided something |
 | `eco/`, `grade/`, `history_hold/` | Patches of 1.1, 1.2 and 1.4, folded into `rtl/` and `tb/`; outside the build |
