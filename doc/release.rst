@@ -52,7 +52,10 @@ passed; its record check found all 47 recorded figures equal to ``signoff-26``'s
 The clock report of this layout (per-macro insertion, skew, hold-buffer share and the
 idle-to-full power ratio) is ``doc/clock_report.rst``, written from ``signoff-27``. The run
 and its excerpts are in ``runs/release_1_5.rst``, section Sign-off from a clean checkout.
-No release run (``--release``) of 1.5 has been made.
+Release 1.5 is cut by the release run ``release-7``: ``make signoff
+RECOVERY_SIGNOFF_ARGS=--release`` in a fresh clone of ``4933f20``, which rebuilt the same
+layout, passed every own check and ended SIGNOFF PASS gostyn_ecc-1.5 with 30 passed, lock
+and record (47 of 47 against ``signoff-26``) among them.
 
 .. list-table::
    :header-rows: 1

@@ -266,4 +266,27 @@ outputs taken off both sides, scan_en held at 0 and clock glitches not looked fo
 equivalence job of this project. Its verdict line is in the tool notes (Tools, section Log
 excerpts).
 
-Not done: no release run (``--release``) of 1.5.
+Release run
+-----------
+
+``release-7`` is ``make signoff RECOVERY_SIGNOFF_ARGS=--release`` in a fresh clone of
+``4933f20`` beside the locked copies, with an empty build folder. It started at 05:39 and
+ended at 07:38 UTC on 2026-12-24, and ``make`` exited 0. The layout came out the same again
+(routed DEF ``be436df0…``), 1.4's reference matched its released SHA-256, and the eleven own
+checks all passed with the figures of ``signoff-27``. The sign-off run, with the release
+bars and nothing on the pending list (excerpt of ``build/recovery/signoff_logs/signoff.log``):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       2 of 2 items passed, 214 s
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  bench        16 of 16 items passed, 742 s
+   PASS  gatesim      24 of 24 items passed, 2130 s
+   PASS  mutants      2 of 2 items passed, 2192 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       47 of 47 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc-1.5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run, and its figures equal ``signoff-27``'s: setup
++24.1 ps, hold +6.3 ps, 134.32 mW, IR drop 2.27%, 99.19% of lines, mutants 28 of 30.

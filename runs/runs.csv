@@ -100,3 +100,4 @@ signoff-26,2026-12-24,f967915,signoff,24.1,0.0,6.3,,0,13754,,,,"Recording run on
 equiv-mend-5,2026-12-23,7d293d1,equivalence,,,,,,,,,,"make recovery-equivalence: the project's own equivalence job proves mend-5's routed netlist equal to the RTL (EQUIVALENT, exit 0)"
 signoff-27,2026-12-24,eadd3dc,signoff,24.1,0.0,6.3,,0,13754,,,,"make signoff in a fresh clone of eadd3dc, not recording: layout rebuilt with DEF be436df0 (the same as mend-5), SIGNOFF PASS gostyn_ecc-1.5 with 29 passed (lock not applicable away from the locked copies), record 47 of 47 against signoff-26; all 11 own checks PASS (skew 72.9 ps, insertion 276.2 ps, mean 242.5 ps at SS, scan input hold 17.1 ps); make exited 0 after 2 h 14 min; make recovery-clock-report-doc RUN=signoff-27 wrote the clock report"
 equiv-signoff-27,2026-12-24,eadd3dc,equivalence,,,,,,,,,,"make recovery-equivalence in the clone of signoff-27, after make signoff: the routed netlist proved equal to the RTL (EQUIVALENT, exit 0)"
+release-7,2026-12-24,4933f20,signoff,24.1,0.0,6.3,,0,13754,,,,"make signoff RECOVERY_SIGNOFF_ARGS=--release in a fresh clone of 4933f20 beside the locked copies: layout rebuilt with DEF be436df0, SIGNOFF PASS gostyn_ecc-1.5 with 30 passed (lock 1 of 1, record 47 of 47 against signoff-26), the release run of 1.5; all 11 own checks PASS with the figures of signoff-27; make exited 0 after 1 h 59 min"

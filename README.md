@@ -74,9 +74,12 @@ the RTL. The clock report of this layout is [doc/clock_report.rst](doc/clock_rep
 The run is recorded in
 [runs/release_1_5.rst](runs/release_1_5.rst), section Sign-off from a clean checkout.
 
-Open: no release run (`--release`) of 1.5 has been made. Sign-off's mutant check leaves
-survivors 19 and 25, as in earlier releases, which the idle gate check and
-`make mutant-proofs` answer.
+The release run `release-7` (`make signoff RECOVERY_SIGNOFF_ARGS=--release` in a fresh clone
+of `4933f20` beside the locked copies) rebuilt the same layout, passed every own check and
+ended SIGNOFF PASS gostyn_ecc-1.5 with 30 passed, lock and record (47 of 47) among them.
+
+Open: nothing on the pending list. Sign-off's mutant check leaves survivors 19 and 25, as in
+earlier releases, which the idle gate check and `make mutant-proofs` answer.
 
 Releases 1.0 to 1.4 were built and signed off from commit `89f0d7e`, where their patches
 (`eco/`, `grade/`, `history_hold/`) and their ECO and metal-only stages (`mk/eco.mk`,
