@@ -2187,6 +2187,82 @@ module gostyn_ecc_tb;
     expect_passed({3'd2, 5'd9, 8'h34, 32'h1234_5678}, {3'd2, 5'd9, 8'h34, 32'h1234_5678}, "response with a hop count");
   endtask
 
+  // ring table accesses against host lookups
+  // Specification, section Registers: a ring table access waits for a cycle in which the
+  // maintenance sequencer owns the table's one port, and host lookups take a bubble then.
+  // Host requests stream to two regions of table word 0, region 001 strong and region 005
+  // reduced, while the ring reads and rewrites the modes of word 1, where region 011 is
+  // reduced and region 015 strong: the same fields with the opposite modes. A lookup answered
+  // from the ring's word takes the wrong mode, so a read decodes its line in the wrong mode,
+  // and a write stores a line that reads back wrong.
+  localparam int LOOKUP_LINES = 64;
+  localparam int LOOKUP_STREAM = 3000;
+  localparam int LOOKUP_MIN_ACCESSES = 24;
+
+  // ring table accesses to word 1 until the host has nothing queued or in flight; four a round:
+  // a REGION_SELECT read and an unchanged REGION_MODE write of each of regions 015 and 011
+  task automatic ring_table_accesses(string what);
+    int accesses;
+    accesses = 0;
+    while (!u_host.idle()) begin
+      reg_write(REG_REGION_SELECT, {20'b0, (accesses % 4 < 2) ? 12'h015 : 12'h011});
+      reg_write(REG_REGION_MODE, {31'b0, accesses % 4 >= 2});
+      accesses += 2;
+    end
+    $display("ring lookups: %s: %0d table accesses from the ring against the host stream", what, accesses);
+    if (accesses < LOOKUP_MIN_ACCESSES)
+      fail($sformatf("bench error: %s: only %0d ring table accesses while the host stream ran", what, accesses));
+  endtask
+
+  task automatic run_ring_lookups();
+    logic [31:0] strong_lines [$];
+    logic [31:0] reduced_lines [$];
+    logic [31:0] stream [$];
+    logic [31:0] status;
+    logic [1:0] mode;
+    logic [11:0] regions [4] = '{12'h001, 12'h005, 12'h011, 12'h015};
+    logic [1:0] modes [4] = '{2'b00, 2'b01, 2'b01, 2'b00};
+
+    // the start-up's core reset sweeps every region to strong, which the host model learns here
+    u_host.core_reset();
+    start_up(10);
+    clear_counters();
+    set_region_mode(12'h005, 1'b1, 1'b0);
+    set_region_mode(12'h011, 1'b1, 1'b0);
+    for (int k = 0; k < LOOKUP_LINES; k++) begin
+      strong_lines.push_back(line_address(0, 1, k, 10));
+      reduced_lines.push_back(line_address(0, 5, k, 10));
+    end
+    for (int k = 0; k < LOOKUP_STREAM; k++)
+      stream.push_back((k % 2 == 0) ? strong_lines[(k / 2) % LOOKUP_LINES] : reduced_lines[(k / 2) % LOOKUP_LINES]);
+    queue_writes(strong_lines);
+    queue_writes(reduced_lines);
+    wait_idle(4000, "ring lookups: first writes");
+
+    // reads against the ring's accesses
+    queue_reads(stream);
+    ring_table_accesses("reads");
+    wait_idle(LOOKUP_STREAM + 4000, "ring lookups: reads");
+
+    // writes against the ring's accesses, then a quiet read-back
+    queue_writes(stream);
+    ring_table_accesses("writes");
+    wait_idle(LOOKUP_STREAM + 4000, "ring lookups: writes");
+    queue_reads(strong_lines);
+    queue_reads(reduced_lines);
+    wait_idle(4000, "ring lookups: read-back");
+
+    foreach (regions[k]) begin
+      read_region_mode(regions[k], mode);
+      if (mode !== modes[k])
+        fail($sformatf("ring lookups: region %h reads mode %b, expected %b", regions[k], mode, modes[k]));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[5] !== 1'b0) fail("ring lookups: STATUS[5] (refused) set after unchanged mode writes");
+    expect_counter(REG_COUNT_CORRECTED, 0, "ring lookups: COUNT_CORRECTED");
+    expect_counter(REG_COUNT_UNCORRECTABLE, 0, "ring lookups: COUNT_UNCORRECTABLE");
+  endtask
+
   // mode write against the end of a region
   // Every step starts a conversion of a two-line region and sends a REGION_MODE write a fixed
   // number of ring cycles after the CONVERT write. The adapter's round trip grows by one core
@@ -3385,8 +3461,8 @@ module gostyn_ecc_tb;
       "errors": run_errors();
       "poison": run_poison();
       "parity": run_parity();
-      // The sign-off bench takes twelve runs at most, so each run of a fault found after
-      // 1.4 follows the existing run of the same area, after a fresh start-up.
+      // The sign-off bench takes twelve runs at most, so each run added after 1.4 follows
+      // the existing run of the same area, after a fresh start-up.
       "convert": begin
         run_convert();
         run_convert_rate();
@@ -3400,7 +3476,10 @@ module gostyn_ecc_tb;
         run_share_backpressure();
       end
       "range": run_range();
-      "ring": run_ring();
+      "ring": begin
+        run_ring();
+        run_ring_lookups();
+      end
       "core_reset": run_core_reset();
       "ring_reset": begin
         run_ring_reset();
@@ -3413,6 +3492,7 @@ module gostyn_ecc_tb;
       "share_backpressure": run_share_backpressure();
       "ring_cut_wait": run_ring_cut_wait();
       "convert_rate": run_convert_rate();
+      "ring_lookups": run_ring_lookups();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
