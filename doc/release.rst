@@ -57,6 +57,16 @@ RECOVERY_SIGNOFF_ARGS=--release`` in a fresh clone of ``4933f20``, which rebuilt
 layout, passed every own check and ended SIGNOFF PASS gostyn_ecc-1.5 with 30 passed, lock
 and record (47 of 47 against ``signoff-26``) among them.
 
+The bench's ring run goes on with a part that meets the ring's table accesses with host
+lookups (specification, section Registers): host reads and writes stream to regions 001
+(strong) and 005 (reduced) of table word 0 while the ring reads and rewrites the modes of
+regions 015 and 011 of word 1, which holds the opposite modes in the same fields. It passes
+on the RTL and fails on a copy whose sequencer does not take the port for a ring access
+(``runs/release_1_5.rst``, section Ring table accesses against host lookups). The release
+run ``release-8``, the same command in a fresh clone of ``80afc63``, which adds the part,
+rebuilt the same layout, passed every own check and ended SIGNOFF PASS gostyn_ecc-1.5 with
+30 passed and every figure equal to ``signoff-27``'s.
+
 .. list-table::
    :header-rows: 1
 
@@ -120,7 +130,8 @@ and record (47 of 47 against ``signoff-26``) among them.
 Known weaknesses
 ----------------
 
-- Sign-off's bench takes twelve runs at most, so each of the four tests of the faults mended in 1.5 runs at the end of the existing run of its area (``convert``, ``forced``, ``backpressure``, ``ring_reset``); a failure there shows as that run's failure.
+- Sign-off's bench takes twelve runs at most, so each of the four tests of the faults mended in 1.5 runs at the end of the existing run of its area (``convert``, ``forced``, ``backpressure``, ``ring_reset``), and so does the part that meets ring table accesses with host lookups (``ring``); a failure there shows as that run's failure.
+- The ring lookups part meets the ring's table accesses with host lookups on one pair of table words, at one region shift and one seed, and shows a lookup let through only where the ring's word holds another mode in the host region's field. Which other runs meet ring table accesses with host lookups was not traced.
 - The conversion-rate test's floors (0.21 lines a cycle at a 51-cycle round trip, 0.24 at 20) lie 8% and 4% under the specification's figures, so a smaller loss of rate passes it.
 - Mutants 19 and 25 survive sign-off's mutant check and are answered outside it (idle gate check, ``make mutant-proofs``).
 - The probe bench reaches inside the design, so sign-off's bench, coverage and gate-level checks do not run it.

@@ -290,3 +290,106 @@ bars and nothing on the pending list (excerpt of ``build/recovery/signoff_logs/s
 
 Its report marks the run as a release run, and its figures equal ``signoff-27``'s: setup
 +24.1 ps, hold +6.3 ps, 134.32 mW, IR drop 2.27%, 99.19% of lines, mutants 28 of 30.
+
+Ring table accesses against host lookups
+----------------------------------------
+
+The specification (section Registers) has a ring table access wait for a cycle in which
+the maintenance sequencer owns the table's one port, with host lookups taking a bubble
+then. In the mode table's sequencer one line sets that ownership when it takes a waiting
+ring access. The fault copy below is the RTL with that line left out: the ring's read cycle
+then leaves ``lookup_blocked`` low, a host lookup offered in that cycle goes on, and it is
+answered from the word that the ring reads. On that copy the eleven runs other than
+``ring`` pass, so wherever one of them meets a ring table access with a host lookup, the
+ring's word holds the host region's mode in that field; this was not traced run by run.
+The ring run's own part makes all its table accesses with no host request in flight.
+
+The ring run goes on, after a fresh start-up, with a part of its own
+(``run_ring_lookups``, also ``+test=ring_lookups`` alone), since sign-off's bench takes
+twelve runs at most. It makes 64 lines each in region 001 (strong) and region 005
+(reduced), both in table word 0, and sets region 011 reduced, so that word 1 holds the
+opposite modes in the same fields (011 reduced, 015 strong). It then streams 3,000 reads
+and then 3,000 writes of those lines, each against REGION_SELECT reads and unchanged
+REGION_MODE writes of regions 015 and 011 until the host is idle, reads every line back
+with the ring quiet, and checks the four regions' modes, STATUS[5] and both error
+counters. A lookup answered from word 1 decodes a read in the wrong mode, or stores a
+write in the wrong mode, which the host scoreboard sees as a wrong status or wrong data.
+The part fails as a bench error if the ring made fewer than 24 table accesses while the
+host stream ran.
+
+The runs use the bench of ``80afc63`` with the RTL and with a scratch copy that leaves the
+line out (the fault copy). Runs 1 and 2 are Verilator builds, run 3 the project's
+simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Result
+   * - ``lookups-1``, ``+test=ring_lookups`` at 0.888 and 0.800 ns
+     - ``rtl/``
+     - BENCH PASS at both periods, 46 and 42 ring table accesses against each stream
+   * - ``lookups-2``, the twelve runs of the design description at 0.800 ns
+     - ``rtl/``
+     - 12 of 12 BENCH PASS, 21.4 s together (``forced`` 13.6 s, ``ring`` 0.7 s)
+   * - ``lookups-fault-1``, ``+test=ring_lookups`` at 0.888 and 0.800 ns
+     - fault copy
+     - BENCH FAIL at both periods in the read stream; at 0.888 ns the first wrong read is at
+       cycle 2914, a region 001 line answered with status 08 (reduced) where 00 was
+       expected, and the run stops after 41 errors
+   * - ``lookups-fault-2``, the twelve runs at 0.800 ns
+     - fault copy
+     - ``ring`` BENCH FAIL (stopped after 41 errors, the first at cycle 22031, a region 005
+       line answered with status 02 where 08 was expected, at 17.6 us, in the new part,
+       which takes the last 8 of the run's 23 us); the other 11 BENCH PASS
+   * - ``lookups-3``, ``make bench-random-start-two-state`` (the project's simulator, the
+       twelve runs at 0.888 ns from random register starts 10, 12 and 14 and from the
+       all-ones start)
+     - ``rtl/``
+     - 48 of 48 pass
+   * - ``lookups-fault-3``, the same
+     - fault copy
+     - ``ring`` FAIL from all four starts; the other 44 pass
+
+.. code-block:: text
+
+   lookups-1        BENCH RUN test=ring_lookups seed=1 period_ns=0.800
+                    ring lookups: reads: 42 table accesses from the ring against the host stream
+                    ring lookups: writes: 42 table accesses from the ring against the host stream
+                    BENCH PASS
+   lookups-fault-1  BENCH RUN test=ring_lookups seed=1 period_ns=0.888
+                    BENCH FAIL cycle 2914 host: read of 00000436 (tag 108, accepted cycle 2881): status 08, expected 00 under mask ff
+                    BENCH FAIL ring_lookups: stopped after 41 errors
+
+Sign-off with the ring lookups part
+-----------------------------------
+
+``release-8`` is ``make signoff RECOVERY_SIGNOFF_ARGS=--release`` in a fresh clone of
+``80afc63`` beside the locked copies, with an empty build folder: the bench with the ring
+lookups part and the RTL unchanged. It started at 05:00 and ended at 06:56 UTC on
+2026-12-25, 1 hour 55 minutes, and ``make`` exited 0. The layout came out the same as
+``mend-5`` (routed DEF ``be436df0…``), 1.4's reference matched its released SHA-256, and the
+eleven own checks all passed with the figures of ``signoff-27`` (skew 72.9 ps, insertion
+276.2 ps, hold buffers 3.54%, SLVT 14.46%, idle power 3.61%, input hold host 20.1, DFI 23.8,
+ring 12.7 and scan 17.1 ps). The sign-off run, with the release bars and nothing on the
+pending list (excerpt of ``build/recovery/signoff_logs/signoff.log``):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 548 s
+   PASS  coverage     3 of 3 items passed, 554 s
+   PASS  mutants      2 of 2 items passed, 1998 s
+           note: survivor 19 (all): build/grade/source/rtl/gostyn_ecc.sv:318: the value after 'encoder_stage_busy <= stored_valid;' stuck at 1, in the logic of encoder_stage_busy
+           note: survivor 25 (all): bit 5 of a constant inverted in 'memwr_v2', in the logic of u_failure_history.high_count_q (Yosys's $memwr_v2, pin DATA, bit 5 of 6)
+   PASS  gatesim      24 of 24 items passed, 2180 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       47 of 47 items passed, 0 s
+   SIGNOFF PASS gostyn_ecc-1.5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its report marks the run as a release run. Its figures equal ``signoff-27``'s: setup
++24.1 ps at SS, hold +6.3 ps at FF, 134.32 mW at TT on the workload, IR drop 2.27% (VSS),
+coverage 99.19% of lines and 98.91% of branches, mutants 28 of 30 and 20 of 20 with
+survivors 19 and 25, and the gate-level runs 24 of 24 on both netlists, the ring lookups
+part among them.

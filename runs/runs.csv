@@ -101,3 +101,4 @@ equiv-mend-5,2026-12-23,7d293d1,equivalence,,,,,,,,,,"make recovery-equivalence:
 signoff-27,2026-12-24,eadd3dc,signoff,24.1,0.0,6.3,,0,13754,,,,"make signoff in a fresh clone of eadd3dc, not recording: layout rebuilt with DEF be436df0 (the same as mend-5), SIGNOFF PASS gostyn_ecc-1.5 with 29 passed (lock not applicable away from the locked copies), record 47 of 47 against signoff-26; all 11 own checks PASS (skew 72.9 ps, insertion 276.2 ps, mean 242.5 ps at SS, scan input hold 17.1 ps); make exited 0 after 2 h 14 min; make recovery-clock-report-doc RUN=signoff-27 wrote the clock report"
 equiv-signoff-27,2026-12-24,eadd3dc,equivalence,,,,,,,,,,"make recovery-equivalence in the clone of signoff-27, after make signoff: the routed netlist proved equal to the RTL (EQUIVALENT, exit 0)"
 release-7,2026-12-24,4933f20,signoff,24.1,0.0,6.3,,0,13754,,,,"make signoff RECOVERY_SIGNOFF_ARGS=--release in a fresh clone of 4933f20 beside the locked copies: layout rebuilt with DEF be436df0, SIGNOFF PASS gostyn_ecc-1.5 with 30 passed (lock 1 of 1, record 47 of 47 against signoff-26), the release run of 1.5; all 11 own checks PASS with the figures of signoff-27; make exited 0 after 1 h 59 min"
+release-8,2026-12-25,80afc63,signoff,24.1,0.0,6.3,,0,13754,,,,"make signoff RECOVERY_SIGNOFF_ARGS=--release in a fresh clone of 80afc63 beside the locked copies, the bench with the ring lookups part and the RTL unchanged: layout rebuilt with DEF be436df0, SIGNOFF PASS gostyn_ecc-1.5 with 30 passed (lock 1 of 1, record 47 of 47, coverage 99.19% and 98.91%, mutants 28 of 30 and 20 of 20, gate-level 24 of 24); all 11 own checks PASS with the figures of signoff-27; make exited 0 after 1 h 55 min"

@@ -27,7 +27,9 @@ The picture is 1.5's routed layout `mend-5` (`make recovery-layout-picture`).
 The figures are those of release 1.5 from `signoff-27`, one `make signoff` in a fresh clone
 of `eadd3dc`: its sign-off run and the project's own checks ("own"). Its layout is the same
 as `mend-5` (routed DEF SHA-256 `be436df0…`), and every sign-off figure equals that of the
-recording run `signoff-26`. Later commits change only documents and run records.
+recording run `signoff-26`. `80afc63` adds a part to the bench's ring run, and the release
+run `release-8` on it gave the same figures; later commits change only documents and run
+records.
 
 | Target | Limit | 1.5 | Status |
 |---|---|---|---|
@@ -78,6 +80,17 @@ The release run `release-7` (`make signoff RECOVERY_SIGNOFF_ARGS=--release` in a
 of `4933f20` beside the locked copies) rebuilt the same layout, passed every own check and
 ended SIGNOFF PASS gostyn_ecc-1.5 with 30 passed, lock and record (47 of 47) among them.
 
+The bench's ring run now goes on with a part that streams host reads and writes to two
+regions of one table word while the ring reads and rewrites the modes of another word that
+holds the opposite modes in the same fields (specification, section Registers: host lookups
+take a bubble in a ring table access's cycle). It passes on the RTL and fails on a copy
+whose sequencer does not take the port for a ring access ([runs/release_1_5.rst](runs/release_1_5.rst), section
+Ring table accesses against host lookups). The release run `release-8` (the same command in
+a fresh clone of `80afc63`, which adds the part) rebuilt the same layout, passed every own
+check and ended SIGNOFF PASS gostyn_ecc-1.5 with 30 passed, lock, bench, coverage (99.19%
+and 98.91%), mutants (28 of 30, 20 of 20), gate-level (24 of 24) and record (47 of 47) among
+them.
+
 Open: nothing on the pending list. Sign-off's mutant check leaves survivors 19 and 25, as in
 earlier releases, which the idle gate check and `make mutant-proofs` answer.
 
@@ -92,7 +105,8 @@ rebuilds 1.4 from that commit only as the reference of 1.5's drop-in checks
 
 The release note gives each in full (section Release 1.5, Known weaknesses).
 
-- Sign-off's bench takes twelve runs at most, so each of the four tests of the faults mended in 1.5 runs at the end of the existing run of its area (`convert`, `forced`, `backpressure`, `ring_reset`); a failure there shows as that run's failure.
+- Sign-off's bench takes twelve runs at most, so each of the four tests of the faults mended in 1.5 runs at the end of the existing run of its area (`convert`, `forced`, `backpressure`, `ring_reset`), and so does the part that meets ring table accesses with host lookups (`ring`); a failure there shows as that run's failure.
+- The ring lookups part meets the ring's table accesses with host lookups on one pair of table words, at one region shift and one seed, and shows a lookup let through only where the ring's word holds another mode in the host region's field. Which other runs meet ring table accesses with host lookups was not traced.
 - The conversion-rate test's floors (0.21 lines a cycle at a 51-cycle round trip, 0.24 at 20) lie 8% and 4% under the specification's figures, so a smaller loss of rate passes it.
 - Mutants 19 and 25 survive sign-off's mutant check and are answered outside it (idle gate check, `make mutant-proofs`).
 - The probe bench reaches inside the design, so sign-off's bench, coverage and gate-level checks do not run it.
